@@ -1,0 +1,28 @@
+{
+  "top": "mte_lane",
+  "files": [
+    "rtl/common/sync_bit.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/clock_mux.sv",
+    "rtl/common/sram_sp_512x64.sv",
+    "rtl/lane/mte_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 8.51, "target_ns": 8.51},
+    {"port": "rx_clk", "period_ns": 7.999, "target_ns": 7.999},
+    {"port": "test_clk", "period_ns": null, "target_ns": 40.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rx_rst_n", "active": "low", "sync": false}],
+  "bench": {"top": "mte_lane_tb", "files": ["tb/mte_lane_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
+            "plusargs": ["+test=latency"]},
+  "spec": "doc/spec.rst",
+  "model": "model/mte_ref.py",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/mte_lane/config.mk", "sdc": ["flow/mte_lane/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,21 @@
+include = "signoff/wexford_mte.limits.toml"
+design = "designs/wexford_mte.json"
+
+[files]
+synth = "build/wexford_mte/synth.v"
+odb = "build/wexford_mte/final.odb"
+gds = "build/wexford_mte/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["flow/wexford_mte/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/wexford_mte/shift.sdc"]
