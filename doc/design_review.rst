@@ -1,0 +1,220 @@
+=============
+Design review
+=============
+
+Before design work, the architecture plan was read against the requirements by
+reviewers who had no part in it. Every fault below was shown with a failing
+case, and the plan was changed as the table states. Rows DR-1 to DR-19 come
+from the first review. Rows SR-1 to SR-6 come from a second review of the
+changed plan, and the rules that settle them are part of the Wexford-MTE
+specification.
+
+In the last column, ``top bench +test=NAME`` and ``lane bench +test=NAME`` name
+runs of the top-level and lane testbenches. "Open" marks a case that no run
+checks yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+   * - DR-1
+     - serious
+     - A send window of 128 cells over 6 km links (62 us round trip) carries
+       at most 264 MB/s, one beat every 3.6 cycles against 2.5. About 182
+       cells must be in flight.
+     - At most 56 cells outstanding per link and 224 in all. The receiver
+       admits only [D, D+128) and drops others unacknowledged. Table entries
+       keep ``sequence[12:8]`` to reject stale acknowledgements.
+     - ``top bench +test=workload``
+   * - DR-2
+     - serious
+     - While egress stalls, cell s+128 arrives with slot s[6:0] still holding
+       s. It is taken as a duplicate and acknowledged, and is lost or
+       delivered as s.
+     - Admission only into a free slot inside [D, D+128), arrival bit cleared
+       only at egress, busy flag that holds the sender.
+     - ``top bench +test=backpressure``
+   * - DR-3
+     - serious
+     - With one packet per cell, 64-byte packets reach one beat every 2.59
+       cycles and 1-beat packets one every 7.5.
+     - Beats of consecutive packets share cells, with a 4-bit end code per
+       word and a partial cell closed after an idle gap. Header of 24 bytes,
+       160 symbol times per cell, 6.4% margin.
+     - ``top bench +test=short_packets``
+   * - DR-4
+     - serious
+     - On skewed links a mark of link sequence 51 arrives before the
+       acknowledgement of 50 reaches the table, so a delivered cell is marked
+       lost, resent and charged as a loss.
+     - Marks carry the high link sequence and a map of the eight before it,
+       and only clear map bits mark a loss. ``mte_resend`` waits for the
+       acknowledgement pipeline to drain and rechecks the entry. Relink writes
+       use the bit mask.
+     - ``top bench +test=skew``; sequence-table pipeline model open
+   * - DR-5
+     - serious
+     - A timeout counted from hand-off to the lane fires before a queued
+       frame has even started, so cells are resent with no loss.
+     - The send time is written at the frame's start, reported on
+       ``txstart_*``.
+     - ``top bench +test=skew``
+   * - DR-6
+     - serious
+     - Five core edges in the elastic-buffer path take 58.35 ns in the best
+       case, and the tail word needs a third ``rx_clk`` edge (66.6 ns),
+       against 58.55 ns.
+     - Not-empty from the second synchronizer stage, array read straight into
+       the ``recv_*`` register, four core edges at most. The tail word is
+       written one edge after its last symbol.
+     - ``lane bench +test=latency``
+   * - DR-7
+     - serious
+     - A flipped bit in ``cum_ack`` acts before the CRC fails and frees lost
+       cells, so egress waits forever. A corrupt copy of a cell can overwrite
+       a good copy in one reorder slot.
+     - A frame acts only at a good end. A reorder slot is claimed at the
+       header and a second copy is discarded while the claim stands.
+       Acknowledgements are range-checked.
+     - ``top bench +test=header_errors``; ``lane bench +test=crc_framing``
+   * - DR-8
+     - serious
+     - After a core reset, cells still on the fibre fall inside the new window
+       and are delivered as new data. A far end that was not reset never
+       resynchronizes.
+     - Session number in every header, hold-off after reset, restart frames,
+       frames of another session dropped.
+     - ``top bench +test=resets``; message model open
+   * - DR-9
+     - serious
+     - A receive reset clears the Gray write pointer (three bits at once)
+       while the core side reads. An asynchronous clear of the lane's core
+       ports reaches the top's loss registers unsynchronized.
+     - Only the core reset clears the pointers, on both sides together. A
+       receive reset freezes writes, and the core side drops the partial cell
+       and resynchronizes. Lane core registers are reset only by the core
+       reset.
+     - ``lane bench +test=rx_reset``; ``top bench +test=resets``
+   * - DR-10
+     - serious
+     - An AHB access while the core is in reset or gated waits for an answer
+       that never comes, and the bus hangs. A core reset returns the
+       configuration to defaults.
+     - Configuration in ``hclk`` registers, copied after each reset. Accesses
+       during core reset complete locally, an access wakes the clock, and
+       ERROR follows after 256 ``hclk`` cycles.
+     - ``top bench +test=ahb``; ``top bench +test=resets``
+   * - DR-11
+     - serious
+     - Always-on registers on the ungated branch sample ``s_axis_tvalid`` and
+       drive ``s_axis_tready`` about 4 ns before the gated tree, so the port
+       skew fails and input setup misses by 0.5 ns.
+     - The always-on branch is delayed to the gated tree's mean arrival. The
+       AXI4-Stream ready and valid come from gated port registers cleared
+       before the gate closes.
+     - Open (sign-off clocks check and flat timing in ``func``)
+   * - DR-12
+     - serious
+     - The sequence-table SRAM just north of the lanes covers the pin ends of
+       lanes 1 and 2, and about 400 nets each must pass a 60 um channel.
+     - A 150 um band north of the lanes' centre ends is free of macros, with
+       the table north of it.
+     - Open (top placement and global route)
+   * - DR-13
+     - minor
+     - The 512x64 access time of 6.5 ns at the slow corner leaves about
+       1.2 ns, and a bank whose pins face away from its reader misses.
+     - Read data is captured along each SRAM's pin edge.
+     - Open (placed timing at the slow corner)
+   * - DR-14
+     - minor
+     - At ``EB_DEPTH`` = 24 a plain Gray count wraps from 47 to 0 with three
+       bits changing.
+     - The Gray sequence changes one bit per step at every even depth,
+       including the wrap.
+     - ``lane bench +test=latency`` at the default depth; other depths open
+   * - DR-15
+     - minor
+     - In shift, the ``hclk`` chain's scan-port registers sit about 3 ns before
+       the core chains', outside the 0.8 ns window.
+     - ``hclk`` is balanced to the core insertion.
+     - Open (sign-off clocks check in ``shift``)
+   * - DR-16
+     - minor
+     - In shift every root carries ``test_clk``, so crossings become
+       same-clock paths, and hold repair would pad the Gray buses or the
+       functional exceptions would match nothing.
+     - Crossing exceptions by register name in both modes.
+     - Open (sign-off exceptions in ``shift``, Gray-bus report after hold
+       repair)
+   * - DR-17
+     - minor
+     - After idle, the first echo carries a timestamp from before the idle and
+       moves the round-trip estimate by microseconds.
+     - Each timestamp is echoed once with a valid bit, and only timestamps of
+       data frames are echoed.
+     - ``top bench +test=idle``
+   * - DR-18
+     - minor
+     - With a one-way fault the far end keeps sending on a link whose return
+       receiver is unlocked, and every cell there waits for a timeout.
+     - Every header carries the four receive-up bits, and a link is used only
+       while both ends report it up.
+     - ``top bench +test=link_down``
+   * - DR-19
+     - minor
+     - The only acknowledgement-only frame at the end of a burst fails its
+       CRC. The last cell is resent forever and the clock gate never closes.
+     - Every good data arrival, a duplicate too, makes an acknowledgement
+       due, and an acknowledgement-only frame never does.
+     - ``top bench +test=idle``
+   * - SR-1
+     - serious
+     - Only the count of outstanding cells is limited, so while cell D stays
+       lost, cell D+256 overwrites its table entry.
+     - A new cell S is sent only while S minus the oldest unacknowledged
+       sequence is below 256.
+     - ``top bench +test=loss_resend``; message model open
+   * - SR-2
+     - serious
+     - No frame is sent when the busy flag clears or a link recovers, so both
+       ends can wait for each other forever.
+     - A change of busy or receive-up bits makes a status frame due on every
+       enabled link, repeated every 4096 core cycles until the peer answers,
+       three repeats at most.
+     - ``top bench +test=backpressure``; ``top bench +test=link_down``
+   * - SR-3
+     - serious
+     - Restart has no handshake and no source for the new session, so the two
+       ends can run in different sessions.
+     - Restart request and answer, session kept in an ``hclk`` register and
+       raised by each core reset, repeats recognized within the hold-off
+       time.
+     - ``top bench +test=resets``; message model open
+   * - SR-4
+     - serious
+     - A resend needs a slot in a lane whose slots all hold cells beyond
+       D+128, which the receiver never acknowledges, so no slot is freed.
+     - One slot per lane is reserved for the oldest unacknowledged cell, and
+       resends go before new cells.
+     - ``top bench +test=loss_resend``
+   * - SR-5
+     - serious
+     - The root clock gate can close during the restart hold-off or with a
+       partial cell waiting, so the restart or the cell never goes out.
+     - The gate stays open during the hold-off and the restart exchange,
+       while a partial or unsent cell waits, and while a status frame is due.
+     - ``top bench +test=idle``; ``top bench +test=resets``
+   * - SR-6
+     - serious
+     - An asynchronous receive reset can change several bits of the Gray
+       write pointer at once while the core side samples it.
+     - The synchronized receive reset clears the front end synchronously, so
+       the write enable changes only after clock edges. ``rx_busy`` is held
+       low while the link is down.
+     - ``lane bench +test=rx_reset``

@@ -1,0 +1,14 @@
+===========
+Wexford-MTE
+===========
+
+Wexford-MTE is the tunnel engine of a bonded-link USB 2.0 and Gigabit Ethernet
+extender, built in IHP SG13G2 as the top level ``wexford_mte`` with four lane
+partitions ``mte_lane``.
+
+- `Wexford-MTE specification <spec.html>`_: the design, its protocol rules,
+  clocking, resets, scan and floorplan.
+- `Wexford-MTE interface <interface.html>`_: ports, lane-to-top transfers,
+  link format, AXI4-Stream rules and AHB-Lite registers.
+- `Design review <design_review.html>`_: the faults found in the plan, their
+  fixes and the runs that check them.
