@@ -1,11 +1,20 @@
 {
   "top": "mte_lane",
   "files": [
+    "rtl/common/mte_pkg.sv",
+    "rtl/lane/lane_pkg.sv",
     "rtl/common/sync_bit.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/clock_mux.sv",
     "rtl/common/sram_sp_512x64.sv",
+    "rtl/lane/lane_first_set.sv",
+    "rtl/lane/lane_rx_frontend.sv",
+    "rtl/lane/lane_elastic_buffer.sv",
+    "rtl/lane/lane_rx_core.sv",
+    "rtl/lane/lane_tx_queue.sv",
+    "rtl/lane/lane_tx_framer.sv",
+    "rtl/lane/lane_link_estimate.sv",
     "rtl/lane/mte_lane.sv"
   ],
   "inc": [],
