@@ -1,8 +1,10 @@
 # Checks that CI runs
 
-CHECK_STEPS ?= check-lock check-model-tests
+OPENROAD_PYTHON = openroad -python -exit
+CHECK_STEPS ?= check-lock check-model-tests check-lane-function check-top-function \
+  check-lane-place check-lane-floorplan check-floorplan-fault check-lane-early check-top-early
 
-.PHONY: check check-lock check-model-tests
+.PHONY: check $(CHECK_STEPS)
 
 # Run every step, then print the tally
 check:
@@ -20,3 +22,32 @@ check-lock:
 
 check-model-tests:
 	$(PYTHON) -m pytest -q tests/model
+
+# Sign-off's function checks on the RTL and benches
+check-lane-function:
+	$(SIGNOFF) run signoff/mte_lane.toml --only $(FUNCTION_CHECKS) --out build/ci/lane_function -j $(THREADS)
+
+check-top-function:
+	$(SIGNOFF) run signoff/wexford_mte.toml --only $(FUNCTION_CHECKS) --out build/ci/top_function -j $(THREADS)
+
+FUNCTION_CHECKS ?= lock,design,bench
+
+# The lane's flow through placement, with its own checks
+check-lane-place: build/mte_lane/placed.odb
+
+# The placed lane against the floorplan and scan plan
+check-lane-floorplan: build/mte_lane/placed.odb
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py mte_lane build/mte_lane/floorplan.odb build/mte_lane/placed.odb flow/mte_lane/config.mk
+
+# The same check must fail on a turned SRAM
+check-floorplan-fault: build/mte_lane/placed.odb
+	$(OPENROAD_PYTHON) tests/faults/turn_sram.py build/mte_lane/placed.odb build/ci/turned.odb
+	@if $(OPENROAD_PYTHON) scripts/check_floorplan.py mte_lane build/mte_lane/floorplan.odb build/ci/turned.odb flow/mte_lane/config.mk \
+	  | grep "is turned R90"; then echo "floorplan fault: caught"; else echo "floorplan fault: MISSED"; exit 1; fi
+
+# Constraints and taps before routing
+check-lane-early: build/mte_lane/placed.odb
+	$(SIGNOFF) run signoff/mte_lane.toml --early build/mte_lane/placed.odb --out build/ci/lane_early -j $(THREADS)
+
+check-top-early: build/wexford_mte/synth.v
+	$(SIGNOFF) run signoff/wexford_mte.toml --early build/wexford_mte/synth.v --out build/ci/top_early -j $(THREADS)
