@@ -27,6 +27,8 @@ module lane_link_estimate
   output logic        est_valid
 );
 
+  localparam logic [15:0] RTO_BEFORE_SAMPLE = 16'd4096;
+
   logic [15:0] rto_min_q;
   logic [2:0]  gain_shift_q;
   logic [3:0]  prescale;
@@ -34,10 +36,8 @@ module lane_link_estimate
   logic        measure_valid;
   logic [15:0] measure;
   logic        error_valid;
-  logic        first_sample;
   logic signed [16:0] error;
   logic [15:0] error_magnitude;
-  logic [15:0] measure_held;
 
   logic [15:0]        rtt_change;
   logic signed [17:0] variation_difference;
@@ -100,7 +100,6 @@ module lane_link_estimate
     if (measure_valid) begin
       error           <= 17'({1'b0, measure} - {1'b0, est_rtt});
       error_magnitude <= (measure >= est_rtt) ? measure - est_rtt : est_rtt - measure;
-      measure_held    <= measure;
     end
   end
 
@@ -109,35 +108,26 @@ module lane_link_estimate
   assign variation_difference = 18'({2'b00, error_magnitude} - {2'b00, est_rttvar});
   assign variation_change     = 16'(variation_difference >>> 2);
 
-  assign first_sample = !est_valid;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      est_rtt     <= '0;
-      est_rttvar  <= '0;
-      est_valid   <= 1'b0;
-    end else begin
-      if (error_valid && first_sample) begin
-        est_rtt    <= measure_held;
-        est_rttvar <= {1'b0, measure_held[15:1]};
-        est_valid  <= 1'b1;
-      end else if (error_valid) begin
-        est_rtt    <= est_rtt + rtt_change;
-        est_rttvar <= est_rttvar + variation_change;
-      end
+      est_rtt    <= '0;
+      est_rttvar <= '0;
+      est_valid  <= 1'b0;
+    end else if (error_valid) begin
+      est_rtt    <= est_rtt + rtt_change;
+      est_rttvar <= est_rttvar + variation_change;
+      est_valid  <= 1'b1;
     end
   end
 
-  // Derive the retransmit timeout, held at its maximum until the first sample and on overflow
+  // Derive the retransmit timeout, held at 4096 units until the first sample and at its maximum on overflow
   assign timeout_sum     = {3'd0, est_rtt} + {1'b0, est_rttvar, 2'b00};
   assign timeout_bounded = (timeout_sum[18:16] != 3'd0) ? 16'hFFFF : timeout_sum[15:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      est_rto <= '0;
-    end else if (!est_valid) begin
-      est_rto <= 16'hFFFF;
-    end else begin
+      est_rto <= RTO_BEFORE_SAMPLE;
+    end else if (est_valid) begin
       est_rto <= (timeout_bounded > rto_min_q) ? timeout_bounded : rto_min_q;
     end
   end

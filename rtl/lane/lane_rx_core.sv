@@ -272,25 +272,22 @@ module lane_rx_core
     candidate_map_q  <= candidate_map;
   end
 
-  // Take the marks at a good end, and start over after a restart frame
+  // Take the marks at the good end of every data frame
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      recv_mark_high <= '0;
-      recv_mark_map  <= '0;
+      recv_mark_high <= 8'hFF;
+      recv_mark_map  <= 8'hFF;
     end else if (end_good && (recv_type == TYPE_DATA)) begin
       recv_mark_high <= candidate_high_q;
       recv_mark_map  <= candidate_map_q;
-    end else if (end_good && recv_type[1]) begin
-      recv_mark_high <= frame_lseq - 8'd1;
-      recv_mark_map  <= '0;
     end
   end
 
-  // Keep the peer's timestamp until a header carries it back
+  // Keep the timestamp of the latest data frame until a header carries it back
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       echo_pending <= 1'b0;
-    end else if (end_good) begin
+    end else if (end_good && (recv_type == TYPE_DATA)) begin
       echo_pending <= 1'b1;
     end else if (echo_taken) begin
       echo_pending <= 1'b0;
@@ -298,7 +295,7 @@ module lane_rx_core
   end
 
   always_ff @(posedge clk) begin
-    if (end_good) begin
+    if (end_good && (recv_type == TYPE_DATA)) begin
       echo_time <= frame_ts_send;
     end
   end

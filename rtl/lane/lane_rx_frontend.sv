@@ -21,15 +21,13 @@ module lane_rx_frontend
   output logic        rx_busy
 );
 
-  // CRC register value that leaves the residue after the last byte's step
-  localparam logic [31:0] CRC_BEFORE_LAST = 32'h00BE26ED;
-
-  localparam logic [7:0] DATA_LAST_BYTE   = 8'd155;
+  localparam logic [7:0] DATA_BYTES       = 8'd156;
   localparam logic [7:0] DATA_WORD_END    = 8'd152;
-  localparam logic [7:0] STATUS_LAST_BYTE = 8'd27;
+  localparam logic [7:0] STATUS_BYTES     = 8'd28;
   localparam logic [7:0] STATUS_WORD_END  = 8'd24;
 
   logic        port_reset_n;
+  logic        busy_reset_n;
   logic [7:0]  data_q;
   logic        k_q;
   logic        in_frame;
@@ -40,15 +38,17 @@ module lane_rx_frontend
   logic [55:0] packer;
 
   logic        symbol_sof;
+  logic        symbol_eof;
   logic        body_byte;
+  logic        frame_full;
+  logic        frame_end;
   logic        frame_break;
-  logic        last_byte;
   logic        word_byte;
   logic        crc_good;
   logic        in_frame_next;
   logic [2:0]  word_kind;
 
-  // Synchronize the receive reset
+  // Synchronize the receive reset, which clears rx_busy at once
   reset_sync u_port_reset (
     .clk       (clk),
     .rst_n_in  (rx_rst_n),
@@ -56,11 +56,13 @@ module lane_rx_frontend
     .rst_n_out (port_reset_n)
   );
 
-  // Retime the reset once more so that it clears the front end only at clock edges
+  assign busy_reset_n = core_reset_n && port_reset_n;
+
+  // Enable the front end through a synchronizer, so that it stops and starts only at clock edges
   sync_bit u_receive_enable (
     .clk   (clk),
     .rst_n (core_reset_n),
-    .d     (port_reset_n),
+    .d     (rx_rst_n || test_mode),
     .q     (receive_enabled)
   );
 
@@ -72,14 +74,16 @@ module lane_rx_frontend
 
   // Decode the current symbol
   assign symbol_sof  = k_q && (data_q == SYMBOL_SOF);
+  assign symbol_eof  = k_q && (data_q == SYMBOL_EOF);
   assign body_byte   = in_frame && !k_q;
-  assign frame_break = in_frame && k_q;
-  assign last_byte   = body_byte && (byte_count == (frame_is_data ? DATA_LAST_BYTE : STATUS_LAST_BYTE));
+  assign frame_full  = (byte_count == (frame_is_data ? DATA_BYTES : STATUS_BYTES));
+  assign frame_end   = in_frame && symbol_eof && frame_full && !overflow;
+  assign frame_break = in_frame && ((k_q && !frame_end) || (body_byte && frame_full));
   assign word_byte   = body_byte && (byte_count[2:0] == 3'd7)
                        && (byte_count < (frame_is_data ? DATA_WORD_END : STATUS_WORD_END));
 
-  // Check the CRC together with the last byte
-  assign crc_good = ({crc[31:8], crc[7:0] ^ data_q} == CRC_BEFORE_LAST);
+  // Check the CRC register, which holds the residue after the CRC bytes of a good frame
+  assign crc_good = (crc == CRC_RESIDUE);
 
   // Name each word by its place in the frame
   always_comb begin
@@ -94,14 +98,14 @@ module lane_rx_frontend
   // Write words and frame ends to the elastic buffer
   always_comb begin
     write_kind = word_kind;
-    if (frame_break || (last_byte && overflow)) begin
+    if (frame_break) begin
       write_kind = WORD_END_ABORT;
-    end else if (last_byte) begin
+    end else if (frame_end) begin
       write_kind = crc_good ? WORD_END_GOOD : WORD_END_CRC;
     end
   end
 
-  assign write_valid = receive_enabled && (word_byte || last_byte || frame_break);
+  assign write_valid = receive_enabled && (word_byte || frame_end || frame_break);
   assign write_data  = {data_q, packer};
 
   // Track the frame
@@ -111,7 +115,7 @@ module lane_rx_frontend
       in_frame_next = 1'b0;
     end else if (frame_break || !in_frame) begin
       in_frame_next = symbol_sof;
-    end else if (last_byte) begin
+    end else if (frame_end) begin
       in_frame_next = 1'b0;
     end
   end
@@ -125,7 +129,7 @@ module lane_rx_frontend
     if (symbol_sof) begin
       byte_count <= 8'd0;
       crc        <= CRC_INIT;
-    end else if (body_byte) begin
+    end else if (body_byte && !frame_full) begin
       byte_count <= byte_count + 8'd1;
       crc        <= crc32_byte(crc, data_q);
     end
@@ -157,8 +161,8 @@ module lane_rx_frontend
   end
 
   // Report a frame in progress
-  always_ff @(posedge clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
+  always_ff @(posedge clk or negedge busy_reset_n) begin
+    if (!busy_reset_n) begin
       rx_busy <= 1'b0;
     end else begin
       rx_busy <= in_frame_next;

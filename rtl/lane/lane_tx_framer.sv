@@ -16,7 +16,7 @@ module lane_tx_framer
   input  logic        cell_valid,
   input  logic [15:0] cell_seq,
   output logic        cell_take,
-  output logic [5:0]  lseq_index,
+  output logic [7:0]  lseq_index,
   input  logic        lseq_free,
 
   // Word reads of the cell in transmission
@@ -64,12 +64,18 @@ module lane_tx_framer
   localparam logic [4:0] WORD_LAST        = 5'd16;
   localparam logic [4:0] WORD_NONE        = 5'd17;
 
-  // Registered requests
+  // Registered header fields
   logic [7:0]        next_lseq;
-  logic              cfg_enable_q;
-  logic              ack_due_q;
-  logic [1:0]        ack_restart_q;
-  logic [5:0]        ack_restart_session_q;
+  logic [5:0]        session_q;
+  logic [15:0]       cum_q;
+  logic [15:0]       block_start_q;
+  logic [7:0]        count_q;
+  logic [1:0]        link_q;
+  logic [7:0]        high_q;
+  logic [7:0]        map_q;
+  logic [3:0]        rx_up_q;
+  logic              busy_q;
+  logic [5:0]        restart_session_q;
 
   // Frame sequencer
   logic              active;
@@ -93,14 +99,18 @@ module lane_tx_framer
   logic              skid_valid;
   logic [15:0]       skid_data;
   logic [1:0]        skid_k;
+  logic              skid_sof;
+  logic              output_sof;
   logic              output_free;
 
+  // Frame choice and header load
   logic              start;
   logic              start_data;
   logic              start_restart;
-  logic              start_status;
-  header_word0_t     start_word0;
-  header_word1_t     start_word1;
+  logic              load;
+  logic [1:0]        load_type;
+  header_word0_t     load_word0;
+  header_word1_t     load_word1;
 
   logic              header_beat;
   logic              word_beat;
@@ -116,68 +126,95 @@ module lane_tx_framer
   logic [1:0]        beat_k;
   logic              word_pop;
 
-  // Register the request inputs
+  // Register the header fields from the top
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_enable_q          <= 1'b0;
-      ack_due_q             <= 1'b0;
-      ack_restart_q         <= RESTART_NONE;
-      ack_restart_session_q <= '0;
+      session_q         <= '0;
+      cum_q             <= '0;
+      block_start_q     <= '0;
+      count_q           <= '0;
+      link_q            <= '0;
+      high_q            <= '0;
+      map_q             <= '0;
+      rx_up_q           <= '0;
+      busy_q            <= 1'b0;
+      restart_session_q <= '0;
     end else begin
-      cfg_enable_q          <= cfg_enable;
-      ack_due_q             <= ack_due;
-      ack_restart_q         <= ack_restart;
-      ack_restart_session_q <= ack_restart_session;
+      session_q         <= ack_session;
+      cum_q             <= ack_cum;
+      block_start_q     <= ack_start;
+      count_q           <= ack_count;
+      link_q            <= ack_link;
+      high_q            <= ack_high;
+      map_q             <= ack_map;
+      rx_up_q           <= ack_rx_up;
+      busy_q            <= ack_busy;
+      restart_session_q <= ack_restart_session;
     end
   end
 
-  // Choose the next frame: a waiting cell, then a restart, then a status frame
-  assign start_data    = cell_valid && lseq_free;
-  assign start_restart = ack_restart_q[1];
-  assign start_status  = ack_due_q;
-  assign start         = !active && cfg_enable_q && (start_data || start_restart || start_status);
-  assign cell_take     = start && start_data;
-  assign echo_taken    = start && echo_pending;
+  // Choose the next frame: a restart, then the oldest waiting cell, then a status frame
+  // The choice reads ack_due, ack_restart and cfg_enable at the sample edge itself, so that it agrees
+  // with the fields registered at that edge. Only this small decision is taken straight from the ports.
+  assign start_restart = ack_restart[1];
+  assign start_data    = !start_restart && cell_valid && lseq_free;
+  assign start         = !active && !load && cfg_enable && (start_restart || start_data || ack_due);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load      <= 1'b0;
+      load_type <= TYPE_STATUS;
+      ack_taken <= 1'b0;
+    end else begin
+      load      <= start;
+      ack_taken <= start;
+      if (start) begin
+        load_type <= start_restart ? ack_restart : (start_data ? TYPE_DATA : TYPE_STATUS);
+      end
+    end
+  end
+
+  // Take the head cell at the header load, while it is still offered
+  assign cell_take = load && (load_type == TYPE_DATA);
+
+  // Fill the header from the fields registered at the sample edge
+  assign echo_taken = load && echo_pending;
 
   always_comb begin
-    start_word0            = '0;
-    start_word0.session    = ack_session;
-    start_word0.link_seq   = next_lseq;
-    start_word0.cum_ack    = ack_cum;
-    start_word0.sack_start = ack_start;
-    if (start_data) begin
-      start_word0.frame_type = TYPE_DATA;
-      start_word0.seq        = cell_seq;
-    end else if (start_restart) begin
-      start_word0.frame_type = ack_restart_q;
-      start_word0.seq        = {10'd0, ack_restart_session_q};
-    end else begin
-      start_word0.frame_type = TYPE_STATUS;
+    load_word0            = '0;
+    load_word0.frame_type = load_type;
+    load_word0.session    = session_q;
+    load_word0.link_seq   = next_lseq;
+    load_word0.cum_ack    = cum_q;
+    load_word0.sack_start = block_start_q;
+    if (load_type == TYPE_DATA) begin
+      load_word0.seq = cell_seq;
+    end else if (load_type[1]) begin
+      load_word0.seq     = block_start_q;
+      load_word0.cum_ack = {10'd0, restart_session_q};
     end
   end
 
   always_comb begin
-    start_word1.sack_count = ack_count;
-    start_word1.mark_link  = ack_link;
-    start_word1.mark_high  = ack_high;
-    start_word1.mark_map   = ack_map;
-    start_word1.rx_up      = ack_rx_up;
-    start_word1.busy       = ack_busy;
-    start_word1.echo_valid = echo_pending;
-    start_word1.ts_echo    = echo_pending ? echo_time : 16'd0;
-    start_word1.ts_send    = timestamp;
+    load_word1.sack_count = count_q;
+    load_word1.mark_link  = link_q;
+    load_word1.mark_high  = high_q;
+    load_word1.mark_map   = map_q;
+    load_word1.rx_up      = rx_up_q;
+    load_word1.busy       = busy_q;
+    load_word1.echo_valid = echo_pending;
+    load_word1.ts_echo    = echo_pending ? echo_time : 16'd0;
+    load_word1.ts_send    = timestamp;
   end
 
-  // Report each frame start
+  // Report each frame start once its SOF beat has gone to the SerDes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       txstart_valid <= 1'b0;
-      ack_taken     <= 1'b0;
       stat_tx_frame <= 1'b0;
     end else begin
-      txstart_valid <= start;
-      ack_taken     <= start;
-      stat_tx_frame <= start;
+      txstart_valid <= tx_valid && tx_ready && output_sof;
+      stat_tx_frame <= tx_valid && tx_ready && output_sof;
     end
   end
 
@@ -186,10 +223,10 @@ module lane_tx_framer
       txstart_seq  <= '0;
       txstart_lseq <= '0;
       txstart_data <= 1'b0;
-    end else if (start) begin
-      txstart_seq  <= start_word0.seq;
+    end else if (load) begin
+      txstart_seq  <= load_word0.seq;
       txstart_lseq <= next_lseq;
-      txstart_data <= start_data;
+      txstart_data <= (load_type == TYPE_DATA);
     end
   end
 
@@ -202,7 +239,7 @@ module lane_tx_framer
     end
   end
 
-  assign lseq_index = next_lseq[5:0];
+  assign lseq_index = next_lseq;
 
   // Classify the current beat
   assign pair_last      = frame_data ? DATA_PAIR_LAST : STATUS_PAIR_LAST;
@@ -254,9 +291,9 @@ module lane_tx_framer
       active     <= 1'b0;
       frame_data <= 1'b0;
       beat       <= '0;
-    end else if (start) begin
+    end else if (load) begin
       active     <= 1'b1;
-      frame_data <= start_data;
+      frame_data <= (load_type == TYPE_DATA);
       beat       <= '0;
     end else if (emit) begin
       active <= !idle_beat;
@@ -265,8 +302,8 @@ module lane_tx_framer
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      header <= {start_word1, start_word0};
+    if (load) begin
+      header <= {load_word1, load_word0};
     end else if (emit && header_beat) begin
       header <= {16'd0, header[127:16]};
     end
@@ -280,7 +317,7 @@ module lane_tx_framer
 
   // Run the CRC over header and payload
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (load) begin
       crc <= CRC_INIT;
     end else if (emit && (beat < pair_last - 7'd1)) begin
       crc <= crc32_pair(crc, pair);
@@ -301,7 +338,7 @@ module lane_tx_framer
       word_read       <= '0;
       word_pair       <= '0;
     end else begin
-      if (cell_take) begin
+      if (load && (load_type == TYPE_DATA)) begin
         word_index <= 5'd0;
       end else if (word_request && word_grant) begin
         word_index <= (word_index == WORD_LAST) ? WORD_NONE : word_index + 5'd1;
@@ -343,22 +380,28 @@ module lane_tx_framer
     if (emit && !output_free) begin
       skid_data <= beat_data;
       skid_k    <= beat_k;
+      skid_sof  <= (beat == 7'd0);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tx_valid <= 1'b0;
-      tx_data  <= '0;
-      tx_k     <= '0;
+      tx_valid   <= 1'b0;
+      tx_data    <= '0;
+      tx_k       <= '0;
+      output_sof <= 1'b0;
     end else if (output_free) begin
       tx_valid <= skid_valid || emit;
       if (skid_valid) begin
-        tx_data <= skid_data;
-        tx_k    <= skid_k;
+        tx_data    <= skid_data;
+        tx_k       <= skid_k;
+        output_sof <= skid_sof;
       end else if (emit) begin
-        tx_data <= beat_data;
-        tx_k    <= beat_k;
+        tx_data    <= beat_data;
+        tx_k       <= beat_k;
+        output_sof <= (beat == 7'd0);
+      end else begin
+        output_sof <= 1'b0;
       end
     end
   end

@@ -138,7 +138,7 @@ module mte_lane #(
   logic                            cell_valid;
   logic [15:0]                     cell_seq;
   logic                            cell_take;
-  logic [5:0]                      lseq_index;
+  logic [7:0]                      lseq_index;
   logic                            lseq_free;
   logic                            word_request;
   logic [4:0]                      word_index;
@@ -148,7 +148,7 @@ module mte_lane #(
   logic                            outcome_valid;
   logic                            outcome_lost;
 
-  logic [6:0]                      unused_inputs;
+  logic [4:0]                      unused_inputs;
 
   // Select the test clock for the receive side in scan
   clock_mux u_rx_clock_mux (
@@ -257,7 +257,7 @@ module mte_lane #(
     .word_return_valid (word_return_valid),
     .word_return_data  (word_return_data),
     .lost_valid        (lost_valid),
-    .lost_lseq         (lost_lseq[5:0]),
+    .lost_lseq         (lost_lseq),
     .lost_kind         (lost_kind),
     .outcome_valid     (outcome_valid),
     .outcome_lost      (outcome_lost),
@@ -331,7 +331,7 @@ module mte_lane #(
   // Leave the scan chains to the flow, which stitches them after synthesis
   assign scan_out = '0;
 
-  // Leave scan inputs to the flow, and drop link-sequence bits that the 64-entry slot map does not use
-  assign unused_inputs = {scan_en, scan_in, lost_lseq[7:6]};
+  // Leave scan inputs to the flow
+  assign unused_inputs = {scan_en, scan_in};
 
 endmodule
