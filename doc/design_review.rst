@@ -56,7 +56,7 @@ checks yet.
        and only clear map bits mark a loss. ``mte_resend`` waits for the
        acknowledgement pipeline to drain and rechecks the entry. Relink writes
        use the bit mask.
-     - ``top bench +test=skew``; sequence-table pipeline model open
+     - ``top bench +test=skew``; pipeline model at reduced size
    * - DR-5
      - serious
      - A timeout counted from hand-off to the lane fires before a queued
@@ -89,7 +89,7 @@ checks yet.
        resynchronizes.
      - Session number in every header, hold-off after reset, restart frames,
        frames of another session dropped.
-     - ``top bench +test=resets``; message model open
+     - ``top bench +test=resets``; message model at reduced size
    * - DR-9
      - serious
      - A receive reset clears the Gray write pointer (three bits at once)
@@ -179,7 +179,7 @@ checks yet.
        lost, cell D+256 overwrites its table entry.
      - A new cell S is sent only while S minus the oldest unacknowledged
        sequence is below 256.
-     - ``top bench +test=loss_resend``; message model open
+     - ``top bench +test=loss_resend``; message model at reduced size
    * - SR-2
      - serious
      - No frame is sent when the busy flag clears or a link recovers, so both
@@ -195,7 +195,7 @@ checks yet.
      - Restart request and answer, session kept in an ``hclk`` register and
        raised by each core reset, repeats recognized within the hold-off
        time.
-     - ``top bench +test=resets``; message model open
+     - ``top bench +test=resets``; message model at reduced size
    * - SR-4
      - serious
      - A resend needs a slot in a lane whose slots all hold cells beyond
@@ -218,3 +218,73 @@ checks yet.
        the write enable changes only after clock edges. ``rx_busy`` is held
        low while the link is down.
      - ``lane bench +test=rx_reset``
+
+Protocol model findings
+=======================
+
+The two protocol models, run against the changed plan, found six more faults.
+Each was shown by a counterexample, and each fix is a rule of the Wexford-MTE
+specification (Protocol model results gives the models' sizes and limits). The
+last column names the run that is to check the case. These runs exist, but none
+of them has yet been shown to reach its case, so each stays open until it does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test that is to check it
+   * - PM-1
+     - serious
+     - Cell 0 is delivered, cell 1 is lost and cell 2 waits in reorder slot 0.
+       The sender is reset, and its restart request sets D back to 0 while
+       slot 0 still holds cell 2, which leaves egress as the new cell 0.
+     - Taking a new peer session clears every reorder claim and arrival bit
+       and the link marks.
+     - ``top bench +test=resets``
+   * - PM-2
+     - serious
+     - A reset end requests on both links. The far end takes the first request
+       and delivers cell 0 of the new session. The second request sets D back
+       to 0, and a resent copy of cell 0 is delivered twice.
+     - A request of the current peer session within the hold-off time is
+       answered again with the same answer and changes nothing else.
+     - ``top bench +test=resets``
+   * - PM-3
+     - serious
+     - A reset end requests on both links and gets two answers. It takes the
+       first and delivers cell 0. The second answer sets D back to 0, and a
+       resent copy of cell 0 is delivered twice.
+     - An answer is taken only while its receiver waits for one, after its
+       hold-off and before its first answer.
+     - ``top bench +test=resets``
+   * - PM-4
+     - serious
+     - A status frame of the answering end, sent after the other end's reset
+       with a cumulative acknowledgement of the old session, arrives after the
+       restart. The restarted end takes it and acknowledges a new cell that
+       was never received.
+     - The answering end starts a new session when it takes a new peer
+       session, and its answer carries it, so its older frames are dropped.
+     - ``top bench +test=resets``
+   * - PM-5
+     - serious
+     - One cell stays outstanding on a link while 64 more frames start there,
+       and the next link sequence maps to the outstanding bit it still holds.
+       At full size 64 frame starts take 82 us, which a timeout of 62 us plus
+       four deviations can exceed.
+     - A lane does not start a data frame while the outstanding bit of its
+       next link sequence is set, and ``mte_spray`` treats that link as full.
+     - ``top bench +test=loss_resend``
+   * - PM-6
+     - serious
+     - A cell is acknowledged, and at the edge at which its link sequence is
+       released, a lane's mark declares the same link sequence lost. The
+       pending bit is set for a free slot, and kind 1 reads back an empty
+       slot.
+     - A loss mark takes effect only on an outstanding bit still set after
+       that edge's release, so the release wins.
+     - ``top bench +test=loss_resend``

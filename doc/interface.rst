@@ -433,7 +433,8 @@ elastic-buffer depth.
    * - ``est_rto``
      - 16
      - out
-     - Retransmit timeout, in timestamp units.
+     - Retransmit timeout, in timestamp units. Held at 0xFFFF when
+       ``est_rtt`` + 4 ``est_rttvar`` exceeds 16 bits.
    * - ``est_valid``
      - 1
      - out
@@ -486,7 +487,14 @@ beats of two cells never interleave.
 The top hands a new or resent cell to a lane. The lane raises ``send_ready``
 for beat 0 only while ``send_free`` is above zero, and it takes the later beats
 of that cell whenever they are offered. The slot is counted as used at the edge
-that transfers beat 0, so ``send_free`` is one lower from the next cycle on.
+that transfers beat 0, and ``send_free`` is one lower in the cycle after that
+edge.
+
+``send_ready`` for beat 0 can stay low while ``send_free`` is above zero. A
+slot that is released while its own frame is still being sent counts as free
+at once, but the lane writes it only after the framer has read the frame's
+last word. The top therefore waits for ``send_ready`` and does not infer it
+from ``send_free``.
 The lane sends cells in the order in which it took them. The top applies the
 window and the reserved slot (see Window and admission in the specification),
 so the lane never judges whether a cell is new or resent.
@@ -501,20 +509,21 @@ sequence that the frame carries. The lane assigns link sequences at the start
 of each data frame, counting up by one modulo 256. A link sequence is bound to
 the cell's slot from then on.
 
-The lane samples all ``ack_*`` inputs at one edge for each header and pulses
-``ack_taken`` in the following cycle. The header carries the values that were
-present just before that edge. A due condition that the top raises at that
-edge or later remains due. Two samples are at least 15 cycles apart. The top
-chooses which link's mark (``ack_link``) each lane's headers carry, and the
-choice is free. ``ack_high`` and ``ack_map`` are then that link's
-``recv_mark_high`` and ``recv_mark_map``, at most two cycles old.
+The lane samples all ``ack_*`` inputs at one edge for each header, and
+``ack_taken`` is high for exactly the cycle after that edge. The header carries
+the values that were present just before that edge. A due condition that the
+top raises at that edge or later remains due. Two samples are at least 15
+cycles apart. The top chooses which link's mark (``ack_link``) each lane's
+headers carry, and the choice is free. ``ack_high`` and ``ack_map`` are then
+that link's ``recv_mark_high`` and ``recv_mark_map``, at most two cycles old.
 
 At a frame boundary the lane picks the next frame in this order: a restart
 frame while ``ack_restart`` is 2 or 3, then the oldest waiting cell, then a
 status frame while ``ack_due`` is high. It starts nothing while ``cfg_enable``
 is low. It does not start a data frame whose link sequence would be 64 or more
-ahead of the oldest link sequence that still holds a slot. It waits instead,
-and restart and status frames may still go out.
+ahead of the oldest link sequence that still holds a slot, which keeps the
+top's outstanding bit of that link sequence clear. It waits instead, and
+restart and status frames may still go out.
 
 ``lost_*``
 ----------
@@ -536,11 +545,13 @@ no ready. The lane acts on it as follows.
    * - 2
      - The cell was lost and is not to be moved. The slot is freed.
 
-An outcome for a link sequence that holds no slot is ignored. The lane queues
-read-backs and sends them in the order of the outcomes. After kind 0 or 2,
-``send_free`` rises within 4 cycles. After kind 1 it rises within 4 cycles of
-the last read-back beat. Kinds 1 and 2 each give one ``stat_loss`` pulse and
-count as a loss in ``est_loss``, and kind 0 counts as a success.
+An outcome for a link sequence that holds no slot, or whose slot is already
+being read back, is ignored. It gives no ``stat_loss`` pulse and does not
+change ``est_loss``. The lane queues read-backs and sends them in the order of
+their outcomes. After kind 0 or 2, ``send_free`` rises within 4 cycles. After
+kind 1 it rises within 4 cycles of the last read-back beat. Kinds 1 and 2 each
+give one ``stat_loss`` pulse and count as a loss in ``est_loss``, and kind 0
+counts as a success.
 
 ``resend_*``
 ------------
@@ -566,6 +577,10 @@ the high mark by *d* (1 to 127, modulo 256), the map is shifted left by *d*,
 bit *d*-1 is set and *s* becomes the high mark. If *s* lies 1 to 8 behind the
 high mark, its map bit is set. Other values change nothing. The core reset sets
 both marks to 0xFF.
+
+The marks restart at a good data frame whose session differs from that of the
+lane's previous good data frame, and at the first good data frame after the
+core reset. *s* then becomes the high mark and the map is set to 0xFF.
 
 ``recv_up`` is low while the lane's receiver is in reset, as seen through the
 synchronizer on ``core_clk``, and high otherwise.
@@ -971,6 +986,13 @@ Where requests meet
    * - A release (kind 0) and a loss mark (kind 1) for one lane in one cycle.
      - The release goes first on ``lost_*`` and the loss mark one cycle later
        or more.
+   * - A release and a loss mark (or timeout) for one link sequence at one
+       edge.
+     - The release wins. The outstanding bit is cleared, no pending bit is
+       set, and the lane gets kind 0 alone.
+   * - An outcome on ``lost_*`` for a link sequence whose slot is free or
+       already being read back.
+     - The lane ignores it, with no ``stat_loss`` pulse.
    * - An AHB write-1-to-clear and a core event on one ``IRQ_STATUS`` bit in
        one ``hclk`` cycle.
      - The event wins and the bit stays set.
@@ -989,7 +1011,10 @@ Where requests meet
        after the hold-off is answered.
    * - A restart request repeats the current peer session within the hold-off
        time after a session was established.
-     - It is answered again and changes nothing else.
+     - It is answered again with the same session and sequence as the first
+       answer and changes nothing else.
+   * - A restart answer arrives while the block is not waiting for one.
+     - It is ignored.
    * - A second copy of a cell arrives while its reorder slot is claimed.
      - The second copy is discarded, whether the first ends good or bad.
    * - A receive reset arrives while a frame is in the elastic buffer.
