@@ -7,7 +7,26 @@
     "rtl/common/clock_mux.sv",
     "rtl/common/sram_sp_512x64.sv",
     "rtl/common/sram_tp_256x32.sv",
+    "rtl/common/mte_pkg.sv",
+    "rtl/lane/lane_pkg.sv",
+    "rtl/lane/lane_first_set.sv",
+    "rtl/lane/lane_rx_frontend.sv",
+    "rtl/lane/lane_elastic_buffer.sv",
+    "rtl/lane/lane_rx_core.sv",
+    "rtl/lane/lane_tx_queue.sv",
+    "rtl/lane/lane_tx_framer.sv",
+    "rtl/lane/lane_link_estimate.sv",
     "rtl/lane/mte_lane.sv",
+    "rtl/top/mte_clock_control.sv",
+    "rtl/top/mte_ahb_regs.sv",
+    "rtl/top/mte_session.sv",
+    "rtl/top/mte_segmenter.sv",
+    "rtl/top/mte_spray.sv",
+    "rtl/top/mte_seq_table.sv",
+    "rtl/top/mte_loss_detect.sv",
+    "rtl/top/mte_resend.sv",
+    "rtl/top/mte_reorder.sv",
+    "rtl/top/mte_egress.sv",
     "rtl/top/wexford_mte.sv"
   ],
   "inc": [],
@@ -28,8 +47,14 @@
     {"port": "rx_rst_n2", "active": "low", "sync": false},
     {"port": "rx_rst_n3", "active": "low", "sync": false}
   ],
-  "bench": {"top": "wexford_mte_tb", "files": ["tb/wexford_mte_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
-            "plusargs": ["+test=workload"]},
+  "bench": {"top": "wexford_mte_tb",
+            "files": ["tb/wexford_mte_clock.sv", "tb/wexford_mte_link.sv", "tb/wexford_mte_axis_source.sv",
+                      "tb/wexford_mte_axis_sink.sv", "tb/wexford_mte_scoreboard.sv", "tb/wexford_mte_ahb_master.sv",
+                      "tb/wexford_mte_tb.sv"],
+            "inc": [], "data": ["tests/cases"], "seconds": 40,
+            "plusargs": ["+test=workload", "+test=idle", "+test=short_packets", "+test=loss_resend",
+                         "+test=link_down", "+test=skew", "+test=backpressure", "+test=header_errors",
+                         "+test=ahb", "+test=resets", "+test=resets +verilator+rand+reset+2"]},
   "spec": "doc/spec.rst",
   "model": "model/mte_ref.py",
   "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],

@@ -1,0 +1,118 @@
+// Root clock gate control
+
+module mte_clock_control (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       test_enable,
+  input  logic       ingress_valid,
+  input  logic       wake_request,
+  input  logic [3:0] rx_busy,
+  input  logic       core_idle,
+  input  logic [7:0] gate_idle,
+  output logic       gclk,
+  output logic       sleep,
+  output logic       gated
+);
+
+  localparam logic [1:0] AWAKE  = 2'd0;
+  localparam logic [1:0] DRAIN  = 2'd1;
+  localparam logic [1:0] CLOSED = 2'd2;
+
+  logic       wake_sync;
+  logic [3:0] busy_sync;
+  logic       ingress_seen;
+  logic [7:0] idle_count;
+  logic [1:0] state;
+  logic       drain_count;
+  logic       gate_on;
+  logic       idle_now;
+
+  // Synchronize the wake sources
+  sync_bit u_wake_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (wake_request),
+    .q     (wake_sync)
+  );
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_busy_sync
+    sync_bit u_busy_sync (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     (rx_busy[lane]),
+      .q     (busy_sync[lane])
+    );
+  end
+
+  // Sample ingress on the always-on branch
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ingress_seen <= 1'b0;
+    end else begin
+      ingress_seen <= ingress_valid;
+    end
+  end
+
+  assign idle_now = core_idle & ~ingress_seen & ~wake_sync & ~(|busy_sync);
+
+  // Count idle cycles
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_count <= 8'd0;
+    end else if (!idle_now) begin
+      idle_count <= 8'd0;
+    end else if (idle_count != 8'hFF) begin
+      idle_count <= idle_count + 8'd1;
+    end
+  end
+
+  // Drop the port handshakes for two cycles before the gate closes, so that no
+  // transfer is offered to a stopped clock
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state       <= AWAKE;
+      gate_on     <= 1'b1;
+      sleep       <= 1'b0;
+      drain_count <= 1'b0;
+    end else begin
+      case (state)
+        AWAKE: begin
+          if (idle_now && gate_idle != 8'd0 && idle_count >= gate_idle) begin
+            state       <= DRAIN;
+            sleep       <= 1'b1;
+            drain_count <= 1'b0;
+          end
+        end
+        DRAIN: begin
+          if (!idle_now) begin
+            state <= AWAKE;
+            sleep <= 1'b0;
+          end else if (drain_count) begin
+            state   <= CLOSED;
+            gate_on <= 1'b0;
+          end else begin
+            drain_count <= 1'b1;
+          end
+        end
+        default: begin
+          if (!idle_now) begin
+            state   <= AWAKE;
+            gate_on <= 1'b1;
+            sleep   <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign gated = ~gate_on;
+
+  // Gate the root of the core tree
+  clock_gate u_root_gate (
+    .clk         (clk),
+    .enable      (gate_on),
+    .test_enable (test_enable),
+    .gclk        (gclk)
+  );
+
+endmodule

@@ -1,0 +1,669 @@
+// Reorder buffer
+
+module mte_reorder (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // Received frames
+  input  logic [3:0]       recv_valid,
+  input  logic [3:0][1:0]  recv_kind,
+  input  logic [3:0][63:0] recv_data,
+  input  logic [3:0][1:0]  recv_type,
+  input  logic [3:0][5:0]  recv_session,
+  input  logic [3:0][15:0] recv_seq,
+  input  logic [3:0][7:0]  recv_mark_high,
+  input  logic [3:0][7:0]  recv_mark_map,
+  input  logic [3:0]       recv_up,
+  input  logic [3:0]       sack_valid,
+  input  logic [3:0]       usable,
+  input  logic [3:0]       link_mask,
+  input  logic             announce,
+
+  // Session
+  input  logic [5:0]       peer_session,
+  input  logic             rx_enable,
+  input  logic             flush_request,
+  input  logic [15:0]      flush_seq,
+  output logic             flush_done,
+
+  // Header fields for the lanes
+  input  logic [3:0]       ack_taken,
+  output logic [15:0]      ack_cum,
+  output logic [15:0]      ack_start,
+  output logic [7:0]       ack_count,
+  output logic [3:0][1:0]  ack_link,
+  output logic [3:0][7:0]  ack_high,
+  output logic [3:0][7:0]  ack_map,
+  output logic             ack_busy,
+  output logic [3:0]       ack_due,
+
+  // Egress
+  output logic             word_valid,
+  output logic [63:0]      word_data,
+  output logic [3:0]       word_code,
+  input  logic [2:0]       egress_free,
+  input  logic             egress_stalled,
+
+  output logic             drop_event,
+  output logic             cell_out,
+  output logic             empty
+);
+
+  // Keep 120 slots of 17 words, the end codes in a word of their own, because 128 slots of 16 payload
+  // words alone fill the four banks. A slot's words rotate through the banks from slot x 17.
+  localparam int         SLOTS      = 120;
+  localparam logic [6:0] BUSY_LEVEL = 7'd90;
+
+  localparam logic [1:0] RECV_HEADER   = 2'd0;
+  localparam logic [1:0] RECV_WORD     = 2'd1;
+  localparam logic [1:0] RECV_END_GOOD = 2'd2;
+  localparam logic [1:0] RECV_END_BAD  = 2'd3;
+
+  // Window and slots
+  logic [15:0]          delivery;
+  logic [6:0]           delivery_slot;
+  logic                 delivery_epoch;
+  logic [SLOTS-1:0]     claimed;
+  logic [SLOTS-1:0]     arrived;
+  logic [6:0]           occupancy;
+  logic                 flushing;
+
+  // Lane word queues
+  logic [3:0][1:0]      queue_kind_0;
+  logic [3:0][1:0]      queue_kind_1;
+  logic [3:0][63:0]     queue_data_0;
+  logic [3:0][63:0]     queue_data_1;
+  logic [3:0]           queue_read;
+  logic [3:0]           queue_write;
+  logic [3:0][1:0]      queue_count;
+  logic [3:0]           tail_bad;
+
+  // Admission stages
+  logic [3:0]           a_valid;
+  logic [3:0]           a_ok;
+  logic [3:0]           a_data;
+  logic [3:0]           a_in;
+  logic [3:0]           a_below;
+  logic [3:0]           a_first;
+  logic [3:0][6:0]      a_slot;
+  logic [3:0]           a_epoch;
+  logic [3:0][15:0]     a_seq;
+  logic [3:0]           decision_valid;
+  logic [3:0]           decision_admit;
+  logic [3:0]           decision_ackable;
+  logic [3:0][6:0]      decision_slot;
+  logic [3:0][10:0]     decision_base;
+  logic [3:0][15:0]     decision_seq;
+
+  // Frame being written per lane
+  logic [3:0]           frame_admit;
+  logic [3:0]           frame_ackable;
+  logic [3:0][6:0]      frame_slot;
+  logic [3:0][10:0]     frame_address;
+  logic [3:0][15:0]     frame_seq;
+
+  // Banks
+  logic [3:0]           bank_enable;
+  logic [3:0]           bank_write;
+  logic [3:0][8:0]      bank_addr;
+  logic [3:0][63:0]     bank_wdata;
+  logic [3:0][63:0]     bank_rdata;
+  logic [1:0]           priority_lane;
+
+  // Egress reads
+  logic                 read_active;
+  logic [4:0]           read_word;
+  logic [10:0]          read_base;
+  logic [2:0]           read_valid;
+  logic [2:0][4:0]      read_index;
+  logic [2:0][1:0]      read_bank;
+  logic [63:0]          codes;
+
+  // Acknowledgement state
+  logic [15:0]          block_start;
+  logic [7:0]           block_count;
+  logic [6:0]           block_start_slot;
+  logic [6:0]           block_end_slot;
+  logic [6:0]           block_below;
+  logic [6:0]           block_end_next;
+  logic                 block_behind;
+  logic                 block_room;
+  logic [3:0]           sent_busy;
+  logic [3:0][3:0]      sent_up;
+  logic [3:0]           confirm_pending;
+  logic [3:0][1:0]      confirm_repeats;
+  logic [11:0]          confirm_timer;
+  logic [3:0][1:0]      rotation;
+
+  // Combinational
+  logic [3:0][1:0]      head_kind;
+  logic [3:0][63:0]     head_data;
+  logic [3:0]           head_valid;
+  logic [3:0]           head_pop;
+  logic [3:0]           request;
+  logic [3:0][10:0]     request_address;
+  logic [3:0]           grant;
+  logic [3:0][2:0]      bank_owner;
+  logic [3:0]           bank_taken;
+  logic                 read_issue;
+  logic [10:0]          read_address;
+  logic                 read_last;
+  logic [3:0]           served;
+  logic [1:0]           served_lane;
+  logic [6:0]           served_slot;
+  logic                 served_moved;
+  logic                 served_in;
+  logic                 served_admit;
+  logic                 served_ackable;
+  logic                 end_found;
+  logic [1:0]           end_lane;
+  logic [3:0]           end_good;
+  logic [3:0]           end_bad;
+  logic                 ack_event;
+  logic [2:0]           read_in_flight;
+  logic [63:0]          read_data;
+  logic [3:0]           read_code;
+  logic [3:0]           status_changed;
+
+  // Queue each lane's beats
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      head_valid[lane] = (queue_count[lane] != 2'd0);
+      head_kind[lane]  = queue_read[lane] ? queue_kind_1[lane] : queue_kind_0[lane];
+      head_data[lane]  = queue_read[lane] ? queue_data_1[lane] : queue_data_0[lane];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_kind_0 <= '0;
+      queue_kind_1 <= '0;
+      queue_read   <= 4'd0;
+      queue_write  <= 4'd0;
+      queue_count  <= '0;
+      tail_bad     <= 4'd0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        logic accept;
+        logic [1:0] kind;
+        accept = recv_valid[lane] && (queue_count[lane] != 2'd2 || head_pop[lane]);
+        kind   = (recv_kind[lane] == RECV_END_GOOD && tail_bad[lane]) ? RECV_END_BAD : recv_kind[lane];
+        queue_count[lane] <= queue_count[lane] + {1'b0, accept} - {1'b0, head_pop[lane]};
+        if (head_pop[lane]) begin
+          queue_read[lane] <= ~queue_read[lane];
+        end
+        if (accept) begin
+          queue_write[lane] <= ~queue_write[lane];
+          if (queue_write[lane]) begin
+            queue_kind_1[lane] <= kind;
+          end else begin
+            queue_kind_0[lane] <= kind;
+          end
+        end
+
+        // Fail the frame whose beat found the queue full
+        if (recv_valid[lane] && !accept) begin
+          tail_bad[lane] <= 1'b1;
+        end else if (recv_valid[lane] && recv_kind[lane] == RECV_HEADER) begin
+          tail_bad[lane] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (recv_valid[lane] && (queue_count[lane] != 2'd2 || head_pop[lane])) begin
+        if (queue_write[lane]) begin
+          queue_data_1[lane] <= recv_data[lane];
+        end else begin
+          queue_data_0[lane] <= recv_data[lane];
+        end
+      end
+    end
+  end
+
+  // Place each header's sequence in the window
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_valid <= 4'd0;
+      a_ok    <= 4'd0;
+      a_data  <= 4'd0;
+      a_in    <= 4'd0;
+      a_below <= 4'd0;
+      a_first <= 4'd0;
+      a_slot  <= '0;
+      a_epoch <= 4'd0;
+      a_seq   <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [15:0] offset;
+        logic [7:0]  slot_sum;
+        offset   = recv_seq[lane] - delivery;
+        slot_sum = {1'b0, delivery_slot} + {1'b0, offset[6:0]};
+        if (!a_valid[lane] || served[lane] || flushing) begin
+          a_valid[lane] <= recv_valid[lane] && (recv_kind[lane] == RECV_HEADER) && !flushing;
+          a_data[lane]  <= (recv_type[lane] == 2'd0);
+          a_ok[lane]    <= (recv_type[lane] == 2'd0) && (recv_session[lane] == peer_session) && rx_enable;
+          a_in[lane]    <= (offset < 16'(SLOTS));
+          a_below[lane] <= (offset >= 16'h8000);
+          a_first[lane] <= (offset == 16'd0);
+          a_slot[lane]  <= (slot_sum >= 8'(SLOTS)) ? slot_sum[6:0] - 7'(SLOTS) : slot_sum[6:0];
+          a_epoch[lane] <= delivery_epoch;
+          a_seq[lane]   <= recv_seq[lane];
+        end
+      end
+    end
+  end
+
+  // Serve one header per cycle, the lowest lane first, so that one slot lookup and one claim suffice.
+  // Headers of one lane are at least 15 cycles apart, so a waiting header is never overtaken.
+  always_comb begin
+    served      = 4'd0;
+    served_lane = 2'd0;
+    for (int lane = 3; lane >= 0; lane--) begin
+      if (a_valid[lane]) begin
+        served      = 4'd1 << lane;
+        served_lane = lane[1:0];
+      end
+    end
+  end
+
+  // Admit a cell whose slot is free, claiming the slot at the header
+  assign served_slot  = a_slot[served_lane];
+  assign served_moved = (a_epoch[served_lane] != delivery_epoch);
+  assign served_in    = a_in[served_lane] && !(served_moved && a_first[served_lane]);
+  assign served_admit = (served != 4'd0) && a_ok[served_lane] && served_in && !flushing &&
+                        !claimed[served_slot] && !arrived[served_slot];
+
+  assign served_ackable = a_ok[served_lane] && (served_in || a_below[served_lane] ||
+                                                (served_moved && a_first[served_lane]));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decision_valid   <= 4'd0;
+      decision_admit   <= 4'd0;
+      decision_ackable <= 4'd0;
+      decision_slot    <= '0;
+      decision_base    <= '0;
+      decision_seq     <= '0;
+      drop_event       <= 1'b0;
+    end else begin
+      drop_event <= (served != 4'd0) && a_data[served_lane] && !served_admit;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (flushing) begin
+          decision_valid[lane] <= 1'b0;
+        end else if (served[lane]) begin
+          decision_valid[lane]   <= 1'b1;
+          decision_admit[lane]   <= served_admit;
+          decision_ackable[lane] <= served_ackable;
+          decision_slot[lane]    <= a_slot[lane];
+          decision_base[lane]    <= {a_slot[lane], 4'd0} + {4'd0, a_slot[lane]};
+          decision_seq[lane]     <= a_seq[lane];
+        end else if (head_pop[lane] && head_kind[lane] == RECV_HEADER) begin
+          decision_valid[lane] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Request bank writes for queued words of admitted cells
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (head_kind[lane] == RECV_HEADER) begin
+        request[lane]         = head_valid[lane] && decision_valid[lane] && decision_admit[lane];
+        request_address[lane] = decision_base[lane];
+      end else begin
+        request[lane]         = head_valid[lane] && (head_kind[lane] == RECV_WORD) && frame_admit[lane];
+        request_address[lane] = frame_address[lane];
+      end
+    end
+  end
+
+  // Grant each bank to one lane in rotating order, egress reads taking what is left
+  always_comb begin
+    grant      = 4'd0;
+    bank_taken = 4'd0;
+    bank_owner = '0;
+    for (int step = 0; step < 4; step++) begin
+      logic [1:0] lane;
+      lane = priority_lane + step[1:0];
+      if (request[lane] && !bank_taken[request_address[lane][1:0]]) begin
+        grant[lane]                              = 1'b1;
+        bank_taken[request_address[lane][1:0]]   = 1'b1;
+        bank_owner[request_address[lane][1:0]]   = {1'b1, lane};
+      end
+    end
+  end
+
+  // End one admitted frame per cycle, the lowest lane first, so that one slot update suffices
+  always_comb begin
+    end_found = 1'b0;
+    end_lane  = 2'd0;
+    for (int lane = 3; lane >= 0; lane--) begin
+      if (head_valid[lane] && head_kind[lane][1] && frame_admit[lane]) begin
+        end_found = 1'b1;
+        end_lane  = lane[1:0];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      logic end_turn;
+      end_turn       = !frame_admit[lane] || (end_found && end_lane == lane[1:0]);
+      head_pop[lane] = 1'b0;
+      end_good[lane] = 1'b0;
+      end_bad[lane]  = 1'b0;
+      if (head_valid[lane]) begin
+        case (head_kind[lane])
+          RECV_HEADER: head_pop[lane] = decision_valid[lane] && (!decision_admit[lane] || grant[lane]);
+          RECV_WORD:   head_pop[lane] = !frame_admit[lane] || grant[lane];
+          RECV_END_GOOD: begin
+            head_pop[lane] = end_turn;
+            end_good[lane] = end_turn;
+          end
+          default: begin
+            head_pop[lane] = end_turn;
+            end_bad[lane]  = end_turn;
+          end
+        endcase
+      end
+    end
+  end
+
+  // Track the frame being written per lane
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_admit   <= 4'd0;
+      frame_ackable <= 4'd0;
+      frame_slot    <= '0;
+      frame_address <= '0;
+      frame_seq     <= '0;
+      priority_lane <= 2'd0;
+    end else begin
+      priority_lane <= priority_lane + 2'd1;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (flushing) begin
+          frame_admit[lane] <= 1'b0;
+        end else if (head_pop[lane] && head_kind[lane] == RECV_HEADER) begin
+          frame_admit[lane]   <= decision_admit[lane];
+          frame_ackable[lane] <= decision_ackable[lane];
+          frame_slot[lane]    <= decision_slot[lane];
+          frame_address[lane] <= decision_base[lane] + 11'd1;
+          frame_seq[lane]     <= decision_seq[lane];
+        end else if (grant[lane]) begin
+          frame_address[lane] <= frame_address[lane] + 11'd1;
+        end else if (head_pop[lane] && head_kind[lane][1]) begin
+          frame_admit[lane]   <= 1'b0;
+          frame_ackable[lane] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Read the cell at the delivery point, one word per cycle while egress has room
+  assign read_in_flight = {2'd0, read_valid[0]} + {2'd0, read_valid[1]} + {2'd0, read_valid[2]} + {2'd0, word_valid};
+  assign read_address   = read_base + {6'd0, read_word};
+  assign read_issue     = read_active && !bank_taken[read_address[1:0]] &&
+                          (egress_free > read_in_flight);
+  assign read_last      = read_issue && (read_word == 5'd16);
+
+  // Load the bank input registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_enable <= 4'd0;
+      bank_write  <= 4'd0;
+      bank_addr   <= '0;
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        bank_enable[bank] <= bank_owner[bank][2] || (read_issue && read_address[1:0] == bank[1:0]);
+        bank_write[bank]  <= bank_owner[bank][2];
+        if (bank_owner[bank][2]) begin
+          bank_addr[bank] <= request_address[bank_owner[bank][1:0]][10:2];
+        end else begin
+          bank_addr[bank] <= read_address[10:2];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (bank_owner[bank][2]) begin
+        bank_wdata[bank] <= head_data[bank_owner[bank][1:0]];
+      end
+    end
+  end
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    sram_sp_512x64 u_bank (
+      .clk    (clk),
+      .enable (bank_enable[bank]),
+      .write  (bank_write[bank]),
+      .addr   (bank_addr[bank]),
+      .wdata  (bank_wdata[bank]),
+      .rdata  (bank_rdata[bank])
+    );
+  end
+
+  // Follow each read to the capture register and pass payload words on
+  assign read_data = bank_rdata[read_bank[2]];
+  assign read_code = codes[4 * (read_index[2] - 5'd1) +: 4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 3'd0;
+      read_index <= '0;
+      read_bank  <= '0;
+      codes      <= 64'd0;
+      word_valid <= 1'b0;
+      word_data  <= 64'd0;
+      word_code  <= 4'd0;
+    end else begin
+      read_valid <= {read_valid[1:0], read_issue};
+      read_index <= {read_index[1:0], read_word};
+      read_bank  <= {read_bank[1:0], read_address[1:0]};
+      word_valid <= 1'b0;
+      if (read_valid[2]) begin
+        if (read_index[2] == 5'd0) begin
+          codes <= read_data;
+        end else begin
+          word_valid <= (read_code != 4'd0);
+          word_data  <= read_data;
+          word_code  <= read_code;
+        end
+      end
+    end
+  end
+
+  // Advance the delivery point after the last read of a cell
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_active    <= 1'b0;
+      read_word      <= 5'd0;
+      read_base      <= 11'd0;
+      delivery       <= 16'd0;
+      delivery_slot  <= 7'd0;
+      delivery_epoch <= 1'b0;
+      claimed        <= '0;
+      arrived        <= '0;
+      occupancy      <= 7'd0;
+      flushing       <= 1'b0;
+      flush_done     <= 1'b0;
+      cell_out       <= 1'b0;
+    end else begin
+      flush_done <= 1'b0;
+      cell_out   <= read_last;
+      if (flush_request && !flush_done) begin
+        flushing <= 1'b1;
+      end
+      if (flushing && !read_active) begin
+        flushing      <= 1'b0;
+        flush_done    <= 1'b1;
+        delivery      <= flush_seq;
+        delivery_slot <= 7'd0;
+        claimed       <= '0;
+        arrived       <= '0;
+        occupancy     <= 7'd0;
+      end else begin
+        logic [6:0] added;
+        logic [6:0] removed;
+        added   = 7'd0;
+        removed = 7'd0;
+        if (served_admit) begin
+          claimed[served_slot] <= 1'b1;
+          added = 7'd1;
+        end
+        if (end_found && end_good[end_lane]) begin
+          arrived[frame_slot[end_lane]] <= 1'b1;
+        end
+        if (end_found && end_bad[end_lane]) begin
+          claimed[frame_slot[end_lane]] <= 1'b0;
+          removed = removed + 7'd1;
+        end
+        if (read_last) begin
+          claimed[delivery_slot] <= 1'b0;
+          arrived[delivery_slot] <= 1'b0;
+          removed = removed + 7'd1;
+        end
+        occupancy <= occupancy + added - removed;
+        if (!read_active) begin
+          if (arrived[delivery_slot] && !flushing) begin
+            read_active <= 1'b1;
+            read_word   <= 5'd0;
+            read_base   <= {delivery_slot, 4'd0} + {4'd0, delivery_slot};
+          end
+        end else if (read_issue) begin
+          read_word <= read_word + 5'd1;
+          if (read_last) begin
+            read_active    <= 1'b0;
+            delivery       <= delivery + 16'd1;
+            delivery_slot  <= (delivery_slot == 7'(SLOTS - 1)) ? 7'd0 : delivery_slot + 7'd1;
+            delivery_epoch <= ~delivery_epoch;
+          end
+        end
+      end
+    end
+  end
+
+  // Keep the SACK block around the latest arrival, and grow it by one arrived neighbour per cycle
+  assign ack_event      = |(end_good & frame_ackable);
+  assign block_behind   = (block_start - delivery) >= 16'h8000;
+  assign block_below    = (block_start_slot == 7'd0) ? 7'(SLOTS - 1) : block_start_slot - 7'd1;
+  assign block_end_next = (block_end_slot == 7'(SLOTS - 1)) ? 7'd0 : block_end_slot + 7'd1;
+  assign block_room     = (block_start + {8'd0, block_count} - delivery) < 16'(SLOTS);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_start      <= 16'd0;
+      block_count      <= 8'd0;
+      block_start_slot <= 7'd0;
+      block_end_slot   <= 7'd0;
+    end else if (flushing) begin
+      block_start <= flush_seq;
+      block_count <= 8'd0;
+    end else begin
+      logic        found;
+      logic [15:0] arrival;
+      logic [6:0]  arrival_slot;
+      found        = 1'b0;
+      arrival      = 16'd0;
+      arrival_slot = 7'd0;
+      for (int lane = 3; lane >= 0; lane--) begin
+        if (end_good[lane] && frame_admit[lane]) begin
+          found        = 1'b1;
+          arrival      = frame_seq[lane];
+          arrival_slot = frame_slot[lane];
+        end
+      end
+      if (found) begin
+        if (block_count != 8'd0 && arrival == block_start + {8'd0, block_count}) begin
+          block_count    <= block_count + 8'd1;
+          block_end_slot <= block_end_next;
+        end else if (block_count != 8'd0 && arrival == block_start - 16'd1) begin
+          block_start      <= arrival;
+          block_start_slot <= arrival_slot;
+          block_count      <= block_count + 8'd1;
+        end else begin
+          block_start      <= arrival;
+          block_start_slot <= arrival_slot;
+          block_end_slot   <= (arrival_slot == 7'(SLOTS - 1)) ? 7'd0 : arrival_slot + 7'd1;
+          block_count      <= 8'd1;
+        end
+      end else if (block_count != 8'd0) begin
+        if (block_behind || (read_last && block_start == delivery)) begin
+          block_start      <= block_start + 16'd1;
+          block_start_slot <= (block_start_slot == 7'(SLOTS - 1)) ? 7'd0 : block_start_slot + 7'd1;
+          block_count      <= block_count - 8'd1;
+        end else if (block_start != delivery && arrived[block_below]) begin
+          block_start      <= block_start - 16'd1;
+          block_start_slot <= block_below;
+          block_count      <= block_count + 8'd1;
+        end else if (block_room && arrived[block_end_slot]) begin
+          block_count    <= block_count + 8'd1;
+          block_end_slot <= block_end_next;
+        end
+      end
+    end
+  end
+
+  // Make status frames due: acknowledgements on every usable link, changed flags on every enabled link.
+  // A new session announces the flags again, because the frames that carried them before were dropped.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      status_changed[lane] = (sent_busy[lane] != ack_busy) || (sent_up[lane] != recv_up);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_busy        <= 1'b0;
+      ack_due         <= 4'd0;
+      sent_busy       <= 4'd0;
+      sent_up         <= '0;
+      confirm_pending <= 4'd0;
+      confirm_repeats <= '0;
+      confirm_timer   <= 12'd0;
+      rotation        <= '0;
+      ack_link        <= '0;
+      ack_high        <= '0;
+      ack_map         <= '0;
+    end else begin
+      ack_busy      <= (occupancy > BUSY_LEVEL) || egress_stalled;
+      confirm_timer <= confirm_timer + 12'd1;
+      for (int lane = 0; lane < 4; lane++) begin
+        logic repeat_due;
+        repeat_due = confirm_pending[lane] && (confirm_timer == 12'hFFF) && (confirm_repeats[lane] != 2'd3);
+        if ((ack_event && usable[lane]) || (link_mask[lane] && (status_changed[lane] || repeat_due || announce))) begin
+          ack_due[lane] <= 1'b1;
+        end else if (ack_taken[lane]) begin
+          ack_due[lane] <= 1'b0;
+        end
+        if (ack_taken[lane]) begin
+          sent_busy[lane] <= ack_busy;
+          sent_up[lane]   <= recv_up;
+          rotation[lane]  <= rotation[lane] + 2'd1;
+        end
+        if (announce || (ack_taken[lane] && status_changed[lane])) begin
+          confirm_pending[lane] <= 1'b1;
+          confirm_repeats[lane] <= 2'd0;
+        end else if (sack_valid[lane]) begin
+          confirm_pending[lane] <= 1'b0;
+        end else if (repeat_due) begin
+          confirm_repeats[lane] <= confirm_repeats[lane] + 2'd1;
+        end
+        ack_link[lane] <= rotation[lane];
+        ack_high[lane] <= recv_mark_high[rotation[lane]];
+        ack_map[lane]  <= recv_mark_map[rotation[lane]];
+      end
+    end
+  end
+
+  assign ack_cum   = delivery;
+  assign ack_start = block_start;
+  assign ack_count = block_count;
+  assign empty     = (occupancy == 7'd0) && !read_active && (read_valid == 3'd0) &&
+                     (queue_count == '0) && (frame_admit == 4'd0);
+
+endmodule
