@@ -25,8 +25,14 @@
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "rx_rst_n", "active": "low", "sync": false}],
-  "bench": {"top": "mte_lane_tb", "files": ["tb/mte_lane_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
-            "plusargs": ["+test=latency"]},
+  "bench": {"top": "mte_lane_tb", "files": ["tb/mte_lane_tb_pkg.sv", "tb/mte_lane_tb.sv"], "inc": [],
+            "data": ["tests/cases"], "seconds": 40, "timescale": "1ns/1ps",
+            "plusargs": ["+test=latency", "+test=latency +rx_period_ns=8.0008 +seed=2",
+                         "+test=latency +rx_period_ns=7.9992 +seed=3", "+test=crc_framing",
+                         "+test=crc_framing +rx_period_ns=8.0008 +seed=7", "+test=tx",
+                         "+test=tx +seed=4", "+test=estimate", "+test=rx_reset",
+                         "+test=rx_reset +rx_period_ns=7.9992 +seed=5", "+test=reset",
+                         "+test=reset +rx_period_ns=8.0008 +seed=6"]},
   "spec": "doc/spec.rst",
   "model": "model/mte_ref.py",
   "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],

@@ -1,0 +1,59 @@
+# Top-level testbench
+
+BENCH_TOP_DIR = build/tb_top
+BENCH_TOP_TIMEOUT ?= 300
+BENCH_TOP_PERIOD = 8.51
+BENCH_TOP_JOBS ?= 2
+
+# Design and bench sources, as the design description lists them
+design_field = $(shell $(PYTHON) -c 'import json; d = json.load(open("designs/wexford_mte.json")); print(" ".join($(1)))')
+BENCH_TOP_RTL = $(call design_field,d["files"])
+BENCH_TOP_FILES = $(call design_field,d["bench"]["files"])
+BENCH_TOP_MODULE = $(call design_field,[d["bench"]["top"]])
+
+# One word per run: its plusargs joined by commas
+BENCH_TOP_RUNS ?= $(call design_field,[a.replace(" ", ",") for a in d["bench"]["plusargs"]])
+
+# Kit models for the cells and SRAMs inside the wrappers, read in place
+KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_TOP_KIT = $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+.PHONY: bench-top bench-top-build
+
+# Build the bench with Verilator
+bench-top-build:
+	mkdir -p $(BENCH_TOP_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	  --top-module $(BENCH_TOP_MODULE) -j $(BENCH_TOP_JOBS) -Itb \
+	  -Mdir $(BENCH_TOP_DIR)/obj -o sim \
+	  $(BENCH_TOP_KIT) $(BENCH_TOP_RTL) $(BENCH_TOP_FILES) > $(BENCH_TOP_DIR)/build.log 2>&1 \
+	  || { tail -40 $(BENCH_TOP_DIR)/build.log; exit 1; }
+
+# Run every run under a time-out, print each verdict and the total wall time
+bench-top: bench-top-build
+	@failed=0; start=$$(date +%s%N); \
+	for run in $(BENCH_TOP_RUNS); do \
+	  name=$$(echo $$run | tr -d '+' | tr ',' '_'); \
+	  log=$(BENCH_TOP_DIR)/$$name.log; \
+	  run_start=$$(date +%s%N); \
+	  timeout $(BENCH_TOP_TIMEOUT) $(BENCH_TOP_DIR)/obj/sim $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_TOP_PERIOD) > $$log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(awk "BEGIN { print ($$(date +%s%N) - $$run_start) / 1e9 }"); \
+	  last=$$(grep -v "^- " $$log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" $$log; then \
+	    printf "bench-top: %-40s pass  %6.2f s\n" $$run $$seconds; \
+	  else \
+	    printf "bench-top: %-40s FAIL  %6.2f s (exit %s)\n" $$run $$seconds $$status; \
+	    grep -m 5 "MISS\|%Error" $$log; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	  grep "^FIGURE" $$log || true; \
+	done; \
+	printf "bench-top: %d runs, %d failed, %.1f s in all\n" $(words $(BENCH_TOP_RUNS)) $$failed \
+	  $$(awk "BEGIN { print ($$(date +%s%N) - $$start) / 1e9 }"); \
+	test $$failed -eq 0
