@@ -3,7 +3,7 @@
 module lane_elastic_buffer
   import lane_pkg::*;
 #(
-  parameter int EB_DEPTH = 16
+  parameter int EB_DEPTH = 8
 ) (
   // Receive clock side
   input  logic                  write_clk,

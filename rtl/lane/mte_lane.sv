@@ -1,7 +1,7 @@
 // Lane partition
 
 module mte_lane #(
-  parameter int EB_DEPTH = 16
+  parameter int EB_DEPTH = 8
 ) (
   // SerDes receive
   input  logic        rx_clk,
