@@ -98,6 +98,8 @@ module lane_rx_core
   logic [7:0]    candidate_map;
   logic [7:0]    candidate_high_q;
   logic [7:0]    candidate_map_q;
+  logic          marks_started;
+  logic [5:0]    marks_session;
 
   assign entry_kind  = entry[ENTRY_BITS-1:64];
   assign entry_data  = entry[63:0];
@@ -259,7 +261,10 @@ module lane_rx_core
   always_comb begin
     candidate_high = recv_mark_high;
     candidate_map  = recv_mark_map;
-    if ((mark_distance != 8'd0) && !mark_distance[7]) begin
+    if (!marks_started || (recv_session != marks_session)) begin
+      candidate_high = frame_lseq;
+      candidate_map  = 8'hFF;
+    end else if ((mark_distance != 8'd0) && !mark_distance[7]) begin
       candidate_high = frame_lseq;
       candidate_map  = (mark_distance > 8'd8) ? 8'd0 : 8'(mark_extended << (mark_distance - 8'd1));
     end else if (mark_behind < 8'd8) begin
@@ -280,6 +285,17 @@ module lane_rx_core
     end else if (end_good && (recv_type == TYPE_DATA)) begin
       recv_mark_high <= candidate_high_q;
       recv_mark_map  <= candidate_map_q;
+    end
+  end
+
+  // Restart the marks at the first data frame of another session
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marks_started <= 1'b0;
+      marks_session <= '0;
+    end else if (end_good && (recv_type == TYPE_DATA)) begin
+      marks_started <= 1'b1;
+      marks_session <= recv_session;
     end
   end
 
