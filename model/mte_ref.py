@@ -276,8 +276,15 @@ class LinkMarks:
     def __init__(self):
         self.high = 0xFF
         self.map = 0xFF
+        self.session = None
 
-    def receive(self, lseq):
+    def receive(self, lseq, session=None):
+        # Restart at the first data frame after reset or of a new session
+        if session is not None and session != self.session:
+            self.session = session
+            self.high = lseq
+            self.map = 0xFF
+            return
         ahead = (lseq - self.high) % LSEQ_MODULUS
         if ahead == 0:
             return
@@ -366,7 +373,7 @@ class FrameReceiver:
         self.recv.append(RecvBeat(RECV_END_GOOD))
         self.good_frames += 1
         if header.type == TYPE_DATA:
-            self.marks.receive(header.link_seq)
+            self.marks.receive(header.link_seq, header.session)
         self.sacks.append(SackRecord(
             type=header.type, session=header.session, seq=header.seq, lseq=header.link_seq,
             link=header.mark_link, high=header.mark_high, map=header.mark_map, cum=header.cum_ack,

@@ -499,3 +499,13 @@ def test_command_line(capsys):
     output = capsys.readouterr().out
     assert "cell seq     0 codes a000000000000000" in output
     assert "egress beats 11" in output
+
+
+def test_marks_restart_at_new_session():
+    marks = ref.LinkMarks()
+    marks.receive(0x40, 5)
+    assert (marks.high, marks.map) == (0x40, 0xFF)
+    marks.receive(0x42, 5)
+    assert (marks.high, marks.map) == (0x42, 0xFD)
+    marks.receive(0x10, 6)
+    assert (marks.high, marks.map) == (0x10, 0xFF)
