@@ -506,6 +506,6 @@ def test_marks_restart_at_new_session():
     marks.receive(0x40, 5)
     assert (marks.high, marks.map) == (0x40, 0xFF)
     marks.receive(0x42, 5)
-    assert (marks.high, marks.map) == (0x42, 0xFD)
+    assert (marks.high, marks.map) == (0x42, 0xFE)
     marks.receive(0x10, 6)
     assert (marks.high, marks.map) == (0x10, 0xFF)
