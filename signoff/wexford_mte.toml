@@ -12,6 +12,12 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+[[macro]]
+name = "mte_lane"
+lef = "build/mte_lane/views/mte_lane.lef"
+gds = "build/mte_lane/final.gds"
+lib = { slow = "build/mte_lane/views/mte_lane_slow.lib", fast = "build/mte_lane/views/mte_lane_fast.lib", typical = "build/mte_lane/views/mte_lane_typ.lib" }
+
 [[mode]]
 name = "func"
 sdc = ["flow/wexford_mte/func.sdc"]

@@ -1,0 +1,19 @@
+# Lane views for the top: LEF and one corner's Liberty
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(WEXFORD_DATABASE)
+read_sdc flow/mte_lane/view.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# Write the views from this session's one corner, so that each keeps its own delays
+set corner $::env(CORNERS)
+set views $::env(WEXFORD_VIEWS)
+file mkdir $views
+puts "abstract: writing the $corner view"
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -scene $corner -library_name mte_lane_$corner $views/mte_lane_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/mte_lane.lef
+}

@@ -1,0 +1,3 @@
+# Connect supplies of cells added since the grid
+
+global_connect

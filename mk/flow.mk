@@ -1,0 +1,98 @@
+# Physical flow of the lane and the top through ORFS
+
+FLOW_THREADS ?= 4
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_THREADS)
+KEY = flow/lib/key.sh
+
+.PHONY: lane-synth lane-floorplan lane-place lane-ci lane-abstract top-synth top-floorplan top-place flow-pictures flow-clean
+.PHONY: FORCE
+FORCE:
+
+# SRAM views copied for the flow
+SRAM_LIBS = $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_*.lib) \
+  $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_*.lib)
+
+# Inputs of each stage, by level
+rtl_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+SYNTH_INPUTS = designs/$(1).json $(call rtl_files,$(1)) flow/lib/synth.tcl flow/$(1)/setup.tcl
+FLOORPLAN_INPUTS = flow/lib/size.tcl flow/$(1)/config.mk flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl $(wildcard flow/$(1)/*.sdc) \
+  flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/scan_swap.tcl flow/lib/tracks.tcl flow/lib/route_layers.tcl flow/lib/route_capacity.tcl flow/lib/macros_fixed.tcl
+PLACE_INPUTS = flow/lib/scan_stitch.tcl flow/lib/place_repair.tcl flow/lib/supplies.tcl flow/lib/report.tcl flow/lib/checks.tcl
+
+# Stage rules of one level: $(1) level, $(2) extra floorplan keys, $(3) extra floorplan files
+define level_rules
+$(1)_RESULTS = build/$(1)/orfs/results/ihp-sg13g2/$(1)/base
+$(1)_ORFS = $$(ORFS) DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=build/$(1)/orfs WEXFORD_BUILD=build/$(1)
+
+build/$(1)/keys/synth.key: FORCE
+	@$$(KEY) $$@ $$(call SYNTH_INPUTS,$(1))
+
+build/$(1)/synth.v: build/$(1)/keys/synth.key
+	@echo "flow: synthesizing $(1)"
+	@mkdir -p build/$(1)
+	LEVEL=$(1) BUILD_DIR=build/$(1) PLATFORM_DIR=$$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  yosys -c flow/lib/synth.tcl > build/$(1)/synth.log 2>&1 || (tail -20 build/$(1)/synth.log; exit 1)
+	@grep -A3 "Chip area" build/$(1)/synth_stat.txt
+
+build/$(1)/keys/floorplan.key: build/$(1)/keys/synth.key FORCE
+	@$$(KEY) $$@ build/$(1)/keys/synth.key $$(call FLOORPLAN_INPUTS,$(1)) $(2)
+
+build/$(1)/floorplan.odb: build/$(1)/keys/floorplan.key build/$(1)/synth.v $(3)
+	@echo "flow: floorplan of $(1)"
+	PLATFORM_DIR=$$(FLOW_HOME)/platforms/ihp-sg13g2 tclsh flow/lib/size.tcl $(1) build/$(1)
+	rm -rf build/$(1)/orfs
+	mkdir -p $$($(1)_RESULTS) build/$(1)/views
+	for lib in $$(SRAM_LIBS); do sed -e 's/"6.4e-14"/0.064/' $$$$lib > build/$(1)/views/$$$$(basename $$$$lib); done
+	cp build/$(1)/synth.v $$($(1)_RESULTS)/1_2_yosys.v
+	cp flow/$(1)/flow.sdc $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$($(1)_ORFS) do-1_synth
+	cp flow/$(1)/flow.sdc $$($(1)_RESULTS)/1_synth.sdc
+	$$($(1)_ORFS) do-floorplan
+	cp $$($(1)_RESULTS)/2_floorplan.odb $$@
+
+build/$(1)/keys/place.key: build/$(1)/keys/floorplan.key FORCE
+	@$$(KEY) $$@ build/$(1)/keys/floorplan.key $$(PLACE_INPUTS)
+
+build/$(1)/placed.odb: build/$(1)/keys/place.key build/$(1)/floorplan.odb
+	@echo "flow: placement of $(1)"
+	$$($(1)_ORFS) do-place
+	$$($(1)_ORFS) WEXFORD_STAGE=3_place WEXFORD_REPORT=build/$(1)/place_report.txt run RUN_SCRIPT=flow/lib/report.tcl
+	@echo "flow: checking $(1) in func and shift"
+	$$($(1)_ORFS) WEXFORD_DATABASE=$$($(1)_RESULTS)/3_place.odb WEXFORD_MODE=func run RUN_SCRIPT=flow/lib/checks.tcl \
+	  > build/$(1)/check_func.log 2>&1 || (grep "check:" build/$(1)/check_func.log; exit 1)
+	$$($(1)_ORFS) WEXFORD_DATABASE=$$($(1)_RESULTS)/3_place.odb WEXFORD_MODE=shift run RUN_SCRIPT=flow/lib/checks.tcl \
+	  > build/$(1)/check_shift.log 2>&1 || (grep "check:" build/$(1)/check_shift.log; exit 1)
+	cp $$($(1)_RESULTS)/3_place.odb $$@
+
+build/$(1)/placed.png: build/$(1)/placed.odb flow/lib/picture.tcl flow/lib/picture.py
+	WEXFORD_DATABASE=$$< WEXFORD_BOXES=build/$(1)/placed.boxes openroad -no_init -exit flow/lib/picture.tcl > /dev/null
+	$$(PYTHON) flow/lib/picture.py build/$(1)/placed.boxes $$@ 800
+endef
+
+$(eval $(call level_rules,mte_lane,))
+
+# Lane views for the top, one corner a session
+build/mte_lane/keys/abstract.key: build/mte_lane/keys/place.key FORCE
+	@$(KEY) $@ build/mte_lane/keys/place.key flow/lib/abstract.tcl flow/mte_lane/view.sdc
+
+build/mte_lane/views/mte_lane.lef: build/mte_lane/keys/abstract.key build/mte_lane/placed.odb
+	@echo "flow: lane views"
+	for corner in slow fast typ; do \
+	  $(mte_lane_ORFS) CORNERS=$$corner WEXFORD_DATABASE=build/mte_lane/placed.odb WEXFORD_VIEWS=build/mte_lane/views \
+	    run RUN_SCRIPT=flow/lib/abstract.tcl > build/mte_lane/abstract_$$corner.log 2>&1 || (tail -5 build/mte_lane/abstract_$$corner.log; exit 1); \
+	done
+
+lane-abstract: build/mte_lane/views/mte_lane.lef
+$(eval $(call level_rules,wexford_mte,build/mte_lane/keys/abstract.key,build/mte_lane/views/mte_lane.lef))
+
+lane-synth: build/mte_lane/synth.v
+lane-floorplan: build/mte_lane/floorplan.odb
+lane-place: build/mte_lane/placed.odb
+lane-ci: build/mte_lane/placed.odb
+top-synth: build/wexford_mte/synth.v
+top-floorplan: build/wexford_mte/floorplan.odb
+top-place: build/wexford_mte/placed.odb
+flow-pictures: build/mte_lane/placed.png build/wexford_mte/placed.png
+
+flow-clean:
+	rm -rf build/mte_lane build/wexford_mte
