@@ -25,3 +25,11 @@ sdc = ["flow/wexford_mte/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/wexford_mte/shift.sdc"]
+
+# Directed runs for the six second-review cases
+[[extra_bench]]
+top = "wexford_mte_review_tb"
+files = ["tb/wexford_mte_clock.sv", "tb/wexford_mte_link.sv", "tb/wexford_mte_axis_source.sv",
+         "tb/wexford_mte_axis_sink.sv", "tb/wexford_mte_scoreboard.sv", "tb/wexford_mte_ahb_master.sv",
+         "tb/wexford_mte_review_tap.sv", "tb/wexford_mte_review_tb.sv"]
+plusargs = ["+test=sr1", "+test=sr2", "+test=sr3", "+test=sr4", "+test=sr5", "+test=sr6"]
