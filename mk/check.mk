@@ -1,7 +1,7 @@
 # Checks that CI runs
 
 OPENROAD_PYTHON = openroad -python -exit
-CHECK_STEPS ?= check-lock check-model-tests check-lane-function check-top-function \
+CHECK_STEPS ?= check-lock check-model-tests check-lane-function check-top-function check-review-bench \
   check-lane-place check-lane-floorplan check-floorplan-fault check-lane-early check-top-early
 
 .PHONY: check $(CHECK_STEPS)
@@ -31,6 +31,10 @@ check-top-function:
 	$(SIGNOFF) run signoff/wexford_mte.toml --only $(FUNCTION_CHECKS) --out build/ci/top_function -j $(THREADS)
 
 FUNCTION_CHECKS ?= lock,design,bench
+
+# Directed runs of the second-review cases
+check-review-bench:
+	$(MAKE) --no-print-directory bench-review
 
 # The lane's flow through placement, with its own checks
 check-lane-place: build/mte_lane/placed.odb
