@@ -2258,6 +2258,24 @@ module mte_lane_tb;
     release_all(2);
     drain_tx("after outcomes as frames start");
 
+    // Send a second outcome for a slot whose read-back is still pending
+    note("outcomes for slots being read back");
+    resend_stall_percent = 70;
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 8; round++) begin
+      send_cells(2, seq);
+      drain_tx("before a second outcome");
+      held_back = next_lseq - 8'd1;
+      outcome_request(8'(held_back), LOST_MOVE);
+      outcome_request(8'(held_back), 2'($urandom_range(0, 2)));
+      wait_cycles($urandom_range(2, 12));
+      outcome_request(8'(held_back), 2'($urandom_range(0, 2)));
+      drain_tx("second outcome during a read-back");
+      release_all(2);
+      drain_tx("after a second outcome");
+    end
+    resend_stall_percent = 30;
+
     // Send outcomes for link sequences that hold no slot
     note("outcomes for link sequences that hold no slot");
     /*verilator unroll_disable*/
