@@ -24,6 +24,7 @@
     "rtl/top/mte_spray.sv",
     "rtl/top/mte_seq_table.sv",
     "rtl/top/mte_loss_detect.sv",
+    "rtl/top/mte_readback_buffer.sv",
     "rtl/top/mte_resend.sv",
     "rtl/top/mte_reorder.sv",
     "rtl/top/mte_egress.sv",

@@ -31,6 +31,7 @@ module mte_ahb_regs (
   input  logic             event_link_up,
   input  logic             event_timeout,
   input  logic             event_restart,
+  input  logic             session_advance,
   input  logic [3:0]       lane_tx_frame,
   input  logic [3:0]       lane_rx_frame,
   input  logic [3:0]       lane_rx_error,
@@ -103,6 +104,8 @@ module mte_ahb_regs (
   logic                cfg_pending;
   logic                cfg_ack_sync;
   logic [CFG_BITS-1:0] cfg_transfer;
+  logic                session_request_sync;
+  logic                session_ack;
 
   // Core side state
   logic                core_snap_request;
@@ -111,6 +114,10 @@ module mte_ahb_regs (
   logic [31:0]         core_word;
   logic                core_cfg_request;
   logic                core_cfg_ack;
+  logic                core_session_dirty;
+  logic                core_session_request;
+  logic                core_session_ack;
+  logic [5:0]          core_snapshot_session;
   logic [3:0][15:0]    tx_frames;
   logic [3:0][15:0]    rx_frames;
   logic [3:0][15:0]    rx_errors;
@@ -309,6 +316,13 @@ module mte_ahb_regs (
     .q     (cfg_ack_sync)
   );
 
+  sync_bit u_session_request_sync (
+    .clk   (hclk),
+    .rst_n (hrst_n),
+    .d     (core_session_request),
+    .q     (session_request_sync)
+  );
+
   assign core_in_reset = ~core_running;
 
   // Collect interrupt events, a new event beating a clear in the same cycle
@@ -383,6 +397,20 @@ module mte_ahb_regs (
           cfg_pending <= 1'b1;
         end
       end
+
+      // Follow a session that the core has started on its own
+      if (session_request_sync && !session_ack && !session_new && core_snapshot_session != 6'd0) begin
+        session <= core_snapshot_session;
+      end
+    end
+  end
+
+  // Acknowledge the core's session reports
+  always_ff @(posedge hclk or negedge hrst_n) begin
+    if (!hrst_n) begin
+      session_ack <= 1'b0;
+    end else begin
+      session_ack <= session_request_sync;
     end
   end
 
@@ -404,6 +432,33 @@ module mte_ahb_regs (
     .q     (core_cfg_request)
   );
 
+  // Report a session that the core starts on its own to hclk, with the value held during the handshake
+  sync_bit u_session_ack_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (session_ack),
+    .q     (core_session_ack)
+  );
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_session_dirty    <= 1'b0;
+      core_session_request  <= 1'b0;
+      core_snapshot_session <= 6'd0;
+    end else begin
+      if (session_advance) begin
+        core_session_dirty <= 1'b1;
+      end else if (!core_session_request && !core_session_ack && core_session_dirty) begin
+        core_session_dirty    <= 1'b0;
+        core_session_request  <= 1'b1;
+        core_snapshot_session <= cfg_session;
+      end
+      if (core_session_request && core_session_ack) begin
+        core_session_request <= 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_cfg_ack  <= 1'b0;
@@ -415,20 +470,27 @@ module mte_ahb_regs (
       cfg_rto_min   <= 16'd64;
       cfg_gate_idle <= 8'd64;
       cfg_session   <= 6'd0;
-    end else if (core_cfg_request && !core_cfg_ack) begin
-      core_cfg_ack  <= 1'b1;
-      cfg_loaded    <= 1'b1;
-      cfg_enable    <= cfg_transfer[0];
-      cfg_link_mask <= cfg_transfer[4:1];
-      cfg_idle_gap  <= cfg_transfer[16:5];
-      cfg_holdoff   <= cfg_transfer[32:17];
-      cfg_rto_min   <= cfg_transfer[48:33];
-      cfg_gate_idle <= cfg_transfer[56:49];
-      if (!cfg_loaded) begin
-        cfg_session <= cfg_transfer[62:57];
+    end else begin
+      if (core_cfg_request && !core_cfg_ack) begin
+        core_cfg_ack  <= 1'b1;
+        cfg_loaded    <= 1'b1;
+        cfg_enable    <= cfg_transfer[0];
+        cfg_link_mask <= cfg_transfer[4:1];
+        cfg_idle_gap  <= cfg_transfer[16:5];
+        cfg_holdoff   <= cfg_transfer[32:17];
+        cfg_rto_min   <= cfg_transfer[48:33];
+        cfg_gate_idle <= cfg_transfer[56:49];
+        if (!cfg_loaded) begin
+          cfg_session <= cfg_transfer[62:57];
+        end
+      end else if (!core_cfg_request && core_cfg_ack) begin
+        core_cfg_ack <= 1'b0;
       end
-    end else if (!core_cfg_request && core_cfg_ack) begin
-      core_cfg_ack <= 1'b0;
+
+      // Start a new session of its own when answering a new peer while established
+      if (session_advance) begin
+        cfg_session <= (cfg_session == 6'd63) ? 6'd1 : cfg_session + 6'd1;
+      end
     end
   end
 

@@ -29,6 +29,7 @@ module mte_loss_detect (
   output logic [3:0][7:0] lost_lseq,
   output logic [3:0][1:0] lost_kind,
 
+  output logic [3:0]      next_held,
   output logic            loss_event,
   output logic            timeout_event,
   output logic            idle
@@ -56,23 +57,24 @@ module mte_loss_detect (
   logic [3:0][5:0]  pick_position;
   logic [3:0][1:0]  pick_kind;
 
-  logic [3:0]       qualified;
-  logic [3:0]       behind;
-  logic [3:0]       beaten;
-  logic [3:0]       keep;
-  logic [3:0][63:0] hot;
-  logic [3:0][63:0] missing;
-  logic [3:0][3:0]  select;
-  logic [3:0]       any_select;
-  logic [3:0][63:0] lost;
-  logic [3:0][63:0] pending_base;
-  logic [3:0][7:0]  new_mark;
+  logic [3:0]        qualified;
+  logic [3:0]        beaten;
+  logic [3:0][3:0]   winner;
+  logic [3:0]        any_winner;
+  logic [3:0][7:0]   new_mark;
+  logic [3:0][63:0]  hole;
+  logic [3:0][63:0]  lane_below;
+  logic [3:0][63:0]  window_below;
+  logic [3:0][3:0]   upper_same;
+  logic [3:0][3:0]   upper_before;
+  logic [3:0][3:0]   upper_after;
+  logic [3:0][63:0]  lost;
 
   logic [63:0]      event_bit;
-  logic [7:0]       event_distance;
-  logic             event_in_window;
-  logic             event_outstanding;
-  logic             event_pending;
+  logic [3:0][7:0]  event_distance;
+  logic [3:0]       event_in_window;
+  logic [3:0]       event_outstanding;
+  logic [3:0]       event_pending;
   logic [3:0]       event_here;
   logic [3:0]       start_set;
   logic [3:0]       start_lost;
@@ -81,6 +83,7 @@ module mte_loss_detect (
   logic [3:0]       timeout_hit;
   logic [3:0]       release_now;
   logic [3:0][1:0]  release_kind;
+  logic [3:0][63:0] cleared;
   logic [3:0]       link_down;
   logic [3:0]       pick_take;
   logic [3:0]       pick_load;
@@ -89,6 +92,7 @@ module mte_loss_detect (
   logic [3:0][5:0]  loss_first;
   logic [3:0][5:0]  pick_delta;
   logic [3:0][7:0]  pick_lseq;
+  logic [3:0][63:0] pending_base;
 
   // Find the lowest set bit of eight
   function automatic logic [2:0] first_of_eight(input logic [7:0] vector);
@@ -115,87 +119,123 @@ module mte_loss_detect (
     return {|group_any, group, first_of_eight(members)};
   endfunction
 
-  // Qualify each lane's mark by session
+  // Test whether value lies behind reference, modulo 256
+  function automatic logic is_behind(input logic [7:0] reference, input logic [7:0] value);
+    logic [7:0] difference;
+    difference = value - reference;
+    return difference[7];
+  endfunction
+
+  // Qualify each lane's mark, none in the cycle in which a session is established
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      qualified[lane] = sack_valid[lane] && rx_enable && !sack_type[lane][1] && (sack_session[lane] == peer_session);
+      qualified[lane] = sack_valid[lane] && rx_enable && !sack_type[lane][1] && (sack_session[lane] == peer_session) &&
+                        !marks_clear;
     end
   end
 
-  // Drop marks that another mark or the link's own mark is ahead of. Every lane is compared with every
-  // link's mark in parallel and the result is selected by link afterwards, to keep the loop shallow.
+  // Compare the lanes' high marks pairwise, so that only the highest mark of a link wins
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      logic [3:0] behind_link;
-      for (int link = 0; link < 4; link++) begin
-        logic [7:0] to_mark;
-        to_mark           = sack_high[lane] - mark[link];
-        behind_link[link] = mark_valid[link] && (to_mark >= 8'h80);
-      end
-      behind[lane] = behind_link[sack_link[lane]];
       beaten[lane] = 1'b0;
       for (int other = 0; other < 4; other++) begin
-        logic [7:0] to_other;
-        to_other = sack_high[lane] - sack_high[other];
-        if (other != lane && qualified[other] && sack_link[other] == sack_link[lane] && to_other >= 8'h80) begin
+        if (other != lane && qualified[other] && sack_link[other] == sack_link[lane] &&
+            is_behind(sack_high[other], sack_high[lane])) begin
           beaten[lane] = 1'b1;
         end
       end
-      keep[lane] = qualified[lane] && !behind[lane] && !beaten[lane];
     end
   end
 
-  // Expand each mark into the positions it reports missing, in parallel with the merge
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      for (int position = 0; position < 64; position++) begin
-        hot[lane][position] = (sack_high[lane][5:0] == position[5:0]);
-      end
-      for (int position = 0; position < 64; position++) begin
-        missing[lane][position] = 1'b0;
-        for (int k = 0; k < 8; k++) begin
-          if (!sack_map[lane][k] && hot[lane][(position + 1 + k) % 64]) begin
-            missing[lane][position] = 1'b1;
-          end
-        end
-      end
-    end
-  end
-
-  // Merge the kept marks per link, equal marks by their maps. A position is lost when a kept mark
-  // reports it missing and every other kept mark of the link agrees. The sum of products keeps the
-  // selects, which arrive last, one AND and one OR away from the pending bitmap.
+  // Compare every lane's high mark with every link's mark in parallel
   always_comb begin
     for (int link = 0; link < 4; link++) begin
       new_mark[link] = 8'd0;
       for (int lane = 0; lane < 4; lane++) begin
-        select[link][lane] = keep[lane] && (sack_link[lane] == link[1:0]);
-        if (select[link][lane]) begin
-          new_mark[link] = new_mark[link] | sack_high[lane];
-        end
+        winner[link][lane] = qualified[lane] && !beaten[lane] && (sack_link[lane] == link[1:0]) &&
+                             (!mark_valid[link] || !is_behind(mark[link], sack_high[lane]));
+        new_mark[link]     = new_mark[link] | (winner[link][lane] ? sack_high[lane] : 8'd0);
       end
-      any_select[link] = |select[link];
-      lost[link]       = 64'd0;
-      for (int lane = 0; lane < 4; lane++) begin
-        logic [63:0] agreed;
-        agreed = missing[lane] & {64{select[link][lane]}};
-        for (int other = 0; other < 4; other++) begin
-          if (other != lane) begin
-            agreed = agreed & (missing[other] | {64{!select[link][other]}});
-          end
-        end
-        lost[link] = lost[link] | agreed;
-      end
-      lost[link] = lost[link] & outstanding[link] & {64{!drop_mode[link]}};
+      any_winner[link] = |winner[link];
     end
   end
 
-  // Decode the entry outcome; a link sequence counts only inside the link's last 64
-  assign event_bit       = 64'd1 << event_lseq[5:0];
-  assign event_outstanding = outstanding[event_link][event_lseq[5:0]];
-  assign event_pending     = loss_pending[event_link][event_lseq[5:0]];
-  assign event_distance  = tx_next[event_link] - event_lseq;
-  assign event_in_window = (event_distance != 8'd0) && (event_distance <= 8'd64);
+  // Rotate each lane's missing map bits to their bitmap positions. Bit k stands for the link sequence
+  // high-1-k, which lands on position high[5:0]-1-k.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [63:0] stage;
+      stage = {~sack_map[lane][0], ~sack_map[lane][1], ~sack_map[lane][2], ~sack_map[lane][3],
+               ~sack_map[lane][4], ~sack_map[lane][5], ~sack_map[lane][6], ~sack_map[lane][7], 56'd0};
+      for (int level = 0; level < 6; level++) begin
+        if (sack_high[lane][level]) begin
+          stage = (stage << (1 << level)) | (stage >> (64 - (1 << level)));
+        end
+      end
+      hole[lane] = stage;
+    end
+  end
+
+  // Compare the upper two bits of the link sequence that each position holds. For a lane's mark, a
+  // position below high[5:0] belongs to the mark's own upper bits and the rest to the ones before.
+  // For a link, the same rule with the next link sequence names the only link sequences that can be
+  // outstanding, so a mark whose position lies outside the link's last 64 marks nothing.
+  always_comb begin
+    for (int position = 0; position < 64; position++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_below[lane][position] = position[5:0] < sack_high[lane][5:0];
+      end
+      for (int link = 0; link < 4; link++) begin
+        window_below[link][position] = position[5:0] < tx_next[link][5:0];
+      end
+    end
+    for (int link = 0; link < 4; link++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        upper_same[link][lane]   = sack_high[lane][7:6] == tx_next[link][7:6];
+        upper_before[link][lane] = sack_high[lane][7:6] == tx_next[link][7:6] - 2'd1;
+        upper_after[link][lane]  = sack_high[lane][7:6] == tx_next[link][7:6] + 2'd1;
+      end
+    end
+  end
+
+  // Mark a position lost when every winning map of its link misses it, it lies in the link's last 64
+  // and it is still outstanding after this edge's release
+  always_comb begin
+    for (int link = 0; link < 4; link++) begin
+      for (int position = 0; position < 64; position++) begin
+        logic kept;
+        kept = 1'b0;
+        for (int lane = 0; lane < 4; lane++) begin
+          logic reach;
+          if (lane_below[lane][position] == window_below[link][position]) begin
+            reach = upper_same[link][lane];
+          end else if (lane_below[lane][position]) begin
+            reach = upper_before[link][lane];
+          end else begin
+            reach = upper_after[link][lane];
+          end
+          if (winner[link][lane] && !(hole[lane][position] && reach)) begin
+            kept = 1'b1;
+          end
+        end
+        lost[link][position] = any_winner[link] && !kept && outstanding[link][position] &&
+                               !cleared[link][position] && !drop_mode[link];
+      end
+    end
+  end
+
+  // Decode the entry outcome for every link in parallel; a link sequence counts only inside the link's
+  // last 64
+  assign event_bit = 64'd1 << event_lseq[5:0];
+
+  always_comb begin
+    for (int link = 0; link < 4; link++) begin
+      event_outstanding[link] = outstanding[link][event_lseq[5:0]];
+      event_pending[link]     = loss_pending[link][event_lseq[5:0]];
+      event_distance[link]    = tx_next[link] - event_lseq;
+      event_in_window[link]   = (event_distance[link] != 8'd0) && (event_distance[link] <= 8'd64);
+    end
+  end
 
   always_comb begin
     for (int link = 0; link < 4; link++) begin
@@ -204,30 +244,31 @@ module mte_loss_detect (
       starting           = event_here[link] && (event_kind == EVENT_START);
       start_set[link]    = starting && (usable[link] || drop_mode[link]);
       start_lost[link]   = starting && !usable[link] && !drop_mode[link];
-      ack_release[link]  = event_here[link] && (event_kind == EVENT_ACK) && event_in_window && event_outstanding;
-      ack_cancel[link]   = event_here[link] && (event_kind == EVENT_ACK) && event_in_window && event_pending;
-      timeout_hit[link]  = event_here[link] && (event_kind == EVENT_TIMEOUT) && event_in_window && !drop_mode[link] &&
-                           event_outstanding;
+      ack_release[link]  = event_here[link] && (event_kind == EVENT_ACK) && event_in_window[link] &&
+                           event_outstanding[link];
+      ack_cancel[link]   = event_here[link] && (event_kind == EVENT_ACK) && event_in_window[link] &&
+                           event_pending[link];
+      timeout_hit[link]  = event_here[link] && (event_kind == EVENT_TIMEOUT) && event_in_window[link] &&
+                           !drop_mode[link] && event_outstanding[link];
       release_now[link]  = ack_release[link] || ack_cancel[link] ||
                            (event_here[link] && (event_kind == EVENT_RELEASE || event_kind == EVENT_DROP));
       release_kind[link] = (event_kind == EVENT_DROP) ? KIND_DROPPED : KIND_ACKED;
+      cleared[link]      = (ack_release[link] || timeout_hit[link]) ? event_bit : 64'd0;
       link_down[link]    = usable_q[link] && !usable[link] && !drop_mode[link];
     end
   end
 
-  // Form the pending bitmap's next state from registers only; new losses join it at the last gate,
-  // and the outstanding positions that a restart or a link loss moves include them anyway
+  // Form the pending bitmap's next state. A restart or a link loss moves every outstanding position,
+  // the merged losses included, and a release always clears its pending position.
   always_comb begin
     for (int link = 0; link < 4; link++) begin
-      if (drop_valid) begin
-        pending_base[link] = (loss_pending[link] & ~pick_clear[link]) | outstanding[link];
-      end else if (link_down[link]) begin
-        pending_base[link] = (loss_pending[link] & ~pick_clear[link]) | outstanding[link] |
-                             ((start_set[link] || start_lost[link]) ? event_bit : 64'd0);
-      end else begin
-        pending_base[link] = (loss_pending[link] & ~pick_clear[link] & ~(ack_cancel[link] ? event_bit : 64'd0)) |
-                             ((timeout_hit[link] || start_lost[link]) ? event_bit : 64'd0);
-      end
+      logic move;
+      logic set;
+      move               = drop_valid || link_down[link];
+      set                = timeout_hit[link] || start_lost[link] ||
+                           (link_down[link] && !drop_valid && start_set[link]);
+      pending_base[link] = (loss_pending[link] & ~pick_clear[link] & ~(ack_cancel[link] ? event_bit : 64'd0)) |
+                           (move ? outstanding[link] : lost[link]) | (set ? event_bit : 64'd0);
     end
   end
 
@@ -252,6 +293,7 @@ module mte_loss_detect (
       mark_valid    <= 4'd0;
       tx_next       <= '0;
       usable_q      <= 4'd0;
+      next_held     <= 4'd0;
       pick_valid    <= 4'd0;
       pick_position <= '0;
       pick_kind     <= '0;
@@ -265,27 +307,26 @@ module mte_loss_detect (
       loss_event    <= |(pick_load & ~drop_mode);
       timeout_event <= |timeout_hit;
       for (int link = 0; link < 4; link++) begin
-        // Update the link's mark, emptied whenever a session is established
+        // Take the merged mark, and empty it whenever a session is established
+        if (any_winner[link]) begin
+          mark[link] <= new_mark[link];
+        end
         if (marks_clear) begin
           mark_valid[link] <= 1'b0;
-        end else if (any_select[link]) begin
-          mark[link]       <= new_mark[link];
+        end else if (any_winner[link]) begin
           mark_valid[link] <= 1'b1;
         end
 
-        // Update the outstanding and queued positions. A new loss enters only the pending bitmap at the
-        // edge after the mark, and leaves the outstanding bitmap one edge later, which keeps the mark
-        // merge out of the outstanding bitmap's input. A restart turns every queued and outstanding
+        // Update the outstanding and queued positions. A restart turns every queued and outstanding
         // position into a dropped one, and new losses on the link wait until those have drained.
-        loss_pending[link] <= pending_base[link] | lost[link];
+        loss_pending[link] <= pending_base[link];
         if (drop_valid) begin
           outstanding[link] <= start_set[link] ? event_bit : 64'd0;
           drop_mode[link]   <= 1'b1;
         end else if (link_down[link]) begin
           outstanding[link] <= 64'd0;
         end else begin
-          outstanding[link] <= (outstanding[link] & ~loss_pending[link] &
-                                ~((ack_release[link] || timeout_hit[link]) ? event_bit : 64'd0)) |
+          outstanding[link] <= (outstanding[link] & ~lost[link] & ~cleared[link]) |
                                (start_set[link] ? event_bit : 64'd0);
           if (!loss_found[link] && !pick_valid[link]) begin
             drop_mode[link] <= 1'b0;
@@ -299,6 +340,9 @@ module mte_loss_detect (
             tx_next[link] <= event_lseq + 8'd1;
           end
         end
+
+        // Report a link whose next link sequence is still outstanding as full
+        next_held[link] <= outstanding[link][tx_next[link][5:0]];
 
         // Load the next queued outcome
         if (pick_load[link]) begin

@@ -106,6 +106,10 @@ module mte_reorder (
   logic [3:0]           bank_enable;
   logic [3:0]           bank_write;
   logic [3:0][8:0]      bank_addr;
+  logic [3:0]           macro_enable;
+  logic [3:0]           macro_write;
+  logic [3:0][8:0]      macro_addr;
+  logic [3:0][63:0]     macro_wdata;
   logic [3:0][63:0]     bank_wdata;
   logic [3:0][63:0]     bank_rdata;
   logic [1:0]           priority_lane;
@@ -114,9 +118,9 @@ module mte_reorder (
   logic                 read_active;
   logic [4:0]           read_word;
   logic [10:0]          read_base;
-  logic [2:0]           read_valid;
-  logic [2:0][4:0]      read_index;
-  logic [2:0][1:0]      read_bank;
+  logic [3:0]           read_valid;
+  logic [3:0][4:0]      read_index;
+  logic [3:0][1:0]      read_bank;
   logic [63:0]          codes;
 
   // Acknowledgement state
@@ -151,6 +155,7 @@ module mte_reorder (
   logic [3:0]           served;
   logic [1:0]           served_lane;
   logic [6:0]           served_slot;
+  logic [3:0]           slot_taken;
   logic                 served_moved;
   logic                 served_in;
   logic                 served_admit;
@@ -164,6 +169,10 @@ module mte_reorder (
   logic [63:0]          read_data;
   logic [3:0]           read_code;
   logic [3:0]           status_changed;
+  logic [3:0]           due_raised;
+  logic [3:0]           due_raised_q;
+  logic [1:0]           sampled_busy;
+  logic [1:0][3:0]      sampled_up;
 
   // Queue each lane's beats
   always_comb begin
@@ -269,12 +278,18 @@ module mte_reorder (
     end
   end
 
+  // Look up every waiting header's slot in parallel, ahead of the choice of lane
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      slot_taken[lane] = claimed[a_slot[lane]] || arrived[a_slot[lane]];
+    end
+  end
+
   // Admit a cell whose slot is free, claiming the slot at the header
   assign served_slot  = a_slot[served_lane];
   assign served_moved = (a_epoch[served_lane] != delivery_epoch);
   assign served_in    = a_in[served_lane] && !(served_moved && a_first[served_lane]);
-  assign served_admit = (served != 4'd0) && a_ok[served_lane] && served_in && !flushing &&
-                        !claimed[served_slot] && !arrived[served_slot];
+  assign served_admit = (served != 4'd0) && a_ok[served_lane] && served_in && !flushing && !slot_taken[served_lane];
 
   assign served_ackable = a_ok[served_lane] && (served_in || a_below[served_lane] ||
                                                 (served_moved && a_first[served_lane]));
@@ -403,7 +418,8 @@ module mte_reorder (
   end
 
   // Read the cell at the delivery point, one word per cycle while egress has room
-  assign read_in_flight = {2'd0, read_valid[0]} + {2'd0, read_valid[1]} + {2'd0, read_valid[2]} + {2'd0, word_valid};
+  assign read_in_flight = {2'd0, read_valid[0]} + {2'd0, read_valid[1]} + {2'd0, read_valid[2]} +
+                          {2'd0, read_valid[3]} + {2'd0, word_valid};
   assign read_address   = read_base + {6'd0, read_word};
   assign read_issue     = read_active && !bank_taken[read_address[1:0]] &&
                           (egress_free > read_in_flight);
@@ -436,24 +452,42 @@ module mte_reorder (
     end
   end
 
+  // Pass the bank inputs through a second register placed at the macro. The banks lie along the whole
+  // north edge, so the wire from the write selection to the far bank takes most of a cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      macro_enable <= 4'd0;
+      macro_write  <= 4'd0;
+      macro_addr   <= '0;
+    end else begin
+      macro_enable <= bank_enable;
+      macro_write  <= bank_write;
+      macro_addr   <= bank_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    macro_wdata <= bank_wdata;
+  end
+
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     sram_sp_512x64 u_bank (
       .clk    (clk),
-      .enable (bank_enable[bank]),
-      .write  (bank_write[bank]),
-      .addr   (bank_addr[bank]),
-      .wdata  (bank_wdata[bank]),
+      .enable (macro_enable[bank]),
+      .write  (macro_write[bank]),
+      .addr   (macro_addr[bank]),
+      .wdata  (macro_wdata[bank]),
       .rdata  (bank_rdata[bank])
     );
   end
 
   // Follow each read to the capture register and pass payload words on
-  assign read_data = bank_rdata[read_bank[2]];
-  assign read_code = codes[4 * (read_index[2] - 5'd1) +: 4];
+  assign read_data = bank_rdata[read_bank[3]];
+  assign read_code = codes[4 * (read_index[3] - 5'd1) +: 4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_valid <= 3'd0;
+      read_valid <= 4'd0;
       read_index <= '0;
       read_bank  <= '0;
       codes      <= 64'd0;
@@ -461,12 +495,12 @@ module mte_reorder (
       word_data  <= 64'd0;
       word_code  <= 4'd0;
     end else begin
-      read_valid <= {read_valid[1:0], read_issue};
-      read_index <= {read_index[1:0], read_word};
-      read_bank  <= {read_bank[1:0], read_address[1:0]};
+      read_valid <= {read_valid[2:0], read_issue};
+      read_index <= {read_index[2:0], read_word};
+      read_bank  <= {read_bank[2:0], read_address[1:0]};
       word_valid <= 1'b0;
-      if (read_valid[2]) begin
-        if (read_index[2] == 5'd0) begin
+      if (read_valid[3]) begin
+        if (read_index[3] == 5'd0) begin
           codes <= read_data;
         end else begin
           word_valid <= (read_code != 4'd0);
@@ -616,10 +650,25 @@ module mte_reorder (
     end
   end
 
+  // Keep a due condition raised at the edge before a registered ack_taken. The top sees ack_taken one
+  // cycle late, so that condition is newer than the sampled header. The flags that the header carried
+  // are the ones from two cycles back.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      logic repeat_due;
+      repeat_due       = confirm_pending[lane] && (confirm_timer == 12'hFFF) && (confirm_repeats[lane] != 2'd3);
+      due_raised[lane] = (ack_event && usable[lane]) ||
+                         (link_mask[lane] && (status_changed[lane] || repeat_due || announce));
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ack_busy        <= 1'b0;
       ack_due         <= 4'd0;
+      due_raised_q    <= 4'd0;
+      sampled_busy    <= 2'd0;
+      sampled_up      <= '0;
       sent_busy       <= 4'd0;
       sent_up         <= '0;
       confirm_pending <= 4'd0;
@@ -632,20 +681,24 @@ module mte_reorder (
     end else begin
       ack_busy      <= (occupancy > BUSY_LEVEL) || egress_stalled;
       confirm_timer <= confirm_timer + 12'd1;
+      due_raised_q  <= due_raised;
+      sampled_busy  <= {sampled_busy[0], ack_busy};
+      sampled_up    <= {sampled_up[0], recv_up};
       for (int lane = 0; lane < 4; lane++) begin
         logic repeat_due;
         repeat_due = confirm_pending[lane] && (confirm_timer == 12'hFFF) && (confirm_repeats[lane] != 2'd3);
-        if ((ack_event && usable[lane]) || (link_mask[lane] && (status_changed[lane] || repeat_due || announce))) begin
+        if (due_raised[lane] || (ack_taken[lane] && due_raised_q[lane])) begin
           ack_due[lane] <= 1'b1;
         end else if (ack_taken[lane]) begin
           ack_due[lane] <= 1'b0;
         end
         if (ack_taken[lane]) begin
-          sent_busy[lane] <= ack_busy;
-          sent_up[lane]   <= recv_up;
+          sent_busy[lane] <= sampled_busy[1];
+          sent_up[lane]   <= sampled_up[1];
           rotation[lane]  <= rotation[lane] + 2'd1;
         end
-        if (announce || (ack_taken[lane] && status_changed[lane])) begin
+        if (announce || (ack_taken[lane] && ((sampled_busy[1] != sent_busy[lane]) ||
+                                             (sampled_up[1] != sent_up[lane])))) begin
           confirm_pending[lane] <= 1'b1;
           confirm_repeats[lane] <= 2'd0;
         end else if (sack_valid[lane]) begin
@@ -663,7 +716,7 @@ module mte_reorder (
   assign ack_cum   = delivery;
   assign ack_start = block_start;
   assign ack_count = block_count;
-  assign empty     = (occupancy == 7'd0) && !read_active && (read_valid == 3'd0) &&
+  assign empty     = (occupancy == 7'd0) && !read_active && (read_valid == 4'd0) &&
                      (queue_count == '0) && (frame_admit == 4'd0);
 
 endmodule

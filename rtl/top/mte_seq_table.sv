@@ -88,6 +88,8 @@ module mte_seq_table (
 
   // Timeout scan
   logic [15:0]      rto_longest;
+  logic [1:0][15:0] rto_pair;
+  logic             none_usable;
   logic [15:0]      scan_cursor;
   logic             scan_turn;
 
@@ -164,7 +166,6 @@ module mte_seq_table (
   endfunction
 
   assign span            = next_seq - una;
-  assign window_open     = span < 16'd224;
   assign outstanding_any = (span != 16'd0);
 
   // Walk the cumulative acknowledgement from the cursor to the target
@@ -377,20 +378,38 @@ module mte_seq_table (
     end
   end
 
-  // Time out against the longest timeout of the usable links, because the acknowledgement of a cell can
-  // come back on any link
+  // Register the window for new cells. It closes only at a dispatch, which the next cycle never follows
+  // with another, so the registered value is never stale in the wrong direction.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      window_open <= 1'b1;
+    end else begin
+      window_open <= span < 16'd224;
+    end
+  end
+
+  // Time out against the longest timeout of the usable links, because the acknowledgement of a cell can
+  // come back on any link. The maximum is formed over two cycles, pairs of links first, because the
+  // timeouts and the usable links change only slowly.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rto_pair    <= '0;
+      none_usable <= 1'b1;
       rto_longest <= 16'hFFFF;
     end else begin
-      logic [15:0] longest;
-      longest = 16'd0;
-      for (int link = 0; link < 4; link++) begin
-        if (usable[link] && rto[link] > longest) begin
-          longest = rto[link];
-        end
+      for (int pair = 0; pair < 2; pair++) begin
+        logic [15:0] lower;
+        logic [15:0] upper;
+        lower          = usable[2 * pair] ? rto[2 * pair] : 16'd0;
+        upper          = usable[2 * pair + 1] ? rto[2 * pair + 1] : 16'd0;
+        rto_pair[pair] <= (upper > lower) ? upper : lower;
       end
-      rto_longest <= (usable == 4'd0) ? 16'hFFFF : longest;
+      none_usable <= (usable == 4'd0);
+      if (none_usable) begin
+        rto_longest <= 16'hFFFF;
+      end else begin
+        rto_longest <= (rto_pair[1] > rto_pair[0]) ? rto_pair[1] : rto_pair[0];
+      end
     end
   end
 

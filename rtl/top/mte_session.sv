@@ -21,6 +21,7 @@ module mte_session (
   input  logic [3:0][3:0]  sack_rx_up,
   input  logic [3:0]       ack_taken,
   input  logic [3:0]       txstart_data,
+  input  logic [15:0]      next_seq,
 
   // Session state
   output logic [5:0]       peer_session,
@@ -30,6 +31,8 @@ module mte_session (
   output logic [3:0]       peer_rx_up,
   output logic [3:0][1:0]  ack_restart,
   output logic [3:0][5:0]  ack_restart_session,
+  output logic [15:0]      answer_seq,
+  output logic             session_advance,
 
   // Restart actions
   output logic             drop_valid,
@@ -134,6 +137,10 @@ module mte_session (
                           (state == SESSION_RUN) && (holdoff_count != 26'd0);
   assign start_session  = (request_found && !request_repeat) || answer_found;
 
+  // Start a new own session when answering a new request after the own session was established. A block
+  // that is still requesting keeps the session it requests with, which is new already.
+  assign session_advance = request_found && !request_repeat && (state == SESSION_RUN);
+
   // Hold off, request a restart, and take the peer's session from a request or an answer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -142,6 +149,7 @@ module mte_session (
       repeat_count  <= 10'd0;
       peer_valid    <= 1'b0;
       peer_session  <= 6'd0;
+      answer_seq    <= 16'd0;
       established   <= 1'b0;
       drop_valid    <= 1'b0;
       flush_request <= 1'b0;
@@ -176,9 +184,11 @@ module mte_session (
         default: ;
       endcase
 
-      // Answer a new request: drop the own outstanding cells and stop requesting
+      // Answer a new request: drop the own outstanding cells and stop requesting. A repeated request is
+      // answered with the same sequence.
       if (request_found && !request_repeat) begin
         state         <= SESSION_RUN;
+        answer_seq    <= next_seq;
         holdoff_count <= {cfg_holdoff, 10'd0};
         peer_valid    <= 1'b1;
         peer_session  <= frame_session[request_lane];

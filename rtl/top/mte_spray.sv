@@ -9,6 +9,7 @@ module mte_spray (
   input  logic [3:0][15:0]    est_rtt,
   input  logic [3:0]          started,
   input  logic [3:0]          usable,
+  input  logic [3:0]          next_held,
   input  logic                new_allowed,
 
   // Closed cells from the segmenter
@@ -35,16 +36,18 @@ module mte_spray (
   input  logic                verdict_drop,
   output logic                stream_done,
 
-  // Cells read back by the lanes
-  input  logic [3:0]          resend_valid,
-  input  logic [3:0]          resend_first,
-  input  logic [3:0][63:0]    resend_data,
-  input  logic [3:0][15:0]    resend_seq,
-  output logic [3:0]          resend_ready,
+  // Cells read back by the lanes, from the read-back buffer
+  input  logic                readback_valid,
+  input  logic                readback_first,
+  input  logic [63:0]         readback_data,
+  input  logic [15:0]         readback_seq,
+  output logic                readback_take,
+  output logic                readback_open,
+  output logic [1:0]          readback_source,
 
-  // Lane send ports
+  // Lane send ports, with each lane's send_ready as registered in the top
   output logic [3:0]          send_valid,
-  input  logic [3:0]          send_ready,
+  input  logic [3:0]          send_taken,
   output logic                send_first,
   output logic [63:0]         send_data,
   output logic [15:0]         send_seq,
@@ -94,6 +97,7 @@ module mte_spray (
   logic [15:0]      push_seq;
   logic             arrival;
   logic             channel_free;
+  logic             offer_wait;
 
   // Pick the eligible link with the earliest estimate, lower index on a tie
   function automatic logic [2:0] pick(input logic [3:0] mask, input logic [3:0][3:0] wins);
@@ -114,13 +118,19 @@ module mte_spray (
     return result;
   endfunction
 
-  // Find the longest half round trip among usable links
-  always_comb begin
-    longest_half = 15'd0;
-    for (int link = 0; link < 4; link++) begin
-      if (usable[link] && est_rtt[link][15:1] > longest_half) begin
-        longest_half = est_rtt[link][15:1];
+  // Find the longest half round trip among usable links, a cycle ahead of the horizon
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      longest_half <= 15'd0;
+    end else begin
+      logic [14:0] longest;
+      longest = 15'd0;
+      for (int link = 0; link < 4; link++) begin
+        if (usable[link] && est_rtt[link][15:1] > longest) begin
+          longest = est_rtt[link][15:1];
+        end
       end
+      longest_half <= longest;
     end
   end
 
@@ -155,8 +165,8 @@ module mte_spray (
     end else begin
       for (int link = 0; link < 4; link++) begin
         estimate[link] <= {8'd0, waiting[link], 3'd0} + {11'd0, waiting[link]} + {2'd0, est_rtt[link][15:1]};
-        free_one[link] <= (send_free[link] != 6'd0);
-        free_two[link] <= (send_free[link] >= 6'd2);
+        free_one[link] <= (send_free[link] != 6'd0) && !next_held[link];
+        free_two[link] <= (send_free[link] >= 6'd2) && !next_held[link];
         short_queue[link] <= (estimate[link] <= horizon);
       end
       usable_q <= usable;
@@ -202,15 +212,25 @@ module mte_spray (
     end
   end
 
+  // Offer beat 0 for one cycle and learn from the registered send_ready in the next whether the lane
+  // took it. The lane takes every later beat of the cell whenever it is offered, so those leave the
+  // queue without a ready.
+  assign pop = (fifo_count != 2'd0) &&
+               (!fifo_first[fifo_read] || (offer_wait && send_taken[fifo_target[fifo_read]]));
+
   // Move beats of the chosen source into the send queue
-  assign pop          = (fifo_count != 2'd0) && send_ready[fifo_target[fifo_read]];
-  assign arrival      = resend_valid[source] & resend_ready[source];
   assign beat_take    = (state == CHANNEL_NEW) && beat_valid && ((fifo_count != 2'd2) || pop);
+  assign arrival      = readback_valid && ((state == CHANNEL_DROP) ||
+                                           ((state == CHANNEL_RESEND) && ((fifo_count != 2'd2) || pop)));
   assign push         = beat_take | ((state == CHANNEL_RESEND) & arrival);
-  assign push_first   = (state == CHANNEL_NEW) ? beat_first : resend_first[source];
-  assign push_data    = (state == CHANNEL_NEW) ? beat_data : resend_data[source];
-  assign push_seq     = (state == CHANNEL_NEW) ? beat_seq : resend_seq[source];
+  assign push_first   = (state == CHANNEL_NEW) ? beat_first : readback_first;
+  assign push_data    = (state == CHANNEL_NEW) ? beat_data : readback_data;
+  assign push_seq     = (state == CHANNEL_NEW) ? beat_seq : readback_seq;
   assign channel_free = (state == CHANNEL_IDLE) && (settle == 3'd0);
+
+  assign readback_take   = arrival;
+  assign readback_open   = (state_next == CHANNEL_RESEND) || (state_next == CHANNEL_DROP);
+  assign readback_source = source;
 
   assign fifo_count_next = fifo_count + {1'b0, push} - {1'b0, pop};
 
@@ -260,7 +280,6 @@ module mte_spray (
       source       <= 2'd0;
       beat_count   <= 5'd0;
       settle       <= 3'd0;
-      resend_ready <= 4'd0;
     end else begin
       state       <= state_next;
       if (check_grant) begin
@@ -280,11 +299,6 @@ module mte_spray (
       end else if (push || ((state == CHANNEL_DROP) && arrival)) begin
         beat_count <= beat_count + 5'd1;
       end
-      for (int lane = 0; lane < 4; lane++) begin
-        resend_ready[lane] <= (lane[1:0] == source) &&
-                              ((state_next == CHANNEL_DROP) ||
-                               ((state_next == CHANNEL_RESEND) && (fifo_count_next != 2'd2)));
-      end
     end
   end
 
@@ -296,8 +310,10 @@ module mte_spray (
       fifo_count  <= 2'd0;
       fifo_target <= '0;
       fifo_first  <= 2'd0;
+      offer_wait  <= 1'b0;
     end else begin
       fifo_count <= fifo_count_next;
+      offer_wait <= (fifo_count != 2'd0) && fifo_first[fifo_read] && !offer_wait;
       if (pop) begin
         fifo_read <= ~fifo_read;
       end
@@ -318,7 +334,7 @@ module mte_spray (
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      send_valid[lane] = (fifo_count != 2'd0) && (fifo_target[fifo_read] == lane[1:0]);
+      send_valid[lane] = (fifo_count != 2'd0) && (fifo_target[fifo_read] == lane[1:0]) && !offer_wait;
     end
   end
 

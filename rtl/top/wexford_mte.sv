@@ -159,6 +159,52 @@ module wexford_mte (
   logic [3:0]       stat_tx_frame;
   logic [3:0]       stat_loss;
 
+  // Lane outputs as registered in the top
+  logic [3:0]       send_ready_q;
+  logic [3:0][5:0]  send_free_q;
+  logic [3:0]       txstart_valid_q;
+  logic [3:0][15:0] txstart_seq_q;
+  logic [3:0][7:0]  txstart_lseq_q;
+  logic [3:0]       txstart_data_q;
+  logic [3:0]       recv_valid_q;
+  logic [3:0][1:0]  recv_kind_q;
+  logic [3:0][63:0] recv_data_q;
+  logic [3:0][1:0]  recv_type_q;
+  logic [3:0][5:0]  recv_session_q;
+  logic [3:0][15:0] recv_seq_q;
+  logic [3:0][7:0]  recv_mark_high_q;
+  logic [3:0][7:0]  recv_mark_map_q;
+  logic [3:0]       recv_up_q;
+  logic [3:0]       sack_valid_q;
+  logic [3:0][1:0]  sack_type_q;
+  logic [3:0][5:0]  sack_session_q;
+  logic [3:0][15:0] sack_seq_q;
+  logic [3:0][15:0] sack_cum_q;
+  logic [3:0][15:0] sack_start_q;
+  logic [3:0][7:0]  sack_count_q;
+  logic [3:0]       sack_busy_q;
+  logic [3:0][3:0]  sack_rx_up_q;
+  logic [3:0]       ack_taken_q;
+  logic [3:0][15:0] est_rtt_q;
+  logic [3:0][7:0]  est_loss_q;
+  logic [3:0][15:0] est_rto_q;
+  logic [3:0]       stat_rx_frame_q;
+  logic [3:0]       stat_rx_crc_error_q;
+  logic [3:0]       stat_rx_abort_q;
+  logic [3:0]       stat_tx_frame_q;
+  logic [3:0]       stat_loss_q;
+  logic             readback_valid;
+  logic             readback_first;
+  logic [63:0]      readback_data;
+  logic [15:0]      readback_seq;
+  logic             readback_take;
+  logic             readback_open;
+  logic [1:0]       readback_source;
+  logic             readback_idle;
+  logic [3:0]       head_valid;
+  logic [3:0]       head_first;
+  logic [3:0][15:0] head_seq;
+
   // Configuration
   logic             cfg_loaded;
   logic             cfg_enable;
@@ -186,10 +232,13 @@ module wexford_mte (
   logic             restart_event;
   logic             session_busy;
   logic             restart_pending;
+  logic [15:0]      answer_seq;
+  logic             session_advance;
 
   // Sending side
   logic [3:0]       usable;
   logic [3:0]       usable_q;
+  logic [3:0]       usable_up;
   logic [3:0]       ack_valid;
   logic             new_allowed;
   logic [15:0]      next_seq;
@@ -232,6 +281,7 @@ module wexford_mte (
   logic             loss_event;
   logic             timeout_event;
   logic             loss_idle;
+  logic [3:0]       next_held;
 
   // Receiving side
   logic             word_valid;
@@ -250,7 +300,8 @@ module wexford_mte (
   logic [6:0]       tx_quiet;
   logic             unused_inputs;
 
-  assign unused_inputs = ^{hburst, hprot, scan_in[19:16], est_rttvar, est_valid, sack_lseq};
+  assign unused_inputs = ^{hburst, hprot, scan_in[19:16], est_rttvar, est_valid, sack_lseq, sack_type, sack_session,
+                          sack_seq, sack_cum, sack_start, sack_count, sack_busy, sack_rx_up};
 
   // Select the test clock at the roots in scan
   clock_mux u_core_clock_mux (
@@ -319,7 +370,7 @@ module wexford_mte (
       if (tick == 4'hF) begin
         now <= now + 15'd1;
       end
-      if (txstart_valid != 4'd0) begin
+      if (txstart_valid_q != 4'd0) begin
         tx_quiet <= 7'd0;
       end else if (tx_quiet != 7'h7F) begin
         tx_quiet <= tx_quiet + 7'd1;
@@ -327,32 +378,119 @@ module wexford_mte (
     end
   end
 
-  // Form the link state and the acknowledgements of the current session
-  assign usable      = cfg_link_mask & recv_up & peer_rx_up;
+  // Register every lane output ahead of any logic, except the link marks of the loss loop. The lanes sit
+  // up to 4 mm away along the strip, so each path to the top's logic starts at a flop near the lane.
+  always_ff @(posedge core_gclk or negedge core_rst_int_n) begin
+    if (!core_rst_int_n) begin
+      send_ready_q        <= 4'd0;
+      send_free_q         <= '0;
+      txstart_valid_q     <= 4'd0;
+      txstart_seq_q       <= '0;
+      txstart_lseq_q      <= '0;
+      txstart_data_q      <= 4'd0;
+      recv_valid_q        <= 4'd0;
+      recv_kind_q         <= '0;
+      recv_type_q         <= '0;
+      recv_session_q      <= '0;
+      recv_seq_q          <= '0;
+      recv_mark_high_q    <= {4{8'hFF}};
+      recv_mark_map_q     <= {4{8'hFF}};
+      recv_up_q           <= 4'd0;
+      sack_valid_q        <= 4'd0;
+      sack_type_q         <= '0;
+      sack_session_q      <= '0;
+      sack_seq_q          <= '0;
+      sack_cum_q          <= '0;
+      sack_start_q        <= '0;
+      sack_count_q        <= '0;
+      sack_busy_q         <= 4'd0;
+      sack_rx_up_q        <= '0;
+      ack_taken_q         <= 4'd0;
+      est_rtt_q           <= '0;
+      est_loss_q          <= '0;
+      est_rto_q           <= '0;
+      stat_rx_frame_q     <= 4'd0;
+      stat_rx_crc_error_q <= 4'd0;
+      stat_rx_abort_q     <= 4'd0;
+      stat_tx_frame_q     <= 4'd0;
+      stat_loss_q         <= 4'd0;
+    end else begin
+      send_ready_q        <= send_ready;
+      send_free_q         <= send_free;
+      txstart_valid_q     <= txstart_valid;
+      txstart_seq_q       <= txstart_seq;
+      txstart_lseq_q      <= txstart_lseq;
+      txstart_data_q      <= txstart_data;
+      recv_valid_q        <= recv_valid;
+      recv_kind_q         <= recv_kind;
+      recv_type_q         <= recv_type;
+      recv_session_q      <= recv_session;
+      recv_seq_q          <= recv_seq;
+      recv_mark_high_q    <= recv_mark_high;
+      recv_mark_map_q     <= recv_mark_map;
+      recv_up_q           <= recv_up;
+      sack_valid_q        <= sack_valid;
+      sack_type_q         <= sack_type;
+      sack_session_q      <= sack_session;
+      sack_seq_q          <= sack_seq;
+      sack_cum_q          <= sack_cum;
+      sack_start_q        <= sack_start;
+      sack_count_q        <= sack_count;
+      sack_busy_q         <= sack_busy;
+      sack_rx_up_q        <= sack_rx_up;
+      ack_taken_q         <= ack_taken;
+      est_rtt_q           <= est_rtt;
+      est_loss_q          <= est_loss;
+      est_rto_q           <= est_rto;
+      stat_rx_frame_q     <= stat_rx_frame;
+      stat_rx_crc_error_q <= stat_rx_crc_error;
+      stat_rx_abort_q     <= stat_rx_abort;
+      stat_tx_frame_q     <= stat_tx_frame;
+      stat_loss_q         <= stat_loss;
+    end
+  end
+
+  // Capture received words without a reset, because recv_valid_q qualifies them
+  always_ff @(posedge core_gclk) begin
+    recv_data_q <= recv_data;
+  end
+
+  // Form the link state a cycle after the inputs that make it. The usable links change only with a
+  // receiver reset, a peer status frame or the link mask, and no latency is stated for them.
+  assign usable_up   = cfg_link_mask & recv_up_q & peer_rx_up;
   assign new_allowed = established & cfg_enable & ~peer_busy & window_open & ~restart_pending;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      ack_valid[lane] = sack_valid[lane] && rx_enable && !sack_type[lane][1] && (sack_session[lane] == peer_session);
+      ack_valid[lane] = sack_valid_q[lane] && rx_enable && !sack_type_q[lane][1] &&
+                        (sack_session_q[lane] == peer_session);
     end
   end
 
-  // Carry the first or next sequence in a restart frame's SACK start, with an empty block
+  // Carry the first sequence of a request or the answered sequence in a restart frame's SACK start, with
+  // an empty block
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      lane_ack_start[lane] = (ack_restart[lane] != 2'd0) ? next_seq : ack_start;
+      case (ack_restart[lane])
+        2'd2:    lane_ack_start[lane] = next_seq;
+        2'd3:    lane_ack_start[lane] = answer_seq;
+        default: lane_ack_start[lane] = ack_start;
+      endcase
       lane_ack_count[lane] = (ack_restart[lane] != 2'd0) ? 8'd0 : ack_count;
     end
   end
 
   always_ff @(posedge core_gclk or negedge core_rst_int_n) begin
     if (!core_rst_int_n) begin
+      usable    <= 4'd0;
       usable_q  <= 4'd0;
       core_idle <= 1'b0;
     end else begin
+      usable    <= usable_up;
       usable_q  <= usable;
-      core_idle <= segmenter_empty && spray_idle && resend_idle && table_idle && !outstanding_any && loss_idle &&
-                   reorder_empty && egress_empty && (ack_due == 4'd0) && !session_busy && (tx_quiet == 7'h7F);
+      core_idle <= segmenter_empty && spray_idle && readback_idle && resend_idle && table_idle && !outstanding_any &&
+                   loss_idle && reorder_empty && egress_empty && (recv_valid_q == 4'd0) && (ack_due == 4'd0) &&
+                   !session_busy && (tx_quiet == 7'h7F);
     end
   end
 
@@ -379,18 +517,19 @@ module wexford_mte (
     .core_gated         (gated),
     .established        (established),
     .usable             (usable),
-    .rx_up              (recv_up),
+    .rx_up              (recv_up_q),
     .event_loss         (loss_event),
     .event_link_down    (|(usable_q & ~usable)),
     .event_link_up      (|(~usable_q & usable)),
     .event_timeout      (timeout_event),
     .event_restart      (restart_event),
-    .lane_tx_frame      (stat_tx_frame),
-    .lane_rx_frame      (stat_rx_frame),
-    .lane_rx_error      (stat_rx_crc_error | stat_rx_abort),
-    .lane_loss          (stat_loss),
-    .lane_rtt           (est_rtt),
-    .lane_loss_estimate (est_loss),
+    .session_advance    (session_advance),
+    .lane_tx_frame      (stat_tx_frame_q),
+    .lane_rx_frame      (stat_rx_frame_q),
+    .lane_rx_error      (stat_rx_crc_error_q | stat_rx_abort_q),
+    .lane_loss          (stat_loss_q),
+    .lane_rtt           (est_rtt_q),
+    .lane_loss_estimate (est_loss_q),
     .count_cell_in      (cell_closed),
     .count_cell_out     (cell_out),
     .count_resend       (resent),
@@ -414,16 +553,17 @@ module wexford_mte (
     .cfg_session         (cfg_session),
     .cfg_holdoff         (cfg_holdoff),
     .cfg_link_mask       (cfg_link_mask),
-    .recv_up             (recv_up),
-    .sack_valid          (sack_valid),
-    .sack_type           (sack_type),
-    .sack_session        (sack_session),
-    .sack_seq            (sack_seq),
-    .sack_cum            ({sack_cum[3][5:0], sack_cum[2][5:0], sack_cum[1][5:0], sack_cum[0][5:0]}),
-    .sack_busy           (sack_busy),
-    .sack_rx_up          (sack_rx_up),
-    .ack_taken           (ack_taken),
-    .txstart_data        (txstart_data),
+    .recv_up             (recv_up_q),
+    .sack_valid          (sack_valid_q),
+    .sack_type           (sack_type_q),
+    .sack_session        (sack_session_q),
+    .sack_seq            (sack_seq_q),
+    .sack_cum            ({sack_cum_q[3][5:0], sack_cum_q[2][5:0], sack_cum_q[1][5:0], sack_cum_q[0][5:0]}),
+    .sack_busy           (sack_busy_q),
+    .sack_rx_up          (sack_rx_up_q),
+    .ack_taken           (ack_taken_q),
+    .txstart_data        (txstart_data_q),
+    .next_seq            (next_seq),
     .peer_session        (peer_session),
     .rx_enable           (rx_enable),
     .established         (established),
@@ -431,6 +571,8 @@ module wexford_mte (
     .peer_rx_up          (peer_rx_up),
     .ack_restart         (ack_restart),
     .ack_restart_session (ack_restart_session),
+    .answer_seq          (answer_seq),
+    .session_advance     (session_advance),
     .drop_valid          (drop_valid),
     .flush_request       (flush_request),
     .flush_seq           (flush_seq),
@@ -468,10 +610,11 @@ module wexford_mte (
   mte_spray u_spray (
     .clk              (core_gclk),
     .rst_n            (core_rst_int_n),
-    .send_free        (send_free),
-    .est_rtt          (est_rtt),
-    .started          (txstart_valid & txstart_data),
+    .send_free        (send_free_q),
+    .est_rtt          (est_rtt_q),
+    .started          (txstart_valid_q & txstart_data_q),
     .usable           (usable),
+    .next_held        (next_held),
     .new_allowed      (new_allowed),
     .cell_ready       (cell_ready),
     .dispatch         (dispatch),
@@ -491,13 +634,15 @@ module wexford_mte (
     .verdict_pass     (verdict_pass),
     .verdict_drop     (verdict_drop),
     .stream_done      (stream_done),
-    .resend_valid     (resend_valid),
-    .resend_first     (resend_first),
-    .resend_data      (resend_data),
-    .resend_seq       (resend_seq),
-    .resend_ready     (resend_ready),
+    .readback_valid   (readback_valid),
+    .readback_first   (readback_first),
+    .readback_data    (readback_data),
+    .readback_seq     (readback_seq),
+    .readback_take    (readback_take),
+    .readback_open    (readback_open),
+    .readback_source  (readback_source),
     .send_valid       (send_valid),
-    .send_ready       (send_ready),
+    .send_taken       (send_ready_q),
     .send_first       (send_first),
     .send_data        (send_data),
     .send_seq         (send_seq),
@@ -517,15 +662,15 @@ module wexford_mte (
     .alloc_seq       (alloc_seq),
     .alloc_link      (alloc_link),
     .ack_valid       (ack_valid),
-    .ack_cum         (sack_cum),
-    .ack_start       (sack_start),
-    .ack_count       (sack_count),
-    .txstart_valid   (txstart_valid),
-    .txstart_seq     (txstart_seq),
-    .txstart_lseq    (txstart_lseq),
-    .txstart_data    (txstart_data),
+    .ack_cum         (sack_cum_q),
+    .ack_start       (sack_start_q),
+    .ack_count       (sack_count_q),
+    .txstart_valid   (txstart_valid_q),
+    .txstart_seq     (txstart_seq_q),
+    .txstart_lseq    (txstart_lseq_q),
+    .txstart_data    (txstart_data_q),
     .now             (now),
-    .rto             (est_rto),
+    .rto             (est_rto_q),
     .usable          (usable),
     .hold            (hold),
     .check_request   (check_request),
@@ -563,18 +708,41 @@ module wexford_mte (
     .lost_valid    (lost_valid),
     .lost_lseq     (lost_lseq),
     .lost_kind     (lost_kind),
+    .next_held     (next_held),
     .loss_event    (loss_event),
     .timeout_event (timeout_event),
     .idle          (loss_idle)
+  );
+
+  // Cells read back by the lanes
+  mte_readback_buffer u_readback_buffer (
+    .clk          (core_gclk),
+    .rst_n        (core_rst_int_n),
+    .resend_valid (resend_valid),
+    .resend_first (resend_first),
+    .resend_data  (resend_data),
+    .resend_seq   (resend_seq),
+    .resend_ready (resend_ready),
+    .head_valid   (head_valid),
+    .head_first   (head_first),
+    .head_seq     (head_seq),
+    .open         (readback_open),
+    .source       (readback_source),
+    .out_valid    (readback_valid),
+    .out_first    (readback_first),
+    .out_data     (readback_data),
+    .out_seq      (readback_seq),
+    .out_take     (readback_take),
+    .idle         (readback_idle)
   );
 
   // Resend
   mte_resend u_resend (
     .clk              (core_gclk),
     .rst_n            (core_rst_int_n),
-    .resend_valid     (resend_valid),
-    .resend_first     (resend_first),
-    .resend_seq       (resend_seq),
+    .resend_valid     (head_valid),
+    .resend_first     (head_first),
+    .resend_seq       (head_seq),
     .una              (una),
     .readback_pending (readback_pending),
     .readback_lane    (readback_lane),
@@ -597,16 +765,16 @@ module wexford_mte (
   mte_reorder u_reorder (
     .clk            (core_gclk),
     .rst_n          (core_rst_int_n),
-    .recv_valid     (recv_valid),
-    .recv_kind      (recv_kind),
-    .recv_data      (recv_data),
-    .recv_type      (recv_type),
-    .recv_session   (recv_session),
-    .recv_seq       (recv_seq),
-    .recv_mark_high (recv_mark_high),
-    .recv_mark_map  (recv_mark_map),
-    .recv_up        (recv_up),
-    .sack_valid     (sack_valid),
+    .recv_valid     (recv_valid_q),
+    .recv_kind      (recv_kind_q),
+    .recv_data      (recv_data_q),
+    .recv_type      (recv_type_q),
+    .recv_session   (recv_session_q),
+    .recv_seq       (recv_seq_q),
+    .recv_mark_high (recv_mark_high_q),
+    .recv_mark_map  (recv_mark_map_q),
+    .recv_up        (recv_up_q),
+    .sack_valid     (sack_valid_q),
     .usable         (usable),
     .link_mask      (cfg_link_mask),
     .announce       (restart_event),
@@ -615,7 +783,7 @@ module wexford_mte (
     .flush_request  (flush_request),
     .flush_seq      (flush_seq),
     .flush_done     (flush_done),
-    .ack_taken      (ack_taken),
+    .ack_taken      (ack_taken_q),
     .ack_cum        (ack_cum),
     .ack_start      (ack_start),
     .ack_count      (ack_count),
@@ -715,7 +883,7 @@ module wexford_mte (
     .ack_link            (ack_link[0]),
     .ack_high            (ack_high[0]),
     .ack_map             (ack_map[0]),
-    .ack_rx_up           (recv_up),
+    .ack_rx_up           (recv_up_q),
     .ack_busy            (ack_busy),
     .ack_due             (ack_due[0]),
     .ack_restart         (ack_restart[0]),
@@ -801,7 +969,7 @@ module wexford_mte (
     .ack_link            (ack_link[1]),
     .ack_high            (ack_high[1]),
     .ack_map             (ack_map[1]),
-    .ack_rx_up           (recv_up),
+    .ack_rx_up           (recv_up_q),
     .ack_busy            (ack_busy),
     .ack_due             (ack_due[1]),
     .ack_restart         (ack_restart[1]),
@@ -887,7 +1055,7 @@ module wexford_mte (
     .ack_link            (ack_link[2]),
     .ack_high            (ack_high[2]),
     .ack_map             (ack_map[2]),
-    .ack_rx_up           (recv_up),
+    .ack_rx_up           (recv_up_q),
     .ack_busy            (ack_busy),
     .ack_due             (ack_due[2]),
     .ack_restart         (ack_restart[2]),
@@ -973,7 +1141,7 @@ module wexford_mte (
     .ack_link            (ack_link[3]),
     .ack_high            (ack_high[3]),
     .ack_map             (ack_map[3]),
-    .ack_rx_up           (recv_up),
+    .ack_rx_up           (recv_up_q),
     .ack_busy            (ack_busy),
     .ack_due             (ack_due[3]),
     .ack_restart         (ack_restart[3]),
