@@ -2,7 +2,6 @@
 
 source flow/lib/floorplan.tcl
 
-set block [ord::get_db_block]
 lassign [core_box] core_left core_bottom core_right core_top
 set core_width [expr {$core_right - $core_left}]
 set core_middle [expr {($core_left + $core_right) / 2}]

@@ -52,10 +52,16 @@ export MACRO_PLACE_HALO = 4 4
 export PDN_TCL = flow/wexford_mte/grid.tcl
 
 # Placement
+# Routability-driven placement inflated the cells by 150% against the lanes' blocked layers and
+# scattered logic cones over the 3.8 mm strip (WNS -2.9 ns against -1.6 ns without it)
 export PLACE_DENSITY = 0.60
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/lib/scan_stitch.tcl
 export POST_RESIZE_TCL = flow/lib/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = flow/lib/supplies.tcl
+
+# Let buffers that the resizer dropped over a lane travel to the rows beside it
+export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 1500}
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8

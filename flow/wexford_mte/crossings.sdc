@@ -21,8 +21,8 @@ set_false_path -hold -from $handshake_data -to $handshake_readers
 
 # Bound the raw resets into their synchronizers
 # They come from outside with no timing of their own. The receive resets go straight to the lanes.
-set reset_synchronizers [get_pins -hierarchical {u_core_reset_sync.sync_stage*/RESET_B u_hclk_reset_sync.sync_stage*/RESET_B}]
-set_max_delay 6.0 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}] -to $reset_synchronizers
-set_false_path -hold -from [get_ports {core_rst_n hresetn}] -to $reset_synchronizers
+set core_reset_synchronizer [get_pins -hierarchical u_core_reset_sync.sync_stage*/RESET_B]
+set_max_delay 6.0 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_synchronizer
+set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_synchronizer
 set_max_delay 6.0 -ignore_clock_latency -from [get_ports rx_rst_n*]
 set_false_path -hold -from [get_ports rx_rst_n*]

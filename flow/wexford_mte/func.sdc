@@ -38,7 +38,6 @@ foreach lane {0 1 2 3} {
   set_input_delay -clock rx_clk$lane 0.0 [get_ports rx_rst_n$lane]
 }
 set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
-set_input_delay -clock hclk 0.0 [get_ports hresetn]
 
 # Budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl
@@ -60,7 +59,9 @@ set_output_delay {*}$core_outside -max 4.3 $stream_outputs
 set_output_delay {*}$core_outside -min 0.0 $stream_outputs
 
 # AHB-Lite and its interrupt
-set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready}]
+# hresetn is timed as a bus input, because it also gates hreadyout, and AHB-Lite releases it on
+# an hclk edge.
+set bus_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready}]
 set bus_outputs [get_ports {hreadyout hresp hrdata* irq}]
 set_input_delay {*}$hclk_outside -max 9.0 $bus_inputs
 set_input_delay {*}$hclk_outside -min 0.0 $bus_inputs

@@ -22,14 +22,14 @@ source /opt/signoff/sdc.tcl
 set test_outside [at_mean_arrival test_clk]
 
 # Every port: 30% of the test clock period
-set shift_inputs [get_ports -filter "direction == input" {rx_data* rx_k* tx_ready* s_axis_* m_axis_tready hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready scan_in*}]
+set shift_inputs [get_ports -filter "direction == input" {rx_data* rx_k* tx_ready* s_axis_* m_axis_tready hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready scan_in*}]
 set_input_delay {*}$test_outside -max 12.0 $shift_inputs
 set_input_delay {*}$test_outside -min 0.0 $shift_inputs
 set_output_delay {*}$test_outside -max 12.0 [all_outputs]
 set_output_delay {*}$test_outside -min 0.0 [all_outputs]
 
 # Raw resets: arrival at the clock edge, bounded below
-set_input_delay {*}$test_outside 0.0 [get_ports {core_rst_n hresetn rx_rst_n*}]
+set_input_delay {*}$test_outside 0.0 [get_ports {core_rst_n rx_rst_n*}]
 
 # Crossings and resets, alike in both modes
 source flow/wexford_mte/crossings.sdc
