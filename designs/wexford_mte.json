@@ -58,7 +58,7 @@
                          "+test=ahb", "+test=resets", "+test=resets +verilator+rand+reset+2"]},
   "spec": "doc/spec.rst",
   "model": "model/mte_ref.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "mte_lane"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/wexford_mte/config.mk", "sdc": ["flow/wexford_mte/func.sdc"]},
   "goal": {"figure": null, "claimed": null},
