@@ -2,16 +2,29 @@
 Design review
 =============
 
-Before design work, the architecture plan was read against the requirements by
-reviewers who had no part in it. Every fault below was shown with a failing
-case, and the plan was changed as the table states. Rows DR-1 to DR-19 come
-from the first review. Rows SR-1 to SR-6 come from a second review of the
-changed plan, and the rules that settle them are part of the Wexford-MTE
-specification.
+Before design work, the architecture plan was read against the requirements
+for faults in ordinary operation, at limits, errors and mode changes, and
+against the budgets. Every fault below was shown with a failing case, and the
+plan was changed as the table states. Rows DR-1 to DR-19 come from the first
+review. Rows SR-1 to SR-6 come from a second review of the changed plan, and
+the rules that settle them are part of the Wexford-MTE specification.
 
-In the last column, ``top bench +test=NAME`` and ``lane bench +test=NAME`` name
-runs of the top-level and lane testbenches. "Open" marks a case that no run
-checks yet.
+Rows AC-1 to AC-3 are changes that the design made to the architecture after
+the reviews, each for the failing case given. The specification describes the
+design as built. Any later change of the architecture gets the same review and
+is added here as an AC row in the same form.
+
+In the last column, ``top bench +test=NAME``, ``lane bench +test=NAME`` and
+``review bench +test=NAME`` name runs of the top-level testbench, the lane
+testbench and the directed testbench of the second review (``make
+bench-review``). "Open" marks a case that no run checks yet.
+
+The review bench loops every link back to the block itself, so the block is its
+own peer and both ends of a link always reset together. Its runs ``sr1`` to
+``sr6`` are the directed runs of SR-1 to SR-6. All six passed in one ``make
+bench-review`` run on the current design, and ``sr1`` printed ``FIGURE
+sr1_largest_span 223``. That bench counts the cells sent beyond D+128, the
+plan's window, rather than D+120.
 
 .. list-table::
    :header-rows: 1
@@ -27,17 +40,18 @@ checks yet.
      - A send window of 128 cells over 6 km links (62 us round trip) carries
        at most 264 MB/s, one beat every 3.6 cycles against 2.5. About 182
        cells must be in flight.
-     - At most 56 cells outstanding per link and 224 in all. The receiver
-       admits only [D, D+128) and drops others unacknowledged. Table entries
-       keep ``sequence[12:8]`` to reject stale acknowledgements.
+     - At most 56 cells outstanding per link and 224 in all (one span limit,
+       AC-2). The receiver admits only [D, D+120) (AC-1) and drops others
+       unacknowledged. Table entries keep ``sequence[12:8]`` to reject stale
+       acknowledgements.
      - ``top bench +test=workload``
    * - DR-2
      - serious
      - While egress stalls, cell s+128 arrives with slot s[6:0] still holding
        s. It is taken as a duplicate and acknowledged, and is lost or
        delivered as s.
-     - Admission only into a free slot inside [D, D+128), arrival bit cleared
-       only at egress, busy flag that holds the sender.
+     - Admission only into a free slot inside [D, D+120) (AC-1), arrival bit
+       cleared only at egress, busy flag that holds the sender.
      - ``top bench +test=backpressure``
    * - DR-3
      - serious
@@ -137,7 +151,8 @@ checks yet.
        bits changing.
      - The Gray sequence changes one bit per step at every even depth,
        including the wrap.
-     - ``lane bench +test=latency`` at the default depth; other depths open
+     - ``lane bench +test=latency`` at the design's depth of 8; other depths
+       open
    * - DR-15
      - minor
      - In shift, the ``hclk`` chain's scan-port registers sit about 3 ns before
@@ -178,8 +193,8 @@ checks yet.
      - Only the count of outstanding cells is limited, so while cell D stays
        lost, cell D+256 overwrites its table entry.
      - A new cell S is sent only while S minus the oldest unacknowledged
-       sequence is below 256.
-     - ``top bench +test=loss_resend``; message model at reduced size
+       sequence is below 256. The design applies a limit of 224 (AC-2).
+     - ``review bench +test=sr1``; message model at reduced size
    * - SR-2
      - serious
      - No frame is sent when the busy flag clears or a link recovers, so both
@@ -187,7 +202,7 @@ checks yet.
      - A change of busy or receive-up bits makes a status frame due on every
        enabled link, repeated every 4096 core cycles until the peer answers,
        three repeats at most.
-     - ``top bench +test=backpressure``; ``top bench +test=link_down``
+     - ``review bench +test=sr2``
    * - SR-3
      - serious
      - Restart has no handshake and no source for the new session, so the two
@@ -195,21 +210,24 @@ checks yet.
      - Restart request and answer, session kept in an ``hclk`` register and
        raised by each core reset, repeats recognized within the hold-off
        time.
-     - ``top bench +test=resets``; message model at reduced size
+     - ``review bench +test=sr3``, for one instance answering its own
+       request only, because both ends reset together in the loopback;
+       message model at reduced size
    * - SR-4
      - serious
-     - A resend needs a slot in a lane whose slots all hold cells beyond
-       D+128, which the receiver never acknowledges, so no slot is freed.
+     - A resend needs a slot in a lane whose slots all hold cells beyond the
+       receiver's window, which the receiver never acknowledges, so no slot is
+       freed.
      - One slot per lane is reserved for the oldest unacknowledged cell, and
        resends go before new cells.
-     - ``top bench +test=loss_resend``
+     - ``review bench +test=sr4``
    * - SR-5
      - serious
      - The root clock gate can close during the restart hold-off or with a
        partial cell waiting, so the restart or the cell never goes out.
      - The gate stays open during the hold-off and the restart exchange,
        while a partial or unsent cell waits, and while a status frame is due.
-     - ``top bench +test=idle``; ``top bench +test=resets``
+     - ``review bench +test=sr5``
    * - SR-6
      - serious
      - An asynchronous receive reset can change several bits of the Gray
@@ -217,7 +235,36 @@ checks yet.
      - The synchronized receive reset clears the front end synchronously, so
        the write enable changes only after clock edges. ``rx_busy`` is held
        low while the link is down.
-     - ``lane bench +test=rx_reset``
+     - ``review bench +test=sr6``
+   * - AC-1
+     - serious
+     - The plan's 128 reorder slots of 16 payload words fill the four 512x64
+       banks exactly (2,048 words), and the end codes of each cell, one
+       64-bit word, have no place to be kept until egress.
+     - 120 slots of 17 words (2,040 words), end codes in word 0 of a slot,
+       slot *n* at word address 17\ *n* rotating through the banks.
+       Admission window [D, D+120), busy above 90 occupied slots. The window
+       holds 120 x 128 B / 376 MB/s = 40.9 us of skew at full rate.
+     - ``top bench +test=workload``; ``top bench +test=skew``; ``top bench
+       +test=backpressure``
+   * - AC-2
+     - minor
+     - Kept as two rules, the sender's window needs a count of outstanding
+       cells besides the span, and the count alone lets cell D+256 overwrite
+       the table entry of a lost cell D (SR-1).
+     - A new cell S is sent only while S minus the oldest unacknowledged
+       sequence is below 224. This one limit bounds the outstanding count and
+       keeps the table index from aliasing at once. Under loss it closes
+       earlier than a count of outstanding cells would.
+     - ``review bench +test=sr1``
+   * - AC-3
+     - serious
+     - The timeout compared a cell's age with the ``est_rto`` of its own link.
+       The acknowledgement can return on any link, and a run over skewed
+       links showed false timeouts.
+     - The scan compares the age with the longest ``est_rto`` over the usable
+       links.
+     - ``top bench +test=skew``
 
 Protocol model findings
 =======================

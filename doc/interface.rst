@@ -247,8 +247,8 @@ Every lane port is registered inside the lane. All top-side ports are on
 ``core_clk`` except ``rx_busy``, which comes from an ``rx_clk`` register and is
 synchronized by the top. The lane's SerDes, core and test ports are those of
 the top without the lane index, with ``scan_in`` and ``scan_out`` four bits
-wide. The parameter ``EB_DEPTH`` (default 16, even, 8 to 24) sets the
-elastic-buffer depth.
+wide. The parameter ``EB_DEPTH`` (default 8, even, 8 to 24) sets the
+elastic-buffer depth, and the top instantiates every lane at 8.
 
 .. list-table::
    :header-rows: 1
@@ -472,6 +472,12 @@ edge, so all counters agree.
 Lane-to-top transfers
 =====================
 
+The top registers every lane output before any of its own logic, except
+``sack_valid``, ``sack_link``, ``sack_high`` and ``sack_map``, which the loss
+loop reads straight from the lane's flops (see ``sack_*``). Every other lane
+output is therefore seen by the top one cycle after the lane drives it, and the
+rules below allow this.
+
 Cell beats
 ----------
 
@@ -494,7 +500,16 @@ edge.
 slot that is released while its own frame is still being sent counts as free
 at once, but the lane writes it only after the framer has read the frame's
 last word. The top therefore waits for ``send_ready`` and does not infer it
-from ``send_free``.
+from ``send_free``. ``send_ready`` never waits for ``send_valid``.
+
+Beat 0 may be offered for a single cycle and withdrawn. The top offers it for
+one cycle, drops ``send_valid`` in the next and reads its registered
+``send_ready`` there to learn whether the beat was taken. If it was not, beat 0
+is offered again. Beats 1 to 16 follow without a check, because the lane takes
+them whenever they are offered. A cell therefore takes at least 18 cycles on
+``send_*``, one of them idle, against the 40 core cycles per cell of the
+required rate (128 B at 376 MB/s).
+
 The lane sends cells in the order in which it took them. The top applies the
 window and the reserved slot (see Window and admission in the specification),
 so the lane never judges whether a cell is new or resent.
@@ -512,10 +527,14 @@ the cell's slot from then on.
 The lane samples all ``ack_*`` inputs at one edge for each header, and
 ``ack_taken`` is high for exactly the cycle after that edge. The header carries
 the values that were present just before that edge. A due condition that the
-top raises at that edge or later remains due. Two samples are at least 15
-cycles apart. The top chooses which link's mark (``ack_link``) each lane's
-headers carry, and the choice is free. ``ack_high`` and ``ack_map`` are then
-that link's ``recv_mark_high`` and ``recv_mark_map``, at most two cycles old.
+top raises at that edge or later remains due. The top sees ``ack_taken`` one
+cycle late, so it keeps a condition raised in that cycle due as well. Two
+samples are at least 15 cycles apart. The top chooses which link's mark
+(``ack_link``) each lane's headers carry, and the choice is free. The design
+steps each lane's ``ack_link`` through the four links, one link per header.
+``ack_high`` and ``ack_map`` are that link's ``recv_mark_high`` and
+``recv_mark_map`` two cycles old, because the top registers the lane outputs
+and then the ``ack_*`` inputs.
 
 At a frame boundary the lane picks the next frame in this order: a restart
 frame while ``ack_restart`` is 2 or 3, then the oldest waiting cell, then a
@@ -557,8 +576,14 @@ counts as a success.
 ------------
 
 The lane offers each read-back cell in the cell beat layout, with
-``resend_seq`` on beat 0. The top may hold ``resend_ready`` low as long as it
-needs.
+``resend_seq`` on beat 0, and holds each beat until it is taken. The top may
+hold ``resend_ready`` low as long as it needs, and ``resend_ready`` may be high
+while ``resend_valid`` is low.
+
+The top drives ``resend_ready`` from a flop and sees each beat one cycle after
+its transfer. It raises ``resend_ready`` only while its read-back queue of four
+beats has room for that beat and for every beat that may still be in flight,
+and never beyond the 17 beats of the current cell.
 
 ``recv_*``
 ----------
