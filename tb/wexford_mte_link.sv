@@ -63,6 +63,8 @@ module wexford_mte_link (
   output logic [191:0] sent_header,
   output int          frames_data,
   output int          frames_other,
+  output int          frames_request,
+  output int          frames_answer,
   output int          dropped_data,
   output int          dropped_other,
   output int          errors_injected,
@@ -180,6 +182,8 @@ module wexford_mte_link (
     ring_length = 1;
     frames_data = 0;
     frames_other = 0;
+    frames_request = 0;
+    frames_answer = 0;
     dropped_data = 0;
     dropped_other = 0;
     errors_injected = 0;
@@ -324,6 +328,12 @@ module wexford_mte_link (
           frames_data++;
         end else begin
           frames_other++;
+        end
+        if (header_type == 2'd2 && !checks_suspended) begin
+          frames_request++;
+        end
+        if (header_type == 2'd3 && !checks_suspended) begin
+          frames_answer++;
         end
 
         // Choose the impairments of this frame

@@ -44,6 +44,7 @@ module wexford_mte_tb;
   localparam real SKEW_SPREAD_NS        = 28000.0;
   localparam real STALL_US              = 200.0;
   localparam int  COPY_ROUNDS           = 4;
+  localparam int  FALSE_LOSS_ROUNDS     = 20;
   localparam int  RESET_SWEEP_LIMIT     = 12;
   localparam int  RANDOM_ROUNDS         = 1;
 
@@ -221,6 +222,8 @@ module wexford_mte_tb;
   logic [191:0] sent_header [4];
   int          frames_data [4];
   int          frames_other [4];
+  int          frames_request [4];
+  int          frames_answer [4];
   int          dropped_data [4];
   int          dropped_other [4];
   int          errors_injected [4];
@@ -274,6 +277,8 @@ module wexford_mte_tb;
       .sent_header         (sent_header[link]),
       .frames_data         (frames_data[link]),
       .frames_other        (frames_other[link]),
+      .frames_request      (frames_request[link]),
+      .frames_answer       (frames_answer[link]),
       .dropped_data        (dropped_data[link]),
       .dropped_other       (dropped_other[link]),
       .errors_injected     (errors_injected[link]),
@@ -474,6 +479,11 @@ module wexford_mte_tb;
         sent_link_of[key] = link;
       end
     end
+  end
+
+  // Start the resend map afresh with every core reset, since sessions repeat
+  always @(negedge core_rst_n) begin
+    sent_link_of.delete();
   end
 
   // Report a miss of the bench's own checks
@@ -693,6 +703,7 @@ module wexford_mte_tb;
     core_rst_n = 1'b1;
     $display("bench: %0t core out of reset, hold-off %0d x 1024 cycles", $realtime, holdoff_units);
     wait_session(holdoff_units * (1024.0 * core_period_ns) / 1000.0 + 3.0 * round_trip_ns / 1000.0 + 30.0);
+    check_new_session(1, "bring-up");
   endtask
 
   task automatic wait_session(input real limit_us);
@@ -701,6 +712,60 @@ module wexford_mte_tb;
     reg_read(REG_STATUS, value);
     current_session = int'(value[21:16]);
     $display("bench: %0t session %0d established, links usable %04b", $realtime, current_session, value[7:4]);
+  endtask
+
+  // Session that the next core reset must start. hresetn clears the session
+  // register, so the first session after it is 1, unless the core kept
+  // running through hresetn: the register then follows the core's session.
+  logic session_cleared;
+  logic core_reset_in_hreset;
+
+  initial begin
+    session_cleared = 1'b1;
+    core_reset_in_hreset = 1'b1;
+  end
+
+  always @(negedge hresetn) begin
+    session_cleared = 1'b1;
+    core_reset_in_hreset = !core_rst_n;
+  end
+
+  always @(negedge core_rst_n) begin
+    if (!hresetn) begin
+      core_reset_in_hreset = 1'b1;
+    end
+  end
+
+  always @(posedge hresetn) begin
+    if (!core_reset_in_hreset && current_session != 0) begin
+      session_cleared = 1'b0;
+    end
+  end
+
+  function automatic int next_session(input int session);
+    return session_cleared ? 1 : session % 63 + 1;
+  endfunction
+
+  task automatic check_new_session(input int wanted, input string what);
+    if (current_session != wanted) begin
+      miss($sformatf("%s: session %0d, expected %0d", what, current_session, wanted));
+    end
+    session_cleared = 1'b0;
+  endtask
+
+  // Check that every restart request came back on its own link and was
+  // answered there, repeats that arrive after the session is established
+  // too. A stray answer is ignored by its receiver, so more answers than
+  // requests are allowed.
+  task automatic check_restart_answers();
+    for (int link = 0; link < 4; link++) begin
+      $display("bench: link %0d carried %0d restart requests and %0d answers", link, frames_request[link],
+               frames_answer[link]);
+      if (frames_request[link] == 0 || frames_answer[link] < frames_request[link]) begin
+        miss($sformatf("link %0d carried %0d restart requests and %0d answers", link, frames_request[link],
+                       frames_answer[link]));
+      end
+    end
   endtask
 
   // Hold-off units for the fibers set: longer than the round trip plus skew
@@ -790,7 +855,7 @@ module wexford_mte_tb;
   endtask
 
   // Check that no link marked a loss, timed out or resent
-  task automatic expect_no_loss(input string what);
+  task automatic expect_no_loss(input string what, input logic allow_damage = 1'b0);
     logic [31:0] estimate;
     logic [31:0] frames;
     logic [31:0] errors;
@@ -801,7 +866,7 @@ module wexford_mte_tb;
       if (errors[31:16] != 0) begin
         miss($sformatf("%s: link %0d shows %0d loss marks", what, link, errors[31:16]));
       end
-      if (errors[15:0] != 0) begin
+      if (errors[15:0] != 0 && !allow_damage) begin
         miss($sformatf("%s: link %0d shows %0d CRC errors and aborts", what, link, errors[15:0]));
       end
     end
@@ -877,6 +942,9 @@ module wexford_mte_tb;
           idle_link_beats++;
         end
       end
+      if (s_axis_tready || m_axis_tvalid) begin
+        idle_link_beats++;
+      end
     end
   end
 
@@ -916,6 +984,7 @@ module wexford_mte_tb;
     end
 
     wait_delivered(400.0, "workload delivered");
+    check_restart_answers();
     wait_status(32'h2, 32'h2, 200.0, "clock gate closed after the workload");
     expect_no_loss("workload");
     expect_cell_counts("workload");
@@ -929,6 +998,7 @@ module wexford_mte_tb;
     logic [31:0] frames;
     logic [31:0] errors;
     real         round_trip;
+    int          requests_before [4];
 
     start_watchdog(1500.0);
     set_fibers(2000.0, 2100.0, 2200.0, 2300.0);
@@ -937,6 +1007,12 @@ module wexford_mte_tb;
 
     // Wait for the gate with no traffic at all
     wait_status(32'h2, 32'h2, 100.0, "clock gate closed with no traffic");
+
+    wait_us(2.0 * round_trip_ns / 1000.0 + 20.0);
+    check_restart_answers();
+    for (int link = 0; link < 4; link++) begin
+      requests_before[link] = frames_request[link];
+    end
     for (int link = 0; link < 4; link++) begin
       frames_before[link] = frames_data[link] + frames_other[link];
     end
@@ -952,12 +1028,22 @@ module wexford_mte_tb;
     watch_idle_links = 1'b0;
     $display("FIGURE idle_to_ns %0d", longint'($realtime));
     if (idle_link_beats != 0) begin
-      miss($sformatf("%0d transmit beats offered with the gate closed", idle_link_beats));
+      miss($sformatf("%0d cycles with tx_valid, s_axis_tready or m_axis_tvalid high while the gate was closed",
+                     idle_link_beats));
     end
     for (int link = 0; link < 4; link++) begin
       if (frames_data[link] + frames_other[link] != frames_before[link]) begin
         miss($sformatf("link %0d sent %0d frames while idle", link,
                        frames_data[link] + frames_other[link] - frames_before[link]));
+      end
+    end
+
+    // No data frame has crossed yet, so no round trip has been sampled:
+    // only data frames have their timestamps echoed
+    for (int link = 0; link < 4; link++) begin
+      read_link(link, estimate, frames, errors);
+      if (estimate[15:0] != 16'd0) begin
+        miss($sformatf("link %0d round trip estimate %0d before any data frame", link, estimate[15:0]));
       end
     end
 
@@ -967,6 +1053,14 @@ module wexford_mte_tb;
     max_bytes = 5;
     send_packets(1);
     wait_delivered(50.0, "single packet after idle");
+    for (int link = 0; link < 4; link++) begin
+      read_link(link, estimate, frames, errors);
+      round_trip = real'(estimate[15:0]) * 16.0 * core_period_ns;
+      if (round_trip > 2.0 * link_delay[link] * SYMBOL_NS + 5000.0) begin
+        miss($sformatf("link %0d round trip estimate %0.0f ns after the first data frame, fiber round trip %0.0f ns",
+                       link, round_trip, 2.0 * link_delay[link] * SYMBOL_NS));
+      end
+    end
     wait_status(32'h2, 32'h2, 100.0, "clock gate closed after a single packet");
 
     // Send a burst and check that the round trip leaves the idle time out
@@ -1003,6 +1097,23 @@ module wexford_mte_tb;
     send_packets(1);
     wait_delivered(50.0, "packet with its acknowledgement lost");
     wait_status(32'h2, 32'h2, 800.0, "clock gate closed after a lost acknowledgement");
+    for (int link = 0; link < 4; link++) begin
+      if (frames_request[link] != requests_before[link]) begin
+        miss($sformatf("link %0d carried a restart request in an established session", link));
+      end
+    end
+
+    // Keep the gate open with GATE_IDLE at 0; hresetn gives the core 64 again
+    reg_write(REG_GATE_IDLE, 32'h0);
+    reg_read(REG_LINK_FRAMES, value);
+    wait_us(20.0);
+    reg_read(REG_STATUS, value);
+    if (value[1]) begin
+      miss("clock gate closed with GATE_IDLE at 0");
+    end
+    pulse_hreset();
+    reg_write(REG_CTRL, CTRL_RUN);
+    wait_status(32'h2, 32'h2, 40.0, "clock gate closed after hresetn returned GATE_IDLE to 64");
     for (int link = 0; link < 4; link++) begin
       if (dropped_other[link] + errors_injected[link] == 0) begin
         miss($sformatf("link %0d carried no status frame to lose", link));
@@ -1128,6 +1239,25 @@ module wexford_mte_tb;
       miss("irq low with the loss bit set and enabled");
     end
     reg_write(REG_IRQ_STATUS, 32'h1F);
+
+    // Splice copies of link 2's frames over link 3. The copies carry link 2's
+    // link sequences, so link 3 marks cells lost that were delivered, and
+    // their resends meet their acknowledgements.
+    resend_link_check = 1'b0;
+    use_list = 1'b0;
+    min_bytes = 64;
+    max_bytes = 1518;
+    send_packets(1000000);
+    copy_enable[3] = 1'b1;
+    for (int round = 0; round < FALSE_LOSS_ROUNDS; round++) begin
+      copy_request[2] = copy_request[2] + 1;
+      wait_us(2.5);
+    end
+    copy_enable[3] = 1'b0;
+    packet_request = packets_done + 1;
+    wait_delivered(800.0, "traffic with false loss marks delivered");
+    $display("bench: %0d copies of link 2 frames spliced over link 3", copies_sent[3]);
+
     wait_status(32'h2, 32'h2, 800.0, "clock gate closed after lossy traffic");
     expect_cell_counts("loss and resend");
   endtask
@@ -1218,6 +1348,7 @@ module wexford_mte_tb;
     valid_permille = 1000;
     send_packets(u_source.list_packets);
     wait_delivered(1200.0, "skewed traffic delivered");
+    check_restart_answers();
     wait_status(32'h2, 32'h2, 400.0, "clock gate closed after skewed traffic");
     expect_no_loss("skew");
     expect_cell_counts("skew");
@@ -1502,6 +1633,7 @@ module wexford_mte_tb;
     #1;
     core_rst_n = 1'b1;
     wait_session(40.0);
+    check_new_session(1, "first session after hresetn");
 
     // Read core status with the core running; each read waits for a snapshot
     for (int index = 0; index < 11; index++) begin
@@ -1594,6 +1726,7 @@ module wexford_mte_tb;
     core_rst_n = 1'b1;
     wait_us(holdoff_for_fibers() * (1024.0 * core_period_ns) / 1000.0);
     wait_session(40.0);
+    check_new_session(2, "second core reset after hresetn");
 
     // Run traffic once more to see the configuration in effect
     use_list = 1'b0;
@@ -1735,11 +1868,9 @@ module wexford_mte_tb;
 
     // Core reset alone in mid-traffic, with an ingress beat and a core read
     // waiting for its first cycle after the release
-    session_before = current_session;
+    session_before = next_session(current_session);
     core_reset_with_access(CORE_RESET_CORE_CYCLES);
-    if (current_session != session_before % 63 + 1) begin
-      miss($sformatf("session %0d after a core reset from session %0d", current_session, session_before));
-    end
+    check_new_session(session_before, "core reset after hresetn alone in an established session");
 
     // Core reset in each hclk cycle of a core status read
     ahb_access(1'b0, REG_CELLS_OUT, 3'd2, 32'd0, value, response, core_reset_waits);
@@ -1757,13 +1888,16 @@ module wexford_mte_tb;
     for (int round = 0; round < RANDOM_ROUNDS; round++) begin
       wait_us(real'($urandom_range(4000, 500)) / 1000.0);
       all_resets_at_random();
-      if (current_session != 1) begin
-        miss($sformatf("session %0d after hresetn and core reset, expected 1", current_session));
-      end
+      check_new_session(1, "every reset together");
     end
 
+    // Nothing may be lost after the last reset. Frames cut by the reset can
+    // still arrive as aborts, so those counts are not judged.
+    resends_seen = 0;
+    wait_us(20.0);
     packet_request = packets_done + 1;
     wait_delivered(400.0, "traffic after resets delivered");
+    expect_no_loss("traffic after the last reset", 1'b1);
   endtask
 
   // Assert a receive reset at a chosen rx_clk cycle of a payload word
@@ -1816,7 +1950,7 @@ module wexford_mte_tb;
     logic        response;
     int          waits;
     int          session_before;
-    session_before = current_session;
+    session_before = next_session(current_session);
     @(posedge hclk);
     #1;
     fork
@@ -1834,9 +1968,7 @@ module wexford_mte_tb;
     end
     wait_us((1024.0 * core_period_ns) / 1000.0);
     wait_session(40.0);
-    if (current_session != session_before % 63 + 1) begin
-      miss($sformatf("session %0d after a core reset from session %0d", current_session, session_before));
-    end
+    check_new_session(session_before, $sformatf("core reset %0d cycles into a read", delay));
   endtask
 
   // Start a core status read and assert hresetn some hclk cycles later
