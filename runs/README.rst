@@ -1,0 +1,77 @@
+=========
+Run index
+=========
+
+Each row is one flow run that decided something, failed ones included. Slack
+is setup at the slow corner (1.08 V, 125 C) with 5% OCV and the clock
+uncertainties, and hold is before hold repair unless the stage says otherwise.
+Placement figures use ideal clocks and estimated wires. Overflow and DRC are
+blank until a level is routed. The records beside this file give the causes
+and fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 10 9 9 8 8 8 22
+
+   * - Run
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area, utilization
+   * - lane-1 (edbee10)
+     - placement
+     - -1.44
+     - -44.4
+     - -0.65
+     -
+     -
+     - 17,567
+     - 355,697 um2, 55.3%
+   * - lane-2 (c6cc696)
+     - placement
+     - +0.11
+     - 0
+     - -0.68
+     -
+     -
+     - 21,244
+     - 420,462 um2, 55.2%
+   * - top-1 (97418f2)
+     - placement
+     - -20.8
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top-2 (97418f2)
+     - placement
+     - -2.93
+     - -1,722
+     - -0.70
+     -
+     -
+     - 52,557
+     - 880,278 um2, 82.5%
+   * - top-3 (working RTL, 07:10)
+     - placement
+     - -0.25
+     - -6.79
+     - -0.68
+     -
+     -
+     - 59,143
+     - 1,016,483 um2, 74.6%
+
+Records:
+
+- ``first_synthesis.rst``: cell counts of the first synthesis of each level
+  and the choice of ``EB_DEPTH``.
+- ``lane_placement.rst``: the lane's registered inputs (lane-1 to lane-2).
+- ``top_placement.rst``: the top's routability setting and the registered
+  lane outputs (top-1 to top-3).
