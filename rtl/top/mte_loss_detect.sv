@@ -63,16 +63,18 @@ module mte_loss_detect (
   logic [3:0]        any_winner;
   logic [3:0][7:0]   new_mark;
   logic [3:0][63:0]  hole;
+  logic [3:0][7:0]   lane_next;
   logic [3:0][63:0]  lane_below;
   logic [3:0][63:0]  window_below;
-  logic [3:0][3:0]   upper_same;
-  logic [3:0][3:0]   upper_before;
-  logic [3:0][3:0]   upper_after;
+  logic [3:0]        upper_same;
+  logic [3:0]        upper_before;
+  logic [3:0]        upper_after;
+  logic [3:0][63:0]  missing;
   logic [3:0][63:0]  lost;
 
   logic [63:0]      event_bit;
-  logic [3:0][7:0]  event_distance;
-  logic [3:0]       event_in_window;
+  logic [7:0]       event_distance;
+  logic             event_in_window;
   logic [3:0]       event_outstanding;
   logic [3:0]       event_pending;
   logic [3:0]       event_here;
@@ -117,6 +119,23 @@ module mte_loss_detect (
     group   = first_of_eight(group_any);
     members = vector[8 * group +: 8];
     return {|group_any, group, first_of_eight(members)};
+  endfunction
+
+  // Set bit p of 64 for every position p below value, by groups of eight
+  function automatic logic [63:0] below_mask(input logic [5:0] value);
+    logic [7:0]  group_below;
+    logic [7:0]  group_equal;
+    logic [7:0]  member_below;
+    logic [63:0] result;
+    for (int index = 0; index < 8; index++) begin
+      group_below[index]  = index[2:0] < value[5:3];
+      group_equal[index]  = index[2:0] == value[5:3];
+      member_below[index] = index[2:0] < value[2:0];
+    end
+    for (int position = 0; position < 64; position++) begin
+      result[position] = group_below[position / 8] || (group_equal[position / 8] && member_below[position % 8]);
+    end
+    return result;
   endfunction
 
   // Test whether value lies behind reference, modulo 256
@@ -176,45 +195,42 @@ module mte_loss_detect (
     end
   end
 
-  // Compare the upper two bits of the link sequence that each position holds. For a lane's mark, a
-  // position below high[5:0] belongs to the mark's own upper bits and the rest to the ones before.
-  // For a link, the same rule with the next link sequence names the only link sequences that can be
+  // Compare the upper two bits of the link sequence that each position holds, once per lane against the
+  // window of the lane's own link, which is the only link that its mark can win. For a lane's mark, a
+  // position below high[5:0] belongs to the mark's own upper bits and the rest to the ones before. For
+  // the link, the same rule with the next link sequence names the only link sequences that can be
   // outstanding, so a mark whose position lies outside the link's last 64 marks nothing.
   always_comb begin
-    for (int position = 0; position < 64; position++) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        lane_below[lane][position] = position[5:0] < sack_high[lane][5:0];
-      end
-      for (int link = 0; link < 4; link++) begin
-        window_below[link][position] = position[5:0] < tx_next[link][5:0];
-      end
-    end
-    for (int link = 0; link < 4; link++) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        upper_same[link][lane]   = sack_high[lane][7:6] == tx_next[link][7:6];
-        upper_before[link][lane] = sack_high[lane][7:6] == tx_next[link][7:6] - 2'd1;
-        upper_after[link][lane]  = sack_high[lane][7:6] == tx_next[link][7:6] + 2'd1;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_next[lane]    = tx_next[sack_link[lane]];
+      upper_same[lane]   = sack_high[lane][7:6] == lane_next[lane][7:6];
+      upper_before[lane] = sack_high[lane][7:6] == lane_next[lane][7:6] - 2'd1;
+      upper_after[lane]  = sack_high[lane][7:6] == lane_next[lane][7:6] + 2'd1;
+      lane_below[lane]   = below_mask(sack_high[lane][5:0]);
+      window_below[lane] = below_mask(lane_next[lane][5:0]);
+      for (int position = 0; position < 64; position++) begin
+        logic reach;
+        if (lane_below[lane][position] == window_below[lane][position]) begin
+          reach = upper_same[lane];
+        end else if (lane_below[lane][position]) begin
+          reach = upper_before[lane];
+        end else begin
+          reach = upper_after[lane];
+        end
+        missing[lane][position] = hole[lane][position] && reach;
       end
     end
   end
 
-  // Mark a position lost when every winning map of its link misses it, it lies in the link's last 64
-  // and it is still outstanding after this edge's release
+  // Mark a position lost when every winning map of its link misses it and it is still outstanding after
+  // this edge's release
   always_comb begin
     for (int link = 0; link < 4; link++) begin
       for (int position = 0; position < 64; position++) begin
         logic kept;
         kept = 1'b0;
         for (int lane = 0; lane < 4; lane++) begin
-          logic reach;
-          if (lane_below[lane][position] == window_below[link][position]) begin
-            reach = upper_same[link][lane];
-          end else if (lane_below[lane][position]) begin
-            reach = upper_before[link][lane];
-          end else begin
-            reach = upper_after[link][lane];
-          end
-          if (winner[link][lane] && !(hole[lane][position] && reach)) begin
+          if (winner[link][lane] && !missing[lane][position]) begin
             kept = 1'b1;
           end
         end
@@ -228,12 +244,13 @@ module mte_loss_detect (
   // last 64
   assign event_bit = 64'd1 << event_lseq[5:0];
 
+  assign event_distance  = tx_next[event_link] - event_lseq;
+  assign event_in_window = (event_distance != 8'd0) && (event_distance <= 8'd64);
+
   always_comb begin
     for (int link = 0; link < 4; link++) begin
       event_outstanding[link] = outstanding[link][event_lseq[5:0]];
       event_pending[link]     = loss_pending[link][event_lseq[5:0]];
-      event_distance[link]    = tx_next[link] - event_lseq;
-      event_in_window[link]   = (event_distance[link] != 8'd0) && (event_distance[link] <= 8'd64);
     end
   end
 
@@ -244,11 +261,11 @@ module mte_loss_detect (
       starting           = event_here[link] && (event_kind == EVENT_START);
       start_set[link]    = starting && (usable[link] || drop_mode[link]);
       start_lost[link]   = starting && !usable[link] && !drop_mode[link];
-      ack_release[link]  = event_here[link] && (event_kind == EVENT_ACK) && event_in_window[link] &&
+      ack_release[link]  = event_here[link] && (event_kind == EVENT_ACK) && event_in_window &&
                            event_outstanding[link];
-      ack_cancel[link]   = event_here[link] && (event_kind == EVENT_ACK) && event_in_window[link] &&
+      ack_cancel[link]   = event_here[link] && (event_kind == EVENT_ACK) && event_in_window &&
                            event_pending[link];
-      timeout_hit[link]  = event_here[link] && (event_kind == EVENT_TIMEOUT) && event_in_window[link] &&
+      timeout_hit[link]  = event_here[link] && (event_kind == EVENT_TIMEOUT) && event_in_window &&
                            !drop_mode[link] && event_outstanding[link];
       release_now[link]  = ack_release[link] || ack_cancel[link] ||
                            (event_here[link] && (event_kind == EVENT_RELEASE || event_kind == EVENT_DROP));

@@ -155,6 +155,7 @@ module mte_reorder (
   logic [3:0]           served;
   logic [1:0]           served_lane;
   logic [6:0]           served_slot;
+  logic [SLOTS-1:0]     occupied;
   logic [3:0]           slot_taken;
   logic                 served_moved;
   logic                 served_in;
@@ -279,9 +280,11 @@ module mte_reorder (
   end
 
   // Look up every waiting header's slot in parallel, ahead of the choice of lane
+  assign occupied = claimed | arrived;
+
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      slot_taken[lane] = claimed[a_slot[lane]] || arrived[a_slot[lane]];
+      slot_taken[lane] = occupied[a_slot[lane]];
     end
   end
 

@@ -80,7 +80,7 @@ module mte_seq_table (
   // Block walk
   logic [3:0]       block_pending;
   logic [3:0][15:0] block_start;
-  logic [3:0][15:0] block_end;
+  logic [3:0][7:0]  block_count;
   logic [1:0]       block_select;
   logic             block_active;
   logic [15:0]      block_cursor;
@@ -302,7 +302,7 @@ module mte_seq_table (
       cum_cursor    <= 16'd0;
       block_pending <= 4'd0;
       block_start   <= '0;
-      block_end     <= '0;
+      block_count   <= '0;
       block_select  <= 2'd0;
       block_active  <= 1'b0;
       block_cursor  <= 16'd0;
@@ -331,7 +331,7 @@ module mte_seq_table (
         if (ack_valid[lane] && ack_count[lane] != 8'd0) begin
           block_pending[lane] <= 1'b1;
           block_start[lane]   <= ack_start[lane];
-          block_end[lane]     <= ack_start[lane] + {8'd0, ack_count[lane]};
+          block_count[lane]   <= ack_count[lane];
         end else if (!block_active && block_select == lane[1:0]) begin
           block_pending[lane] <= 1'b0;
         end
@@ -359,7 +359,7 @@ module mte_seq_table (
         if (block_pending[block_select] && !ack_valid[block_select]) begin
           block_active <= 1'b1;
           block_cursor <= block_start[block_select];
-          block_last   <= block_end[block_select];
+          block_last   <= block_start[block_select] + {8'd0, block_count[block_select]};
         end
       end else if (block_behind) begin
         block_cursor <= una;

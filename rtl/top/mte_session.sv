@@ -80,26 +80,14 @@ module mte_session (
   logic [1:0]       current_lane;
   logic             start_session;
 
-  // Register the frames' fields
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frame_valid   <= 4'd0;
-      frame_type    <= '0;
-      frame_session <= '0;
-      frame_seq     <= '0;
-      frame_cum     <= '0;
-      frame_busy    <= 4'd0;
-      frame_rx_up   <= '0;
-    end else begin
-      frame_valid   <= sack_valid;
-      frame_type    <= sack_type;
-      frame_session <= sack_session;
-      frame_seq     <= sack_seq;
-      frame_cum     <= sack_cum;
-      frame_busy    <= sack_busy;
-      frame_rx_up   <= sack_rx_up;
-    end
-  end
+  // Take the frames' fields straight from the top's lane registers
+  assign frame_valid   = sack_valid;
+  assign frame_type    = sack_type;
+  assign frame_session = sack_session;
+  assign frame_seq     = sack_seq;
+  assign frame_cum     = sack_cum;
+  assign frame_busy    = sack_busy;
+  assign frame_rx_up   = sack_rx_up;
 
   // Classify restart frames outside the hold-off, the lowest lane first
   assign open = (state == SESSION_REQUEST) || (state == SESSION_RUN);
