@@ -48,3 +48,48 @@ proc pin_region {edge from to patterns} {
   set_io_pin_constraint -region $edge:[format %.2f $from]-[format %.2f $to] -pin_names $names
 }
 
+
+# Lock an SRAM's read-data capture flops in the two rows beyond its pin-edge halo, each under its pin
+proc place_capture {sram halo} {
+  set box [$sram getBBox]
+  set pins_down [expr {[$sram getOrient] in {R0 MY}}]
+  set halo [expr {int($halo * 1000)}]
+  set placed 0
+  foreach iterm [$sram getITerms] {
+    if {![regexp {^A_DOUT\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lassign [$iterm getAvgXY] found pin_x
+    foreach load [$net getITerms] {
+      set flop [$load getInst]
+      if {$flop eq $sram || ![string match *df* [[$flop getMaster] getName]]} continue
+      set x [expr {$pin_x - [[$flop getMaster] getWidth] / 2}]
+      if {$pins_down} {
+        place_on_row $flop $x [expr {[$box yMin] - $halo}] below [expr {$bit % 2}]
+      } else {
+        place_on_row $flop $x [expr {[$box yMax] + $halo}] above [expr {$bit % 2}]
+      }
+      incr placed
+    }
+  }
+  puts "floorplan: $placed capture flops of [$sram getName] locked along its pin edge"
+}
+
+# Lock a cell in the nth row wholly above or below a line, on the site nearest x
+proc place_on_row {inst x line side skip} {
+  set width [[$inst getMaster] getWidth]
+  set candidates {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$x < [$box xMin] || $x + $width > [$box xMax]} continue
+    if {$side eq "above" && [$box yMin] >= $line} { lappend candidates [list [$box yMin] $row] }
+    if {$side eq "below" && [$box yMax] <= $line} { lappend candidates [list [expr {-[$box yMin]}] $row] }
+  }
+  set row [lindex [lsort -integer -index 0 $candidates] $skip 1]
+  if {$row eq ""} { error "floorplan: no row for [$inst getName]" }
+  set box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  $inst setOrient [$row getOrient]
+  $inst setLocation [expr {[$box xMin] + round(double($x - [$box xMin]) / $site) * $site}] [$box yMin]
+  $inst setPlacementStatus LOCKED
+}

@@ -3,25 +3,41 @@
 source flow/lib/floorplan.tcl
 
 lassign [core_box] core_left core_bottom core_right core_top
-set core_width [expr {$core_right - $core_left}]
 set core_middle [expr {($core_left + $core_right) / 2}]
 
-# Stack the retransmit SRAMs back to back in the northern half
-# The lower bank faces the framer to the south, the upper bank faces the port row to the north.
+# Stack the retransmit SRAMs back to back, centred and low in the lane
+# Nearly all logic talks to the north-edge ports, so the stack sits just above a south
+# band and that logic fills the whole width north of it. Only the lower bank's nets and
+# the SerDes and receive nets pass the stack, through the two side channels.
 set banks [find_masters RM_IHPSG13_1P_512x64*]
 if {[llength $banks] != 2} { error "floorplan: expected two 512x64 SRAMs, found [llength $banks]" }
 lassign $banks lower upper
 set sram_width [expr {[[$lower getMaster] getWidth] / 1000.0}]
-set sram_height [expr {[[$lower getMaster] getHeight] / 1000.0}]
-set port_band 60.0
 set sram_left [expr {$core_middle - $sram_width / 2}]
-set upper_bottom [expr {$core_top - $port_band - $sram_height}]
-set lower_bottom [expr {$upper_bottom - $sram_height}]
+set south_band 190.0
+place_sram $lower $sram_left [expr {$core_bottom + $south_band}] R0
+set upper_bottom [expr {[[$lower getBBox] yMax] / 1000.0 + 1.89}]
 place_sram $upper $sram_left $upper_bottom MX
-place_sram $lower $sram_left $lower_bottom R0
 
 # Keep cells out of the SRAMs' halos, narrow along the pin edges
-block_around [list $lower $upper] 8.0 4.0
+set side_halo 8.0
+set pin_halo 4.0
+block_around [list $lower $upper] $side_halo $pin_halo
+
+# Keep both side channels free of cells
+# The channels are the only way past the stack, and cells there took the tracks that
+# the lower bank's nets need.
+set block [ord::get_db_block]
+set stack_bottom [expr {[[$lower getBBox] yMin] - int($pin_halo * 1000)}]
+set stack_top [expr {[[$upper getBBox] yMax] + int($pin_halo * 1000)}]
+odb::dbBlockage_create $block [expr {int($core_left * 1000)}] $stack_bottom \
+  [expr {[[$upper getBBox] xMin] - int($side_halo * 1000)}] $stack_top
+odb::dbBlockage_create $block [expr {[[$upper getBBox] xMax] + int($side_halo * 1000)}] $stack_bottom \
+  [expr {int($core_right * 1000)}] $stack_top
+
+# Lock the read-data capture registers along each pin edge
+place_capture $lower $pin_halo
+place_capture $upper $pin_halo
 
 # Put the SerDes pins in the middle of the south edge, rx_clk at the centre
 set serdes_half 120.0
@@ -30,6 +46,7 @@ pin_region bottom [expr {$core_middle - $serdes_half}] [expr {$core_middle + $se
 
 # Put the top's ports along the north edge: the loss loop, cells and received words at the east end,
 # which faces the die's centre for lanes 0 and 1 and, mirrored, for lanes 2 and 3
+set core_width [expr {$core_right - $core_left}]
 set west_end [expr {$core_left + 0.40 * $core_width}]
 set east_start [expr {$core_left + 0.48 * $core_width}]
 pin_region top [expr {$core_left + 10.0}] $west_end {cfg_* est_* stat_* ack_* lost_* txstart_*}
