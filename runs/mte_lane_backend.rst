@@ -107,6 +107,13 @@ sites::
 routing, in the flow's own fill step, so that the router's antenna repair can
 still place diodes.
 
+With fill after routing, detailed routing took 33 minutes, most of it in five
+rounds of antenna repair, and ended with no router violations. One antenna
+violation was left on a Metal2 net into ``_17757_/B_N``, which each round gave
+another diode without clearing it. The final report and GDS were then
+written for the trial. The picture of the routed lane (``mte_lane_routed.png``)
+shows this trial floorplan, with the SRAM stack at the south edge.
+
 Figures
 =======
 
@@ -157,6 +164,22 @@ routed, read with global-routing parasitics.
      - 20,969
      - 61.7%
      - 142 s
+   * - Trial, detailed routing and fill
+     - not read
+     - not read
+     - not read
+     - 0 router violations, 1 antenna net
+     - 20,982
+     - 61.8%
+     - 33 min
+   * - Trial, final report (one extracted SPEF)
+     - 0.560 / 0
+     - 0.982
+     - 0.068 / -0.012
+     - 0 router violations
+     - 20,982
+     - 61.8%
+     - 58 s, GDS 6 s
 
 Open items
 ==========
@@ -165,7 +188,11 @@ Open items
   script and the plan, and neither has been changed, so ``make lane-route``
   still stops at global routing.
 - ``make lane-final`` and ``make lane-signoff`` have not run on the lane. No
-  GDS, SPEF or sign-off verdict exists for it.
+  GDS, SPEF or sign-off verdict exists for it, and sign-off was not run on
+  the trial either.
+- The trial's final timing comes from one extracted SPEF for both corners,
+  not from sign-off's extraction. It shows a hold miss of 12 ps at the fast
+  corner and 27 slew, capacitance or fanout misses.
 - The setup miss of 43 ps into a clock gate's enable after the tree was not
   looked at further. Repair at global routing met setup in the trial.
 - The ``core_clk`` register latency inside the lane spread over 0.74 ns at
