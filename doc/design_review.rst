@@ -9,7 +9,7 @@ plan was changed as the table states. Rows DR-1 to DR-19 come from the first
 review. Rows SR-1 to SR-6 come from a second review of the changed plan, and
 the rules that settle them are part of the Wexford-MTE specification.
 
-Rows AC-1 to AC-3 are changes that the design made to the architecture after
+Rows AC-1 to AC-4 are changes that the design made to the architecture after
 the reviews, each for the failing case given. The specification describes the
 design as built. Any later change of the architecture gets the same review and
 is added here as an AC row in the same form.
@@ -265,6 +265,20 @@ plan's window, rather than D+120.
      - The scan compares the age with the longest ``est_rto`` over the usable
        links.
      - ``top bench +test=skew``
+   * - AC-4
+     - serious
+     - With the two lane SRAMs stacked in the northern half under the port
+       row, about 600 nets between the north-edge ports and the logic south of
+       the stack must pass two 65 um channels, where only Metal2 and Metal4 run
+       vertically. Global routing of the lane overflowed by 22,360, and by
+       14,727 with a lane 1,100 um wide.
+     - The stack sits 200 um above the lane's south core edge, the channels
+       beside it carry wires only, and the logic that serves the ports fills
+       the area north of it. The receive front end is not fenced near the
+       SerDes pins, so the ``rx_clk`` tree and the receive input budget are to
+       be shown after the clock tree.
+     - lane global route with no overflow (``runs/mte_lane_backend.rst``);
+       ``rx_clk`` insertion open
 
 Protocol model findings
 =======================
