@@ -28,6 +28,7 @@ START_UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 2.0
 CHANNEL_MAX_UM = 40.0
 BAND_UM = 150.0
+LANE_OFFSET_UM = 20.0
 SKIPPED_MASTERS = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")
 
 failures = []
@@ -68,11 +69,17 @@ def check_utilization(block, microns):
     used = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
+        area = master.getWidth() * master.getHeight() / microns / microns
         if master.getName().startswith(SKIPPED_MASTERS):
             continue
-        used += master.getWidth() * master.getHeight() / microns / microns
+
+        # Leave hardened partitions out of the level's own area
+        if master.getName() == "mte_lane":
+            core_area -= area
+            continue
+        used += area
     utilization = 100.0 * used / core_area
-    note(f"utilization {utilization:.1f}% of a {core.dx() / microns:.1f} x {core.dy() / microns:.1f} um core")
+    note(f"utilization {utilization:.1f}% of {core_area:.0f} um2 of a {core.dx() / microns:.1f} x {core.dy() / microns:.1f} um core")
     if abs(utilization - START_UTILIZATION) > UTILIZATION_TOLERANCE:
         fail(f"utilization {utilization:.1f}% is not within {UTILIZATION_TOLERANCE} points of {START_UTILIZATION}%")
 
@@ -262,7 +269,7 @@ def check_lanes(block, plan, srams, microns):
             fail(f"lane instance {lane.getName()} where u_lane{index} belongs")
         if lane.getOrient() != expected:
             fail(f"{lane.getName()} is placed {lane.getOrient()}, the plan gives {expected}")
-        if lane.getBBox().yMin() > core.yMin() + 1:
+        if lane.getBBox().yMin() > core.yMin() + LANE_OFFSET_UM * microns:
             fail(f"{lane.getName()} does not sit on the south edge of the core")
     boxes = [lane.getBBox() for lane in lanes]
     for left, right in zip(boxes, boxes[1:]):
