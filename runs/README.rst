@@ -40,6 +40,33 @@ and fixes.
      -
      - 21,244
      - 420,462 um2, 55.2%
+   * - lane-3 (7177cf0, depth 8)
+     - placement
+     - +0.24
+     - 0
+     - -0.64
+     -
+     -
+     - 18,839
+     - 55.0%
+   * - lane-4 (5e8a3fb)
+     - placement
+     - +0.42
+     - 0
+     - -0.41
+     -
+     -
+     - 18,775
+     - 370,517 um2, 55.0%
+   * - lane-4 (5e8a3fb)
+     - global route
+     - +0.13
+     - 0
+     - +0.05 (fast, repaired)
+     - 0
+     -
+     - 21,079
+     - 455,846 um2, 61.9%
    * - top-1 (97418f2)
      - placement
      - -20.8
@@ -67,11 +94,31 @@ and fixes.
      -
      - 59,143
      - 1,016,483 um2, 74.6%
+   * - top-4 (7713061)
+     - placement
+     - -0.04
+     - -0.11
+     - -0.68
+     -
+     -
+     - 61,895
+     - 1,022,015 um2, 74.3%
+   * - top-5 (5e8a3fb)
+     - placement
+     - -0.16
+     - -0.53
+     - -0.68
+     -
+     -
+     - 56,095
+     - 972,116 um2, 46.9% of the top's own core
 
 Records:
 
 - ``first_synthesis.rst``: cell counts of the first synthesis of each level
   and the choice of ``EB_DEPTH``.
 - ``lane_placement.rst``: the lane's registered inputs (lane-1 to lane-2).
-- ``top_placement.rst``: the top's routability setting and the registered
-  lane outputs (top-1 to top-3).
+- ``top_placement.rst``: the top's routability setting, the registered
+  lane outputs and the loss loop (top-1 to top-5).
+- ``mte_lane_backend.rst``: the lane's clock tree and routing, the overflow
+  of the first floorplan and the floorplan that routes (lane-4).

@@ -1,6 +1,6 @@
-=========================================
+============================================
 First synthesis and the elastic-buffer depth
-=========================================
+============================================
 
 The first synthesis of each level ran with the project's own Yosys script
 (``make lane-synth``, ``make top-synth``): clock gates inserted for register

@@ -1,6 +1,6 @@
-==============================
+=================================
 Lane placement: registered inputs
-==============================
+=================================
 
 The first placement of the lane (``make lane-place``, RTL edbee10, slow
 corner, ideal clocks, scan flops and clock gates in, 5% OCV and the

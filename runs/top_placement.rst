@@ -1,6 +1,6 @@
-=====================================================
+==============================================================
 Top placement: routability setting and registered lane outputs
-=====================================================
+==============================================================
 
 All runs are ``make top-place`` with the four lanes as hardened blocks, read
 through the lane's LEF and Liberty written from its placed database, at the
@@ -55,11 +55,11 @@ top-4 is within the 5% target (-0.43 ns). Its six failing endpoints are a
 32-bit statistics counter (``cfg_idle_gap`` to ``u_ahb_regs.cells_in``) and the
 reorder buffer's write scheduling.
 
-The loss loop is not closed, although the report shows it met. The lane's
-view puts ``sack_high`` 0.76 ns before the clock edge, because the view comes
-from the placed lane without a clock tree. Read from the lane pin, the top's
-part of the path takes 7.92 ns to ``u_loss_detect.loss_pending``, against the
-plan's 0.8 ns of wire and 3.5 ns of merge and compare::
+The loss loop was not closed in top-4, although the report showed it met.
+The lane's view puts ``sack_high`` before the clock edge, because the view
+comes from the placed lane without a clock tree. Read from the lane pin, the
+top's part of the path took 7.92 ns to ``u_loss_detect.loss_pending``, against
+the plan's 0.8 ns of wire and 3.5 ns of merge and compare::
 
   -0.76  u_lane3/sack_high[1] (mte_lane)
    4.14  _113755_/Y (sg13g2_nor3_1)   slew 1.31 ns
@@ -67,6 +67,39 @@ plan's 0.8 ns of wire and 3.5 ns of merge and compare::
    0.68  slack (MET)
 
 Repair left the slow gate because the path looked met. The flow's own
-constraints now bound these paths to the period less the 1.76 ns difference,
-so the next placement repairs them. A flat check with the routed lane's
-netlist and parasitics has not been run.
+constraints now bound these paths to the period less the difference between
+the view's output time and the plan's 1.0 ns. top-5 also carries the smaller
+``mte_loss_detect`` (b269006) and the lane whose SRAM stack was lowered
+(5e8a3fb). Its worst loss-loop path::
+
+  -1.09  u_lane0/sack_valid (mte_lane)
+   5.67  u_loss_detect.outstanding[124]/D
+   0.22  slack (MET) against the flow's 6.47 ns bound
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Loss loop, slow corner, ideal clocks
+     - top-4
+     - top-5
+   * - lane pin to loss register (top's part)
+     - 7.92 ns
+     - 6.76 ns
+   * - plan for the same part (wire and merge)
+     - 4.3 ns
+     - 4.3 ns
+   * - whole cycle with the plan's 1.0 ns in the lane, setup and uncertainty
+     - 9.59 ns
+     - 8.43 ns
+
+With the plan's 1.0 ns for the lane, top-5 closes the cycle in 8.43 ns of
+8.51 ns, but the plan's 0.5 ns for skew between the lane and the top is not
+left, and the top's part is 2.46 ns over its share. A flat check with the
+routed lane's netlist, its clock tree and parasitics has not been run.
+
+top-5 meets setup within 0.16 ns on nine endpoints, all in a 32-bit
+statistics counter (``u_segmenter.idle_count`` to ``u_ahb_regs.cells_in``)
+and the reorder write data. The floorplan check finds the top's starting
+utilization at 46.9% of its own core (the die less the lanes) against the
+plan's 52%.
