@@ -30,7 +30,7 @@ check-lane-function:
 check-top-function:
 	$(SIGNOFF) run signoff/wexford_mte.toml --only $(FUNCTION_CHECKS) --out build/ci/top_function -j $(THREADS)
 
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 # Directed runs of the second-review cases
 check-review-bench:
