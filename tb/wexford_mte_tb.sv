@@ -47,6 +47,9 @@ module wexford_mte_tb;
   localparam int  FALSE_LOSS_ROUNDS     = 20;
   localparam int  RESET_SWEEP_LIMIT     = 12;
   localparam int  RANDOM_ROUNDS         = 1;
+  localparam int  LONG_RTO_UNITS        = 4000;
+  localparam int  LSEQ_BEFORE_RESET     = 80;
+  localparam real EARLY_LOSS_US         = 30.0;
 
   // Clocks
   real    core_period_ns;
@@ -477,6 +480,54 @@ module wexford_mte_tb;
           first_sends++;
         end
         sent_link_of[key] = link;
+      end
+    end
+  end
+
+  // Check every timestamp echo against the data frames sent on its link. In
+  // loopback a link receives its own frames, and a spliced copy brings the
+  // frames of the link before it, so those count once copies have started.
+  bit [65535:0] data_ts_sent [4];
+  logic         copies_started;
+
+  // A core reset cuts frames, whose captured headers then hold IDLE symbols
+  realtime      core_reset_seen_ns;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_reset_seen_ns = $realtime;
+    end
+  end
+
+  initial begin
+    core_reset_seen_ns = 0.0;
+    copies_started = 1'b0;
+    for (int link = 0; link < 4; link++) begin
+      data_ts_sent[link] = '0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (copy_enable[0] || copy_enable[1] || copy_enable[2] || copy_enable[3]) begin
+      copies_started = 1'b1;
+    end
+  end
+
+  for (genvar link = 0; link < 4; link++) begin : g_echo
+    always @(posedge rx_clk[link]) begin
+      logic [15:0] stamp;
+      if (sent_strobe[link]) begin
+        stamp = sent_header[link][127:112];
+        if (sent_header[link][95] && !data_ts_sent[link][stamp] && $realtime > core_reset_seen_ns + 1000.0) begin
+          miss($sformatf("link %0d header echoes %04h, the send time of no data frame on that link", link, stamp));
+        end
+        if (sent_type[link] == 2'd0) begin
+          stamp = sent_header[link][111:96];
+          data_ts_sent[link][stamp] = 1'b1;
+          if (copies_started) begin
+            data_ts_sent[(link + 1) % 4][stamp] = 1'b1;
+          end
+        end
       end
     end
   end
@@ -1804,6 +1855,7 @@ module wexford_mte_tb;
     logic        response;
     int          waits;
     int          rx_cycles;
+    realtime     give_up;
 
     start_watchdog(3000.0);
     set_fibers(1000.0, 1050.0, 1100.0, 1150.0);
@@ -1866,11 +1918,28 @@ module wexford_mte_tb;
       miss("beats lost after hresetn alone");
     end
 
+    // Let every link pass link sequence 64, and raise RTO_MIN, so that only
+    // loss marks can resend a cell soon after the next core reset
+    session_before = next_session(current_session);
+    give_up = $realtime + 300000.0;
+    while ((frames_data[0] < LSEQ_BEFORE_RESET || frames_data[1] < LSEQ_BEFORE_RESET ||
+            frames_data[2] < LSEQ_BEFORE_RESET || frames_data[3] < LSEQ_BEFORE_RESET) && $realtime < give_up) begin
+      wait_core(16);
+    end
+    reg_write(REG_RTO_MIN, LONG_RTO_UNITS);
+    for (int link = 0; link < 4; link++) begin
+      $display("bench: link %0d sent %0d data frames before the core reset", link, frames_data[link]);
+      if (frames_data[link] < LSEQ_BEFORE_RESET) begin
+        miss($sformatf("link %0d sent only %0d data frames before the core reset", link, frames_data[link]));
+      end
+    end
+
     // Core reset alone in mid-traffic, with an ingress beat and a core read
     // waiting for its first cycle after the release
-    session_before = next_session(current_session);
     core_reset_with_access(CORE_RESET_CORE_CYCLES);
     check_new_session(session_before, "core reset after hresetn alone in an established session");
+    loss_after_core_reset();
+    reg_write(REG_RTO_MIN, 32'h40);
 
     // Core reset in each hclk cycle of a core status read
     ahb_access(1'b0, REG_CELLS_OUT, 3'd2, 32'd0, value, response, core_reset_waits);
@@ -1898,6 +1967,64 @@ module wexford_mte_tb;
     packet_request = packets_done + 1;
     wait_delivered(400.0, "traffic after resets delivered");
     expect_no_loss("traffic after the last reset", 1'b1);
+  endtask
+
+  // Drop the third data frame that each link sends in the session after a
+  // core reset in mid-traffic. Later frames carry the gap in their link
+  // marks, so every dropped cell must be marked lost and resent long before
+  // RTO_MIN expires. A lane's marks restart at its first good data frame and
+  // say nothing about the frames before it, so that frame is never dropped.
+  task automatic loss_after_core_reset();
+    int          frames_before [4];
+    logic        armed [4];
+    logic [31:0] estimate;
+    logic [31:0] frames;
+    logic [31:0] errors;
+    logic [31:0] value;
+    realtime     give_up;
+    logic        all_dropped;
+
+    $display("bench: %0t one data frame dropped on every link after the core reset", $realtime);
+    resends_seen = 0;
+    resend_link_check = 1'b1;
+    for (int link = 0; link < 4; link++) begin
+      frames_before[link] = frames_data[link];
+      armed[link] = 1'b0;
+    end
+    give_up = $realtime + 30000.0;
+    do begin
+      wait_core(4);
+      all_dropped = 1'b1;
+      for (int link = 0; link < 4; link++) begin
+        if (!armed[link] && frames_data[link] >= frames_before[link] + 2) begin
+          drop_data_request[link] = drop_data_request[link] + 1;
+          armed[link] = 1'b1;
+        end
+        if (!armed[link] || dropped_data[link] < drop_data_request[link]) begin
+          all_dropped = 1'b0;
+        end
+      end
+    end while (!all_dropped && $realtime < give_up);
+    if (!all_dropped) begin
+      miss("not every link sent a data frame to drop after the core reset");
+    end
+
+    wait_us(EARLY_LOSS_US);
+    for (int link = 0; link < 4; link++) begin
+      read_link(link, estimate, frames, errors);
+      $display("bench: link %0d after the early drop: %0d loss marks, %0d frames sent", link, errors[31:16],
+               frames[15:0]);
+      if (errors[31:16] == 0) begin
+        miss($sformatf("link %0d shows no loss mark %0.0f us after a dropped frame", link, EARLY_LOSS_US));
+      end
+    end
+    reg_read(REG_RESENDS, value);
+    if (value < 4 || resends_seen < 4) begin
+      miss($sformatf("%0d resends counted and %0d seen for 4 frames dropped after the core reset", value,
+                     resends_seen));
+    end
+    expect_reg(REG_TIMEOUTS, 32'hFFFFFFFF, 32'd0, "timeouts with RTO_MIN raised");
+    resend_link_check = 1'b0;
   endtask
 
   // Assert a receive reset at a chosen rx_clk cycle of a payload word
