@@ -31,3 +31,10 @@ test-model:
 # Run what CI runs
 ci:
 	bash .ci/run
+
+# Build every level to GDS and sign it off
+# The top's clock tree, routing and GDS stages are not written yet, so this
+# target signs off the lane and then stops with an error at the top.
+signoff: lane-signoff
+	@echo "signoff: the top level has no back-end stages yet; wexford_mte is not signed off"
+	@exit 1
