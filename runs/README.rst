@@ -67,6 +67,15 @@ and fixes.
      -
      - 21,079
      - 455,846 um2, 61.9%
+   * - lane-4 (5e8a3fb)
+     - routed, GDS
+     - +0.52
+     - 0
+     - -0.08 (slow), -0.04 (fast)
+     - 0
+     - 0 (router)
+     - 21,100
+     - 455,961 um2, 62.0%
    * - top-1 (97418f2)
      - placement
      - -20.8

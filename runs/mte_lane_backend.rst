@@ -203,3 +203,40 @@ Open items
   that capture the SRAM read data. Both would fail the electrical checks of
   sign-off.
 - Fill after detailed routing has not been through the design-rule deck.
+
+The lane's own floorplan, routed
+================================
+
+The lowered SRAM stack of commit 5e8a3fb went through ``make lane-final`` with
+the stages above: clock tree, global route with no overflow, antenna repair,
+detailed route, fill-only cells and the GDS. The picture
+``mte_lane_routed.png`` shows this run's cells; fill is left out. Figures from
+the flow's extraction at each corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - slow
+     - fast
+   * - setup WNS / TNS
+     - +0.523 ns / 0
+     - +0.965 ns / 0
+   * - hold WNS / TNS
+     - -0.081 ns / -0.162 ns
+     - -0.039 ns / -0.080 ns
+   * - core_clk register latency, spread
+     - 1.41 to 1.91 ns, 0.50 ns
+     - 0.62 to 0.90 ns, 0.28 ns
+   * - rx_clk register latency, spread
+     - 1.72 to 2.01 ns, 0.29 ns
+     - 0.79 to 0.93 ns, 0.14 ns
+
+The router reported no violations. 21,100 cells (1,805 in the clock trees,
+207 antenna diodes) and 38,148 fill cells, 62.0% utilization. Fourteen
+electrical violations and the hold misses remain for an ECO round. The rx_clk
+tree meets its 2.7 ns insertion and 0.5 ns skew within the lane, although the
+receive logic sits north of the stack, 1.1 mm from the SerDes pins. A whole
+sign-off run of this database (``make lane-signoff``) was started and has no
+verdict on record here.
