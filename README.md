@@ -24,14 +24,14 @@ Placement figures use ideal clocks and estimated wires.
 | Throughput, ingress | 2.5 core cycles per beat | 2.344 | top bench `workload` (sign-off bench check), 5e8a3fb |
 | Throughput, egress | 2.5 core cycles per beat | 2.348 | top bench `workload` (sign-off bench check), 5e8a3fb |
 | Elastic-buffer latency | 58.55 ns | 33.53 ns (RTL, no wires) | lane bench `latency` (sign-off bench check), 5e8a3fb |
-| Setup, lane, all clocks | within 5% of the period at placement | +0.42 ns; +0.13 ns after the clock tree at global route | `make lane-place`, `make lane-route`, 5e8a3fb |
+| Setup and hold, lane | 0 ns | setup +0.42 ns at placement, +0.52 ns routed; hold -0.08 ns slow, -0.04 ns fast routed | `make lane-place`, `make lane-final`, 5e8a3fb |
 | Setup, top, core_clk | within 5% of 8.51 ns (-0.43 ns) at placement | -0.16 ns, 9 endpoints | `make top-place` (top-5), 5e8a3fb |
 | Loss-detection loop, top's wire, merge and compare | 4.3 ns | 6.76 ns at placement; the whole cycle fits in 8.43 ns with no skew margin | top-5 through the lane's view, 5e8a3fb |
 | Starting utilization | 52% | lane 53.3%, top 46.9% of its own core | `scripts/check_floorplan.py`, 5e8a3fb |
 | Placed cells in all | about 75,000 | about 131,000 (4 x 18,775 + 56,095) | lane-4 and top-5, 5e8a3fb |
 | Timing closed in both modes, all clocks | 0 ns | not measured (no clock tree yet) | |
 | core_clk skew and insertion | 0.7 ns, 5.1 ns | not measured | |
-| rx_clk skew and insertion | 0.5 ns, 2.7 ns | 0.34 ns, 2.11 ns (lane alone, after the tree) | `make lane-route`, 5e8a3fb |
+| rx_clk skew and insertion | 0.5 ns, 2.7 ns | 0.29 ns, 2.01 ns (routed lane, flow's extraction) | `make lane-final`, 5e8a3fb |
 | Gray bus spread and delay | 1.0 ns, 6.0 ns | not measured | |
 | Idle power over full load | 15% | not measured | |
 | Static IR drop | 2% lane, 1% top | not measured | |
