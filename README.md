@@ -70,6 +70,8 @@ rumur for the protocol models.
 | `make model` | the two protocol models (outside CI, about four minutes) |
 | `make bench-top`, `make bench-lane`, `make bench-review` | the testbenches alone |
 | `make lane-place`, `make top-place` | each level through placement |
+| `make lane-final`, `make lane-signoff` | the lane's clock tree, routing, fill and GDS, then its whole sign-off run |
+| `make signoff` | the lane's sign-off, then a stop at the top, whose back end is not written yet |
 
 Build output goes to `build/`, which starts empty.
 
