@@ -68,3 +68,11 @@ output_pct = [0.0, 60.0]
 name = "*"
 driver = "sg13g2_buf_2"
 load_ff = 10.0
+
+# Scan flops replace the registers on the synthesized database and the chains are stitched after
+# placement, so scan_en is held low for the functional comparison
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan is added by the flow after synthesis"

@@ -33,3 +33,11 @@ files = ["tb/wexford_mte_clock.sv", "tb/wexford_mte_link.sv", "tb/wexford_mte_ax
          "tb/wexford_mte_axis_sink.sv", "tb/wexford_mte_scoreboard.sv", "tb/wexford_mte_ahb_master.sv",
          "tb/wexford_mte_review_tap.sv", "tb/wexford_mte_review_tb.sv"]
 plusargs = ["+test=sr1", "+test=sr2", "+test=sr3", "+test=sr4", "+test=sr5", "+test=sr6"]
+
+# Scan flops replace the registers on the synthesized database and the chains are stitched after
+# placement, so scan_en is held low for the functional comparison
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan is added by the flow after synthesis"
