@@ -50,11 +50,16 @@ plan's 15,000 cells and the whole block about 131,000 placed cells against
 about 75,000; the loss-detection loop's top part is 2.46 ns over its share;
 the top's starting utilization is 46.9%; the lane's SRAM stack sits in the
 southern half, against the plan, because the plan's stack did not route (see
-the design-review table, AC-4); the top's clock tree, routing, GDS, the lane's
-views from a routed database and every layout check; and the project's own
-scripts for skew, Gray buses, idle power, scan shift and flat timing. The
-lane alone has been routed through detailed routing in a trial
-(`runs/mte_lane_backend.rst`).
+the design-review table, AC-4); the top's clock tree, routing, GDS and every
+layout check, and the lane's views from its routed database; and the project's own
+scripts for skew, Gray buses, idle power, scan shift and flat timing.
+
+The lane alone is routed to a GDS on its own floorplan with no router
+violations (`runs/mte_lane_backend.rst`). Its first whole sign-off run passed
+23 checks, LVS, routing, antenna, IR drop, gate-level simulation, coverage and
+mutants among them, and failed equivalence (scan not yet declared), crossings
+(no entries listed), DRC (260 NW.b1 markers), slack (hold by up to 56 ps, and
+a reset path in shift), electrical and record (`runs/mte_lane_signoff_1.rst`).
 
 ## Building and testing
 
