@@ -24,7 +24,7 @@ Placement figures use ideal clocks and estimated wires.
 | Throughput, ingress | 2.5 core cycles per beat | 2.344 | top bench `workload` (sign-off bench check), 5e8a3fb |
 | Throughput, egress | 2.5 core cycles per beat | 2.348 | top bench `workload` (sign-off bench check), 5e8a3fb |
 | Elastic-buffer latency | 58.55 ns | 33.53 ns (RTL, no wires) | lane bench `latency` (sign-off bench check), 5e8a3fb |
-| Setup and hold, lane | 0 ns | setup +0.42 ns at placement, +0.52 ns routed; hold -0.08 ns slow, -0.04 ns fast routed | `make lane-place`, `make lane-final`, 5e8a3fb |
+| Setup and hold, lane | 0 ns | setup +0.42 ns at placement, +0.52 ns routed; hold -0.032 ns slow, -0.056 ns fast in sign-off; recovery -8.88 ns in shift | `make lane-place`, `make lane-signoff`, 5e8a3fb |
 | Setup, top, core_clk | within 5% of 8.51 ns (-0.43 ns) at placement | -0.16 ns, 9 endpoints | `make top-place` (top-5), 5e8a3fb |
 | Loss-detection loop, top's wire, merge and compare | 4.3 ns | 6.76 ns at placement; the whole cycle fits in 8.43 ns with no skew margin | top-5 through the lane's view, 5e8a3fb |
 | Starting utilization | 52% | lane 53.3%, top 46.9% of its own core | `scripts/check_floorplan.py`, 5e8a3fb |
