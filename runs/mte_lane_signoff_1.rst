@@ -24,8 +24,9 @@ exceptions, goals (``bench_eb_latency_ns`` 33.53 against 58.55).
      - ``scan_out[0..3]`` and 3,771 registers' next states differ from the
        synthesized netlist
      - The scan chains are added after synthesis and the configuration did
-       not say so. An ``[[inserted]]`` entry that holds ``scan_en`` low is
-       added; its rerun is recorded in ``signoff/pending``.
+       not say so. With an ``[[inserted]]`` entry that holds ``scan_en`` low,
+       ``signoff run --only equiv,rtl`` on the same database passed both
+       (6 of 6 items each).
    * - crossings
      - 1,933 crossings with no ``[[crossing]]`` entry, among them the core
        reset into ``u_rx_core_reset``, ``receive_enabled`` into the elastic
