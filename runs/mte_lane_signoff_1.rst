@@ -31,8 +31,11 @@ exceptions, goals (``bench_eb_latency_ns`` 33.53 against 58.55).
      - 1,933 crossings with no ``[[crossing]]`` entry, among them the core
        reset into ``u_rx_core_reset``, ``receive_enabled`` into the elastic
        buffer's synchronizer and the receive reset
-     - The configuration lists no crossing yet. Each scheme of the
-       specification's Crossings table needs its entry.
+     - The configuration listed no crossing. With entries for the Gray
+       pointers (synchronizer), the receive and core resets into rx_clk
+       (reset), the receive state (reset) and the elastic-buffer words
+       (qualified), ``signoff run --only crossings`` on the same database
+       passed.
    * - drc
      - 260 markers of NW.b1 (PWell width between NWells of different nets)
        near x = 860 um, y = 392 um

@@ -76,3 +76,31 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan is added by the flow after synthesis"
+
+# Crossings of the specification's Crossings table
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_elastic_buffer.g_read_sync[*].u_sync.d", "u_elastic_buffer.g_write_sync[*].u_sync.d"]
+reason = "Gray-coded elastic-buffer pointers into two-stage synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_rx_frontend.u_port_reset.sync_stage1", "u_rx_frontend.u_port_reset.sync_stage2"]
+reason = "the SerDes receive reset, released through a reset synchronizer in rx_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_rx_core_reset.sync_stage1", "u_rx_core_reset.sync_stage2"]
+reason = "the core reset, released through a reset synchronizer in rx_clk to clear the elastic-buffer write side"
+
+[[crossing]]
+scheme = "reset"
+from = ["receive_enabled"]
+reason = "the receive side's reset state, seen by the core side through a synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_elastic_buffer.entries"]
+reason = "elastic-buffer words, read only behind the synchronized write pointer"

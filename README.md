@@ -57,8 +57,8 @@ scripts for skew, Gray buses, idle power, scan shift and flat timing.
 The lane alone is routed to a GDS on its own floorplan with no router
 violations (`runs/mte_lane_backend.rst`). Its first whole sign-off run passed
 23 checks, LVS, routing, antenna, IR drop, gate-level simulation, coverage and
-mutants among them, and failed equivalence (passed once scan was declared), crossings
-(no entries listed), DRC (260 NW.b1 markers), slack (hold by up to 56 ps, and
+mutants among them, and failed equivalence and crossings (both passed once scan and the crossings
+were declared), DRC (260 NW.b1 markers), slack (hold by up to 56 ps, and
 a reset path in shift), electrical and record (`runs/mte_lane_signoff_1.rst`).
 
 ## Building and testing
