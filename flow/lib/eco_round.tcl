@@ -84,6 +84,9 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 if {!$eco_output_hold} {
   set_false_path -hold -to [all_outputs]
 }
+if {[info exists eco_setup_margin]} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+}
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
 
 # Legalize only new and resized cells, and the tie cells that a wider cell may cover
@@ -96,7 +99,8 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-detailed_placement
+if {![info exists eco_placement_args]} { set eco_placement_args {} }
+detailed_placement {*}$eco_placement_args
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 set added 0

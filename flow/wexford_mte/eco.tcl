@@ -1,9 +1,29 @@
 # Top ECO
 
-# Start from the routed database and sign-off's parasitics, with the flow's constraints
-set eco_start build/wexford_mte/final.odb
-set eco_parasitics build/signoff/wexford_mte/parasitics
-set eco_sdc flow/wexford_mte/flow.sdc
-set eco_out build/wexford_mte/eco
-file mkdir $eco_out
+# Start from the routed top, its parasitics and the flow's constraints
+set eco_start $::env(WEXFORD_DATABASE)
+set eco_spef $::env(WEXFORD_SPEF)
+set eco_sdc $::env(WEXFORD_SDC)
+set eco_out $::env(WEXFORD_ECO_OUT)
+set eco_result $::env(RESULTS_DIR)/6_1_fill.odb
+
+# Repair with the lane's margins over sign-off, in the same library
+set eco_hold_margin 0.05
+set eco_slew_margin 20
+set eco_cap_margin 20
+set eco_pin_slew 0.48
+set eco_pin_buffer sg13g2_buf_4
+set eco_drive_cap 0.255
+
+# Repair hold to the top's outputs too, since they leave the block
+set eco_output_hold 1
+
+# Repair setup as well
+# The top leaves global routing with setup misses that the flow does not repair there, since its
+# incremental repair could not legalize wire buffers over the lanes.
+set eco_setup_margin 0.05
+
+# Let new buffers that land over a lane travel to the rows beside it, as in placement
+set eco_placement_args {-max_displacement {2000 1500}}
+
 source flow/lib/eco_round.tcl
