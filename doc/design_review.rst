@@ -9,7 +9,7 @@ plan was changed as the table states. Rows DR-1 to DR-19 come from the first
 review. Rows SR-1 to SR-6 come from a second review of the changed plan, and
 the rules that settle them are part of the Wexford-MTE specification.
 
-Rows AC-1 to AC-6 are changes that the design made to the architecture after
+Rows AC-1 to AC-7 are changes that the design made to the architecture after
 the reviews, each for the failing case given. The specification describes the
 design as built. Any later change of the architecture gets the same review and
 is added here as an AC row in the same form.
@@ -298,6 +298,16 @@ plan's window, rather than D+120.
        NW.b1 markers).
      - A whole row separates the two SRAMs.
      - lane sign-off, drc passes (``runs/mte_lane_signoff_3.rst``)
+   * - AC-7
+     - serious
+     - The sequence table at the centre of the band's north edge stood over
+       the pins of the two middle lanes. Only TopMetal1 crosses an SRAM, and
+       global routing overflowed by 2,050 to 4,301 on and beside it with the
+       layer adjustments that detailed routing needs.
+     - The table sits at the west end of the band's north edge, the band's
+       cell density is capped at 30% and the top is placed at a density of
+       0.45.
+     - top-11f: global route overflow 195 (``runs/top_backend.rst``)
 
 Protocol model findings
 =======================

@@ -17,6 +17,12 @@ wexford_mte_CTS_SETTINGS = CTS_BUF_DISTANCE=100
 wexford_mte_FINAL_SETTINGS = ADDITIONAL_GDS="$(SRAM_GDS)/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
   $(SRAM_GDS)/RM_IHPSG13_2P_256x32_c2_bm_bist.gds build/mte_lane/eco.gds" SKIP_REPORT_METRICS=1
 wexford_mte_FINAL_INPUTS = build/mte_lane/eco.gds
+# Stop the top's detailed routing after ten passes and leave its antenna repair out
+# With the table at the west end (top-11f), the router took 47,182 violations down to 601 in nine
+# passes, and then 13 minutes a pass to lose 15 to 100 more around the table: 448 stood after the
+# thirteenth. The first full pass takes the top to GDS and sign-off with what is left, which
+# sign-off's drc then lists, and every antenna repair would route the whole top again.
+wexford_mte_DRT_SETTINGS = DETAILED_ROUTE_END_ITERATION=10 SKIP_ANTENNA_REPAIR_POST_DRT=1
 
 # Fill cells only, after detailed routing: decap cells break M1.b, and fill placed ahead of the
 # router leaves no room for the diodes of its own antenna repair (DPL-0036).
@@ -28,7 +34,8 @@ $(1)_BASE = build/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 $(1)_LOGS = build/$(1)/orfs/logs/ihp-sg13g2/$(1)/base
 $(1)_OUT = build/$(1)/backend
 $(1)_BACKEND = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile NUM_CORES=$$($(1)_THREADS) DESIGN_CONFIG=flow/$(1)/config.mk \
-  WORK_HOME=build/$(1)/orfs WEXFORD_BUILD=build/$(1) $$($(1)_CTS_SETTINGS) $$(ROUTE_SETTINGS) $$($(1)_FINAL_SETTINGS)
+  WORK_HOME=build/$(1)/orfs WEXFORD_BUILD=build/$(1) $$($(1)_CTS_SETTINGS) $$(ROUTE_SETTINGS) $$($(1)_DRT_SETTINGS) \
+  $$($(1)_FINAL_SETTINGS)
 
 # Clock tree and repair after it
 build/$(1)/keys/cts.key: build/$(1)/keys/place.key FORCE
@@ -61,7 +68,7 @@ build/$(1)/grt.odb: build/$(1)/keys/grt.key build/$(1)/cts.odb
 
 # Detailed routing with antenna repair, then fill
 build/$(1)/keys/route.key: build/$(1)/keys/grt.key FORCE
-	@$$(KEY) $$@ build/$(1)/keys/grt.key
+	@$$(KEY) $$@ build/$(1)/keys/grt.key $$(if $$($(1)_DRT_SETTINGS),<(echo '$$($(1)_DRT_SETTINGS)'))
 
 build/$(1)/routed.odb: build/$(1)/keys/route.key build/$(1)/grt.odb
 	@echo "flow: detailed routing of $(1)"

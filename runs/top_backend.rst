@@ -187,3 +187,75 @@ hold +0.05 ns, and global routing an overflow of 528 (8.08 m of wire), again
 above the middle lanes. Timing at global route, with no repair after it, was
 -1.325 ns on 399 endpoints and hold -0.527 ns at the slow corner. Detailed
 routing was not started.
+
+Spreading the strip and moving the sequence table (top-11)
+==========================================================
+
+top-10's global route put its demand for Metal3 and Metal5 at or over their
+capacity along the whole band over the lanes, from x 0.5 to 3.5 mm, and in
+the dense block of logic north of the sequence table (route guides of
+``5_1_grt``, summed by gcell). The nets there were mostly the lanes' ports:
+``send_data``, ``send_seq``, ``ack_cum`` and ``cfg_rto_min`` go to all four
+lanes and run 3 mm along the band, and ``ack_start``, ``resend_data`` and
+``recv_data`` run from each lane towards the centre. Five variants were run
+from the floorplan to global route (``make top-grt`` in a work tree of its
+own, 8 threads), with the same RTL and lane views as top-10, and two of them
+routed globally again with new layer adjustments (top-11c and top-11d):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change from top-10
+     - Clock tree setup (ns)
+     - Overflow, old / new adjustments
+     - Setup at global route (ns)
+   * - top-11a
+     - placement density 0.45 (was 0.60)
+     - -0.001
+     - 284 / 2,444 (top-11d)
+     - -3.42 / -1.04
+   * - top-11b
+     - 11a and the band's cell density capped at 30%
+     - -0.196
+     - 5 / 2,050 (top-11c)
+     - -1.02 / -0.94
+   * - top-11e
+     - 11a, the cap beside the table only
+     - -0.075
+     - \- / 4,301
+     - -1.40
+   * - top-11f
+     - 11b with the table at the west end of the band
+     - -0.159
+     - \- / 195
+     - -0.68
+   * - top-11g
+     - 11f with the table 60 um higher
+     - -2.48
+     - \- / 180
+     - -5.34
+
+The old adjustments are 0.15 on Metal2 and 0.05 above, which top-8 showed to
+be too optimistic (its detailed routing stalled at 39,595 violations with an
+overflow of 293). The new ones, 0.30 on Metal2, 0.20 on Metal3 to Metal5 and
+0.10 on TopMetal1, are those that global routing now has to meet.
+
+With the table at the centre, every variant overflowed on and beside it: the
+table stands over the pins of the two middle lanes, and only TopMetal1 crosses
+an SRAM (``5_1_grt`` congestion report of top-11d: 1,392 of vertical overflow,
+all at x 1.5 to 2.5 mm, y 1.5 to 1.7 mm). Capping the band pushed the lanes'
+fan-in north of the table and so made that worse; leaving the band under the
+table uncapped (top-11e) made it worse still. At the west end (top-11f) the
+table stands where few wires cross the strip (4 to 17 vertical guides per
+100 um there, against up to 38 over the table at the centre), and the
+overflow fell from 2,050 to 195, left at the table's east end above lane 0.
+Raising the table by 60 um (top-11g) barely changed that (180) and lost
+setup after the clock tree, so top-11f is the floorplan taken on.
+
+Worst paths at global route in top-11a came from x1 cells driving detoured
+wires (a ``nand2_1`` at 0.239 pF, 2.38 ns) with no repair after global
+routing; top-11b's and top-11f's worst paths end in ``u_seq_table``,
+``u_spray`` and clock-gate enables. Hold at global route is set by the
+sequence table's ``A_MEN`` (0.566 ns of library hold at the fast corner,
+-0.60 ns in top-11b), which the ECO after routing repairs.

@@ -52,10 +52,11 @@ export MACRO_PLACE_HALO = 4 4
 export PDN_TCL = flow/wexford_mte/grid.tcl
 
 # Placement
-# Keep the placer's own density, without routability mode
+# Spread the cells at a density of 0.45, without routability mode
+# At 0.60 the cells stood in a dense block in the centre of the strip and left its ends empty.
 # Routability mode inflated cells against the lanes' blocked layers and spread logic cones over the
 # 3.8 mm strip: setup fell to -2.15 ns at placement, and global routing overflowed more, not less.
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.45
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/lib/scan_stitch.tcl
 export POST_RESIZE_TCL = flow/lib/place_repair.tcl

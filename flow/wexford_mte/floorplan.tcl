@@ -46,15 +46,19 @@ foreach sram $reorder x [list $west [expr {$west + $sram_width + $sram_gap}] $ea
 }
 block_around $reorder 8.0 4.0
 
-# Put the sequence table at the centre north of the 150 um band over the lanes, pins south
-# A 250 um band lengthened the lanes' wires to the table and raised the global route's overflow
-# above the middle lanes from 293 to 1,174.
+# Put the sequence table at the west end, north of the 150 um band over the lanes, pins south
+# At the centre, the table stood over the pins of the two middle lanes and walled off the wires from
+# them to the logic north of it: only TopMetal1 crosses an SRAM, and global routing overflowed by
+# 2,000 to 2,400 on and beside the table with realistic layer adjustments.
 set table [find_masters RM_IHPSG13_2P_256x32*]
 if {[llength $table] != 1} { error "floorplan: expected one 256x32 SRAM, found [llength $table]" }
-set table_width [expr {[[[lindex $table 0] getMaster] getWidth] / 1000.0}]
 set band 150.0
-place_sram [lindex $table 0] [expr {$core_middle - $table_width / 2}] [expr {$lane_top + $band}] R0
+place_sram [lindex $table 0] [expr {$core_left + 20.0}] [expr {$lane_top + $band}] R0
 block_around $table 8.0 4.0
+
+# Cap the cell density in the band at 30%, so that its wires to and across the lanes keep tracks
+# At top-10 the band's Metal3 and Metal5 demand stood at or over their capacity from x 0.5 to 3.5 mm.
+create_blockage -region [list $core_left [expr {$lane_top + 2.0}] $core_right [expr {$lane_top + $band - 4.0}]] -max_density 30
 
 # Put the SerDes pins of each lane on the south edge below its own SerDes pins
 set left [expr {$core_middle - $row_width / 2}]

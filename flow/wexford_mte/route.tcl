@@ -2,15 +2,16 @@
 
 source flow/lib/route_capacity.tcl
 
-# Keep more of every layer at the top
-# Only Metal3 and Metal5 run horizontally in the top strip. At 42% utilization with 0.3 on Metal2
-# and 0.2 on Metal3, 1,300 of overflow stayed in the band above the two middle lanes after 15
-# extra iterations.
-set_global_routing_layer_adjustment Metal2 0.15
-set_global_routing_layer_adjustment Metal3 0.05
-set_global_routing_layer_adjustment Metal4 0.05
-set_global_routing_layer_adjustment Metal5 0.05
-set_global_routing_layer_adjustment TopMetal1 0.05
+# Keep back as much of each layer as the detailed router needs
+# With 0.15 on Metal2 and 0.05 above, global routing left 293 of overflow at top-8, but detailed
+# routing still stood at 39,595 violations after three passes: the global route had counted on
+# tracks that the router could not use. These figures are the ones that global routing must meet
+# without overflow before detailed routing starts.
+set_global_routing_layer_adjustment Metal2 0.30
+set_global_routing_layer_adjustment Metal3 0.20
+set_global_routing_layer_adjustment Metal4 0.20
+set_global_routing_layer_adjustment Metal5 0.20
+set_global_routing_layer_adjustment TopMetal1 0.10
 
 # Route the clock nets at normal spacing
 # With the tree's double-spacing rule, global routing ran round after round of 30 extra iterations
