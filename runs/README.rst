@@ -238,6 +238,141 @@ and fixes.
      -
      -
      -
+   * - top-11a (on 6957118)
+     - placement
+     - -0.03
+     - -0.03
+     - -0.70
+     -
+     -
+     - 56,167
+     - 970,423 um2
+   * - top-11a (on 6957118)
+     - global route
+     - -3.42
+     - -805
+     - -0.30
+     - 284
+     -
+     - 63,829
+     - 1,160,971 um2
+   * - top-11d (on 6957118)
+     - global route again, new adjustments
+     - -1.04
+     - -193
+     - -0.61
+     - 2,444
+     -
+     -
+     -
+   * - top-11b (on 6957118)
+     - placement
+     - -0.03
+     - -0.04
+     - -0.65
+     -
+     -
+     - 56,146
+     - 970,713 um2
+   * - top-11b (on 6957118)
+     - global route
+     - -1.02
+     - -113
+     - -0.60
+     - 5
+     -
+     - 63,605
+     - 1,156,841 um2
+   * - top-11b (on 6957118)
+     - detailed route, stopped after one pass
+     -
+     -
+     -
+     -
+     - 104,190
+     -
+     -
+   * - top-11c (on 6957118)
+     - global route again, new adjustments
+     - -0.94
+     - -111
+     - -0.47
+     - 2,050
+     -
+     -
+     -
+   * - top-11e (on 6957118)
+     - global route, new adjustments
+     - -1.40
+     - -133
+     - -0.23
+     - 4,301
+     -
+     - 63,789
+     - 1,161,811 um2
+   * - top-11f (on 6957118)
+     - placement
+     - -0.01
+     - -0.01
+     - -0.69
+     -
+     -
+     - 55,610
+     - 963,933 um2
+   * - top-11f (on 6957118)
+     - clock tree
+     - -0.16
+     - -0.64
+     - +0.05
+     -
+     -
+     -
+     -
+   * - top-11f (on 6957118)
+     - global route, new adjustments
+     - -0.68
+     - -75.5
+     - -0.44
+     - 195
+     -
+     - 63,363
+     - 1,155,724 um2
+   * - top-11f (on 6957118)
+     - detailed route, stopped after 13 passes
+     -
+     -
+     -
+     -
+     - 448
+     -
+     -
+   * - top-11g (on 6957118)
+     - global route, new adjustments
+     - -5.34
+     - -457
+     - -0.05
+     - 180
+     -
+     - 63,064
+     - 1,151,133 um2
+   * - top-11h (on 6957118)
+     - detailed route with Metal4 blocked over the table, stopped after 9 passes
+     -
+     -
+     -
+     - 195
+     - 829
+     -
+     -
+   * - top-11i (on 6957118)
+     - clock tree failed (DPL-0036)
+     - -0.20 (placement)
+     - -0.90
+     -
+     -
+     -
+     -
+     -
 
 Records:
 
@@ -257,7 +392,9 @@ Records:
 - ``mte_lane_eco.rst``: the lane's ECO on its routed database (hold, SRAM
   input slew) and the diagnosis of its NW.b1 markers and shift recovery.
 - ``top_backend.rst``: the top's clock tree, its failed global routes at
-  50.5% and with routability mode, and the resizing to 42%.
+  50.5% and with routability mode, the resizing to 42%, and the spreading
+  of the strip and the sequence table's move to the west end (top-11a to
+  top-11i).
 - ``own_timing_top_cts.rst``: flat timing and clock trees of the top after
   its tree, on estimated wires.
 - ``own_timing_lane.rst``, ``own_layout_lane.rst``, ``own_sim.rst``: the

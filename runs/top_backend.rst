@@ -259,3 +259,65 @@ routing; top-11b's and top-11f's worst paths end in ``u_seq_table``,
 ``u_spray`` and clock-gate enables. Hold at global route is set by the
 sequence table's ``A_MEN`` (0.566 ns of library hold at the fast corner,
 -0.60 ns in top-11b), which the ECO after routing repairs.
+
+Detailed routing of top-11b and top-11f
+---------------------------------------
+
+Detailed routing of top-11b, whose global route kept only 5 of overflow with
+the old adjustments, ended its first pass at 104,190 violations, more than
+top-8's 83,438, and was stopped. top-11f's went down quickly and then
+stalled around the table:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 47182.
+   [INFO DRT-0199]   Number of violations = 19972.
+   [INFO DRT-0199]   Number of violations = 18434.
+   [INFO DRT-0199]   Number of violations = 1672.
+   [INFO DRT-0199]   Number of violations = 884.
+   ...
+   [INFO DRT-0199]   Number of violations = 601.
+   [INFO DRT-0199]   Number of violations = 581.
+   [INFO DRT-0199]   Number of violations = 478.
+   [INFO DRT-0199]   Number of violations = 464.
+   [INFO DRT-0199]   Number of violations = 448.
+
+The last passes took 13 minutes each on 8 threads, and the run was stopped
+after the thirteenth. The router's report after ten passes put all 478
+violations over and beside the table (x 0.1 to 0.5 mm, y 1.50 to 1.65 mm): 218
+Metal4 shorts with the supplies between the SRAM's upright Metal4 supply pins,
+124 TopMetal1 shorts and spacing faults beside the TopMetal1 straps, and
+Metal5 faults under the Metal5 straps across the SRAM. The nets were the
+table's own outputs (``macro_dout``), lane 0's ports under the table
+(``ack_map``, ``ack_high``, ``txstart_seq``) and buffered nets crossing north.
+
+Two fixes were tried. Blocking Metal4 over the table before global routing
+(top-11h) left the global route unchanged (overflow 195) and its detailed
+routing slower than top-11f's (829 violations after nine passes, stopped).
+Keeping cells out of the corner north of the table (top-11i), so that the
+table's logic and lane 0's fan-in would lie east of it, put clock buffers into
+the blocked corner, and the clock-tree stage stopped on DPL-0036.
+
+The routed top (top-11f, 562f920)
+---------------------------------
+
+``make top-route`` took top-11f's global route through ten passes of the
+detailed router (``DETAILED_ROUTE_END_ITERATION=10``, no antenna repair after
+it), in 43 minutes on 8 threads, with the same sequence of violations as the
+stopped run, ending at 478; ``make top-final`` then filled the rows (121,263
+fill cells) and wrote the GDS with both SRAMs' and the ECO'd lane's GDS
+merged ("No orphan cells in the final layout"). Timing on the extracted
+routed top (``route_report.txt``, one nominal extraction for both corners):
+
+.. code-block:: text
+
+   corner      setup_wns    setup_tns     hold_wns     hold_tns
+   slow           -1.215     -298.193       -0.261       -0.568
+   fast            1.019        0.000       -0.135       -0.464
+   setup failing at slow in core_clk: 647 endpoints
+   clock core_clk  at slow: register latency 2.92 to 5.70 ns, spread 2.78 ns, setup skew 4.78 ns
+   cells 63363 (clock tree 3110, antenna diodes 2489), fill 121263, cell area 1155724 um2
+
+No repair has yet run after the clock-tree stage. The top's ECO stage
+(``make top-eco``: hold, setup, slew and capacitance repair on the routed
+database) exists but was not run in this pass.

@@ -1,5 +1,7 @@
 include = "signoff/wexford_mte.limits.toml"
 design = "designs/wexford_mte.json"
+# The top is large: allow each sign-off tool four times its usual time
+patience = 4
 
 [files]
 synth = "build/wexford_mte/synth.v"
