@@ -123,7 +123,8 @@ puts "eco: $rerouted nets to route again"
 global_route -end_incremental
 
 # Route the changed nets and repair antennas on them
-set route_args [list -output_drc $eco_out/route_drc.rpt -droute_end_iter 64 -verbose 1]
+if {![info exists eco_route_iterations]} { set eco_route_iterations 64 }
+set route_args [list -output_drc $eco_out/route_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1]
 detailed_route {*}$route_args
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {

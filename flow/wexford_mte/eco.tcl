@@ -26,4 +26,9 @@ set eco_setup_margin 0.05
 # Let new buffers that land over a lane travel to the rows beside it, as in placement
 set eco_placement_args {-max_displacement {2000 1500}}
 
+# Stop the detailed router after ten passes, as the routing stage does
+# The routed top still holds the violations around the sequence table that its ten passes left, and the
+# router's later passes there take 13 minutes each.
+set eco_route_iterations 10
+
 source flow/lib/eco_round.tcl
