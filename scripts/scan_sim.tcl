@@ -48,6 +48,29 @@ puts "scan-sim: $delayed flop outputs delayed in $out_dir/netlist_sim.v"
 # Clock roots of the flow's scan stitching
 source flow/lib/scan.tcl
 
+# Follow a routed clock tree to its port
+# The stitching's clock_root stops after 32 cells and at delay cells, which it never meets before the
+# tree is built; the top's routed tree has longer trunks and the delay cells that balance its branches.
+proc clock_root {iterm} {
+  set inputs {lgcp CLK mux2 A0 buf A inv A dlygate A}
+  for {set depth 0} {$depth < 1000} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach port [$net getBTerms] {
+      if {[$port getIoType] eq "INPUT"} { return [$port getName] }
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver $pin }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_s?(lgcp|mux2|buf|inv|dlygate)} [[$inst getMaster] getName] -> kind]} { return "" }
+    set iterm [$inst findITerm [dict get $inputs $kind]]
+  }
+  return ""
+}
+
 # Collect the scan inputs, lane pins and output ports that a net reaches through buffers
 proc scan_loads {net} {
   set found {}

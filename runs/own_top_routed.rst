@@ -1,0 +1,93 @@
+==========================================
+The project's own checks on the routed top
+==========================================
+
+The project's own checks were run on the routed top of top-11f
+(``build/wexford_mte/final.odb``, commit f15649b, 478 router violations left
+around the sequence table, no repair after the clock tree) and the ECO'd
+lane, in one tally (``scripts/run_steps.sh own utilization tm2-spacing
+reset-sim scan-sim flat-timing clock-report gray-report idle-power``):
+
+.. code-block:: text
+
+   own: 4 passed, 4 failed ( utilization scan-sim flat-timing clock-report )
+
+The scan shift simulation failed on the top's three ``core_clk`` chains
+because the chain tracer stopped on the routed tree, not because a chain was
+broken: it followed at most 32 cells and no delay cells, and the routed
+``core_clk`` tree has longer trunks and the delay cells that balance its
+branches ("chain 16: mixes the clocks {} core_clk"; with no length traced,
+the simulation shifted too few cycles for the 2,800-register chains and
+compared unknown bits). The tracer in ``scripts/scan_sim.tcl`` now follows
+any depth of buffers, inverters, delay cells, clock gates and muxes, and
+``make scan-sim`` then passed at both levels (d7e742f and this change):
+
+.. code-block:: text
+
+   scan-sim: chain 16: length 2800, as traced; 5728 bits compared, none mismatched or unknown
+   scan-sim: chain 18: length 2798, as traced; 5728 bits compared, none mismatched or unknown
+   scan-sim: chain 19: length 245, as traced; 5728 bits compared, none mismatched or unknown
+   scan-sim: wexford_mte: pass (417 s, routed database)
+
+Flat timing
+===========
+
+``make flat-timing``: the top's final netlist with its own extraction and
+each lane instance as the ECO lane's netlist with its SPEF, both modes, slow
+and fast.
+
+.. code-block:: text
+
+   FIGURE setup_func_slow: WNS -3.098 ns, TNS -807.579 ns, 1075 failing endpoints
+   FIGURE hold_func_slow: WNS -0.183 ns, TNS -0.190 ns, 2 failing endpoints
+   FIGURE hold_func_fast: WNS -0.149 ns, TNS -0.904 ns, 39 failing endpoints
+   FIGURE hold_shift_slow: WNS -0.859 ns, TNS -9.576 ns, 56 failing endpoints
+   FIGURE hold_shift_fast: WNS -0.505 ns, TNS -9.562 ns, 135 failing endpoints
+   FIGURE loss_loop_u_lane0_slow: 10.485 ns of 8.51 (budget 7.0), slack -1.975 ns, lane side 1.517 ns, top side 7.954 ns
+   FIGURE loss_loop_u_lane1_slow: 8.968 ns of 8.51 (budget 7.0), slack -0.458 ns, lane side 0.780 ns, top side 7.242 ns
+   FIGURE loss_loop_u_lane2_slow: 9.531 ns of 8.51 (budget 7.0), slack -1.021 ns, lane side 1.057 ns, top side 7.542 ns
+   FIGURE loss_loop_u_lane3_slow: 9.603 ns of 8.51 (budget 7.0), slack -1.093 ns, lane side 0.468 ns, top side 8.179 ns
+
+Setup in ``shift`` meets at both corners (+0.403 ns slow). The loss loop no
+longer closes the cycle on the routed top: its top side grew from 6.24 to
+6.69 ns on top-8's clock-tree database to 7.24 to 8.18 ns, with
+``mte_loss_detect`` at the east end of the strip and no repair after the
+tree.
+
+Clock trees, slow corner
+========================
+
+``make clock-report``:
+
+.. code-block:: text
+
+   FIGURE clock_core_clk_slow: 20814 registers, skew 0.737 ns, insertion 5.689 ns, mean 5.253 ns (limits 0.7 and 5.1 ns)
+   FIGURE clock_core_clk_top_slow: 8398 registers, skew 0.576 ns, insertion 5.689 ns, mean 5.441 ns
+   FIGURE clock_core_clk_u_lane0_slow: 3104 registers, skew 0.325 ns, insertion 5.278 ns, mean 5.097 ns
+   FIGURE clock_rx_clk0_slow: 670 registers, skew 0.108 ns, insertion 1.998 ns (limits 0.5 and 2.7 ns)
+   clock_tree_report: core_clk at 14 SRAM clock pins: 5.119 to 5.876 ns
+
+Routed, the ``core_clk`` tree is 0.53 ns slower than on top-8's estimated
+wires and its skew 0.737 ns, over both limits. The ``rx_clk`` trees (inside
+the lanes) meet theirs.
+
+Gray buses, idle power, TopMetal2, utilization, reset
+=====================================================
+
+.. code-block:: text
+
+   FIGURE gray_u_elastic_buffer.write_gray_slow: spread 0.115 ns, delay 0.476 ns
+   FIGURE gray_u_elastic_buffer.read_gray_slow: spread 0.076 ns, delay 0.457 ns
+   FIGURE gray_u_elastic_buffer.write_gray_fast: spread 0.051 ns, delay 0.201 ns
+   FIGURE gray_u_elastic_buffer.read_gray_fast: spread 0.033 ns, delay 0.192 ns
+   idle-power: final flat slow: idle 7.961 mW over workload 114.349 mW is 7.0%, meets 15.0%
+   idle-power: final flat typ: idle 9.910 mW over workload 144.133 mW is 6.9%, meets 15.0%
+   tm2-spacing: build/wexford_mte/final.gds: 0 parts wider than 5.0 um; PASSED
+   utilization: wexford_mte    40.7% at the start, 47.7% final (target 52.0% +/- 2.0 at the start)
+   utilization: mte_lane       53.3% at the start, 62.0% final
+   reset-sim: 7 runs, 0 failed
+
+The Gray-bus report measures the two buses of the lane, which all four lane
+instances share as one layout; it was not run flat over the four instances.
+Idle power was read on the final netlists of the top and the four lanes with
+their parasitics (99.8% of nets annotated, 929 nets without RC).
