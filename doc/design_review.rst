@@ -289,8 +289,10 @@ plan's window, rather than D+120.
      - The top's own core is sized at 42%, about 190 um taller. A 250 um band
        over the lanes was tried and raised the overflow to 1,174, so the band
        stays at 150 um.
-     - Open: top-8 still kept an overflow of 293 over the middle lanes and its
-       detailed routing did not converge (``runs/top_backend.rst``)
+     - Open: with the table moved (AC-7), top-11f's global route keeps an
+       overflow of 195 and its detailed routing, stopped after ten passes,
+       478 violations beside the table (``runs/top_backend.rst``,
+       ``runs/wexford_mte_signoff_1.rst``)
    * - AC-6
      - serious
      - The two lane SRAMs back to back, 1.89 um apart before rounding to the

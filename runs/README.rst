@@ -373,6 +373,24 @@ and fixes.
      -
      -
      -
+   * - top-11f (f15649b)
+     - detailed route, ten passes, fill
+     - -1.22
+     - -298
+     - -0.26
+     - 195
+     - 478
+     - 63,363
+     - 1,155,724 um2, 47.7% final
+   * - top-11f (f15649b)
+     - sign-off run
+     - -2.25
+     -
+     - -0.22
+     -
+     - 83
+     -
+     -
 
 Records:
 
@@ -397,5 +415,8 @@ Records:
   top-11i).
 - ``own_timing_top_cts.rst``: flat timing and clock trees of the top after
   its tree, on estimated wires.
+- ``wexford_mte_signoff_1.rst``: the top's first whole sign-off run, on the
+  routed top of top-11f (SIGNOFF FAIL).
+- ``own_top_routed.rst``: the project's own checks on the routed top.
 - ``own_timing_lane.rst``, ``own_layout_lane.rst``, ``own_sim.rst``: the
   project's own checks on the routed lane and their fault cases.

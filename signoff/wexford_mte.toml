@@ -44,6 +44,27 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan is added by the flow after synthesis"
 
+# Inputs that the interface leaves unused
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot"]
+reason = "the AHB burst and protection attributes are ignored (Wexford-MTE interface, Top-level ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "only NONSEQ and SEQ start a transfer, and both have htrans[1] set (Wexford-MTE interface, Top-level ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no writable register field lies above bit 15 (Wexford-MTE interface, AHB-Lite registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tkeep[0]"]
+reason = "every beat carries at least one byte, with s_axis_tkeep contiguous from bit 0 (Wexford-MTE interface, AXI4-Stream, Ingress)"
+
 # Crossings of the specification's Crossings table
 [[crossing]]
 scheme = "synchroniser"

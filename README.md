@@ -9,12 +9,17 @@ with four copies of a hardened lane partition (`mte_lane`), and 13 SRAMs.
 
 ![Routed lane partition, mte_lane](runs/mte_lane_routed.png)
 
-The design is **not signed off**. In this first full pass of the flow the
-lane partition is signed off: routed, repaired by an ECO, and **SIGNOFF PASS**
-in its whole sign-off run (`runs/mte_lane_signoff_3.rst`). The top has its clock tree and global route, but its
-detailed routing did not converge (39,595 violations after three passes, in
-the congested band above the middle lanes), so it has no routed database, GDS
-or whole sign-off run yet.
+![Routed top, wexford_mte, with the four lanes as blocks](runs/wexford_mte_routed.png)
+
+The design is **not signed off**. In this first full pass of the flow both
+levels are routed and have a GDS and a whole sign-off run on record. The lane
+partition is signed off: routed, repaired by an ECO, and **SIGNOFF PASS** in
+its whole sign-off run (`runs/mte_lane_signoff_3.rst`). The top is routed
+with the sequence table at the west end of the band over the lanes (AC-7);
+its detailed routing was stopped after ten passes with 478 violations left
+around the table, and its whole sign-off run is recorded in
+`runs/wexford_mte_signoff_1.rst`, with every failing check listed in
+`signoff/pending`.
 
 The RTL is frozen at commit 1e0b1bd: later RTL changes need a reason from a
 report, a review row or a failing test, named in the commit. Every miss is
@@ -31,16 +36,16 @@ Placement figures use ideal clocks and estimated wires.
 | Throughput, egress | 2.5 core cycles per beat | 2.348 | top bench `workload` (sign-off bench check), 1e0b1bd |
 | Elastic-buffer latency | 58.55 ns | 33.53 ns (RTL, no wires) | lane bench `latency` (sign-off bench check), 1e0b1bd |
 | Timing, lane, both modes | 0 ns | setup +0.237 ns, hold +0.022 ns | lane sign-off on the ECO database (SIGNOFF PASS), bdf33b8 |
-| Timing, top, both modes | 0 ns | setup -1.33 ns (399 endpoints), hold -0.53 ns at global route, before extraction and with no repair after it; no sign-off run yet | `make top-grt` (top-10), 0f64be4 |
+| Timing, top, both modes | 0 ns | func: setup -2.253 ns (996 endpoints), hold -0.2245 ns slow, -0.160 ns fast; shift: output hold -1.759 ns on `scan_out`, hold -0.183 ns; no repair after the clock tree, lanes by their timing views | top sign-off run (SIGNOFF FAIL, `runs/wexford_mte_signoff_1.rst`), top-11f, f15649b |
 | Setup, top, at placement | within 5% of 8.51 ns (-0.43 ns) | +0.011 ns (top-8) | `make top-place`, a584df9 |
-| Loss-detection loop, top's wire, merge and compare | 4.3 ns | 6.24 to 6.69 ns; the whole loop 8.04 to 8.45 ns of 8.51 ns, against the plan's 7.0 ns (flat, after the top's tree, estimated wires) | `make flat-timing` on top-8's clock-tree database (`runs/own_timing_top_cts.rst`), 48f97e4 |
-| core_clk skew and insertion, flat | 0.7 ns, 5.1 ns | 0.622 ns, 5.162 ns (flat over 20,814 registers, after the top's tree, estimated wires) | `make clock-report` on top-8's clock-tree database, 48f97e4 |
+| Loss-detection loop, top's wire, merge and compare | 4.3 ns | 7.24 to 8.18 ns; the whole loop 8.97 to 10.49 ns against 8.51 ns and the plan's 7.0 ns (flat, routed, no repair after the tree) | `make flat-timing` on the routed top (`runs/own_top_routed.rst`), top-11f, f15649b |
+| core_clk skew and insertion, flat | 0.7 ns, 5.1 ns | 0.737 ns, 5.689 ns (flat over 20,814 registers, routed) | `make clock-report` on the routed top, top-11f, f15649b |
 | rx_clk skew and insertion | 0.5 ns, 2.7 ns | 0.108 ns, 1.953 ns | `make clock-report-lane` on the signed-off lane, bdf33b8 |
 | Gray bus spread and delay, both corners | 1.0 ns, 6.0 ns | 0.115 ns, 0.476 ns (slow); 0.051 ns, 0.201 ns (fast) | `make gray-report` on the signed-off lane, bdf33b8 |
-| Idle power over full load | 15% | 7.0% slow, 6.9% typical (7.40 of 106.05 mW; after the top's tree, estimated wires, the ECO lanes extracted) | `make idle-power` on top-8's clock-tree database, 48f97e4 |
-| Static IR drop | 2% lane, 1% top | lane passes sign-off's ir check; top not run | lane sign-off, bdf33b8 |
+| Idle power over full load | 15% | 7.0% slow, 6.9% typical (7.96 of 114.35 mW slow; routed top and ECO lanes with parasitics) | `make idle-power` on the routed top, top-11f, f15649b |
+| Static IR drop | 2% lane, 1% top | both pass sign-off's ir check | lane sign-off, bdf33b8; top sign-off run, f15649b |
 | Starting utilization | 52% | lane 53.3%; top 40.7%, sized at 42% because it did not route at 50.5% | `scripts/check_floorplan.py`, a584df9 |
-| Placed cells in all | about 75,000 | about 130,000 (4 x 18,775 + 54,697) | lane-4 and top-8 |
+| Placed cells in all | about 75,000 | about 130,700 (4 x 18,775 + 55,610) | lane-4 and top-11f |
 | Coverage, lines and branches | 90% | lane 99.8%, 99.7%; top 99.2%, 99.0% | sign-off coverage check, 1e0b1bd |
 | Mutants caught | 26 of 30, 14 of 20 | lane 27, 18; top 25, 17 | sign-off mutants check, 1e0b1bd |
 
@@ -61,18 +66,29 @@ paths, so no clock-slew measurement of the project's own is due.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The top did not route at 52% starting utilization and is built at 42%.
+- The top's routing: with the sequence table at the west end, global routing
+  keeps an overflow of 195 beside the table, and the detailed router, stopped
+  after ten passes, leaves 478 violations over and beside it. The top's first
+  whole sign-off run (`runs/wexford_mte_signoff_1.rst`) fails drc (83
+  markers), lvs (13 shorts), routing and antenna (520 nets; the routing stage
+  leaves antenna repair out) from these and from no repair after the clock
+  tree: setup -2.253 ns, hold -0.2245 ns, 289 slew and 199 capacitance
+  misses, 7 clock pins over 150 ps at the typical corner.
+- The top's own checks on the routed top (`runs/own_top_routed.rst`): flat
+  setup -3.10 ns and hold -0.86 ns in shift; `core_clk` skew 0.737 ns and
+  insertion 5.689 ns over 0.7 and 5.1 ns; the loss-detection loop at 8.97 to
+  10.49 ns, over the period and the plan's 7.0 ns.
+- The top did not route at 52% starting utilization and is built at 42%
+  (40.7% measured).
 - The top's mutant figure, 25 of 30 against 26, with the five survivors argued
   unobservable at the ports.
-- The loss-detection loop's budget, about 75,000 placed cells in all against
-  about 130,000, and the lane's SRAM stack in the southern half (AC-4).
-- The top's routing: its global route keeps an overflow (293 in top-8, 528
-  in top-10 against the signed-off lane) above the middle lanes, and top-8's
-  detailed routing did not converge; timing at global route misses setup by
-  1.33 ns and hold by 0.53 ns, before any repair after routing
-  (`runs/top_backend.rst`).
-- The project's own checks on the routed top: flat timing, `core_clk` skew
-  and insertion, idle power, TopMetal2 spacing and the top's scan shift.
+- About 75,000 placed cells in all against about 130,700, and the lane's SRAM
+  stack in the southern half (AC-4).
+- The Gray-bus report was run on the lane's layout, which the four lane
+  instances share, and not flat over them.
+
+Passing on the routed top: idle power (7.0%), TopMetal2 spacing, the
+four-state reset simulation and the scan shift simulation of all 20 chains.
 
 Known weakness, not yet fixed: the wake request into the root gate control is
 the OR of three `hclk` registers ahead of its synchronizer. A glitch can only
@@ -94,7 +110,7 @@ pytest, and rumur for the protocol models.
 | `make bench-top`, `make bench-lane`, `make bench-review` | the testbenches alone |
 | `make lane-place`, `make top-place` | each level through placement |
 | `make lane-final`, `make lane-eco`, `make lane-signoff` | the lane's clock tree, routing, fill and GDS, its ECO on the routed database, then its whole sign-off run |
-| `make top-cts`, `make top-grt`, `make top-final`, `make top-signoff` | the top's clock tree, global routing, detailed routing, fill and GDS, then its whole sign-off run |
+| `make top-cts`, `make top-grt`, `make top-final`, `make top-eco`, `make top-signoff` | the top's clock tree, global routing, detailed routing (ten passes), fill and GDS, its ECO on the routed database (not yet in its sign-off run), then its whole sign-off run |
 | `make flat-timing`, `make clock-report`, `make gray-report` | flat timing across the levels, clock skew and insertion, and the Gray-bus report (`own-timing-faults` shows each fail) |
 | `make idle-power`, `make tm2-spacing`, `make utilization` | the idle-power ratio, the TopMetal2 spacing rule and utilization per level (`own-layout-faults`) |
 | `make reset-sim`, `make scan-sim` | the four-state reset simulation and the scan shift simulation (`own-sim-faults`) |
