@@ -321,3 +321,28 @@ routed top (``route_report.txt``, one nominal extraction for both corners):
 No repair has yet run after the clock-tree stage. The top's ECO stage
 (``make top-eco``: hold, setup, slew and capacitance repair on the routed
 database) exists but was not run in this pass.
+
+The top's first ECO (not finished)
+----------------------------------
+
+``make top-eco`` (d7e742f) on the routed top repaired on its own extraction:
+
+.. code-block:: text
+
+   eco: before slow  setup  -1.215 ns, hold  -0.261 ns
+   eco: before fast  setup   1.014 ns, hold  -0.131 ns
+   eco: before electrical violators 352
+   [INFO RSZ-0038] Inserted 144 buffers in 244 nets.
+   [INFO RSZ-0051] Resized 132 instances: 132 up, 0 up match, 0 down, 0 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0032] Inserted 257 hold buffers.
+   eco: 1233 cells added
+   eco: 3179 nets to route again
+
+with 832 buffers beside SRAM inputs near their slew limit and 93 x1 drivers
+doubled. Its incremental global route then ran for 40 minutes without output
+and was stopped. The ECO session sets neither the route stage's layer
+adjustments nor ``-allow_congestion``, so its global router counts the tracks
+differently from the route stage and, with the overflow beside the table,
+cannot finish without congestion; the next ECO needs both. No ECO'd top
+exists, and the sign-off run above is on the routed top without it.
