@@ -110,7 +110,7 @@ pytest, and rumur for the protocol models.
 | `make bench-top`, `make bench-lane`, `make bench-review` | the testbenches alone |
 | `make lane-place`, `make top-place` | each level through placement |
 | `make lane-final`, `make lane-eco`, `make lane-signoff` | the lane's clock tree, routing, fill and GDS, its ECO on the routed database, then its whole sign-off run |
-| `make top-cts`, `make top-grt`, `make top-final`, `make top-eco`, `make top-signoff` | the top's clock tree, global routing, detailed routing (ten passes), fill and GDS, its ECO on the routed database (not yet in its sign-off run), then its whole sign-off run |
+| `make top-cts`, `make top-grt`, `make top-final`, `make top-eco`, `make top-signoff` | the top's clock tree, global routing, detailed routing (ten passes), fill and GDS, its ECO on the routed database (its first run did not finish its incremental global route; `runs/top_backend.rst`), then its whole sign-off run |
 | `make flat-timing`, `make clock-report`, `make gray-report` | flat timing across the levels, clock skew and insertion, and the Gray-bus report (`own-timing-faults` shows each fail) |
 | `make idle-power`, `make tm2-spacing`, `make utilization` | the idle-power ratio, the TopMetal2 spacing rule and utilization per level (`own-layout-faults`) |
 | `make reset-sim`, `make scan-sim` | the four-state reset simulation and the scan shift simulation (`own-sim-faults`) |
