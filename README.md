@@ -37,14 +37,14 @@ Placement figures use ideal clocks and estimated wires.
 | Elastic-buffer latency | 58.55 ns | 33.53 ns (RTL, no wires) | lane bench `latency` (sign-off bench check), 1e0b1bd |
 | Timing, lane, both modes | 0 ns | setup +0.237 ns, hold +0.022 ns | lane sign-off on the ECO database (SIGNOFF PASS), bdf33b8 |
 | Timing, top, both modes | 0 ns | func: setup -2.253 ns (996 endpoints), hold -0.2245 ns slow, -0.160 ns fast; shift: output hold -1.759 ns on `scan_out`, hold -0.183 ns; no repair after the clock tree, lanes by their timing views | top sign-off run (SIGNOFF FAIL, `runs/wexford_mte_signoff_1.rst`), top-11f, f15649b |
-| Setup, top, at placement | within 5% of 8.51 ns (-0.43 ns) | +0.011 ns (top-8) | `make top-place`, a584df9 |
+| Setup, top, at placement | within 5% of 8.51 ns (-0.43 ns) | -0.006 ns (top-11f) | `make top-place`, 562f920 |
 | Loss-detection loop, top's wire, merge and compare | 4.3 ns | 7.24 to 8.18 ns; the whole loop 8.97 to 10.49 ns against 8.51 ns and the plan's 7.0 ns (flat, routed, no repair after the tree) | `make flat-timing` on the routed top (`runs/own_top_routed.rst`), top-11f, f15649b |
 | core_clk skew and insertion, flat | 0.7 ns, 5.1 ns | 0.737 ns, 5.689 ns (flat over 20,814 registers, routed) | `make clock-report` on the routed top, top-11f, f15649b |
 | rx_clk skew and insertion | 0.5 ns, 2.7 ns | 0.108 ns, 1.953 ns | `make clock-report-lane` on the signed-off lane, bdf33b8 |
 | Gray bus spread and delay, both corners | 1.0 ns, 6.0 ns | 0.115 ns, 0.476 ns (slow); 0.051 ns, 0.201 ns (fast) | `make gray-report` on the signed-off lane, bdf33b8 |
 | Idle power over full load | 15% | 7.0% slow, 6.9% typical (7.96 of 114.35 mW slow; routed top and ECO lanes with parasitics) | `make idle-power` on the routed top, top-11f, f15649b |
 | Static IR drop | 2% lane, 1% top | both pass sign-off's ir check | lane sign-off, bdf33b8; top sign-off run, f15649b |
-| Starting utilization | 52% | lane 53.3%; top 40.7%, sized at 42% because it did not route at 50.5% | `scripts/check_floorplan.py`, a584df9 |
+| Starting utilization | 52% | lane 53.3%; top 40.7%, sized at 42% because it did not route at 50.5% | `scripts/check_floorplan.py`, a584df9; `make utilization` on the routed top, f15649b |
 | Placed cells in all | about 75,000 | about 130,700 (4 x 18,775 + 55,610) | lane-4 and top-11f |
 | Coverage, lines and branches | 90% | lane 99.8%, 99.7%; top 99.2%, 99.0% | sign-off coverage check, 1e0b1bd |
 | Mutants caught | 26 of 30, 14 of 20 | lane 27, 18; top 25, 17 | sign-off mutants check, 1e0b1bd |
