@@ -42,3 +42,8 @@ uncertainty_ns = [0.05, 0.6]
 [[goal]]
 figure = "bench_eb_latency_ns"
 max = 58.55
+
+# Die outline at the 52% starting utilization, frozen RTL (943.0 x 1,346.8 um holds 53.3%)
+[[goal]]
+figure = "die_area_um2"
+max = 1302000

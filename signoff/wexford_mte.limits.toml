@@ -104,3 +104,9 @@ max = 2.5
 [[goal]]
 figure = "bench_egress_cycles_per_beat"
 max = 2.5
+
+# Die outline at the 52% starting utilization, frozen RTL: four lanes and the top's own core
+# (3,882.6 x 2,144.4 um from the synthesized cell and SRAM areas)
+[[goal]]
+figure = "die_area_um2"
+max = 8330000
