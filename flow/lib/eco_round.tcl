@@ -33,8 +33,14 @@ foreach inst [$block getInsts] {
 }
 
 # Open the rows and the incremental global route
+if {![info exists eco_global_route_args]} { set eco_global_route_args {} }
+if {[info exists eco_layer_adjustments]} {
+  dict for {layer adjustment} $eco_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 remove_fillers
-global_route -start_incremental
+global_route -start_incremental {*}$eco_global_route_args
 
 # List the pins near their slew or capacitance limit
 # The design-wide limits are set for the listing only, and put out of reach again after it.
@@ -120,14 +126,15 @@ foreach net [$block getNets] {
   incr rerouted
 }
 puts "eco: $rerouted nets to route again"
-global_route -end_incremental
+global_route -end_incremental {*}$eco_global_route_args
 
 # Route the changed nets and repair antennas on them
 if {![info exists eco_route_iterations]} { set eco_route_iterations 64 }
 set route_args [list -output_drc $eco_out/route_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1]
 detailed_route {*}$route_args
+if {![info exists eco_antenna_rounds]} { set eco_antenna_rounds 3 }
 set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 3} {
+while {[check_antennas] && $antenna_rounds < $eco_antenna_rounds} {
   repair_antennas
   detailed_route {*}$route_args
   incr antenna_rounds

@@ -26,9 +26,15 @@ set eco_setup_margin 0.05
 # Let new buffers that land over a lane travel to the rows beside it, as in placement
 set eco_placement_args {-max_displacement {2000 1500}}
 
-# Stop the detailed router after ten passes, as the routing stage does
+# Route globally with the routing stage's layer adjustments, and pass its overflow on
+# Without them, the first ECO's incremental global route had not ended after 40 minutes.
+set eco_layer_adjustments {Metal2 0.30 Metal3 0.20 Metal4 0.20 Metal5 0.20 TopMetal1 0.10}
+set eco_global_route_args {-allow_congestion}
+
+# Stop the detailed router after four passes, with one round of antenna repair
 # The routed top still holds the violations around the sequence table that its ten passes left, and the
-# router's later passes there take 13 minutes each.
-set eco_route_iterations 10
+# router's later passes there take 13 minutes each and remove few of them.
+set eco_route_iterations 4
+set eco_antenna_rounds 1
 
 source flow/lib/eco_round.tcl
