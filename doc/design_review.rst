@@ -9,7 +9,7 @@ plan was changed as the table states. Rows DR-1 to DR-19 come from the first
 review. Rows SR-1 to SR-6 come from a second review of the changed plan, and
 the rules that settle them are part of the Wexford-MTE specification.
 
-Rows AC-1 to AC-7 are changes that the design made to the architecture after
+Rows AC-1 to AC-8 are changes that the design made to the architecture after
 the reviews, each for the failing case given. The specification describes the
 design as built. Any later change of the architecture gets the same review and
 is added here as an AC row in the same form.
@@ -310,6 +310,22 @@ plan's window, rather than D+120.
        cell density is capped at 30% and the top is placed at a density of
        0.45.
      - top-11f: global route overflow 195 (``runs/top_backend.rst``)
+   * - AC-8
+     - serious
+     - Flat on the routed top, the loss loop took 8.97 to 10.49 ns against the
+       8.51 ns period, and its top side 7.24 to 8.18 ns. The top rotated each
+       lane's eight map bits to 64 bitmap positions and compared sessions
+       after a long wire, so ``sack_high`` and ``sack_link`` of every lane
+       fanned out into 64-bit multiplexers spread over the band.
+     - The lane qualifies the mark by type and session against its own copy
+       of the peer session and rotates the map ahead of its ``sack_*``
+       register (``sack_mark_valid``, ``sack_missing``). The top takes no mark
+       at the two edges after a session is established, because the lane's
+       copy is one cycle behind. The loop's budget is derived in the
+       specification under Loss loop timing, with 0.8 ns left for routing.
+     - Open until reviewed. ``top bench +test=loss_resend``, ``+test=skew``
+       and ``+test=resets`` pass on the changed RTL; the loop's timing is to
+       be shown by flat timing on the next routed top.
 
 Protocol model findings
 =======================

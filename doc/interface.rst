@@ -390,6 +390,20 @@ elastic-buffer depth, and the top instantiates every lane at 8.
      - 1, 4
      - out
      - Header fields ``busy`` and ``rx_up``.
+   * - ``sack_peer_session``
+     - 6
+     - in
+     - The top's peer session, for ``sack_mark_valid``.
+   * - ``sack_mark_valid``
+     - 1
+     - out
+     - One-cycle pulse at the good end of a data or status frame of the
+       peer session. It comes straight from a flop.
+   * - ``sack_missing``
+     - 64
+     - out
+     - The link mark's clear map bits at their bitmap positions. It comes
+       straight from flops.
    * - ``ack_session``
      - 6
      - in
@@ -473,10 +487,11 @@ Lane-to-top transfers
 =====================
 
 The top registers every lane output before any of its own logic, except
-``sack_valid``, ``sack_link``, ``sack_high`` and ``sack_map``, which the loss
-loop reads straight from the lane's flops (see ``sack_*``). Every other lane
-output is therefore seen by the top one cycle after the lane drives it, and the
-rules below allow this.
+``sack_mark_valid``, ``sack_link``, ``sack_high`` and ``sack_missing``, which
+the loss loop reads straight from the lane's flops (see ``sack_*``). Every
+other lane output is therefore seen by the top one cycle after the lane drives
+it, and the rules below allow this. The top leaves ``sack_map`` unread, because
+``sack_missing`` carries the same bits.
 
 Cell beats
 ----------
@@ -625,7 +640,18 @@ symbol that aborts it).
 ``sack_valid`` pulses in the same cycle as the end beat of kind 2 of every
 good frame, of any type and any session, and the other ``sack_*`` outputs hold
 that frame's header fields in that cycle. The top's loss loop reads
-``sack_valid``, ``sack_link``, ``sack_high`` and ``sack_map`` at the next edge.
+``sack_mark_valid``, ``sack_link``, ``sack_high`` and ``sack_missing`` at the
+next edge.
+
+``sack_mark_valid`` pulses with ``sack_valid`` when the frame is a data or
+status frame (type 0 or 1) and its session equals the value that
+``sack_peer_session`` had two cycles before the pulse. The lane registers
+``sack_peer_session`` and compares the frame's session with that copy, so a
+change of the peer session reaches the comparison one cycle later than it
+reaches the top. ``sack_missing`` is loaded with the other ``sack_*`` outputs
+and holds that frame's link mark as bitmap positions: bit *p* is set when some
+*k* from 0 to 7 has ``mark_map`` bit *k* clear and (``mark_high`` - 1 - *k*)
+modulo 64 equals *p*. The core reset clears both outputs.
 
 ``est_*``, ``cfg_*``, ``stat_*`` and ``rx_busy``
 ------------------------------------------------
@@ -968,8 +994,8 @@ specification under Resets.
    * - ``core_rst_n``
      - ``s_axis_tready``, ``m_axis_tvalid`` and every ``tx_valid<i>`` are low.
        In each lane ``send_ready``, ``resend_valid``, ``recv_valid``,
-       ``sack_valid``, ``txstart_valid``, ``ack_taken`` and every ``stat_*``
-       pulse are low, and ``rx_busy`` is low. The core leaves reset at the
+       ``sack_valid``, ``sack_mark_valid``, ``txstart_valid``, ``ack_taken``
+       and every ``stat_*`` pulse are low, and ``rx_busy`` is low. The core leaves reset at the
        third ``core_clk`` edge after the release, or the fourth if the release
        meets an edge. An ingress beat offered in the first cycle after that is
        taken as soon as ``s_axis_tready`` rises.

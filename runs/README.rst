@@ -403,6 +403,8 @@ Records:
   of the first floorplan and the floorplan that routes (lane-4).
 - ``top_rtl_timing.rst``: the registered events of the block counters and the
   reorder buffer's write scheduling, from the top's first clock-tree run.
+- ``loss_loop_rtl.rst``: the loss loop's marks prepared in the lane, with the
+  loop's depth on the synthesized netlists before and after.
 - ``mte_lane_signoff_3.rst``: the lane rebuilt with a row between its SRAMs,
   SIGNOFF PASS.
 - ``mte_lane_signoff_2.rst``: the lane's whole sign-off on its ECO database

@@ -86,6 +86,8 @@ module mte_lane_tb;
   logic [7:0]  sack_count;
   logic        sack_busy;
   logic [3:0]  sack_rx_up;
+  logic        sack_mark_valid;
+  logic [63:0] sack_missing;
   logic [5:0]  ack_session;
   logic [15:0] ack_cum;
   logic [15:0] ack_start;
@@ -170,6 +172,9 @@ module mte_lane_tb;
     .sack_count          (sack_count),
     .sack_busy           (sack_busy),
     .sack_rx_up          (sack_rx_up),
+    .sack_peer_session   (6'd0),
+    .sack_mark_valid     (sack_mark_valid),
+    .sack_missing        (sack_missing),
     .ack_session         (ack_session),
     .ack_cum             (ack_cum),
     .ack_start           (ack_start),

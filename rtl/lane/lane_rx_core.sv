@@ -38,6 +38,11 @@ module lane_rx_core
   output logic                  sack_busy,
   output logic [3:0]            sack_rx_up,
 
+  // Mark of a good frame, prepared for the loss loop
+  input  logic [5:0]            sack_peer_session,
+  output logic                  sack_mark_valid,
+  output logic [63:0]           sack_missing,
+
   // Event pulses
   output logic                  stat_rx_frame,
   output logic                  stat_rx_crc_error,
@@ -100,6 +105,10 @@ module lane_rx_core
   logic [7:0]    candidate_map_q;
   logic          marks_started;
   logic [5:0]    marks_session;
+
+  logic [5:0]    peer_session;
+  logic          mark_current;
+  logic [63:0]   frame_missing;
 
   assign entry_kind  = entry[ENTRY_BITS-1:64];
   assign entry_data  = entry[63:0];
@@ -250,6 +259,40 @@ module lane_rx_core
       sack_count   <= frame_count;
       sack_busy    <= frame_busy;
       sack_rx_up   <= frame_rx_up;
+    end
+  end
+
+  // Register the top's peer session
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peer_session <= '0;
+    end else begin
+      peer_session <= sack_peer_session;
+    end
+  end
+
+  // Qualify the mark by type and session
+  assign mark_current = (recv_type == TYPE_DATA || recv_type == TYPE_STATUS) && (recv_session == peer_session);
+
+  // Place each clear map bit k at bitmap position high-1-k
+  always_comb begin
+    frame_missing = '0;
+    for (int k = 0; k < 8; k++) begin
+      if (!frame_map[k]) begin
+        frame_missing[6'(frame_high[5:0] - 6'(k) - 6'd1)] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sack_mark_valid <= 1'b0;
+      sack_missing    <= '0;
+    end else begin
+      sack_mark_valid <= end_good && mark_current;
+      if (end_good) begin
+        sack_missing <= frame_missing;
+      end
     end
   end
 

@@ -78,6 +78,11 @@ module mte_lane #(
   output logic        sack_busy,
   output logic [3:0]  sack_rx_up,
 
+  // Link marks prepared for the loss loop
+  input  logic [5:0]  sack_peer_session,
+  output logic        sack_mark_valid,
+  output logic [63:0] sack_missing,
+
   // Header fields for outgoing frames
   input  logic [5:0]  ack_session,
   input  logic [15:0] ack_cum,
@@ -226,6 +231,9 @@ module mte_lane #(
     .sack_count        (sack_count),
     .sack_busy         (sack_busy),
     .sack_rx_up        (sack_rx_up),
+    .sack_peer_session (sack_peer_session),
+    .sack_mark_valid   (sack_mark_valid),
+    .sack_missing      (sack_missing),
     .stat_rx_frame     (stat_rx_frame),
     .stat_rx_crc_error (stat_rx_crc_error),
     .stat_rx_abort     (stat_rx_abort),

@@ -1,38 +1,35 @@
 // Loss detection from link marks
 
 module mte_loss_detect (
-  input  logic            clk,
-  input  logic            rst_n,
+  input  logic              clk,
+  input  logic              rst_n,
 
   // Link marks straight from the lanes' sack registers
-  input  logic [3:0]      sack_valid,
-  input  logic [3:0][1:0] sack_type,
-  input  logic [3:0][5:0] sack_session,
-  input  logic [3:0][1:0] sack_link,
-  input  logic [3:0][7:0] sack_high,
-  input  logic [3:0][7:0] sack_map,
-  input  logic            rx_enable,
-  input  logic [5:0]      peer_session,
+  input  logic [3:0]        sack_mark_valid,
+  input  logic [3:0][1:0]   sack_link,
+  input  logic [3:0][7:0]   sack_high,
+  input  logic [3:0][63:0]  sack_missing,
+  input  logic              rx_enable,
 
   // Entry outcomes from the sequence table
-  input  logic            event_valid,
-  input  logic [2:0]      event_kind,
-  input  logic [1:0]      event_link,
-  input  logic [7:0]      event_lseq,
+  input  logic              event_valid,
+  input  logic [2:0]        event_kind,
+  input  logic [1:0]        event_link,
+  input  logic [7:0]        event_lseq,
 
-  input  logic [3:0]      usable,
-  input  logic            drop_valid,
-  input  logic            marks_clear,
+  input  logic [3:0]        usable,
+  input  logic              drop_valid,
+  input  logic              marks_clear,
 
   // Slot outcomes to the lanes
-  output logic [3:0]      lost_valid,
-  output logic [3:0][7:0] lost_lseq,
-  output logic [3:0][1:0] lost_kind,
+  output logic [3:0]        lost_valid,
+  output logic [3:0][7:0]   lost_lseq,
+  output logic [3:0][1:0]   lost_kind,
 
-  output logic [3:0]      next_held,
-  output logic            loss_event,
-  output logic            timeout_event,
-  output logic            idle
+  output logic [3:0]        next_held,
+  output logic              loss_event,
+  output logic              timeout_event,
+  output logic              idle
 );
 
   localparam logic [1:0] KIND_ACKED   = 2'd0;
@@ -52,6 +49,7 @@ module mte_loss_detect (
   logic [3:0]       mark_valid;
   logic [3:0][7:0]  tx_next;
   logic [3:0]       usable_q;
+  logic             marks_settle;
 
   logic [3:0]       pick_valid;
   logic [3:0][5:0]  pick_position;
@@ -62,14 +60,8 @@ module mte_loss_detect (
   logic [3:0][3:0]   winner;
   logic [3:0]        any_winner;
   logic [3:0][7:0]   new_mark;
-  logic [3:0][63:0]  hole;
-  logic [3:0][7:0]   lane_next;
-  logic [3:0][63:0]  lane_below;
-  logic [3:0][63:0]  window_below;
-  logic [3:0]        upper_same;
-  logic [3:0]        upper_before;
-  logic [3:0]        upper_after;
-  logic [3:0][63:0]  missing;
+  logic [3:0][63:0]  link_below;
+  logic [3:0][3:0][63:0] missing;
   logic [3:0][63:0]  lost;
 
   logic [63:0]      event_bit;
@@ -145,13 +137,10 @@ module mte_loss_detect (
     return difference[7];
   endfunction
 
-  // Qualify each lane's mark, none in the cycle in which a session is established
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      qualified[lane] = sack_valid[lane] && rx_enable && !sack_type[lane][1] && (sack_session[lane] == peer_session) &&
-                        !marks_clear;
-    end
-  end
+  // Take no mark at the two edges after a session is established. The lanes compare the frame's session
+  // with their own copy of the peer session, which is one cycle behind, so a mark of the old session can
+  // still pass at the second edge.
+  assign qualified = sack_mark_valid & {4{rx_enable && !marks_clear && !marks_settle}};
 
   // Compare the lanes' high marks pairwise, so that only the highest mark of a link wins
   always_comb begin
@@ -179,45 +168,37 @@ module mte_loss_detect (
     end
   end
 
-  // Rotate each lane's missing map bits to their bitmap positions. Bit k stands for the link sequence
-  // high-1-k, which lands on position high[5:0]-1-k.
+  // Compare the upper two bits of the link sequence that each missing position holds with the link's
+  // window, for every lane and link in parallel. A missing position belongs to the mark's own upper bits,
+  // except positions 56 to 63 when high[5:3] is 0, which wrapped below position 0 and belong to the ones
+  // before. For the link, a position below next[5:0] belongs to the next link sequence's upper bits and
+  // the rest to the ones before, so a mark whose position lies outside the link's last 64 marks nothing.
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      logic [63:0] stage;
-      stage = {~sack_map[lane][0], ~sack_map[lane][1], ~sack_map[lane][2], ~sack_map[lane][3],
-               ~sack_map[lane][4], ~sack_map[lane][5], ~sack_map[lane][6], ~sack_map[lane][7], 56'd0};
-      for (int level = 0; level < 6; level++) begin
-        if (sack_high[lane][level]) begin
-          stage = (stage << (1 << level)) | (stage >> (64 - (1 << level)));
-        end
-      end
-      hole[lane] = stage;
+    for (int link = 0; link < 4; link++) begin
+      link_below[link] = below_mask(tx_next[link][5:0]);
     end
   end
 
-  // Compare the upper two bits of the link sequence that each position holds, once per lane against the
-  // window of the lane's own link, which is the only link that its mark can win. For a lane's mark, a
-  // position below high[5:0] belongs to the mark's own upper bits and the rest to the ones before. For
-  // the link, the same rule with the next link sequence names the only link sequences that can be
-  // outstanding, so a mark whose position lies outside the link's last 64 marks nothing.
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      lane_next[lane]    = tx_next[sack_link[lane]];
-      upper_same[lane]   = sack_high[lane][7:6] == lane_next[lane][7:6];
-      upper_before[lane] = sack_high[lane][7:6] == lane_next[lane][7:6] - 2'd1;
-      upper_after[lane]  = sack_high[lane][7:6] == lane_next[lane][7:6] + 2'd1;
-      lane_below[lane]   = below_mask(sack_high[lane][5:0]);
-      window_below[lane] = below_mask(lane_next[lane][5:0]);
-      for (int position = 0; position < 64; position++) begin
-        logic reach;
-        if (lane_below[lane][position] == window_below[lane][position]) begin
-          reach = upper_same[lane];
-        end else if (lane_below[lane][position]) begin
-          reach = upper_before[lane];
-        end else begin
-          reach = upper_after[lane];
+    for (int link = 0; link < 4; link++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [1:0] offset;
+        logic       wrap;
+        offset = sack_high[lane][7:6] - tx_next[link][7:6];
+        wrap   = sack_high[lane][5:3] == 3'd0;
+        for (int position = 0; position < 64; position++) begin
+          logic wrapped;
+          logic reach;
+          wrapped = (position >= 56) && wrap;
+          if (wrapped == !link_below[link][position]) begin
+            reach = offset == 2'd0;
+          end else if (!wrapped) begin
+            reach = offset == 2'd3;
+          end else begin
+            reach = offset == 2'd1;
+          end
+          missing[link][lane][position] = sack_missing[lane][position] && reach;
         end
-        missing[lane][position] = hole[lane][position] && reach;
       end
     end
   end
@@ -230,7 +211,7 @@ module mte_loss_detect (
         logic kept;
         kept = 1'b0;
         for (int lane = 0; lane < 4; lane++) begin
-          if (winner[link][lane] && !missing[lane][position]) begin
+          if (winner[link][lane] && !missing[link][lane][position]) begin
             kept = 1'b1;
           end
         end
@@ -310,6 +291,7 @@ module mte_loss_detect (
       mark_valid    <= 4'd0;
       tx_next       <= '0;
       usable_q      <= 4'd0;
+      marks_settle  <= 1'b0;
       next_held     <= 4'd0;
       pick_valid    <= 4'd0;
       pick_position <= '0;
@@ -321,6 +303,7 @@ module mte_loss_detect (
       timeout_event <= 1'b0;
     end else begin
       usable_q      <= usable;
+      marks_settle  <= marks_clear;
       loss_event    <= |(pick_load & ~drop_mode);
       timeout_event <= |timeout_hit;
       for (int link = 0; link < 4; link++) begin

@@ -138,6 +138,8 @@ module wexford_mte (
   logic [3:0][7:0]  sack_count;
   logic [3:0]       sack_busy;
   logic [3:0][3:0]  sack_rx_up;
+  logic [3:0]       sack_mark_valid;
+  logic [3:0][63:0] sack_missing;
   logic [15:0]      ack_cum;
   logic [15:0]      ack_start;
   logic [7:0]       ack_count;
@@ -301,7 +303,7 @@ module wexford_mte (
   logic             unused_inputs;
 
   assign unused_inputs = ^{hburst, hprot, scan_in[19:16], est_rttvar, est_valid, sack_lseq, sack_type, sack_session,
-                          sack_seq, sack_cum, sack_start, sack_count, sack_busy, sack_rx_up};
+                          sack_seq, sack_map, sack_cum, sack_start, sack_count, sack_busy, sack_rx_up};
 
   // Select the test clock at the roots in scan
   clock_mux u_core_clock_mux (
@@ -690,14 +692,11 @@ module wexford_mte (
   mte_loss_detect u_loss_detect (
     .clk           (core_gclk),
     .rst_n         (core_rst_int_n),
-    .sack_valid    (sack_valid),
-    .sack_type     (sack_type),
-    .sack_session  (sack_session),
-    .sack_link     (sack_link),
-    .sack_high     (sack_high),
-    .sack_map      (sack_map),
+    .sack_mark_valid (sack_mark_valid),
+    .sack_link       (sack_link),
+    .sack_high       (sack_high),
+    .sack_missing    (sack_missing),
     .rx_enable     (rx_enable),
-    .peer_session  (peer_session),
     .event_valid   (event_valid),
     .event_kind    (event_kind),
     .event_link    (event_link),
@@ -876,6 +875,9 @@ module wexford_mte (
     .sack_count          (sack_count[0]),
     .sack_busy           (sack_busy[0]),
     .sack_rx_up          (sack_rx_up[0]),
+    .sack_peer_session   (peer_session),
+    .sack_mark_valid     (sack_mark_valid[0]),
+    .sack_missing        (sack_missing[0]),
     .ack_session         (cfg_session),
     .ack_cum             (ack_cum),
     .ack_start           (lane_ack_start[0]),
@@ -962,6 +964,9 @@ module wexford_mte (
     .sack_count          (sack_count[1]),
     .sack_busy           (sack_busy[1]),
     .sack_rx_up          (sack_rx_up[1]),
+    .sack_peer_session   (peer_session),
+    .sack_mark_valid     (sack_mark_valid[1]),
+    .sack_missing        (sack_missing[1]),
     .ack_session         (cfg_session),
     .ack_cum             (ack_cum),
     .ack_start           (lane_ack_start[1]),
@@ -1048,6 +1053,9 @@ module wexford_mte (
     .sack_count          (sack_count[2]),
     .sack_busy           (sack_busy[2]),
     .sack_rx_up          (sack_rx_up[2]),
+    .sack_peer_session   (peer_session),
+    .sack_mark_valid     (sack_mark_valid[2]),
+    .sack_missing        (sack_missing[2]),
     .ack_session         (cfg_session),
     .ack_cum             (ack_cum),
     .ack_start           (lane_ack_start[2]),
@@ -1134,6 +1142,9 @@ module wexford_mte (
     .sack_count          (sack_count[3]),
     .sack_busy           (sack_busy[3]),
     .sack_rx_up          (sack_rx_up[3]),
+    .sack_peer_session   (peer_session),
+    .sack_mark_valid     (sack_mark_valid[3]),
+    .sack_missing        (sack_missing[3]),
     .ack_session         (cfg_session),
     .ack_cum             (ack_cum),
     .ack_start           (lane_ack_start[3]),
