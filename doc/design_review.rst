@@ -9,7 +9,7 @@ plan was changed as the table states. Rows DR-1 to DR-19 come from the first
 review. Rows SR-1 to SR-6 come from a second review of the changed plan, and
 the rules that settle them are part of the Wexford-MTE specification.
 
-Rows AC-1 to AC-8 are changes that the design made to the architecture after
+Rows AC-1 to AC-9 are changes that the design made to the architecture after
 the reviews, each for the failing case given. The specification describes the
 design as built. Any later change of the architecture gets the same review and
 is added here as an AC row in the same form.
@@ -200,9 +200,12 @@ plan's window, rather than D+120.
      - No frame is sent when the busy flag clears or a link recovers, so both
        ends can wait for each other forever.
      - A change of busy or receive-up bits makes a status frame due on every
-       enabled link, repeated every 4096 core cycles until the peer answers,
-       three repeats at most.
-     - ``review bench +test=sr2``
+       enabled link, repeated every 4096 core cycles until a good frame from
+       the peer arrives on that link. The design first stopped after three
+       repeats, so a peer that missed three answers never learned that busy
+       cleared or a link came back, and the repeats now have no limit.
+     - ``review bench +test=sr2``; a run with the peer's answers lost for
+       longer than three repeat intervals is open
    * - SR-3
      - serious
      - Restart has no handshake and no source for the new session, so the two
@@ -326,6 +329,19 @@ plan's window, rather than D+120.
      - Open until reviewed. ``top bench +test=loss_resend``, ``+test=skew``
        and ``+test=resets`` pass on the changed RTL; the loop's timing is to
        be shown by flat timing on the next routed top.
+   * - AC-9
+     - serious
+     - Status frames repeat until the peer answers (SR-2), but the repeat
+       timer runs on the gated core clock. A block whose egress stall has
+       ended goes idle and closes its root gate with its "busy clear" frame
+       unanswered, while its peer, which has nothing outstanding, holds its
+       new cells for the busy flag and sends nothing that would wake it.
+     - None in the RTL yet. Keeping the gate open while a frame waits for its
+       answer would keep a block awake for good after every flag change that
+       a silent peer never answers. A wake every 4096 core cycles while a
+       frame waits is the candidate fix.
+     - Open until reviewed; the loopback benches cannot show the case,
+       because the block answers itself
 
 Protocol model findings
 =======================

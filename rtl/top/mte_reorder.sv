@@ -135,7 +135,6 @@ module mte_reorder (
   logic [3:0]           sent_busy;
   logic [3:0][3:0]      sent_up;
   logic [3:0]           confirm_pending;
-  logic [3:0][1:0]      confirm_repeats;
   logic [11:0]          confirm_timer;
   logic [3:0][1:0]      rotation;
 
@@ -680,7 +679,7 @@ module mte_reorder (
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       logic repeat_due;
-      repeat_due       = confirm_pending[lane] && (confirm_timer == 12'hFFF) && (confirm_repeats[lane] != 2'd3);
+      repeat_due       = confirm_pending[lane] && (confirm_timer == 12'hFFF);
       due_raised[lane] = (ack_event && usable[lane]) ||
                          (link_mask[lane] && (status_changed[lane] || repeat_due || announce));
     end
@@ -696,7 +695,6 @@ module mte_reorder (
       sent_busy       <= 4'd0;
       sent_up         <= '0;
       confirm_pending <= 4'd0;
-      confirm_repeats <= '0;
       confirm_timer   <= 12'd0;
       rotation        <= '0;
       ack_link        <= '0;
@@ -709,8 +707,6 @@ module mte_reorder (
       sampled_busy  <= {sampled_busy[0], ack_busy};
       sampled_up    <= {sampled_up[0], recv_up};
       for (int lane = 0; lane < 4; lane++) begin
-        logic repeat_due;
-        repeat_due = confirm_pending[lane] && (confirm_timer == 12'hFFF) && (confirm_repeats[lane] != 2'd3);
         if (due_raised[lane] || (ack_taken[lane] && due_raised_q[lane])) begin
           ack_due[lane] <= 1'b1;
         end else if (ack_taken[lane]) begin
@@ -724,11 +720,8 @@ module mte_reorder (
         if (announce || (ack_taken[lane] && ((sampled_busy[1] != sent_busy[lane]) ||
                                              (sampled_up[1] != sent_up[lane])))) begin
           confirm_pending[lane] <= 1'b1;
-          confirm_repeats[lane] <= 2'd0;
         end else if (sack_valid[lane]) begin
           confirm_pending[lane] <= 1'b0;
-        end else if (repeat_due) begin
-          confirm_repeats[lane] <= confirm_repeats[lane] + 2'd1;
         end
         ack_link[lane] <= rotation[lane];
         ack_high[lane] <= recv_mark_high[rotation[lane]];
