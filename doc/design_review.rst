@@ -9,7 +9,7 @@ plan was changed as the table states. Rows DR-1 to DR-19 come from the first
 review. Rows SR-1 to SR-6 come from a second review of the changed plan, and
 the rules that settle them are part of the Wexford-MTE specification.
 
-Rows AC-1 to AC-9 are changes that the design made to the architecture after
+Rows AC-1 to AC-10 are changes that the design made to the architecture after
 the reviews, each for the failing case given. The specification describes the
 design as built. Any later change of the architecture gets the same review and
 is added here as an AC row in the same form.
@@ -342,6 +342,15 @@ plan's window, rather than D+120.
        frame waits is the candidate fix.
      - Open until reviewed; the loopback benches cannot show the case,
        because the block answers itself
+   * - AC-10
+     - minor
+     - The wake request into ``mte_clock_control`` was the OR of three
+       ``hclk`` registers ahead of its synchronizer, so two of them changing
+       in one ``hclk`` cycle could glitch the synchronizer's input.
+     - The OR is registered in ``hclk``, so only a flop feeds the crossing.
+       The wake takes one ``hclk`` cycle longer.
+     - ``top bench +test=ahb``; sign-off's crossings check on the next
+       netlist
 
 Protocol model findings
 =======================

@@ -71,8 +71,8 @@ scheme = "synchroniser"
 from = ["u_ahb_regs.core_cfg_ack", "u_ahb_regs.core_session_request", "u_ahb_regs.core_snap_ack",
         "u_ahb_regs.g_event_sync[*].u_event_sync.d", "u_ahb_regs.g_link_sync[*].u_rx_up_sync.d",
         "u_ahb_regs.g_link_sync[*].u_usable_sync.d", "u_ahb_regs.session_ack", "u_ahb_regs.snap_request",
-        "u_clock_control.gate_on", "u_lane*.rx_busy", "established"]
-reason = "single-bit status, event toggles and the AHB handshakes' request and acknowledge, each into a two-stage synchronizer"
+        "u_ahb_regs.wake_request", "u_clock_control.gate_on", "u_lane*.rx_busy", "established"]
+reason = "single-bit status, event toggles, the registered wake request and the AHB handshakes' request and acknowledge, each into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -108,12 +108,3 @@ scheme = "other"
 from = ["core_reset_stage"]
 to = ["u_lane*.core_rst_n"]
 reason = "one core_clk register gives the core reset to all four lanes; inside a lane its rx_clk part passes the lane's own reset synchronizer (listed in the lane's configuration)"
-
-# The wake request is the OR of three hclk registers ahead of its synchronizer, not one register, so
-# a change of two of them in one hclk cycle can glitch. A glitch can only open the root gate early or
-# keep it open longer, since the gate closes after 64 idle cycles; registering the OR in hclk is the fix.
-[[crossing]]
-scheme = "other"
-from = ["u_ahb_regs.cfg_request", "u_ahb_regs.cfg_pending", "u_ahb_regs.phase[2]"]
-to = ["u_clock_control.u_wake_sync.sync_stage1"]
-reason = "combined wake request into a synchronizer; a glitch only delays the root gate's closing"

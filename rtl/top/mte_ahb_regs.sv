@@ -423,7 +423,14 @@ module mte_ahb_regs (
     end
   end
 
-  assign wake_request = cfg_request | cfg_pending | (phase == PHASE_WAIT);
+  // Register the wake request, so that only a flop feeds its synchronizer
+  always_ff @(posedge hclk or negedge hrst_n) begin
+    if (!hrst_n) begin
+      wake_request <= 1'b0;
+    end else begin
+      wake_request <= cfg_request | cfg_pending | (phase == PHASE_WAIT);
+    end
+  end
 
   // Core side of the configuration handshake
   sync_bit u_cfg_request_sync (

@@ -93,11 +93,6 @@ Open, each listed in `signoff/pending` with its figure:
 Passing on the routed top: idle power (7.0%), TopMetal2 spacing, the
 four-state reset simulation and the scan shift simulation of all 20 chains.
 
-Known weakness, not yet fixed: the wake request into the root gate control is
-the OR of three `hclk` registers ahead of its synchronizer. A glitch can only
-keep the root gate open longer, and registering the OR in `hclk` is the fix
-(listed with its reason in the top's sign-off configuration).
-
 ## Building and testing
 
 The project needs the machine's `signoff` command, which is its sign-off:
