@@ -4,8 +4,8 @@ SIM_DIR = build/own_sim
 
 # Databases: the lane after its ECO, as the top merges it. The top falls back to its placed
 # database, as a rehearsal, until it is routed.
-SIM_LANE_DB ?= build/mte_lane/eco.odb
-SIM_TOP_DB ?= $(if $(wildcard build/wexford_mte/final.odb),build/wexford_mte/final.odb,build/wexford_mte/placed.odb)
+SIM_LANE_DB ?= $(LANE_SIGNED).odb
+SIM_TOP_DB ?= $(if $(wildcard $(TOP_SIGNED).odb),$(TOP_SIGNED).odb,build/wexford_mte/placed.odb)
 
 # Core cycles checked after the resets; the top's run reaches the first restart requests
 # after the hold-off of 12,288 cycles, so that tx_data and tx_k are checked with tx_valid high.
