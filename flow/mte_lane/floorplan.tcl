@@ -48,11 +48,15 @@ set serdes_half 120.0
 pin_region bottom [expr {$core_middle - $serdes_half}] [expr {$core_middle + $serdes_half}] \
   {rx_rst_n rx_data* rx_clk rx_k tx_data* tx_k* tx_valid tx_ready}
 
-# Put the top's ports along the north edge: the loss loop, cells and received words at the east end,
-# which faces the die's centre for lanes 0 and 1 and, mirrored, for lanes 2 and 3
+# Put the top's ports along the north edge: cells and received words at the east end, which faces
+# the die's centre for lanes 0 and 1 and, mirrored, for lanes 2 and 3
 set core_width [expr {$core_right - $core_left}]
 set west_end [expr {$core_left + 0.40 * $core_width}]
 set east_start [expr {$core_left + 0.48 * $core_width}]
+set sack_start [expr {$core_left + 0.86 * $core_width}]
 pin_region top [expr {$core_left + 10.0}] $west_end {cfg_* est_* stat_* ack_* lost_* txstart_*}
 pin_region top $west_end $east_start {core_clk test_clk test_mode scan_en scan_in* scan_out* core_rst_n rx_busy}
-pin_region top $east_start [expr {$core_right - 10.0}] {send_* resend_* recv_* sack_*}
+pin_region top $east_start $sack_start {send_* resend_* recv_*}
+
+# Put the loss loop's ports at the inner corner, nearest the top's loss detection
+pin_region top $sack_start [expr {$core_right - 10.0}] {sack_*}
