@@ -53,7 +53,7 @@ pin_region bottom [expr {$core_middle - $serdes_half}] [expr {$core_middle + $se
 set core_width [expr {$core_right - $core_left}]
 set west_end [expr {$core_left + 0.40 * $core_width}]
 set east_start [expr {$core_left + 0.48 * $core_width}]
-set sack_start [expr {$core_left + 0.86 * $core_width}]
+set sack_start [expr {$core_left + 0.80 * $core_width}]
 pin_region top [expr {$core_left + 10.0}] $west_end {cfg_* est_* stat_* ack_* lost_* txstart_*}
 pin_region top $west_end $east_start {core_clk test_clk test_mode scan_en scan_in* scan_out* core_rst_n rx_busy}
 pin_region top $east_start $sack_start {send_* resend_* recv_*}
