@@ -45,7 +45,7 @@ set_input_delay {*}$core_outside -max 4.0 [get_ports tx_ready]
 set_input_delay {*}$core_outside -min 0.0 [get_ports tx_ready]
 
 # Top side: the top's registers take 60% of the period
-set top_inputs [get_ports {send_* lost_* resend_* ack_* cfg_*} -filter "direction == input"]
+set top_inputs [get_ports {send_* lost_* resend_* ack_* cfg_* sack_*} -filter "direction == input"]
 set top_outputs [get_ports {send_* txstart_* resend_* recv_* ack_* est_* stat_*} -filter "direction == output"]
 set_input_delay {*}$core_outside -max 5.106 $top_inputs
 set_input_delay {*}$core_outside -min 0.0 $top_inputs
@@ -58,8 +58,10 @@ set_input_delay {*}$core_outside -max 2.5 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0.0 [get_ports core_rst_n]
 
 # Loss loop: the top merges all four lanes' marks in the cycle after sack_valid
-set_output_delay {*}$core_outside -max 7.0 [get_ports sack_*]
-set_output_delay {*}$core_outside -min 0.0 [get_ports sack_*]
+# The lane's share of the loop is 1.0 ns from its clock pin, register and wire to the pin included.
+set sack_outputs [get_ports sack_* -filter "direction == output"]
+set_output_delay {*}$core_outside -max 7.51 $sack_outputs
+set_output_delay {*}$core_outside -min 0.0 $sack_outputs
 
 # rx_busy leaves an rx_clk register for a synchronizer in the top
 set_output_delay {*}$rx_outside -max 4.8 [get_ports rx_busy]
