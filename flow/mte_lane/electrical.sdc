@@ -8,7 +8,7 @@ set_load 0.010 [all_outputs]
 # would count the driver into every arc.
 if {![info exists ::lane_view]} {
   set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {core_clk rx_clk test_clk}]
-  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports -filter "direction == input" {rx_rst_n rx_data* rx_k tx_ready core_rst_n test_mode scan_en scan_in* send_* lost_* resend_* ack_* cfg_*}]
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports -filter "direction == input" {rx_rst_n rx_data* rx_k tx_ready core_rst_n test_mode scan_en scan_in* send_* lost_* resend_* ack_* cfg_* sack_*}]
 }
 
 # Fanout limit of the library, clocks included

@@ -23,7 +23,7 @@ source /opt/signoff/sdc.tcl
 set test_outside [at_mean_arrival test_clk]
 
 # Every port: 30% of the test clock period
-set shift_inputs [get_ports -filter "direction == input" {rx_data* rx_k tx_ready core_rst_n scan_in* send_* lost_* resend_* ack_* cfg_*}]
+set shift_inputs [get_ports -filter "direction == input" {rx_data* rx_k tx_ready core_rst_n scan_in* send_* lost_* resend_* ack_* cfg_* sack_*}]
 set shift_outputs [all_outputs]
 set_input_delay {*}$test_outside -max 12.0 $shift_inputs
 set_input_delay {*}$test_outside -min 0.0 $shift_inputs
