@@ -9,6 +9,9 @@ module mte_clock_control (
   input  logic [3:0] rx_busy,
   input  logic       core_idle,
   input  logic [7:0] gate_idle,
+  input  logic [3:0] status_waiting,
+  input  logic [3:0] header_taken,
+  output logic [3:0] status_repeat,
   output logic       gclk,
   output logic       sleep,
   output logic       gated
@@ -26,6 +29,8 @@ module mte_clock_control (
   logic       drain_count;
   logic       gate_on;
   logic       idle_now;
+  logic [3:0][11:0] repeat_count;
+  logic       repeat_expired;
 
   // Synchronize the wake sources
   sync_bit u_wake_sync (
@@ -53,7 +58,39 @@ module mte_clock_control (
     end
   end
 
-  assign idle_now = core_idle & ~ingress_seen & ~wake_sync & ~(|busy_sync);
+  // Time status repeats on the always-on branch. A repeat that falls due on one link falls due on
+  // every waiting link, so that one wake serves them all, and it holds until the lane takes a header.
+  always_comb begin
+    repeat_expired = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (status_waiting[lane] && repeat_count[lane] == 12'hFFF) begin
+        repeat_expired = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      repeat_count  <= '0;
+      status_repeat <= 4'd0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!status_waiting[lane] || header_taken[lane]) begin
+          repeat_count[lane]  <= 12'd0;
+          status_repeat[lane] <= 1'b0;
+        end else begin
+          if (repeat_count[lane] != 12'hFFF) begin
+            repeat_count[lane] <= repeat_count[lane] + 12'd1;
+          end
+          if (repeat_expired) begin
+            status_repeat[lane] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  assign idle_now = core_idle & ~ingress_seen & ~wake_sync & ~(|busy_sync) & ~(|status_repeat);
 
   // Count idle cycles
   always_ff @(posedge clk or negedge rst_n) begin

@@ -14,7 +14,7 @@ module mte_reorder (
   input  logic [3:0][7:0]  recv_mark_high,
   input  logic [3:0][7:0]  recv_mark_map,
   input  logic [3:0]       recv_up,
-  input  logic [3:0]       sack_valid,
+  input  logic [3:0]       answer_valid,
   input  logic [3:0]       usable,
   input  logic [3:0]       link_mask,
   input  logic             announce,
@@ -36,6 +36,8 @@ module mte_reorder (
   output logic [3:0][7:0]  ack_map,
   output logic             ack_busy,
   output logic [3:0]       ack_due,
+  input  logic [3:0]       status_repeat,
+  output logic [3:0]       status_waiting,
 
   // Egress
   output logic             word_valid,
@@ -135,7 +137,7 @@ module mte_reorder (
   logic [3:0]           sent_busy;
   logic [3:0][3:0]      sent_up;
   logic [3:0]           confirm_pending;
-  logic [11:0]          confirm_timer;
+  logic [3:0]           repeat_seen;
   logic [3:0][1:0]      rotation;
 
   // Combinational
@@ -679,7 +681,7 @@ module mte_reorder (
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       logic repeat_due;
-      repeat_due       = confirm_pending[lane] && (confirm_timer == 12'hFFF);
+      repeat_due       = status_repeat[lane] && !repeat_seen[lane];
       due_raised[lane] = (ack_event && usable[lane]) ||
                          (link_mask[lane] && (status_changed[lane] || repeat_due || announce));
     end
@@ -695,14 +697,14 @@ module mte_reorder (
       sent_busy       <= 4'd0;
       sent_up         <= '0;
       confirm_pending <= 4'd0;
-      confirm_timer   <= 12'd0;
+      repeat_seen     <= 4'd0;
       rotation        <= '0;
       ack_link        <= '0;
       ack_high        <= '0;
       ack_map         <= '0;
     end else begin
       ack_busy      <= (occupancy > BUSY_LEVEL) || egress_stalled;
-      confirm_timer <= confirm_timer + 12'd1;
+      repeat_seen   <= status_repeat;
       due_raised_q  <= due_raised;
       sampled_busy  <= {sampled_busy[0], ack_busy};
       sampled_up    <= {sampled_up[0], recv_up};
@@ -717,10 +719,11 @@ module mte_reorder (
           sent_up[lane]   <= sampled_up[1];
           rotation[lane]  <= rotation[lane] + 2'd1;
         end
+        // Wait for a frame of the peer session on the same link after changed flags
         if (announce || (ack_taken[lane] && ((sampled_busy[1] != sent_busy[lane]) ||
                                              (sampled_up[1] != sent_up[lane])))) begin
           confirm_pending[lane] <= 1'b1;
-        end else if (sack_valid[lane]) begin
+        end else if (answer_valid[lane]) begin
           confirm_pending[lane] <= 1'b0;
         end
         ack_link[lane] <= rotation[lane];
@@ -730,6 +733,7 @@ module mte_reorder (
     end
   end
 
+  assign status_waiting = confirm_pending & link_mask;
   assign ack_cum   = delivery;
   assign ack_start = block_start;
   assign ack_count = block_count;

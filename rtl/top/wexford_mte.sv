@@ -95,6 +95,9 @@ module wexford_mte (
   logic             sleep;
   logic             gated;
   logic             core_idle;
+  logic [3:0]       status_waiting;
+  logic [3:0]       status_repeat;
+  logic [3:0]       status_answer;
 
   // Lane ports
   logic [3:0]       rx_busy;
@@ -348,17 +351,20 @@ module wexford_mte (
 
   // Gate the core clock when idle
   mte_clock_control u_clock_control (
-    .clk           (core_root_clk),
-    .rst_n         (always_on_rst_n),
-    .test_enable   (scan_en),
-    .ingress_valid (s_axis_tvalid),
-    .wake_request  (wake_request),
-    .rx_busy       (rx_busy),
-    .core_idle     (core_idle),
-    .gate_idle     (cfg_gate_idle),
-    .gclk          (core_gclk),
-    .sleep         (sleep),
-    .gated         (gated)
+    .clk            (core_root_clk),
+    .rst_n          (always_on_rst_n),
+    .test_enable    (scan_en),
+    .ingress_valid  (s_axis_tvalid),
+    .wake_request   (wake_request),
+    .rx_busy        (rx_busy),
+    .core_idle      (core_idle),
+    .gate_idle      (cfg_gate_idle),
+    .status_waiting (status_waiting),
+    .header_taken   (ack_taken_q),
+    .status_repeat  (status_repeat),
+    .gclk           (core_gclk),
+    .sleep          (sleep),
+    .gated          (gated)
   );
 
   // Count timestamps in units of 16 core cycles
@@ -466,6 +472,13 @@ module wexford_mte (
     for (int lane = 0; lane < 4; lane++) begin
       ack_valid[lane] = sack_valid_q[lane] && rx_enable && !sack_type_q[lane][1] &&
                         (sack_session_q[lane] == peer_session);
+    end
+  end
+
+  // Take any good frame of the peer session as the answer to changed flags
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      status_answer[lane] = sack_valid_q[lane] && (sack_session_q[lane] == peer_session);
     end
   end
 
@@ -773,7 +786,7 @@ module wexford_mte (
     .recv_mark_high (recv_mark_high_q),
     .recv_mark_map  (recv_mark_map_q),
     .recv_up        (recv_up_q),
-    .sack_valid     (sack_valid_q),
+    .answer_valid   (status_answer),
     .usable         (usable),
     .link_mask      (cfg_link_mask),
     .announce       (restart_event),
@@ -791,6 +804,8 @@ module wexford_mte (
     .ack_map        (ack_map),
     .ack_busy       (ack_busy),
     .ack_due        (ack_due),
+    .status_repeat  (status_repeat),
+    .status_waiting (status_waiting),
     .word_valid     (word_valid),
     .word_data      (word_data),
     .word_code      (word_code),
