@@ -322,10 +322,14 @@ plan's window, rather than D+120.
        fanned out into 64-bit multiplexers spread over the band.
      - The lane qualifies the mark by type and session against its own copy
        of the peer session and rotates the map ahead of its ``sack_*``
-       register (``sack_mark_valid``, ``sack_missing``). The top takes no mark
-       at the two edges after a session is established, because the lane's
-       copy is one cycle behind. The loop's budget is derived in the
-       specification under Loss loop timing, with 0.8 ns left for routing.
+       register (``sack_mark_valid``, ``sack_missing``). The top's peer
+       session loads at the edge S at which a session is established and the
+       lane's copy at S+1, so the top takes no mark at S+1 or S+2. This
+       departs from the rule that every SACK updates the top at the next
+       edge. The departure is safe because no frame that the block sends at S
+       or later can be marked by then, so only marks of earlier frames are
+       skipped. The loop's budget is derived in the specification under Loss
+       loop timing, with 0.8 ns left for routing.
      - Open until reviewed. ``top bench +test=loss_resend``, ``+test=skew``
        and ``+test=resets`` pass on the changed RTL; the loop's timing is to
        be shown by flat timing on the next routed top.
