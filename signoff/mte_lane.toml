@@ -18,7 +18,7 @@ name = "shift"
 sdc = ["flow/mte_lane/shift.sdc"]
 
 # Lane port budgets, from the top's timing: the top's side of an ordinary port takes 60% of the period,
-# the loss loop leaves the lane 1.51 ns for sack_*, and the SerDes pins keep the block's own budgets
+# the loss loop leaves the lane 1.0 ns for sack_*, and the SerDes pins keep the block's own budgets
 [[timing.port]]
 name = ["core_clk", "rx_clk", "test_clk"]
 driver = "sg13g2_buf_8"
@@ -45,7 +45,7 @@ input_ns = [0.0, 2.5]
 [[timing.port]]
 name = ["sack_*"]
 modes = ["func"]
-output_ns = [0.0, 7.0]
+output_ns = [0.0, 7.51]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
