@@ -12,7 +12,9 @@ the rules that settle them are part of the Wexford-MTE specification.
 Rows AC-1 to AC-10 are changes that the design made to the architecture after
 the reviews, each for the failing case given. The specification describes the
 design as built. Any later change of the architecture gets the same review and
-is added here as an AC row in the same form.
+is added here as an AC row in the same form. Rows AC-11 to AC-14 are faults
+that the review of AC-8 to AC-10 found in those changes, and that review also
+settled AC-9. Each of these rows names the commit that fixed it.
 
 In the last column, ``top bench +test=NAME``, ``lane bench +test=NAME`` and
 ``review bench +test=NAME`` name runs of the top-level testbench, the lane
@@ -330,22 +332,29 @@ plan's window, rather than D+120.
        or later can be marked by then, so only marks of earlier frames are
        skipped. The loop's budget is derived in the specification under Loss
        loop timing, with 0.8 ns left for routing.
-     - Open until reviewed. ``top bench +test=loss_resend``, ``+test=skew``
-       and ``+test=resets`` pass on the changed RTL; the loop's timing is to
-       be shown by flat timing on the next routed top.
+     - ``top bench +test=loss_resend``, ``+test=skew`` and ``+test=resets``
+       pass on the changed RTL. The skipped edges were corrected in the
+       specification in d6df322. The loop's timing is open until flat timing
+       on the next routed top.
    * - AC-9
      - serious
      - Status frames repeat until the peer answers (SR-2), but the repeat
-       timer runs on the gated core clock. A block whose egress stall has
-       ended goes idle and closes its root gate with its "busy clear" frame
-       unanswered, while its peer, which has nothing outstanding, holds its
-       new cells for the busy flag and sends nothing that would wake it.
-     - None in the RTL yet. Keeping the gate open while a frame waits for its
-       answer would keep a block awake for good after every flag change that
-       a silent peer never answers. A wake every 4096 core cycles while a
-       frame waits is the candidate fix.
-     - Open until reviewed; the loopback benches cannot show the case,
-       because the block answers itself
+       timer ran on the gated core clock and ``core_idle`` had no term for a
+       waiting frame. A block whose egress stall has ended lost its first
+       "busy clear", went idle and closed its root gate, while its peer, which
+       had nothing outstanding, held its new cells for the busy flag and sent
+       nothing that would wake it. Traffic stopped for good.
+     - The repeat timers run on the always-on branch of
+       ``mte_clock_control``. A repeat that falls due opens the root gate and
+       holds it until the lane takes a header, and the gate closes again
+       ``GATE_IDLE`` cycles after the frame. A block with a silent peer wakes
+       for about 100 cycles in every 4096, which adds about 2.4% of full load
+       to the idle figure (estimated from cycle counts). Holding the gate open
+       while a frame waits was rejected, because a silent peer would then keep
+       the block awake. Fixed in 408d5ed.
+     - ``top bench +test=idle`` and ``review bench +test=sr2`` and
+       ``+test=sr5`` pass. Open: no run loses a copy while the block is idle,
+       because in the loopback the block answers its own copy
    * - AC-10
      - minor
      - The wake request into ``mte_clock_control`` was the OR of three
@@ -355,6 +364,53 @@ plan's window, rather than D+120.
        The wake takes one ``hclk`` cycle longer.
      - ``top bench +test=ahb``; sign-off's crossings check on the next
        netlist
+   * - AC-11
+     - minor
+     - One free-running timer served every link, so the first repeat came 1
+       to 4096 cycles after the first copy, against every 4096 core cycles in
+       the specification.
+     - Each link's count restarts at every header taken on that link, so a
+       repeat falls due 4096 cycles after the last header there. A repeat
+       that falls due on one link is raised on every waiting link, so that
+       one wake serves them all. Fixed in 408d5ed.
+     - Open: no run measures the interval, because the loopback answers
+       every copy
+   * - AC-12
+     - serious
+     - Any good frame that arrived after the copy's header cleared the wait,
+       including a frame that the peer sent up to one round trip (62 us)
+       before it could have seen the copy. If that copy was lost, no repeat
+       followed, and the peer could keep holding its cells for a busy flag
+       that had cleared.
+     - Partly fixed in 408d5ed: frames of another session no longer answer.
+       Open for the rest, because no header field shows that the peer
+       received a status frame, and the lane, which builds the header, is not
+       changed before the re-freeze. A time rule proves no receipt either: a
+       later frame from the peer would still answer a lost copy, and in the
+       loopback testbench the block's own copy, which returns after half a
+       round trip, would not answer, so every idle run would send repeats.
+       The candidate fix is for a status frame to return, in its end-code
+       bits (0 in status frames today), the ``ts_send`` of the latest status
+       frame that its sender received, and for a status frame with changed
+       flags to make a status frame due at the peer. That changes the lane
+       and the link format.
+     - Open
+   * - AC-13
+     - minor
+     - The lane's share of the loss loop was stated three ways: 1.00 ns in
+       the specification's budget, 1.0 ns in the lane's constraints (7.51 ns
+       of output delay on ``sack_*``) and 1.51 ns in the lane's sign-off port
+       budget (7.0 ns).
+     - The sign-off port budget is 7.51 ns, and the specification states the
+       constraint once, under Loss loop timing. Fixed in 313e3ce.
+     - Lane sign-off's port budgets, not run since the change
+   * - AC-14
+     - minor
+     - The specification's floorplan counted the loss loop's wires as 4 x 27
+       bits. Since AC-8 they are 4 x 75 bits from the lanes to the top and 6
+       bits of ``sack_peer_session`` to each lane.
+     - The text gives the new counts. Fixed in 313e3ce.
+     - None needed, a correction of the text
 
 Protocol model findings
 =======================
