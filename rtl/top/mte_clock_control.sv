@@ -60,10 +60,13 @@ module mte_clock_control (
 
   // Time status repeats on the always-on branch. A repeat that falls due on one link falls due on
   // every waiting link, so that one wake serves them all, and it holds until the lane takes a header.
+  // Only the first cycle of an expiry raises the others, so a lane that cannot send keeps no other
+  // lane repeating.
   always_comb begin
     repeat_expired = 1'b0;
     for (int lane = 0; lane < 4; lane++) begin
-      if (status_waiting[lane] && repeat_count[lane] == 12'hFFF) begin
+      if (status_waiting[lane] && !header_taken[lane] && !status_repeat[lane] &&
+          repeat_count[lane] == 12'hFFF) begin
         repeat_expired = 1'b1;
       end
     end
