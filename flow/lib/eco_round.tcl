@@ -75,9 +75,21 @@ foreach name [lsort -unique $slew_pins] {
   puts "eco: buffered $name"
 }
 
+# Keep locked cells at their size
+# The lane's SRAM capture registers are locked beside the SRAM pins, and detailed placement does not
+# move a locked cell that has grown over its neighbour.
+set fixed_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {LOCKED FIRM FIXED} && ![[$inst getMaster] isBlock]} {
+    lappend fixed_cells [sta::find_instance [$inst getName]]
+  }
+}
+if {$fixed_cells ne {}} { set_dont_touch $fixed_cells }
+
 # Double the drive of each heavily loaded x1 cell
 foreach name [lsort -unique $cap_pins] {
   set cell [get_cells -of_objects [get_pins $name]]
+  if {[[sta::sta_to_db_inst $cell] getPlacementStatus] in {LOCKED FIRM FIXED}} continue
   set master [[[sta::sta_to_db_inst $cell] getMaster] getName]
   if {![regexp {^(.*_)1$} $master -> family] || [get_lib_cells -quiet */${family}2] eq ""} continue
   replace_cell $cell ${family}2
@@ -94,6 +106,7 @@ if {[info exists eco_setup_margin]} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 }
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
+if {$fixed_cells ne {}} { unset_dont_touch $fixed_cells }
 
 # Legalize only new and resized cells, and the tie cells that a wider cell may cover
 set locked {}
