@@ -60,25 +60,6 @@ block_around $table 8.0 4.0
 # At top-10 the band's Metal3 and Metal5 demand stood at or over their capacity from x 0.5 to 3.5 mm.
 create_blockage -region [list $core_left [expr {$lane_top + 2.0}] $core_right [expr {$lane_top + $band - 4.0}]] -max_density 30
 
-# Keep the loss detection's registers in a region over the gap between lanes 1 and 2, north of the band
-# The loss loop is one cycle from every lane's sack register to these registers, and its budget allows
-# 1.5 mm of top wire; the placer had left the unit spread over 1.3 mm of the strip.
-set loss_half 350.0
-set loss_bottom [expr {$lane_top + $band}]
-set loss_region [odb::dbRegion_create $block loss_detect]
-odb::dbBox_create $loss_region [expr {int(($core_middle - $loss_half) * 1000)}] [expr {int($loss_bottom * 1000)}] \
-  [expr {int(($core_middle + $loss_half) * 1000)}] [expr {int(($loss_bottom + 400.0) * 1000)}]
-$loss_region setRegionType INCLUSIVE
-set loss_group [odb::dbGroup_create $loss_region loss_detect]
-set loss_registers 0
-foreach inst [$block getInsts] {
-  if {[string match u_loss_detect.* [$inst getName]]} {
-    $loss_group addInst $inst
-    incr loss_registers
-  }
-}
-puts "floorplan: $loss_registers loss-detection cells in their region"
-
 # Put the SerDes pins of each lane on the south edge below its own SerDes pins
 set left [expr {$core_middle - $row_width / 2}]
 foreach lane {0 1 2 3} {
