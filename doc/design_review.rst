@@ -372,9 +372,11 @@ plan's window, rather than D+120.
      - Each link's count restarts at every header taken on that link, so a
        repeat falls due 4096 cycles after the last header there. A repeat
        that falls due on one link is raised on every waiting link, so that
-       one wake serves them all. Fixed in 408d5ed.
+       one wake serves them all, and only in the cycle in which the repeat
+       falls due. Fixed in 408d5ed and 7fd6304.
      - Open: no run measures the interval, because the loopback answers
-       every copy
+       every copy. For the same reason sign-off's mutant run leaves a stuck
+       bit of the repeat count alive.
    * - AC-12
      - serious
      - Any good frame that arrived after the copy's header cleared the wait,

@@ -405,6 +405,9 @@ Records:
   reorder buffer's write scheduling, from the top's first clock-tree run.
 - ``loss_loop_rtl.rst``: the loss loop's marks prepared in the lane, with the
   loop's depth on the synthesized netlists before and after.
+- ``status_repeat_rtl.rst``: status repeats timed on the always-on branch, the
+  answer rule that the idle run corrected, and the sign-off of the changed RTL
+  up to mutants.
 - ``mte_lane_signoff_3.rst``: the lane rebuilt with a row between its SRAMs,
   SIGNOFF PASS.
 - ``mte_lane_signoff_2.rst``: the lane's whole sign-off on its ECO database
