@@ -75,21 +75,36 @@ foreach name [lsort -unique $slew_pins] {
   puts "eco: buffered $name"
 }
 
-# Keep locked cells at their size
-# The lane's SRAM capture registers are locked beside the SRAM pins, and detailed placement does not
-# move a locked cell that has grown over its neighbour.
-set fixed_cells {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] in {LOCKED FIRM FIXED} && ![[$inst getMaster] isBlock]} {
-    lappend fixed_cells [sta::find_instance [$inst getName]]
+# Buffer register clock pins that a long clock wire leaves slow, one buffer for each net's pins
+# The clock tree does not reach the SRAM capture registers that are locked at the SRAM pins, and their
+# clock slew is mostly wire, so it is nearly the same at every corner.
+if {[info exists eco_clock_pin_slew]} {
+  set clock_loads {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] > $eco_clock_pin_slew} {
+      dict lappend clock_loads [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set clock_buffers 0
+  dict for {net pins} $clock_loads {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x / 1000.0 / [llength $pins]}]
+      set y [expr {$y + $pin_y / 1000.0 / [llength $pins]}]
+    }
+    incr clock_buffers
+    set buffer [insert_buffer -buffer_cell $eco_clock_buffer -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_clock_buffer$clock_buffers -net_name eco_clock_net$clock_buffers]
+    [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+    puts "eco: clock buffer for [llength $pins] pins of $net"
   }
 }
-if {$fixed_cells ne {}} { set_dont_touch $fixed_cells }
 
 # Double the drive of each heavily loaded x1 cell
 foreach name [lsort -unique $cap_pins] {
   set cell [get_cells -of_objects [get_pins $name]]
-  if {[[sta::sta_to_db_inst $cell] getPlacementStatus] in {LOCKED FIRM FIXED}} continue
   set master [[[sta::sta_to_db_inst $cell] getMaster] getName]
   if {![regexp {^(.*_)1$} $master -> family] || [get_lib_cells -quiet */${family}2] eq ""} continue
   replace_cell $cell ${family}2
@@ -106,7 +121,17 @@ if {[info exists eco_setup_margin]} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 }
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
-if {$fixed_cells ne {}} { unset_dont_touch $fixed_cells }
+
+# Release locked cells that the repair resized, so that detailed placement can move them
+# The lane's SRAM capture registers are locked beside the SRAM pins, and a wider one overlapped its
+# neighbour when it stayed locked.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "LOCKED" || [[$inst getMaster] isBlock]} continue
+  if {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    puts "eco: released [$inst getName] to place it again"
+  }
+}
 
 # Legalize only new and resized cells, and the tie cells that a wider cell may cover
 set locked {}

@@ -14,16 +14,25 @@ set eco_hold_margin 0.05
 set eco_slew_margin 20
 set eco_cap_margin 20
 
-# Buffer SRAM inputs and upsize x1 drivers from 80% and 85% of their limits
-# Sign-off's slow corner reads 11% more wire capacitance than this session. The SRAM inputs
-# allow 0.595 ns at the slow corner and the x1 cells 300 fF.
-set eco_pin_slew 0.48
+# Buffer SRAM inputs and upsize x1 drivers from 70% and 85% of their limits
+# Sign-off's slow corner reads 11% more wire capacitance than this session, and rerouted nets come
+# out longer: from 80%, lane-6 left one SRAM input at 0.693 ns. The SRAM inputs allow 0.595 ns at the
+# slow corner and the x1 cells 300 fF.
+set eco_pin_slew 0.42
 set eco_pin_buffer sg13g2_buf_4
 set eco_drive_cap 0.255
+
+# Repair setup as well
+# lane-6 left one SRAM address 32 ps short after routing.
+set eco_setup_margin 0.05
 
 # Leave output hold to the top
 # Sign-off passes it by 0.1 ns at the fast corner, while this session reads some sack_* outputs
 # under the margin. A delay cell there costs the loss loop 0.65 ns at the slow corner.
 set eco_output_hold 0
+
+# Bring clock pins under the 150 ps of the typical corner
+set eco_clock_pin_slew 0.140
+set eco_clock_buffer sg13g2_buf_8
 
 source flow/lib/eco_round.tcl

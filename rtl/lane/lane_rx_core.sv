@@ -359,12 +359,14 @@ module lane_rx_core
     end
   end
 
-  // Hand fresh echoes to the estimate
+  // Hand fresh echoes of the current session to the estimate
+  // After this end's reset alone, the peer's frames of the old session echo timestamps from before
+  // the reset, which read as round trips of milliseconds.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid <= 1'b0;
     end else begin
-      sample_valid <= end_good && frame_echo_valid;
+      sample_valid <= end_good && frame_echo_valid && mark_current;
     end
   end
 
