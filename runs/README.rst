@@ -391,6 +391,24 @@ and fixes.
      - 83
      -
      -
+   * - top-11f (3018443)
+     - ECO, stopped in its antenna round after five router passes
+     -
+     -
+     -
+     -
+     - 4,748
+     -
+     -
+   * - top-12a (exp on 3018443, 52% outline)
+     - global route
+     - -1.39
+     - -335
+     - -0.24
+     - 7,361
+     -
+     - 63,387
+     - 1,155,896 um2
 
 Records:
 
@@ -412,7 +430,7 @@ Records:
 - ``top_backend.rst``: the top's clock tree, its failed global routes at
   50.5% and with routability mode, the resizing to 42%, and the spreading
   of the strip and the sequence table's move to the west end (top-11a to
-  top-11i).
+  top-11i), the routed top, its two ECO runs and the 52% outline (top-12a).
 - ``own_timing_top_cts.rst``: flat timing and clock trees of the top after
   its tree, on estimated wires.
 - ``wexford_mte_signoff_1.rst``: the top's first whole sign-off run, on the

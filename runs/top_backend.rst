@@ -346,3 +346,65 @@ adjustments nor ``-allow_congestion``, so its global router counts the tracks
 differently from the route stage and, with the overflow beside the table,
 cannot finish without congestion; the next ECO needs both. No ECO'd top
 exists, and the sign-off run above is on the routed top without it.
+
+The top's second ECO (stopped)
+------------------------------
+
+The second run of ``make top-eco`` (3018443) gave the ECO session the route
+stage's layer adjustments and ``-allow_congestion``. The repair was the same
+as in the first run (1,233 cells added, 3,179 nets to route again), and the
+incremental global route then finished in 22 minutes with congestion
+(GRT-0115). The detailed router, however, routed the whole top again rather
+than the changed nets:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 52105.
+   [INFO DRT-0199]   Number of violations = 10180.
+   [INFO DRT-0199]   Number of violations = 8864.
+   [INFO DRT-0199]   Number of violations = 5115.
+   [INFO DRT-0199]   Number of violations = 4748.
+   [INFO ANT-0002] Found 531 net violations.
+   [INFO GRT-0015] Inserted 898 diodes.
+
+The lane's ECO, by contrast, started its router at 1,786 violations against
+7,206 in the lane's routing stage, so the lane's existing wires were kept. At
+the top the first pass matched the routing stage's (47,182), and five passes
+left ten times the routed top's 478. The run was stopped during its antenna
+round, since a second router run of five passes would end in the same range.
+Why the top's wires were not kept was not settled; the incremental global
+route with the overflow beside the table is the likely cause, since it
+reroutes the nets that cross the overflow as well as the changed ones. Until
+that is found, the top's ECO costs a full detailed route (ten passes, about
+2.5 hours), and no ECO'd top exists.
+
+The 52% outline (top-12a)
+-------------------------
+
+top-12a built top-11f's floorplan in the outline that 52% starting
+utilization gives, 3,882.56 x 2,144.36 um (8.326 mm2, 193 um less strip).
+Placement met its bar (setup -0.41 ns). The clock-tree stage's hold repair
+(1,895 buffers) could not legalize ten buffers at the stage's default reach,
+and with ``-max_displacement {2000 1500}`` there it went on to global routing:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          420336        207650           49.40%             1 /  5 / 1408
+   Metal3          651535        438104           67.24%             9 /  1 / 988
+   Metal4          496795        153525           30.90%             1 /  7 / 2499
+   Metal5          689486        340920           49.45%             7 /  0 / 2153
+   TopMetal1         104311         12235           11.73%             1 /  3 / 313
+   Total          2362463       1152434           48.78%            19 / 16 / 7361
+
+   corner      setup_wns    setup_tns     hold_wns     hold_tns
+   slow           -1.388     -334.640       -0.244       -6.132
+
+Against 195 at 42%, the overflow is 7,361 with the same adjustments. With
+the 50.5% runs (28,836 and more, table at the centre), this is the third
+floorplan at about 52% that misses; the band's wire plan in the
+specification (Wire plan of the band) counts 1,216 lane wires across the
+die's centre against 571 band tracks, which no placement of the same
+microarchitecture removes. The top stays at 42% until the merges listed
+there are made.

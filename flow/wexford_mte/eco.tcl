@@ -31,10 +31,10 @@ set eco_placement_args {-max_displacement {2000 1500}}
 set eco_layer_adjustments {Metal2 0.30 Metal3 0.20 Metal4 0.20 Metal5 0.20 TopMetal1 0.10}
 set eco_global_route_args {-allow_congestion}
 
-# Stop the detailed router after four passes, with one round of antenna repair
-# The routed top still holds the violations around the sequence table that its ten passes left, and the
-# router's later passes there take 13 minutes each and remove few of them.
-set eco_route_iterations 4
-set eco_antenna_rounds 1
+# Give the detailed router the routing stage's ten passes, and leave antenna repair out
+# At the top the router routes every net again after this ECO (52,105 violations at its first pass,
+# 4,748 after five), so each router run costs a full detailed route of about 2.5 hours.
+set eco_route_iterations 10
+set eco_antenna_rounds 0
 
 source flow/lib/eco_round.tcl
