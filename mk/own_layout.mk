@@ -6,12 +6,12 @@ OWN_LAYOUT_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 .PHONY: idle-power idle-power-rehearsal tm2-spacing tm2-spacing-lane tm2-spacing-top utilization own-layout-faults
 
-# Idle power: the final top and lanes unless told otherwise
-POWER_LABEL ?= final
-POWER_TOP_ODB ?= build/wexford_mte/final.odb
-POWER_TOP_SPEF ?= build/wexford_mte/final.spef
-POWER_LANE_ODB ?= build/mte_lane/eco.odb
-POWER_LANE_SPEF ?= build/mte_lane/eco.spef
+# Idle power: each level as it is signed off, in a folder named after the top's database
+POWER_LABEL ?= $(notdir $(TOP_SIGNED))
+POWER_TOP_ODB ?= $(TOP_SIGNED).odb
+POWER_TOP_SPEF ?= $(TOP_SIGNED).spef
+POWER_LANE_ODB ?= $(LANE_SIGNED).odb
+POWER_LANE_SPEF ?= $(LANE_SIGNED).spef
 POWER_OPTIONS ?=
 POWER_LIBS = $(OWN_LAYOUT_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_CORNER.lib \
   $(OWN_LAYOUT_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_CORNER.lib \
@@ -52,7 +52,10 @@ utilization:
 
 # Each check must fail on its fault
 OWN_LAYOUT_FAULTS = $(OWN_LAYOUT_DIR)/faults
-OWN_LAYOUT_ACTIVITY = $(OWN_LAYOUT_DIR)/rehearsal/workload.activity $(OWN_LAYOUT_DIR)/rehearsal/idle.activity
+
+# The idle-power faults start from the activity of make idle-power on the same databases, so that
+# the fault is the only thing wrong with their input.
+OWN_LAYOUT_ACTIVITY = $(OWN_LAYOUT_DIR)/$(POWER_LABEL)/workload.activity $(OWN_LAYOUT_DIR)/$(POWER_LABEL)/idle.activity
 
 own-layout-faults:
 	@mkdir -p $(OWN_LAYOUT_FAULTS)
@@ -69,11 +72,15 @@ own-layout-faults:
 	  | grep "FAIL mte_lane starts at"; then echo "utilization fault: caught"; else echo "utilization fault: MISSED"; exit 1; fi
 	@echo "fault: idle activity taken from the workload"
 	$(PYTHON) tests/faults/idle_activity.py busy $(OWN_LAYOUT_ACTIVITY) $(OWN_LAYOUT_FAULTS)/busy_idle.activity
-	@if $(POWER_COMMAND) --label fault_busy --out $(OWN_LAYOUT_FAULTS)/busy --top-odb build/wexford_mte/placed.odb --top-spef estimate \
+	@if $(POWER_COMMAND) --label fault_busy --out $(OWN_LAYOUT_FAULTS)/busy --top-odb $(POWER_TOP_ODB) --top-spef $(POWER_TOP_SPEF) \
 	  --corners slow --activity $(word 1,$(OWN_LAYOUT_ACTIVITY)) $(OWN_LAYOUT_FAULTS)/busy_idle.activity | tee $(OWN_LAYOUT_FAULTS)/busy.log \
 	  | grep "MISSES"; then echo "idle power fault: caught"; else echo "idle power fault: MISSED"; exit 1; fi
 	@echo "fault: idle activity under another scope"
 	$(PYTHON) tests/faults/idle_activity.py scope $(OWN_LAYOUT_ACTIVITY) $(OWN_LAYOUT_FAULTS)/scope_idle.activity
-	@if $(POWER_COMMAND) --label fault_scope --out $(OWN_LAYOUT_FAULTS)/scope --top-odb build/wexford_mte/placed.odb --top-spef estimate \
+	@if $(POWER_COMMAND) --label fault_scope --out $(OWN_LAYOUT_FAULTS)/scope --top-odb $(POWER_TOP_ODB) --top-spef $(POWER_TOP_SPEF) \
 	  --corners slow --activity $(word 1,$(OWN_LAYOUT_ACTIVITY)) $(OWN_LAYOUT_FAULTS)/scope_idle.activity | tee $(OWN_LAYOUT_FAULTS)/scope.log \
 	  | grep "pins, under"; then echo "annotation fault: caught"; else echo "annotation fault: MISSED"; exit 1; fi
+	@echo "fault: the top read with the lane's parasitics"
+	@if $(POWER_COMMAND) --label fault_spef --out $(OWN_LAYOUT_FAULTS)/spef --top-odb $(POWER_TOP_ODB) --top-spef $(POWER_LANE_SPEF) \
+	  --corners slow --activity $(OWN_LAYOUT_ACTIVITY) | tee $(OWN_LAYOUT_FAULTS)/spef.log \
+	  | grep "warnings, the first"; then echo "parasitics fault: caught"; else echo "parasitics fault: MISSED"; exit 1; fi

@@ -1,10 +1,11 @@
 # Flat timing, clock trees and Gray buses
 
-.PHONY: flat-timing flat-timing-lane flat-timing-rehearsal clock-report clock-report-lane gray-report own-timing-lane own-timing-faults own-timing-faults-flat
+.PHONY: flat-timing flat-timing-lane flat-timing-rehearsal clock-report clock-report-lane gray-report gray-report-lane \
+  own-timing-lane own-timing-faults own-timing-faults-flat
 
-# Databases: the lane after its ECO, as the top merges it, and the final top
-OWN_LANE_DB ?= build/mte_lane/eco.odb
-OWN_TOP_DB ?= build/wexford_mte/final.odb
+# Databases: each level as it is signed off
+OWN_LANE_DB ?= $(LANE_SIGNED).odb
+OWN_TOP_DB ?= $(TOP_SIGNED).odb
 OWN_TOP_PARASITICS ?= extract
 OWN_CLOCKS ?= propagated
 PLATFORM_HOME ?= $(FLOW_HOME)/platforms
@@ -83,28 +84,40 @@ clock-report-lane: $(OWN_LANE)/source.txt
 	@mkdir -p $(OWN_LANE)/reports
 	@$(call own_session,clock_tree_report,func,slow,flow/mte_lane/func.sdc,$(OWN_LANE),,$(OWN_LANE)/reports/clock_slow.log)
 
-# Gray pointer buses of the routed lane at both corners
+# Run the Gray-bus report at both corners, then fail if either failed: $(1) SDC folder, $(2) top
+# folder or nothing, $(3) report folder
+own_gray_sessions = mkdir -p $(3); failed=""; \
+  for corner in slow fast; do \
+    $(call own_session,gray_bus_report,func,$$corner,$(1)/func.sdc,$(OWN_LANE),$(2),$(3)/gray_$$corner.log) \
+      || failed="$$failed $$corner"; \
+  done; \
+  if [ -n "$$failed" ]; then echo "gray report FAILED at:$$failed"; exit 1; fi; echo "gray report passed"
+
+# Gray pointer buses of the four lane copies, flat on the top
 gray-report: SHELL := /bin/bash -o pipefail
-gray-report: $(OWN_LANE)/source.txt
-	@mkdir -p $(OWN_LANE)/reports; failed=""; \
-	for corner in slow fast; do \
-	  $(call own_session,gray_bus_report,func,$$corner,flow/mte_lane/func.sdc,$(OWN_LANE),,$(OWN_LANE)/reports/gray_$$corner.log) \
-	    || failed="$$failed $$corner"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "gray report FAILED at:$$failed"; exit 1; fi; echo "gray report passed"
+gray-report: $(OWN_LANE)/source.txt $(OWN_TOP)/source.txt
+	@$(call own_gray_sessions,flow/wexford_mte,$(OWN_TOP),$(OWN_BUILD)/gray/$(notdir $(OWN_TOP)))
+
+# The lane's two buses alone, with its own constraints
+gray-report-lane: SHELL := /bin/bash -o pipefail
+gray-report-lane: $(OWN_LANE)/source.txt
+	@$(call own_gray_sessions,flow/mte_lane,,$(OWN_BUILD)/gray/$(notdir $(OWN_LANE)))
 
 # Every lane figure, each run even where an earlier one fails
 own-timing-lane:
-	$(MAKE) --no-print-directory -k flat-timing-lane clock-report-lane gray-report
+	$(MAKE) --no-print-directory -k flat-timing-lane clock-report-lane gray-report-lane
 
 # Each script must fail, with the expected message, on each fault
-# A case is fault:script:corner:message, and the fault is a folder of faulty lane files or late_clock,
-# an SDC read after the mode's.
+# A case is fault:script:corner:message, and the fault is a folder of faulty lane files, late_clock
+# or an SDC in tests/cases, read after the mode's.
 OWN_FAULTS = $(OWN_BUILD)/faults
 OWN_LANE_FAULTS = \
   spef_net_removed:gray_bus_report:slow:loaded.drivers.have.no.parasitics \
   missing_instance:gray_bus_report:slow:parasitics.*warnings \
   late_clock:gray_bus_report:slow:write_gray.spreads \
+  unread_bit:gray_bus_report:slow:write_gray.bit.2.is.unread \
+  missing_bus:gray_bus_report:slow:read_gray.is.missing \
+  gray_false_path:gray_bus_report:slow:read_gray.bit.1.is.unconstrained \
   spef_net_removed:clock_tree_report:slow:loaded.drivers.have.no.parasitics \
   missing_instance:clock_tree_report:slow:parasitics.*warnings \
   late_clock:clock_tree_report:slow:rx_clk_slow.skew \
@@ -114,14 +127,21 @@ OWN_LANE_FAULTS = \
 OWN_FLAT_FAULTS = \
   spef_net_removed:flat_timing:slow:loaded.drivers.have.no.parasitics \
   missing_instance:flat_timing:slow:parasitics.*warnings \
-  $(if $(filter propagated,$(OWN_CLOCKS)),late_clock:flat_timing:slow:loss.loop.of.u_lane0)
+  $(if $(filter propagated,$(OWN_CLOCKS)),late_clock:flat_timing:slow:loss.loop.of.u_lane0) \
+  $(OWN_FLAT_GRAY_FAULTS)
+OWN_FLAT_GRAY_FAULTS = \
+  unread_bit:gray_bus_report:slow:u_lane0/u_elastic_buffer.write_gray.bit.2.is.unread \
+  missing_bus:gray_bus_report:slow:u_lane3/u_elastic_buffer.read_gray.is.missing \
+  gray_false_path:gray_bus_report:slow:u_lane2/u_elastic_buffer.read_gray.bit.1.is.unconstrained \
+  late_clock:gray_bus_report:slow:u_lane1/u_elastic_buffer.write_gray.spreads
 
 # Run the cases: $(1) cases, $(2) SDC folder, $(3) top folder or nothing, $(4) log folder
 own_fault_cases = mkdir -p $(4); missed=""; \
   for case in $(1); do \
     IFS=: read fault script corner expected <<< "$$case"; \
     lane=$(OWN_FAULTS)/$$fault; sdc="$(2)/func.sdc"; \
-    if [ $$fault = late_clock ]; then lane=$(OWN_LANE); sdc="$$sdc tests/faults/late_clock.sdc"; fi; \
+    if [ $$fault = late_clock ]; then lane=$(OWN_LANE); sdc="$$sdc tests/faults/late_clock.sdc"; \
+    elif [ -f tests/cases/$$fault.sdc ]; then lane=$(OWN_LANE); sdc="$$sdc tests/cases/$$fault.sdc"; fi; \
     log=$(4)/$${fault}_$$script.log; \
     echo "fault $$fault on $$script at $$corner"; \
     if $(call own_session,$$script,func,$$corner,$$sdc,$$lane,$(3),$$log) > /dev/null; then \
@@ -135,10 +155,11 @@ $(OWN_FAULTS)/missing_instance/source.txt: $(OWN_LANE)/source.txt tests/faults/o
 	tclsh tests/faults/own_timing_faults.tcl $(OWN_LANE) $(OWN_FAULTS)
 
 own-timing-faults: SHELL := /bin/bash -o pipefail
-own-timing-faults: $(OWN_FAULTS)/missing_instance/source.txt tests/faults/late_clock.sdc
+own-timing-faults: $(OWN_FAULTS)/missing_instance/source.txt tests/faults/late_clock.sdc tests/cases/gray_false_path.sdc
 	@$(call own_fault_cases,$(OWN_LANE_FAULTS),flow/mte_lane,,$(OWN_FAULTS)/lane)
 
 # The same faults in the lanes of the flat top; the late clock needs built trees
 own-timing-faults-flat: SHELL := /bin/bash -o pipefail
-own-timing-faults-flat: $(OWN_FAULTS)/missing_instance/source.txt $(OWN_TOP)/source.txt tests/faults/late_clock.sdc
+own-timing-faults-flat: $(OWN_FAULTS)/missing_instance/source.txt $(OWN_TOP)/source.txt tests/faults/late_clock.sdc \
+  tests/cases/gray_false_path.sdc
 	@$(call own_fault_cases,$(OWN_FLAT_FAULTS),flow/wexford_mte,$(OWN_TOP),$(OWN_FAULTS)/$(notdir $(OWN_TOP)))

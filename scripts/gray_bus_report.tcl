@@ -13,13 +13,23 @@ own_read_design
 # each search.
 suppress_msg 1010
 
-# Find the launching register of one synchronizer input
-# Every timing path into a first stage must start at one register, the pointer's own bit.
-proc launch_register {data_pin} {
+# Index cells by the bit of their generate block
+proc cells_by_bit {pattern} {
+  set found [dict create]
+  foreach cell [get_cells -quiet $pattern] {
+    if {[regexp {_sync\[(\d+)\]\.} [get_full_name $cell] -> bit]} {
+      dict lappend found $bit $cell
+    }
+  }
+  return $found
+}
+
+# List the launching registers of one synchronizer input over its constrained paths
+proc launch_registers {data_pin} {
   set starts {}
   foreach path [find_timing_paths -path_delay max -to $data_pin -group_path_count 20 -endpoint_path_count 20 -unique_paths_to_endpoint] {
-    set start [get_cells -of_objects [get_property $path startpoint]]
-    if {[get_full_name $start] ni [lmap cell $starts {get_full_name $cell}]} {
+    set start [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+    if {$start ni $starts} {
       lappend starts $start
     }
   }
@@ -27,72 +37,115 @@ proc launch_register {data_pin} {
 }
 
 # Measure each pointer bus of each lane
-# Both pointers of every lane copy cross between rx_clk and core_clk, which makes eight buses at
-# the top. The lane alone holds two of them, and all four copies share its layout.
+# Both pointers of every lane copy cross between rx_clk and core_clk, which makes eight buses
+# flat on the top. Synthesis names each pointer bit's register after the synchronizer input it
+# drives (u_sync.d), so the bits are found from the pointer side and from the synchronizer side
+# apart, and a bit seen on one side alone is a fault.
 set lanes [expr {$::own_flat ? $::own_lanes : [list ""]}]
-set buses 0
+set expected_lanes [expr {$::own_flat ? 4 : 1}]
+if {[llength $lanes] != $expected_lanes} {
+  own_fail "[llength $lanes] lane instances linked, expected $expected_lanes"
+}
+set table {}
 set widths {}
 foreach lane $lanes {
   set prefix [expr {$lane eq "" ? "" : "$lane/"}]
   foreach {pointer crossing} {write "rx_clk to core_clk" read "core_clk to rx_clk"} {
     set bus "${prefix}u_elastic_buffer.${pointer}_gray"
-    set first_stages [get_cells -quiet "${prefix}u_elastic_buffer.g_${pointer}_sync*.u_sync.sync_stage1*"]
-    set data_pins [get_pins -quiet -of_objects $first_stages -filter "lib_pin_name == D"]
-    lappend widths [llength $data_pins]
-    if {[llength $data_pins] < 2} {
-      own_fail "$bus: [llength $data_pins] synchronizer first stages found"
+    set registers [cells_by_bit "${prefix}u_elastic_buffer.g_${pointer}_sync*.u_sync.d\$*"]
+    set stages [cells_by_bit "${prefix}u_elastic_buffer.g_${pointer}_sync*.u_sync.sync_stage1*"]
+    set bits [lsort -integer -unique [concat [dict keys $registers] [dict keys $stages]]]
+    if {[llength $bits] < 2} {
+      own_fail "$bus is missing: [dict size $registers] pointer registers and [dict size $stages] first stages found"
       continue
     }
-    incr buses
-    puts "gray_bus_report: $bus, $crossing, [llength $data_pins] bits"
+    lappend widths [llength $bits]
+    puts "gray_bus_report: $bus, $crossing, [llength $bits] bits"
 
     set latest {}
-    set earliest {}
+    set skews {}
     set worst_delay 0.0
-    foreach data_pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $data_pins] {
-      set starts [launch_register $data_pin]
-      if {[llength $starts] != 1} {
-        own_fail "[get_full_name $data_pin]: [llength $starts] launching registers, expected one"
+    set complete 1
+    foreach bit $bits {
+      set register [expr {[dict exists $registers $bit] ? [dict get $registers $bit] : {}}]
+      set stage [expr {[dict exists $stages $bit] ? [dict get $stages $bit] : {}}]
+      if {[llength $register] != 1} {
+        own_fail "$bus bit $bit: [llength $register] pointer registers, expected one"
+        set complete 0
         continue
       }
-      set clock_pin [get_pins -of_objects $starts -filter "is_register_clock"]
-      set launch [get_property $clock_pin arrival_max_rise]
+      if {[llength $stage] != 1} {
+        own_fail "$bus bit $bit is unread: [llength $stage] synchronizer first stages, expected one"
+        set complete 0
+        continue
+      }
+
+      # Check that the bit's only constrained path starts at its own register
+      set data_pin [get_pins -of_objects $stage -filter "lib_pin_name == D"]
+      set starts [launch_registers $data_pin]
+      if {![llength $starts]} {
+        own_fail "$bus bit $bit is unconstrained: no constrained path reaches [get_full_name $data_pin]"
+        set complete 0
+        continue
+      }
+      if {$starts ne [list [get_full_name $register]]} {
+        own_fail "$bus bit $bit: [get_full_name $data_pin] is launched from {$starts}, expected [get_full_name $register] alone"
+        set complete 0
+        continue
+      }
+      set slack [get_property [lindex [find_timing_paths -path_delay max -to $data_pin] 0] slack]
+
+      # Take the delay from the launching clock pin to the late data arrival
+      set launch [get_property [get_pins -of_objects $register -filter "is_register_clock"] arrival_max_rise]
+      set capture [get_property [get_pins -of_objects $stage -filter "is_register_clock"] arrival_max_rise]
       set late [expr {max([get_property $data_pin arrival_max_rise], [get_property $data_pin arrival_max_fall])}]
-      set early [expr {min([get_property $data_pin arrival_min_rise], [get_property $data_pin arrival_min_fall])}]
       set delay [expr {$late - $launch}]
       set worst_delay [expr {max($worst_delay, $delay)}]
       lappend latest $late
-      lappend earliest $early
-      puts [format "  %-60s from %-52s clock %.3f, data %.3f to %.3f ns, delay %.3f ns" \
-        [get_full_name $data_pin] [get_full_name $starts] $launch $early $late $delay]
+      lappend skews [expr {$late - $capture}]
+      puts [format "  bit %d  %-70s launch %.3f ns, data %.3f ns, capture %.3f ns, delay %.3f ns, slack %.3f ns" \
+        $bit [get_full_name $data_pin] $launch $late $capture $delay $slack]
     }
-    if {![llength $latest]} {
+    if {!$complete} {
+      lappend table [list $bus $corner [llength $bits] - - FAIL]
       continue
     }
 
     # Spread between the bits' late arrivals
-    # Each bit is taken at the same derate. The early-to-late figure is printed too, but it
-    # counts OCV on the clock path that all bits share, without pessimism removal.
-    set spread [expr {[tcl::mathfunc::max {*}$latest] - [tcl::mathfunc::min {*}$latest]}]
-    set with_ocv [expr {[tcl::mathfunc::max {*}$latest] - [tcl::mathfunc::min {*}$earliest]}]
-    puts [format "FIGURE gray_%s_%s: spread %.3f ns, delay %.3f ns (early to late %.3f ns)" \
-      $bus $corner $spread $worst_delay $with_ocv]
+    # Each arrival is taken against its own first stage's clock, so the skew between the first
+    # stages counts too. Every bit is taken at the late derate, which keeps OCV on the clock path
+    # that the bits share from being counted twice.
+    set spread [expr {[tcl::mathfunc::max {*}$skews] - [tcl::mathfunc::min {*}$skews]}]
+    set at_pins [expr {[tcl::mathfunc::max {*}$latest] - [tcl::mathfunc::min {*}$latest]}]
+    puts [format "FIGURE gray_%s_%s: spread %.3f ns, delay %.3f ns (spread at the pins %.3f ns)" \
+      $bus $corner $spread $worst_delay $at_pins]
+    set verdict pass
     if {$spread > $spread_limit} {
       own_fail [format "%s spreads %.3f ns at %s, limit %.1f" $bus $spread $corner $spread_limit]
+      set verdict FAIL
     }
     if {$worst_delay > $delay_limit} {
       own_fail [format "%s takes %.3f ns at %s, limit %.1f" $bus $worst_delay $corner $delay_limit]
+      set verdict FAIL
     }
+    lappend table [list $bus $corner [llength $bits] [format %.3f $spread] [format %.3f $worst_delay] $verdict]
   }
 }
 
-# Expect every bus of one width, and both of every lane
-if {[llength [lsort -unique $widths]] != 1} {
+# Expect both buses of every lane, all of one width
+if {[llength [lsort -unique $widths]] > 1} {
   own_fail "pointer buses differ in width: $widths"
 }
-if {$buses != 2 * [llength $lanes]} {
-  own_fail "$buses pointer buses measured, expected [expr {2 * [llength $lanes]}]"
+if {[llength $table] != 2 * $expected_lanes} {
+  own_fail "[llength $table] pointer buses measured, expected [expr {2 * $expected_lanes}]"
 }
-puts "gray_bus_report: $buses buses measured"
+
+# Print the table
+puts [format "%-36s %-6s %4s %10s %10s %7s" bus corner bits "spread ns" "delay ns" verdict]
+foreach row $table {
+  puts [format "%-36s %-6s %4s %10s %10s %7s" {*}$row]
+}
+puts [format "gray_bus_report: %d buses measured against %.1f ns of spread and %.1f ns of delay" \
+  [llength $table] $spread_limit $delay_limit]
 
 own_finish "gray_bus_report $corner"

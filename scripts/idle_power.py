@@ -1,7 +1,6 @@
 # Idle-power ratio on the final netlists
 
 import argparse
-import concurrent.futures
 import json
 import os
 import re
@@ -75,10 +74,17 @@ tracing_off -file "*/RM_IHPSG13_*"
 """
 
 failures = []
+report_lines = []
 
 
 def say(message):
     print(f"idle-power: {message}", flush=True)
+
+
+# Print a line of the report and keep it for the report file
+def note(message):
+    say(message)
+    report_lines.append(message)
 
 
 def fail(message):
@@ -117,24 +123,30 @@ def run(command, log, timeout=None, env=None):
 
 
 # Write each level's netlist, and estimated parasitics where the top has no extraction yet
+# A netlist is reused only when its script names the same database, because an out folder can
+# hold a netlist of another database that is newer than this one.
 def export(database, netlist, spef, arguments):
-    if fresh(netlist, [database]) and (spef is None or fresh(spef, [database])):
-        say(f"{netlist} is up to date with {database}")
-        return
-    say(f"writing {netlist} from {database}")
-    script = netlist + ".tcl"
     commands = []
     if spef is not None:
         commands += [f"read_liberty {lib}" for lib in arguments.estimate_libs]
     commands += [f"read_db {database}", f"write_verilog {netlist}"]
     if spef is not None:
-        say(f"estimating placement parasitics of {database} into {spef}")
         commands += [f"read_sdc {arguments.estimate_sdc}",
                      f"source {arguments.platform}/setRC.tcl",
                      f"estimate_parasitics -placement -spef_file {spef}"]
+    text = "\n".join(commands) + "\n"
+    script = netlist + ".tcl"
+    same = os.path.exists(script) and open(script).read() == text
+    if same and fresh(netlist, [database, script]) and (spef is None or fresh(spef, [database])):
+        say(f"{netlist} is up to date with {database}")
+        return
+    say(f"writing {netlist} from {database}")
+    if spef is not None:
+        say(f"estimating placement parasitics of {database} into {spef}")
     with open(script, "w") as handle:
-        handle.write("\n".join(commands) + "\n")
-    if run(["openroad", "-no_init", "-exit", script], netlist + ".log") != 0 or not os.path.exists(netlist):
+        handle.write(text)
+    command = ["openroad", "-threads", str(arguments.threads), "-no_init", "-exit", script]
+    if run(command, netlist + ".log") != 0 or not os.path.exists(netlist):
         stop(f"openroad could not write {netlist}, see {netlist}.log")
 
 
@@ -297,21 +309,38 @@ def power(task, arguments):
                POWER_NETLISTS=" ".join(netlists), POWER_TOP_SPEF=top_spef, POWER_LANE=LANE,
                POWER_LANE_COUNT=str(lanes), POWER_LANE_SPEF=arguments.lane_spef, POWER_SDC=sdc,
                POWER_ACTIVITY=activity_path, POWER_PREFIX=prefix)
-    run(["sta", "-no_init", "-exit", "scripts/idle_power.tcl"], report, env=env)
+    say(f"power of {level} {test} at {corner} into {report}")
+    run(["sta", "-threads", str(arguments.threads), "-no_init", "-exit", "scripts/idle_power.tcl"], report, env=env)
     results = {}
+    warnings = []
     for line in open(report):
+        if line.startswith(("Warning", "Error")):
+            warnings.append(line.strip())
         match = re.match(r"power: result (\w+) total (\S+) internal (\S+) switching (\S+) leakage (\S+)", line)
         if match:
             results[match.group(1)] = [float(value) for value in match.groups()[1:]]
-        match = re.match(r"power: result (pins|nets) (\d+) \w+ (\d+)", line)
+        match = re.match(r"power: result (pins_top|pins_lanes|nets) (\d+) \w+ (\d+)$", line)
         if match:
             results[match.group(1)] = (int(match.group(2)), int(match.group(3)))
+        match = re.match(r"power: result macros (\d+) left out$", line)
+        if match:
+            results["macro_count"] = int(match.group(1))
         match = re.match(r"Found (\d+) unannotated drivers", line)
         if match:
             results["bare"] = int(match.group(1))
-    if any(key not in results for key in ("cells", "top_cells", "lane_cells", "macros", "pins", "nets", "bare")):
+    # Fail on any warning, since a netlist that does not match its parasitics still gives power
+    if warnings:
+        fail(f"{level} {test} at {corner}: OpenSTA gave {len(warnings)} warnings, the first: {warnings[0]}")
+    if any(key not in results for key in ("cells", "top_cells", "lane_cells", "macros", "macro_count", "nets", "bare")):
         fail(f"OpenSTA gave no power for {level} {test} at {corner}, see {report}")
         return task, None
+
+    # Fail where the annotation share of a level cannot be read
+    parts = ("pins_top", "pins_lanes") if level == "flat" else ("pins_lanes",)
+    for part in parts:
+        if part not in results or results[part][0] == 0:
+            fail(f"cannot read the share of annotated {part[5:]} pins for {level} {test} at {corner}, see {report}")
+            return task, None
     return task, results
 
 
@@ -382,26 +411,37 @@ def main():
     if arguments.lane_alone:
         tasks += [("lane", test, corner, activities[test], arguments.lane_alone + "/")
                   for corner in arguments.corners for test in RUNS]
-    say(f"reporting power in {len(tasks)} OpenSTA sessions, {arguments.threads} at a time")
-    with concurrent.futures.ThreadPoolExecutor(arguments.threads) as pool:
-        results = dict(pool.map(lambda task: power(task, arguments), tasks))
+    say(f"reporting power in {len(tasks)} OpenSTA sessions, one at a time on {arguments.threads} threads")
+    results = dict(power(task, arguments) for task in tasks)
 
-    # Print the table and judge each ratio
-    say(f"{'level':<6} {'corner':<6} {'run':<9} {'cells mW':>9} {'top mW':>8} {'lanes mW':>9} "
-        f"{'leak mW':>8} {'SRAM mW':>8} {'annotated':>10} {'unmatched':>10} {'no RC':>6}")
+    # Print the table and judge each level's annotation
+    note(f"{arguments.label}: top {arguments.top_odb} with {arguments.top_spef}, "
+         f"each lane {arguments.lane_odb} with {arguments.lane_spef}")
+    note(f"{'level':<6} {'corner':<6} {'run':<9} {'cells mW':>9} {'top mW':>8} {'lanes mW':>9} "
+         f"{'leak mW':>8} {'SRAM mW':>8} {'top ann.':>9} {'lanes ann.':>10} {'unmatched':>10} {'no RC':>6}")
     for (level, test, corner, _, _), result in results.items():
         if result is None:
             continue
-        pins, annotated = result["pins"]
         nets, unmatched = result["nets"]
-        coverage = 100.0 * annotated / pins if pins else 0.0
+        shares = {}
+        for part in ("top", "lanes"):
+            if f"pins_{part}" in result:
+                pins, annotated = result[f"pins_{part}"]
+                shares[part] = 100.0 * annotated / pins
+                if shares[part] < COVERAGE_PCT:
+                    fail(f"{level} {test} at {corner}: the simulation annotates {annotated} of {pins} {part} "
+                         f"pins, under {COVERAGE_PCT}%")
         top = f"{result['top_cells'][0]:8.3f}" if level == "flat" else f"{'-':>8}"
         lanes = result["lane_cells"][0] if level == "flat" else result["cells"][0]
-        say(f"{level:<6} {corner:<6} {test:<9} {result['cells'][0]:9.3f} {top} {lanes:9.3f} "
-            f"{result['cells'][3]:8.4f} {result['macros'][0]:8.3f} {coverage:9.1f}% {unmatched:10d} {result['bare']:6d}")
-        if coverage < COVERAGE_PCT:
-            fail(f"{level} {test} at {corner}: the simulation annotates {annotated} of {pins} pins, "
-                 f"under {COVERAGE_PCT}%")
+        top_share = f"{shares['top']:8.1f}%" if "top" in shares else f"{'-':>9}"
+        note(f"{level:<6} {corner:<6} {test:<9} {result['cells'][0]:9.3f} {top} {lanes:9.3f} "
+             f"{result['cells'][3]:8.4f} {result['macros'][0]:8.3f} {top_share} {shares['lanes']:9.1f}% "
+             f"{unmatched:10d} {result['bare']:6d}")
+    macro_counts = sorted({result["macro_count"] for result in results.values() if result is not None})
+    note(f"annotated: the share of standard-cell pins, per level, that took their activity from the "
+         f"simulation; judged against {COVERAGE_PCT}%")
+    note(f"SRAM: {' or '.join(map(str, macro_counts))} macros left out of the standard-cell power and of the "
+         f"pin shares; their Liberty power at the simulated pin activity is listed apart")
     for level in sorted({task[0] for task in results}):
         for corner in arguments.corners:
             busy = next((result for task, result in results.items()
@@ -411,11 +451,18 @@ def main():
                 continue
             ratio = 100.0 * idle["cells"][0] / busy["cells"][0]
             verdict = "meets" if ratio <= LIMIT_PCT else "MISSES"
-            say(f"{arguments.label} {level} {corner}: idle {idle['cells'][0]:.3f} mW over workload "
-                f"{busy['cells'][0]:.3f} mW is {ratio:.1f}%, {verdict} {LIMIT_PCT}%")
+            note(f"{arguments.label} {level} {corner}: idle {idle['cells'][0]:.3f} mW over workload "
+                 f"{busy['cells'][0]:.3f} mW is {ratio:.1f}%, {verdict} {LIMIT_PCT}%")
             if ratio > LIMIT_PCT:
                 fail(f"{level} idle ratio {ratio:.1f}% at {corner} is over {LIMIT_PCT}%")
 
+    # Write the report, failures included
+    verdict = f"FAILED, {len(failures)} findings" if failures else "PASSED" + (" (rehearsal)" if rehearsal else "")
+    report = os.path.join(arguments.out, "report.txt")
+    with open(report, "w") as handle:
+        handle.write("".join(f"{line}\n" for line in report_lines + [f"FAIL {message}" for message in failures]))
+        handle.write(f"{arguments.label} {verdict}\n")
+    say(f"report in {report}")
     if failures:
         say(f"{arguments.label} FAILED, {len(failures)} findings")
         sys.exit(1)

@@ -67,20 +67,32 @@ close $source
 puts "power: result nets $nets unknown $missing"
 
 # Sum the power of every leaf instance by kind, and count the pins that the run annotated
+# The SRAM macros are summed apart and their pins are not counted, because their Liberty power
+# is no standard-cell power and their insides are not simulated.
+set lane_names [lmap lane $lanes {get_full_name $lane}]
 array set sum {}
 foreach group {cells top_cells lane_cells macros} {
   foreach part {internal switching leakage} { set sum($group,$part) 0.0 }
 }
-set pins 0
-set annotated 0
+set levels [concat top $lane_names]
+foreach level $levels {
+  set pin_count($level) 0
+  set annotated_count($level) 0
+}
+set macros 0
 set unknown {}
 foreach inst [sta::network_leaf_instances] {
   set cell [get_property $inst ref_name]
   set name [get_full_name $inst]
+  set level top
+  foreach lane $lane_names {
+    if {[string first "$lane/" $name] == 0} { set level $lane }
+  }
   if {[string match sg13g2_* $cell]} {
-    set groups [list cells [expr {[string match u_lane* $name] ? "lane_cells" : "top_cells"}]]
+    set groups [list cells [expr {$level eq "top" ? "top_cells" : "lane_cells"}]]
   } elseif {[string match RM_IHPSG13_* $cell]} {
     set groups macros
+    incr macros
   } else {
     lappend unknown $cell
     continue
@@ -94,8 +106,8 @@ foreach inst [sta::network_leaf_instances] {
   if {$groups eq "macros"} continue
   foreach pin [get_pins -quiet -of_objects $inst] {
     if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} continue
-    incr pins
-    if {[lindex [get_property $pin activity] 2] eq "user"} { incr annotated }
+    incr pin_count($level)
+    if {[lindex [get_property $pin activity] 2] eq "user"} { incr annotated_count($level) }
   }
 }
 if {[llength $unknown]} {
@@ -110,4 +122,24 @@ foreach group {cells top_cells lane_cells macros} {
     [expr {$total * 1e3}] [expr {$sum($group,internal) * 1e3}] [expr {$sum($group,switching) * 1e3}] \
     [expr {$sum($group,leakage) * 1e3}]]
 }
-puts "power: result pins $pins annotated $annotated"
+puts "power: result macros $macros left out"
+
+# Print the annotated pins of each level, the lane copies together
+# A lane read alone as the top counts as the lanes' level.
+if {[llength $lane_names]} {
+  set members [dict create top top lanes $lane_names]
+} else {
+  set members [dict create lanes top]
+}
+dict for {label parts} $members {
+  set level_pins 0
+  set level_annotated 0
+  foreach part $parts {
+    incr level_pins $pin_count($part)
+    incr level_annotated $annotated_count($part)
+    if {$part ne "top"} {
+      puts "power: pins of $part $pin_count($part) annotated $annotated_count($part)"
+    }
+  }
+  puts "power: result pins_$label $level_pins annotated $level_annotated"
+}
