@@ -438,3 +438,11 @@ Records:
 - ``own_top_routed.rst``: the project's own checks on the routed top.
 - ``own_timing_lane.rst``, ``own_layout_lane.rst``, ``own_sim.rst``: the
   project's own checks on the routed lane and their fault cases.
+- ``serdes_timing.rst``: the SerDes timing views at the slow and fast
+  corners, and the top's SerDes ports timed against them in both modes.
+- ``handoff.rst``: the hand-off views (``make handoff``), their extraction
+  corners and the lane abstract compared with the routed lane.
+- ``gray_bus_report.rst``: the eight Gray-coded buses, flat on the routed top
+  at both corners.
+- ``idle_power.rst``: the idle-power ratio on the routed top, with the share
+  of pins annotated from simulation.
