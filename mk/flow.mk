@@ -44,7 +44,7 @@ build/$(1)/synth.v: build/$(1)/keys/synth.key
 	  yosys -c flow/lib/synth.tcl > build/$(1)/synth.log 2>&1 || (tail -20 build/$(1)/synth.log; exit 1)
 	@grep -A3 "Chip area" build/$(1)/synth_stat.txt
 
-build/$(1)/keys/floorplan.key: build/$(1)/keys/synth.key FORCE
+build/$(1)/keys/floorplan.key: build/$(1)/keys/synth.key $(2) FORCE
 	@$$(KEY) $$@ build/$(1)/keys/synth.key $$(call FLOORPLAN_INPUTS,$(1)) $(2)
 
 build/$(1)/floorplan.odb: build/$(1)/keys/floorplan.key build/$(1)/synth.v $(3)
