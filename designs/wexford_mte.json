@@ -38,7 +38,7 @@
     {"port": "rx_clk2", "period_ns": 7.999, "target_ns": 7.999},
     {"port": "rx_clk3", "period_ns": 7.999, "target_ns": 7.999},
     {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "test_clk", "period_ns": null, "target_ns": 40.0}
+    {"port": "test_clk", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [

@@ -57,3 +57,66 @@ bench-top: bench-top-build
 	printf "bench-top: %d runs, %d failed, %.1f s in all\n" $(words $(BENCH_TOP_RUNS)) $$failed \
 	  $$(awk "BEGIN { print ($$(date +%s%N) - $$start) / 1e9 }"); \
 	test $$failed -eq 0
+
+# Benches of the top beside the main one: clocking, and two ends back to back
+BENCH_EXTRA_DIR = build/tb_extra
+BENCH_EXTRA_HELPERS = tb/wexford_mte_clock.sv tb/wexford_mte_link.sv tb/wexford_mte_axis_source.sv \
+  tb/wexford_mte_axis_sink.sv tb/wexford_mte_scoreboard.sv tb/wexford_mte_ahb_master.sv
+BENCH_CLOCKING_RUNS ?= +test=test_mode +test=gate_idle
+BENCH_PAIR_RUNS ?= +test=peer_off
+
+# Runs that fail on the current design, each listed in signoff/pending
+BENCH_PAIR_MISSES ?= +test=reset_alone +test=request_in_holdoff
+
+# Build a bench with Verilator: its name, its top module, its own files
+define bench_extra_build
+	mkdir -p $(BENCH_EXTRA_DIR)/$(1)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	  --top-module $(2) -j $(BENCH_TOP_JOBS) -Itb \
+	  -Mdir $(BENCH_EXTRA_DIR)/$(1)/obj -o sim \
+	  $(BENCH_TOP_KIT) $(BENCH_TOP_RTL) $(BENCH_EXTRA_HELPERS) $(3) > $(BENCH_EXTRA_DIR)/$(1)/build.log 2>&1 \
+	  || { tail -40 $(BENCH_EXTRA_DIR)/$(1)/build.log; exit 1; }
+endef
+
+# Run a bench's runs under a time-out: its name, its runs
+define bench_extra_run
+	@failed=0; start=$$(date +%s%N); \
+	for run in $(2); do \
+	  name=$$(echo $$run | tr -d '+' | tr ',=' '__'); \
+	  log=$(BENCH_EXTRA_DIR)/$(1)/$$name.log; \
+	  run_start=$$(date +%s%N); \
+	  timeout $(BENCH_TOP_TIMEOUT) $(BENCH_EXTRA_DIR)/$(1)/obj/sim $$(echo $$run | tr ',' ' ') \
+	    +period_ns=$(BENCH_TOP_PERIOD) > $$log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(awk "BEGIN { print ($$(date +%s%N) - $$run_start) / 1e9 }"); \
+	  last=$$(grep -v "^- " $$log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" $$log; then \
+	    printf "bench-$(1): %-28s pass  %6.2f s\n" $$run $$seconds; \
+	  else \
+	    printf "bench-$(1): %-28s FAIL  %6.2f s (exit %s)\n" $$run $$seconds $$status; \
+	    grep -m 8 "MISS\|%Error" $$log; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	  grep "^FIGURE" $$log || true; \
+	done; \
+	printf "bench-$(1): %d runs, %d failed, %.1f s in all\n" $(words $(2)) $$failed \
+	  $$(awk "BEGIN { print ($$(date +%s%N) - $$start) / 1e9 }"); \
+	test $$failed -eq 0
+endef
+
+.PHONY: bench-clocking bench-clocking-build bench-pair bench-pair-build bench-pair-misses
+
+bench-clocking-build:
+	$(call bench_extra_build,clocking,wexford_mte_clocking_tb,tb/wexford_mte_clocking_tb.sv)
+
+bench-clocking: bench-clocking-build
+	$(call bench_extra_run,clocking,$(BENCH_CLOCKING_RUNS))
+
+bench-pair-build:
+	$(call bench_extra_build,pair,wexford_mte_pair_tb,tb/wexford_mte_stream.sv tb/wexford_mte_pair_tb.sv)
+
+bench-pair: bench-pair-build
+	$(call bench_extra_run,pair,$(BENCH_PAIR_RUNS))
+
+bench-pair-misses: bench-pair-build
+	$(call bench_extra_run,pair,$(BENCH_PAIR_MISSES))

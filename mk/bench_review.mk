@@ -7,6 +7,9 @@ BENCH_REVIEW_JOBS ?= 2
 BENCH_REVIEW_MODULE = wexford_mte_review_tb
 BENCH_REVIEW_RUNS ?= +test=sr1 +test=sr2 +test=sr3 +test=sr4 +test=sr5 +test=sr6
 
+# Runs that fail on the current design, each listed in signoff/pending
+BENCH_REVIEW_MISSES ?= +test=sr2_lost
+
 # Bench helpers shared with the top-level testbench, then the review bench
 BENCH_REVIEW_FILES = tb/wexford_mte_clock.sv tb/wexford_mte_link.sv tb/wexford_mte_axis_source.sv \
   tb/wexford_mte_axis_sink.sv tb/wexford_mte_scoreboard.sv tb/wexford_mte_ahb_master.sv \
@@ -24,7 +27,7 @@ BENCH_REVIEW_KIT = $(BENCH_REVIEW_KIT_ROOT)/sg13g2_stdcell/verilog/sg13g2_stdcel
   $(BENCH_REVIEW_KIT_ROOT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $(BENCH_REVIEW_KIT_ROOT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: bench-review bench-review-build
+.PHONY: bench-review bench-review-build bench-review-misses
 
 # Build the bench with Verilator
 bench-review-build:
@@ -35,8 +38,11 @@ bench-review-build:
 	  $(BENCH_REVIEW_KIT) $(BENCH_REVIEW_RTL) $(BENCH_REVIEW_FILES) > $(BENCH_REVIEW_DIR)/build.log 2>&1 \
 	  || { tail -40 $(BENCH_REVIEW_DIR)/build.log; exit 1; }
 
+# The listed misses run through the same loop
+bench-review-misses: BENCH_REVIEW_RUNS = $(BENCH_REVIEW_MISSES)
+
 # Run every run under a time-out, print each verdict and the total wall time
-bench-review: bench-review-build
+bench-review bench-review-misses: bench-review-build
 	@failed=0; start=$$(date +%s%N); \
 	for run in $(BENCH_REVIEW_RUNS); do \
 	  name=$$(echo $$run | tr -d '+' | tr ',=' '__'); \

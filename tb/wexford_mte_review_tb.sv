@@ -33,6 +33,8 @@ module wexford_mte_review_tb;
   localparam int  RX_RESET_RX_CYCLES     = 8;
   localparam int  RX_RESET_CORE_CYCLES   = 8;
   localparam int  REQUEST_REPEAT_CYCLES  = 1024;
+  localparam int  STATUS_REPEAT_CYCLES   = 4096;
+  localparam int  STATUS_REPEATS         = 3;
   localparam int  SPAN_LIMIT             = 256;
   localparam real SYMBOL_NS              = 8.0;
   localparam real RX_PERIOD_NS           = 7.999;
@@ -189,6 +191,7 @@ module wexford_mte_review_tb;
   logic        link_unlock [4];
   logic        link_tx_halt [4];
   int          drop_other_request [4];
+  int          loss_other_permille [4];
   logic        clear_busy [4];
   int          kill_mode [4];
   logic [15:0] kill_seq [4];
@@ -237,7 +240,7 @@ module wexford_mte_review_tb;
       .release_lead        (0),
       .tx_halt             (link_tx_halt[link]),
       .loss_data_permille  (0),
-      .loss_other_permille (0),
+      .loss_other_permille (loss_other_permille[link]),
       .drop_data_request   (0),
       .drop_other_request  (drop_other_request[link]),
       .error_request       (0),
@@ -402,6 +405,7 @@ module wexford_mte_review_tb;
       link_unlock[link] = 1'b1;
       link_tx_halt[link] = 1'b0;
       drop_other_request[link] = 0;
+      loss_other_permille[link] = 0;
       bench_rx_rst_n[link] = 1'b1;
       clear_busy[link] = 1'b0;
       kill_mode[link] = KILL_NONE;
@@ -431,6 +435,7 @@ module wexford_mte_review_tb;
   logic        watch_release;
   realtime     release_ns;
   realtime     busy_clear_status_ns;
+  realtime     busy_clear_times [4][$];
   realtime     first_send_after_release_ns;
   logic        busy_set_seen;
   logic        watch_rx_up_report;
@@ -533,6 +538,9 @@ module wexford_mte_review_tb;
         if (sent_type[link] == 2'd1) begin
           if (header[94]) begin
             busy_set_seen = 1'b1;
+          end
+          if (watch_release && !header[94]) begin
+            busy_clear_times[link].push_back($realtime);
           end
           if (watch_release && !header[94] && busy_clear_status_ns < 0) begin
             busy_clear_status_ns = $realtime;
@@ -827,6 +835,7 @@ module wexford_mte_review_tb;
     case (test_name)
       "sr1":   run_span();
       "sr2":   run_status_due();
+      "sr2_lost": run_status_lost();
       "sr3":   run_restart();
       "sr4":   run_reserved_slot();
       "sr5":   run_gate_open();
@@ -1001,6 +1010,91 @@ module wexford_mte_review_tb;
     wait_delivered(300.0, "traffic over link 0 alone");
     link_unlock[1] = 1'b0;
     expect_status(32'h00000030, 32'h00000030, 60.0, "links 0 and 1 not both usable at the end");
+  endtask
+
+  // Stall egress until the sender holds new cells and the links fall quiet
+  task automatic hold_sender();
+    realtime from_ns;
+    $display("bench: %0t egress stalled", $realtime);
+    egress_stall = 1'b1;
+    busy_set_seen = 1'b0;
+    from_ns = $realtime;
+    while (($realtime - last_first_send_ns) < 10000.0 && ($realtime - from_ns) < 300000.0) begin
+      wait_us(1.0);
+    end
+    if (!busy_set_seen) begin
+      miss("no header carried the busy flag during the egress stall");
+    end
+    from_ns = $realtime;
+    while (($realtime - last_frame_ns) < 10000.0 && ($realtime - from_ns) < 200000.0) begin
+      wait_us(1.0);
+    end
+    if (($realtime - last_frame_ns) < 10000.0) begin
+      miss("links never fell quiet during the egress stall");
+    end
+    $display("bench: %0t sender holds, links quiet for %0.1f us", $realtime, ($realtime - last_frame_ns) / 1000.0);
+  endtask
+
+  // Busy clearing with every status frame lost for longer than three repeat
+  // intervals. The copies keep their spacing, and the peer must still learn
+  // that busy cleared.
+  task automatic run_status_lost();
+    real interval;
+    real window_ns;
+
+    start_watchdog(1500.0);
+    set_fibers(2000.0, 2100.0, 2200.0, 2300.0);
+    bring_up(1, CTRL_RUN, 32, 64);
+    send_packets(1000000);
+    wait_us(10.0);
+    hold_sender();
+
+    // Release egress and lose every frame but data frames on every link
+    window_ns = (real'(STATUS_REPEATS) + 0.5) * STATUS_REPEAT_CYCLES * core_period_ns;
+    for (int link = 0; link < 4; link++) begin
+      loss_other_permille[link] = 1000;
+      busy_clear_times[link].delete();
+    end
+    release_ns = $realtime;
+    first_send_after_release_ns = -1;
+    watch_release = 1'b1;
+    egress_stall = 1'b0;
+    $display("bench: %0t egress released, status frames lost for %0.1f us", $realtime, window_ns / 1000.0);
+    wait_us(window_ns / 1000.0);
+    for (int link = 0; link < 4; link++) begin
+      loss_other_permille[link] = 0;
+    end
+
+    // Check the copies sent so far on every link
+    for (int link = 0; link < 4; link++) begin
+      $display("bench: link %0d sent %0d status frames with busy clear, all lost", link, busy_clear_times[link].size());
+      if (busy_clear_times[link].size() < STATUS_REPEATS + 1) begin
+        miss($sformatf("link %0d sent %0d status frames with busy clear in %0d repeat intervals", link,
+                       busy_clear_times[link].size(), STATUS_REPEATS));
+      end
+      for (int index = 1; index < busy_clear_times[link].size(); index++) begin
+        interval = (busy_clear_times[link][index] - busy_clear_times[link][index - 1]) / core_period_ns;
+        if (interval < STATUS_REPEAT_CYCLES - 64 || interval > STATUS_REPEAT_CYCLES + 64) begin
+          miss($sformatf("link %0d repeated its status frame after %0.0f cycles, expected %0d", link, interval,
+                         STATUS_REPEAT_CYCLES));
+        end
+      end
+    end
+    if (first_send_after_release_ns >= 0) begin
+      miss("new cells sent while every status frame with busy clear was lost");
+    end
+
+    // The peer must still learn that busy cleared
+    wait_us(2.0 * STATUS_REPEAT_CYCLES * core_period_ns / 1000.0 + 2.0 * round_trip_ns / 1000.0);
+    watch_release = 1'b0;
+    if (first_send_after_release_ns < 0) begin
+      miss($sformatf("no new cell %0.1f us after egress resumed: the peer never learnt that busy cleared",
+                     ($realtime - release_ns) / 1000.0));
+    end else begin
+      $display("bench: first new cell %0.2f us after the release", (first_send_after_release_ns - release_ns) / 1000.0);
+      stop_packets();
+      wait_delivered(300.0, "traffic after the lost status frames");
+    end
   endtask
 
   // Restart handshake with frames on the links, and with every link down.

@@ -30,6 +30,7 @@ module wexford_mte_tb;
   localparam int RX_RESET_CORE_CYCLES   = 8;
 
   localparam real SYMBOL_NS = 8.0;
+  localparam real TEST_PERIOD_NS = 40.0;
   localparam int  AHB_WAIT_LIMIT = 400;
   localparam int  ERROR_TIMEOUT_HCLK = 256;
 
@@ -59,7 +60,11 @@ module wexford_mte_tb;
   real    core_period_ns;
   longint core_period_fs;
   logic   core_clk_run;
+  logic   hclk_run;
+  logic   rx_clk_run [4];
+  logic   test_clk_run;
   logic   core_clk;
+  logic   test_clk;
   logic   hclk;
   logic   rx_clk [4];
   longint rx_period_fs [4];
@@ -72,6 +77,9 @@ module wexford_mte_tb;
     end
     core_period_fs = longint'(core_period_ns * 1.0e6);
     core_clk_run = 1'b1;
+    hclk_run = 1'b1;
+    rx_clk_run = '{1'b1, 1'b1, 1'b1, 1'b1};
+    test_clk_run = 1'b0;
 
     // Run the links within 125 MHz +/-100 ppm, each at its own rate and phase
     rx_period_fs[0] = 64'd7999200;
@@ -85,10 +93,27 @@ module wexford_mte_tb;
   end
 
   wexford_mte_clock u_core_clock (.period_fs(core_period_fs), .phase_fs(64'd0), .run(core_clk_run), .clk(core_clk));
-  wexford_mte_clock u_hclk_clock (.period_fs(64'd20000000), .phase_fs(64'd2500000), .run(1'b1), .clk(hclk));
+  wexford_mte_clock u_hclk_clock (.period_fs(64'd20000000), .phase_fs(64'd2500000), .run(hclk_run), .clk(hclk));
+  wexford_mte_clock u_test_clock (.period_fs(64'd40000000), .phase_fs(64'd0), .run(test_clk_run), .clk(test_clk));
   for (genvar link = 0; link < 4; link++) begin : g_rx_clock
-    wexford_mte_clock u_clock (.period_fs(rx_period_fs[link]), .phase_fs(rx_phase_fs[link]), .run(1'b1),
+    wexford_mte_clock u_clock (.period_fs(rx_period_fs[link]), .phase_fs(rx_phase_fs[link]), .run(rx_clk_run[link]),
                                .clk(rx_clk[link]));
+  end
+
+  // The bench's agents follow the clock that each root of the block selects
+  logic test_select;
+  logic core_root;
+  logic agent_hclk;
+  logic link_clk [4];
+
+  initial begin
+    test_select = 1'b0;
+  end
+
+  assign core_root = test_select ? test_clk : core_clk;
+  assign agent_hclk = test_select ? test_clk : hclk;
+  for (genvar link = 0; link < 4; link++) begin : g_link_clock
+    assign link_clk[link] = test_select ? test_clk : rx_clk[link];
   end
 
   // Design ports
@@ -190,8 +215,8 @@ module wexford_mte_tb;
     .irq           (irq),
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
-    .test_clk      (1'b0),
-    .test_mode     (1'b0),
+    .test_clk      (test_clk),
+    .test_mode     (test_select),
     .scan_en       (1'b0),
     .scan_in       (20'd0),
     .scan_out      (scan_out)
@@ -242,9 +267,9 @@ module wexford_mte_tb;
 
   for (genvar link = 0; link < 4; link++) begin : g_link
     wexford_mte_link u_link (
-      .core_clk            (core_clk),
+      .core_clk            (core_root),
       .core_rst_n          (core_rst_n),
-      .link_clk            (rx_clk[link]),
+      .link_clk            (link_clk[link]),
       .tx_data             (tx_data[link]),
       .tx_k                (tx_k[link]),
       .tx_valid            (tx_valid[link]),
@@ -344,7 +369,7 @@ module wexford_mte_tb;
   int     ahb_misses;
 
   wexford_mte_axis_source u_source (
-    .clk            (core_clk),
+    .clk            (core_root),
     .rst_n          (core_rst_n),
     .tdata          (s_axis_tdata),
     .tkeep          (s_axis_tkeep),
@@ -363,14 +388,14 @@ module wexford_mte_tb;
   );
 
   wexford_mte_axis_sink u_sink (
-    .clk            (core_clk),
+    .clk            (core_root),
     .tready         (m_axis_tready),
     .ready_permille (ready_permille),
     .stall          (egress_stall)
   );
 
   wexford_mte_scoreboard u_scoreboard (
-    .clk            (core_clk),
+    .clk            (core_root),
     .rst_n          (core_rst_n),
     .s_tdata        (s_axis_tdata),
     .s_tkeep        (s_axis_tkeep),
@@ -391,7 +416,7 @@ module wexford_mte_tb;
   );
 
   wexford_mte_ahb_master u_ahb (
-    .hclk      (hclk),
+    .hclk      (agent_hclk),
     .hresetn   (hresetn),
     .hsel      (hsel),
     .haddr     (haddr),
@@ -494,7 +519,7 @@ module wexford_mte_tb;
   // Watch every data frame for resends; a resend must take another link
   // while other links are usable
   for (genvar link = 0; link < 4; link++) begin : g_sent
-    always @(posedge rx_clk[link]) begin
+    always @(posedge link_clk[link]) begin
       int key;
       if (sent_strobe[link] && trace_frames) begin
         $display("frame %0t link %0d: type %0d session %0d seq %04h lseq %02h cum %04h sack %04h+%0d mark %0d:%02h/%02h up %04b busy %0d echo %0d",
@@ -548,7 +573,7 @@ module wexford_mte_tb;
   end
 
   for (genvar link = 0; link < 4; link++) begin : g_echo
-    always @(posedge rx_clk[link]) begin
+    always @(posedge link_clk[link]) begin
       logic [15:0] stamp;
       if (sent_strobe[link]) begin
         stamp = sent_header[link][127:112];
@@ -641,7 +666,7 @@ module wexford_mte_tb;
   task automatic ahb_access(input logic write, input logic [11:0] address, input logic [2:0] size,
                             input logic [31:0] write_data, output logic [31:0] read_data,
                             output logic response, output int waits);
-    @(posedge hclk);
+    @(posedge agent_hclk);
     #1;
     u_ahb.transfer(write, address, size, write_data, AHB_WAIT_LIMIT, read_data, response, waits);
     if (waits < 0) begin
@@ -1847,6 +1872,119 @@ module wexford_mte_tb;
     wait_status(32'h00000FF0, 32'h00000FF0, 40.0, "link 1 not usable after its enable was set again");
     send_packets(20);
     wait_delivered(100.0, "traffic with every link enabled again");
+    test_clock_lanes();
+  endtask
+
+  // Note when each data frame's EOF reaches the pins and when egress offers
+  realtime data_end_ns [4];
+  realtime egress_rise_ns;
+  logic    after_sof [4];
+  logic    in_data_frame [4];
+
+  initial begin
+    egress_rise_ns = -1.0;
+    for (int link = 0; link < 4; link++) begin
+      data_end_ns[link] = -1.0;
+      after_sof[link] = 1'b0;
+      in_data_frame[link] = 1'b0;
+    end
+  end
+
+  always @(posedge m_axis_tvalid) begin
+    egress_rise_ns = $realtime;
+  end
+
+  for (genvar link = 0; link < 4; link++) begin : g_frame_end
+    always @(rx_data[link] or rx_k[link]) begin
+      if (rx_k[link] && rx_data[link] == 8'hFB) begin
+        after_sof[link] = 1'b1;
+      end else if (after_sof[link]) begin
+        after_sof[link] = 1'b0;
+        in_data_frame[link] = !rx_k[link] && rx_data[link][1:0] == 2'd0;
+      end else if (rx_k[link] && rx_data[link] == 8'hFD) begin
+        if (in_data_frame[link]) begin
+          data_end_ns[link] = $realtime;
+        end
+        in_data_frame[link] = 1'b0;
+      end
+    end
+  end
+
+  // Stop a clock just after its rising edge, so that it stops low
+  task automatic stop_hclk();
+    @(posedge hclk);
+    hclk_run = 1'b0;
+  endtask
+
+  task automatic stop_rx_clock(input int link);
+    @(posedge rx_clk[link]);
+    rx_clk_run[link] = 1'b0;
+  endtask
+
+  // Select test_clk at every root, with hclk and the receive clocks stopped,
+  // and time one cell over each lane from its EOF at the pins to egress.
+  // Every receive side then runs on the core's edges, so every lane must
+  // take the same number of cycles. core_clk keeps running for the bench's
+  // timers, and the block ignores it.
+  task automatic test_clock_lanes();
+    int latency [4];
+
+    $display("bench: %0t every root on test_clk", $realtime);
+    reg_write(REG_GATE_IDLE, 32'h0);
+    fork
+      stop_hclk();
+      stop_rx_clock(0);
+      stop_rx_clock(1);
+      stop_rx_clock(2);
+      stop_rx_clock(3);
+    join
+    @(negedge core_clk);
+    #1;
+    test_select = 1'b1;
+    #1;
+    test_clk_run = 1'b1;
+
+    min_bytes = 5;
+    max_bytes = 5;
+    for (int lane = 0; lane < 4; lane++) begin
+      use_links(4'(1 << lane));
+      wait_us(10.0);
+      data_end_ns[lane] = -1.0;
+      egress_rise_ns = -1.0;
+      send_packets(1);
+      wait_delivered(200.0, $sformatf("one cell over lane %0d on test_clk", lane));
+      if (data_end_ns[lane] < 0.0 || egress_rise_ns < data_end_ns[lane]) begin
+        miss($sformatf("lane %0d on test_clk: no data frame ended at the pins ahead of egress", lane));
+        latency[lane] = -1;
+      end else begin
+        latency[lane] = int'((egress_rise_ns - data_end_ns[lane]) / TEST_PERIOD_NS);
+      end
+      $display("bench: lane %0d: egress %0d test_clk cycles after the EOF at the pins", lane, latency[lane]);
+      if (latency[lane] != latency[0]) begin
+        miss($sformatf("lane %0d takes %0d test_clk cycles from EOF to egress, lane 0 takes %0d", lane, latency[lane],
+                       latency[0]));
+      end
+    end
+    $display("FIGURE test_clk_receive_cycles %0d", latency[0]);
+
+    // Carry traffic over every lane, then return to the functional clocks
+    reg_write(REG_CTRL, CTRL_RUN);
+    wait_status(32'h000000F0, 32'h000000F0, 40.0, "every link usable on test_clk");
+    min_bytes = 1;
+    max_bytes = 1518;
+    send_packets(20);
+    wait_delivered(1500.0, "traffic on test_clk");
+    @(posedge test_clk);
+    test_clk_run = 1'b0;
+    @(negedge test_clk);
+    @(negedge core_clk);
+    #1;
+    test_select = 1'b0;
+    hclk_run = 1'b1;
+    rx_clk_run = '{1'b1, 1'b1, 1'b1, 1'b1};
+    reg_write(REG_GATE_IDLE, 32'h40);
+    send_packets(20);
+    wait_delivered(100.0, "traffic after test_clk");
   endtask
 
   // Read a register with no wait state and compare it
@@ -2260,7 +2398,7 @@ module wexford_mte_tb;
   end
 
   for (genvar link = 0; link < 4; link++) begin : g_header_fields
-    always @(posedge rx_clk[link]) begin
+    always @(posedge link_clk[link]) begin
       if (sent_strobe[link] && !sent_type[link][1]) begin
         last_cum = sent_header[link][47:32];
         last_mark_high[sent_header[link][73:72]] = sent_header[link][81:74];
@@ -2296,7 +2434,7 @@ module wexford_mte_tb;
   // Enable a set of links in CTRL and wait until the core has taken it
   task automatic use_links(input logic [3:0] links);
     reg_write(REG_CTRL, 32'h00000101 | {24'd0, links, 4'd0});
-    repeat (64) @(posedge hclk);
+    repeat (64) @(posedge agent_hclk);
     wait_status(32'h000000F0, {24'd0, links, 4'd0}, 20.0, $sformatf("links %04b alone usable", links));
   endtask
 
