@@ -17,11 +17,14 @@ check-model-tests:
 	$(PYTHON) -m pytest -q tests/model
 
 # Sign-off's function checks on the RTL and benches
+# The mutant runs are independent simulations, so they take twice the flow's threads.
+FUNCTION_THREADS ?= 8
+
 check-lane-function:
-	$(SIGNOFF) run signoff/mte_lane.toml --only $(FUNCTION_CHECKS) --out build/ci/lane_function -j $(THREADS)
+	$(SIGNOFF) run signoff/mte_lane.toml --only $(FUNCTION_CHECKS) --out build/ci/lane_function -j $(FUNCTION_THREADS)
 
 check-top-function:
-	$(SIGNOFF) run signoff/wexford_mte.toml --only $(FUNCTION_CHECKS) --out build/ci/top_function -j $(THREADS)
+	$(SIGNOFF) run signoff/wexford_mte.toml --only $(FUNCTION_CHECKS) --out build/ci/top_function -j $(FUNCTION_THREADS)
 
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
