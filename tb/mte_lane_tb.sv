@@ -86,6 +86,7 @@ module mte_lane_tb;
   logic [7:0]  sack_count;
   logic        sack_busy;
   logic [3:0]  sack_rx_up;
+  logic [5:0]  sack_peer_session;
   logic        sack_mark_valid;
   logic [63:0] sack_missing;
   logic [5:0]  ack_session;
@@ -172,7 +173,7 @@ module mte_lane_tb;
     .sack_count          (sack_count),
     .sack_busy           (sack_busy),
     .sack_rx_up          (sack_rx_up),
-    .sack_peer_session   (6'd0),
+    .sack_peer_session   (sack_peer_session),
     .sack_mark_valid     (sack_mark_valid),
     .sack_missing        (sack_missing),
     .ack_session         (ack_session),
@@ -724,6 +725,17 @@ module mte_lane_tb;
   logic [15:0] est_rto_shown;
   logic est_valid_shown;
 
+  // Peer session model. The lane qualifies a good end against its copy of
+  // sack_peer_session, which the bench tracks as the value two steps back.
+  logic [5:0] peer_copy;
+  logic [5:0] peer_copy_next;
+  logic [5:0] peer_copy_before;
+  int peer_seed;
+  int peer_hold;
+  int marks_taken;
+  int marks_refused;
+  int marks_near_change;
+
   // Reset requests
   realtime rx_change_time;
   longint recv_up_quiet_until;
@@ -916,6 +928,32 @@ module mte_lane_tb;
     end
   endfunction
 
+  // Check the loss loop's qualifier and bitmap positions for one good end
+  function automatic void check_loss_mark(input header_t header);
+    logic        wanted;
+    logic [63:0] positions;
+    wanted = (header.frame_type == TYPE_DATA || header.frame_type == TYPE_STATUS) && header.session == peer_copy;
+    positions = missing_positions(header.mark_high, header.mark_map);
+    if (sack_mark_valid != wanted) begin
+      miss($sformatf("sack_mark_valid %0d for a frame of type %0d and session %0d, expected %0d with peer session %0d",
+                     sack_mark_valid, header.frame_type, header.session, wanted, peer_copy));
+    end
+    if (sack_missing != positions) begin
+      miss($sformatf("sack_missing %016h for mark %02h/%02h, expected %016h", sack_missing, header.mark_high,
+                     header.mark_map, positions));
+    end
+    if (wanted) begin
+      marks_taken++;
+    end else begin
+      marks_refused++;
+    end
+    if (!header.frame_type[1] && (peer_copy != peer_copy_next || peer_copy != peer_copy_before)
+        && ((header.session == peer_copy) || (header.session == peer_copy_next)
+            || (header.session == peer_copy_before))) begin
+      marks_near_change++;
+    end
+  endfunction
+
   // Take one good end: sack, marks, echo and round-trip sample
   function automatic void good_end(input int frame);
     header_t header;
@@ -928,6 +966,7 @@ module mte_lane_tb;
     end else begin
       check_sack(header);
       check_vector_sack();
+      check_loss_mark(header);
     end
     if (header.frame_type == TYPE_DATA) begin
       if (marks_fresh || header.session != marks_session) begin
@@ -1405,6 +1444,10 @@ module mte_lane_tb;
       if (recv_mark_high != 8'hFF || recv_mark_map != 8'hFF) begin
         miss_episode("reset_marks", "recv_mark_high/map not 0xFF during core reset");
       end
+      if (sack_mark_valid || sack_missing != 64'd0) begin
+        miss_episode("reset_loss_mark", $sformatf("sack_mark_valid %0d, sack_missing %016h during core reset",
+                                                  sack_mark_valid, sack_missing));
+      end
       if (est_rto != RTO_BEFORE_SAMPLE || est_rtt != 16'd0 || est_rttvar != 16'd0 || est_loss != 8'd0) begin
         miss_episode("reset_est", $sformatf("est_* not cleared during core reset: rtt %0d rttvar %0d loss %0d rto %0d",
                                             est_rtt, est_rttvar, est_loss, est_rto));
@@ -1421,6 +1464,9 @@ module mte_lane_tb;
       end
       if (recv_valid && recv_kind != RECV_END_GOOD && sack_valid) begin
         miss("sack_valid without an end good beat");
+      end
+      if (sack_mark_valid && !sack_valid) begin
+        miss("sack_mark_valid without sack_valid");
       end
       if ({recv_mark_high, recv_mark_map} != marks_shown && !(recv_valid && recv_kind == RECV_END_GOOD)) begin
         miss($sformatf("recv_mark_high/map changed to %02h/%02h outside a good end", recv_mark_high,
@@ -1726,6 +1772,21 @@ module mte_lane_tb;
     end
     resend_prev_stalled = resend_valid && !resend_ready && !core_in_reset;
     resend_prev_beat = {resend_first, resend_seq, resend_data};
+
+    // Change the peer session every few cycles, between the frames' own session and others
+    peer_copy_before = peer_copy;
+    peer_copy = peer_copy_next;
+    if (peer_hold > 0) begin
+      peer_hold--;
+    end else begin
+      peer_hold = $unsigned($random(peer_seed)) % 13;
+      case ($unsigned($random(peer_seed)) % 4)
+        0: sack_peer_session = 6'($unsigned($random(peer_seed)) % 64);
+        1: sack_peer_session = lane_frames::session_now + 6'd1;
+        default: sack_peer_session = lane_frames::session_now;
+      endcase
+    end
+    peer_copy_next = core_rst_n ? sack_peer_session : 6'd0;
   endtask
 
   task automatic core_step_loop();
@@ -2558,6 +2619,14 @@ module mte_lane_tb;
     lost_kind = 2'd0;
     resend_ready = 1'b0;
     ack_session = 6'd1;
+    sack_peer_session = 6'd0;
+    peer_copy = 6'd0;
+    peer_copy_next = 6'd0;
+    peer_copy_before = 6'd0;
+    peer_hold = 0;
+    marks_taken = 0;
+    marks_refused = 0;
+    marks_near_change = 0;
     ack_cum = 16'd0;
     ack_start = 16'd0;
     ack_count = 8'd0;
@@ -2640,6 +2709,7 @@ module mte_lane_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
+    peer_seed = int'(seed) + 17;
     rx_phase_ns = real'($urandom_range(0, 7999)) / 1000.0;
     note($sformatf("core_clk %.4f ns, rx_clk %.4f ns, rx phase %.3f ns", core_period_ns, rx_period_ns, rx_phase_ns));
 
@@ -2683,6 +2753,8 @@ module mte_lane_tb;
       default: miss({"unknown test ", test_name});
     endcase
     wait_cycles(20);
+    note($sformatf("loss marks: %0d good ends qualified, %0d refused, %0d within a cycle of a peer session change",
+                   marks_taken, marks_refused, marks_near_change));
     finish_run();
   end
 

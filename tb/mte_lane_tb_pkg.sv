@@ -100,6 +100,22 @@ package mte_lane_tb_pkg;
     return {high, map};
   endfunction
 
+  // Bitmap positions of a link mark's clear map bits, modulo 64
+  function automatic logic [63:0] missing_positions(input logic [7:0] high, input logic [7:0] map);
+    logic [63:0] positions;
+    positions = '0;
+    /*verilator unroll_disable*/
+    for (int position = 0; position < 64; position++) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 8; k++) begin
+        if (!map[k] && 6'(high - 8'd1 - 8'(k)) == 6'(position)) begin
+          positions[position] = 1'b1;
+        end
+      end
+    end
+    return positions;
+  endfunction
+
   // Run log: progress lines, misses and the verdict
   class bench_log;
     static string test_name = "lane";
