@@ -54,6 +54,9 @@ module wexford_mte_tb;
   localparam int  RELINK_FRAMES_AFTER   = 70;
   localparam int  HOLE_POSITION         = 45;
   localparam real HOLE_MARK_US          = 30.0;
+  localparam int  OLD_MARK_ROUNDS       = 4;
+  localparam int  OLD_MARK_LINK         = 1;
+  localparam int  OLD_MARK_AHEAD        = 40;
 
   // Clocks
   real    core_period_ns;
@@ -416,6 +419,8 @@ module wexford_mte_tb;
   int     resends_seen;
   int     first_sends;
   int     sent_link_of [int];
+  logic [15:0] newest_seq;
+  logic   newest_known;
   int     current_session;
   real    round_trip_ns;
 
@@ -426,6 +431,8 @@ module wexford_mte_tb;
     trace_frames = $test$plusargs("trace_frames");
     resends_seen = 0;
     first_sends = 0;
+    newest_seq = '0;
+    newest_known = 1'b0;
     current_session = 0;
     round_trip_ns = 0.0;
     // Start with the resets high, so that asserting them is an edge
@@ -512,6 +519,10 @@ module wexford_mte_tb;
           end
         end else begin
           first_sends++;
+          if (!newest_known || 16'(sent_seq[link] - newest_seq) < 16'h8000) begin
+            newest_seq = sent_seq[link];
+            newest_known = 1'b1;
+          end
         end
         sent_link_of[key] = link;
       end
@@ -569,6 +580,7 @@ module wexford_mte_tb;
   // Start the resend map afresh with every core reset, since sessions repeat
   always @(negedge core_rst_n) begin
     sent_link_of.delete();
+    newest_known = 1'b0;
   end
 
   // Report a miss of the bench's own checks
@@ -2291,6 +2303,10 @@ module wexford_mte_tb;
       hole_below_next(link);
     end
     request_while_established();
+    use_links(4'b1111);
+    for (int round = 0; round < OLD_MARK_ROUNDS; round++) begin
+      old_marks_at_restart(round);
+    end
   endtask
 
   // Enable a set of links in CTRL and wait until the core has taken it
@@ -2553,6 +2569,147 @@ module wexford_mte_tb;
     wait_us(real'(holdoff_for_fibers()) * (1024.0 * core_period_ns) / 1000.0);
     wait_session(40.0);
     check_new_session(next_session(int'(new_session)), "core reset after answering a new request");
+  endtask
+
+  // Restart while marks of the old session still arrive. A request of the
+  // block's next own session and sequence comes in on link 3, so that the
+  // loopback carries on in the new session, and status frames of the old
+  // session end on links 0 to 2 a few symbols after it. Each names link 1
+  // with a high mark far ahead of its link sequences. The lanes compare
+  // with a copy of the peer session one cycle old, so such a mark can pass
+  // them at the second edge after the session changes, and the top must
+  // not take it. Had it been taken, the marks of link 1 would be ignored
+  // until its link sequences passed the old high mark, and a frame lost
+  // there would wait for RTO_MIN.
+  task automatic old_marks_at_restart(input int round);
+    logic [31:0]  value;
+    logic [31:0]  estimate;
+    logic [31:0]  frames;
+    logic [31:0]  errors;
+    logic [31:0]  marks_before;
+    logic [31:0]  resends_before;
+    logic [31:0]  timeouts_before;
+    logic [5:0]   own_session;
+    logic [5:0]   new_session;
+    logic [15:0]  first_seq;
+    logic [7:0]   far_high;
+    logic [191:0] answer;
+    int           data_before;
+    int           dropped_before;
+    realtime      give_up;
+
+    $display("bench: %0t restart %0d with old marks arriving, old frames %0d to %0d symbols behind the request",
+             $realtime, round, round, round + 2);
+    reg_write(REG_GATE_IDLE, 32'h0);
+    reg_write(REG_RTO_MIN, LONG_RTO_UNITS);
+
+    // Send some traffic, so that every link has marks and a newest sequence
+    min_bytes = 300;
+    max_bytes = 300;
+    valid_permille = 1000;
+    send_packets(12);
+    wait_delivered(100.0, "packets ahead of the restart");
+    wait_us(3.0);
+    reg_read(REG_STATUS, value);
+    own_session = value[21:16];
+    new_session = (own_session == 6'd63) ? 6'd1 : own_session + 6'd1;
+    first_seq = newest_seq + 16'd1;
+    far_high = last_mark_high[OLD_MARK_LINK] + 8'(OLD_MARK_AHEAD);
+
+    // Quiet every receive side
+    for (int link = 0; link < 4; link++) begin
+      link_tx_halt[link] = 1'b1;
+    end
+    wait_us(3.0);
+
+    // Put link 1's mark far ahead in the old session; the new session must
+    // start from an empty mark
+    send_crafted_frame(0, crafted_header(2'd1, own_session, 16'd0, 8'd0, last_cum, 16'd0, 8'd0, 2'(OLD_MARK_LINK),
+                                         far_high, 8'hFF));
+    wait_us(1.0);
+
+    // Send the request with the old session's frames right behind it
+    fork
+      send_crafted_frame(3, crafted_header(2'd2, new_session, first_seq, 8'd0, {10'd0, new_session}, 16'd0, 8'd0,
+                                           2'd0, 8'd0, 8'd0));
+      begin
+        repeat (round) crafted_queue[0].push_back(9'h1BC);
+        send_crafted_frame(0, crafted_header(2'd1, own_session, 16'd0, 8'd0, last_cum, 16'd0, 8'd0,
+                                             2'(OLD_MARK_LINK), far_high, 8'hFF));
+      end
+      begin
+        repeat (round + 1) crafted_queue[1].push_back(9'h1BC);
+        send_crafted_frame(1, crafted_header(2'd1, own_session, 16'd0, 8'd0, last_cum, 16'd0, 8'd0,
+                                             2'(OLD_MARK_LINK), far_high, 8'hFF));
+      end
+      begin
+        repeat (round + 2) crafted_queue[2].push_back(9'h1BC);
+        send_crafted_frame(2, crafted_header(2'd1, own_session, 16'd0, 8'd0, last_cum, 16'd0, 8'd0,
+                                             2'(OLD_MARK_LINK), far_high, 8'hFF));
+      end
+    join
+
+    // Check the answer on link 3, then let every link send again
+    answer = '0;
+    link_tx_halt[3] = 1'b0;
+    give_up = $realtime + 20000.0;
+    while (answer[1:0] != 2'd3 && $realtime < give_up) begin
+      @(posedge rx_clk[3]);
+      if (sent_strobe[3] && sent_type[3] == 2'd3) begin
+        answer = sent_header[3];
+      end
+    end
+    for (int link = 0; link < 3; link++) begin
+      link_tx_halt[link] = 1'b0;
+    end
+    if (answer[1:0] != 2'd3) begin
+      miss($sformatf("restart %0d: no answer on link 3 to a request of session %0d", round, new_session));
+    end else if (answer[7:2] != new_session || answer[23:8] != first_seq) begin
+      miss($sformatf("restart %0d: answer of session %0d at sequence %04h, expected %0d at %04h", round,
+                     answer[7:2], answer[23:8], new_session, first_seq));
+    end
+    wait_us(2.0);
+    expect_reg(REG_STATUS, 32'h003F0004, {10'd0, new_session, 16'h0004}, "own session after the restart");
+    current_session = int'(new_session);
+
+    // Lose the third data frame of the new session on link 1: its later
+    // marks must show the hole long before RTO_MIN
+    read_link(OLD_MARK_LINK, estimate, frames, errors);
+    marks_before = errors[31:16];
+    reg_read(REG_RESENDS, resends_before);
+    reg_read(REG_TIMEOUTS, timeouts_before);
+    data_before = frames_data[OLD_MARK_LINK];
+    dropped_before = dropped_data[OLD_MARK_LINK];
+    send_packets(1000000);
+    give_up = $realtime + 20000.0;
+    while (frames_data[OLD_MARK_LINK] < data_before + 2 && $realtime < give_up) begin
+      wait_core(1);
+    end
+    drop_data_request[OLD_MARK_LINK] = dropped_before + 1;
+    while (dropped_data[OLD_MARK_LINK] == dropped_before && $realtime < give_up) begin
+      wait_core(1);
+    end
+    if (dropped_data[OLD_MARK_LINK] == dropped_before) begin
+      miss($sformatf("restart %0d: no data frame to drop on link %0d", round, OLD_MARK_LINK));
+    end
+    give_up = $realtime + HOLE_MARK_US * 1000.0;
+    do begin
+      wait_us(1.0);
+      read_link(OLD_MARK_LINK, estimate, frames, errors);
+    end while (errors[31:16] == marks_before && $realtime < give_up);
+    packet_request = packets_done + 1;
+    if (errors[31:16] == marks_before) begin
+      miss($sformatf("restart %0d: no loss mark on link %0d %0.0f us after a frame of the new session was lost",
+                     round, OLD_MARK_LINK, HOLE_MARK_US));
+    end
+    wait_delivered(200.0, $sformatf("traffic after restart %0d", round));
+    reg_read(REG_RESENDS, value);
+    if (value == resends_before) begin
+      miss($sformatf("restart %0d: the cell lost on link %0d was not resent", round, OLD_MARK_LINK));
+    end
+    expect_reg(REG_TIMEOUTS, 32'hFFFFFFFF, timeouts_before, "timeouts with RTO_MIN raised");
+    reg_write(REG_RTO_MIN, 32'h40);
+    reg_write(REG_GATE_IDLE, 32'h40);
   endtask
 
 endmodule
