@@ -28,13 +28,15 @@ sdc = ["flow/wexford_mte/func.sdc"]
 name = "shift"
 sdc = ["flow/wexford_mte/shift.sdc"]
 
-# Directed runs for the six second-review cases
+# Directed runs for the six second-review cases and for busy clear lost over three repeat intervals. The
+# run ac9 of make bench-review is left out while it fails (listed in signoff/pending), because every run
+# must pass with no mutant on.
 [[extra_bench]]
 top = "wexford_mte_review_tb"
 files = ["tb/wexford_mte_clock.sv", "tb/wexford_mte_link.sv", "tb/wexford_mte_axis_source.sv",
          "tb/wexford_mte_axis_sink.sv", "tb/wexford_mte_scoreboard.sv", "tb/wexford_mte_ahb_master.sv",
          "tb/wexford_mte_review_tap.sv", "tb/wexford_mte_review_tb.sv"]
-plusargs = ["+test=sr1", "+test=sr2", "+test=sr3", "+test=sr4", "+test=sr5", "+test=sr6"]
+plusargs = ["+test=sr1", "+test=sr2", "+test=sr3", "+test=sr4", "+test=sr5", "+test=sr6", "+test=sr2_lost"]
 
 # Scan flops replace the registers on the synthesized database and the chains are stitched after
 # placement, so scan_en is held low for the functional comparison

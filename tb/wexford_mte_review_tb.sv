@@ -39,6 +39,8 @@ module wexford_mte_review_tb;
   localparam real RESET_LEAD_NS          = 0.05;
   localparam int  AHB_WAIT_LIMIT         = 400;
   localparam int  LONG_RTO_UNITS         = 1500;
+  localparam int  STATUS_REPEAT_CYCLES   = 4096;
+  localparam real LOSS_INTERVALS         = 3.5;
 
   localparam int KILL_NONE = 0;
   localparam int KILL_SEQ  = 1;
@@ -445,6 +447,9 @@ module wexford_mte_review_tb;
   logic        watch_forbidden_answer;
   logic        count_requests_down;
   int          requests_while_down;
+  logic        watch_busy_clear;
+  int          busy_clear_copies [4];
+  realtime     busy_clear_passed_ns;
 
   initial begin
     first_sends = 0;
@@ -474,8 +479,11 @@ module wexford_mte_review_tb;
     watch_forbidden_answer = 1'b0;
     count_requests_down = 1'b0;
     requests_while_down = 0;
+    watch_busy_clear = 1'b0;
+    busy_clear_passed_ns = -1;
     for (int link = 0; link < 4; link++) begin
       requests_seen[link] = 0;
+      busy_clear_copies[link] = 0;
     end
   end
 
@@ -541,6 +549,17 @@ module wexford_mte_review_tb;
         end
         if (header[94]) begin
           busy_set_seen = 1'b1;
+        end
+
+        // Copies of busy clear, lost or passed by the fiber
+        if (watch_busy_clear && !sent_type[link][1] && !header[94]) begin
+          if (drop_other_request[link] > dropped_other[link] && sent_type[link] == 2'd1) begin
+            busy_clear_copies[link]++;
+          end else if (busy_clear_passed_ns < 0) begin
+            busy_clear_passed_ns = $realtime;
+            $display("bench: %0t frame of type %0d with busy clear passes on link %0d", $realtime, sent_type[link],
+                     link);
+          end
         end
 
         // Receive-up report of link 0 carried on link 1
@@ -831,6 +850,8 @@ module wexford_mte_review_tb;
       "sr4":   run_reserved_slot();
       "sr5":   run_gate_open();
       "sr6":   run_rx_reset_edge();
+      "sr2_lost": run_status_lost();
+      "ac9":   run_status_lost_idle();
       default: miss($sformatf("no run named %s", test_name));
     endcase
     finish_run();
@@ -1341,6 +1362,147 @@ module wexford_mte_review_tb;
     end
     stop_packets();
     wait_delivered(300.0, "traffic after the receive resets");
+  endtask
+
+  // Lose every frame other than a data frame on every link from now on
+  task automatic lose_status_frames();
+    for (int link = 0; link < 4; link++) begin
+      drop_other_request[link] = dropped_other[link] + 1000000;
+      busy_clear_copies[link] = 0;
+    end
+    busy_clear_passed_ns = -1;
+    watch_busy_clear = 1'b1;
+  endtask
+
+  task automatic pass_status_frames();
+    for (int link = 0; link < 4; link++) begin
+      drop_other_request[link] = dropped_other[link];
+    end
+  endtask
+
+  // Release egress with every status frame lost for more than three repeat
+  // intervals, then let them pass. The busy-clear frame must get through
+  // at its next repeat, within one interval and the fiber, however many
+  // copies were lost.
+  task automatic release_with_status_lost(input string what, output realtime pass_ns);
+    realtime     release_at;
+    real         limit_ns;
+
+    lose_status_frames();
+    release_at = $realtime;
+    egress_stall = 1'b0;
+    $display("bench: %0t egress released, %s, every status frame lost for %0.1f repeat intervals", $realtime,
+             what, LOSS_INTERVALS);
+    wait_us(LOSS_INTERVALS * real'(STATUS_REPEAT_CYCLES) * core_period_ns / 1000.0);
+    pass_status_frames();
+    pass_ns = $realtime;
+    $display("bench: %0t status frames pass again; busy-clear copies lost on the links: %0d %0d %0d %0d", $realtime,
+             busy_clear_copies[0], busy_clear_copies[1], busy_clear_copies[2], busy_clear_copies[3]);
+    if (busy_clear_passed_ns >= 0) begin
+      miss($sformatf("%s: busy clear passed %0.1f us after the release, while every status frame was lost", what,
+                     (busy_clear_passed_ns - release_at) / 1000.0));
+    end
+
+    // Wait for the next repeat, which must pass
+    limit_ns = real'(STATUS_REPEAT_CYCLES) * core_period_ns + 2.0 * link_delay[3] * SYMBOL_NS + 2000.0;
+    while (busy_clear_passed_ns < 0 && ($realtime - pass_ns) < limit_ns) begin
+      wait_us(0.5);
+    end
+    watch_busy_clear = 1'b0;
+    if (busy_clear_passed_ns < 0) begin
+      miss($sformatf("%s: no frame carried busy clear within %0.1f us after status frames passed again", what,
+                     limit_ns / 1000.0));
+    end else begin
+      $display("bench: busy clear reached the peer %0.1f us after status frames passed again",
+               (busy_clear_passed_ns - pass_ns) / 1000.0);
+    end
+  endtask
+
+  // Busy clear lost with the block awake: new cells wait at the sender
+  task automatic run_status_lost();
+    realtime from_ns;
+    realtime pass_ns;
+
+    start_watchdog(1200.0);
+    set_fibers(2000.0, 2100.0, 2200.0, 2300.0);
+    bring_up(1, CTRL_RUN, 32, 64);
+    send_packets(1000000);
+    wait_us(10.0);
+
+    // Stall egress until the sender holds and the links fall quiet
+    egress_stall = 1'b1;
+    from_ns = $realtime;
+    while (($realtime - last_frame_ns) < 10000.0 && ($realtime - from_ns) < 300000.0) begin
+      wait_us(1.0);
+    end
+    if (($realtime - last_frame_ns) < 10000.0) begin
+      miss("links never fell quiet during the egress stall");
+    end
+
+    // Lose busy clear, then check that the held cells go out
+    first_send_after_release_ns = -1;
+    watch_release = 1'b1;
+    release_with_status_lost("cells waiting at the sender", pass_ns);
+    while (first_send_after_release_ns < 0 && ($realtime - pass_ns) < 100000.0) begin
+      wait_us(0.5);
+    end
+    watch_release = 1'b0;
+    if (first_send_after_release_ns < 0) begin
+      miss("no new cell sent within 100 us after status frames passed again");
+    end else if (first_send_after_release_ns < pass_ns) begin
+      miss("new cells went out while every frame carrying busy clear was lost");
+    end else begin
+      $display("bench: first new cell %0.1f us after status frames passed again",
+               (first_send_after_release_ns - pass_ns) / 1000.0);
+    end
+    for (int link = 0; link < 4; link++) begin
+      if (busy_clear_copies[link] < 4) begin
+        miss($sformatf("link %0d lost %0d copies of busy clear in %0.1f repeat intervals, expected 4 or more", link,
+                       busy_clear_copies[link], LOSS_INTERVALS));
+      end
+    end
+    stop_packets();
+    wait_delivered(300.0, "traffic after busy clear was lost");
+  endtask
+
+  // Busy clear lost, then the block goes idle with its root gate closed.
+  // The block is its own peer in the loopback, so the peer here has no
+  // cells held that would wake it, and only the repeat can bring busy clear.
+  task automatic run_status_lost_idle();
+    realtime pass_ns;
+    logic    met;
+
+    start_watchdog(1200.0);
+    set_fibers(2000.0, 2100.0, 2200.0, 2300.0);
+    bring_up(1, CTRL_RUN, 32, 64);
+
+    // Stall egress with two packets in the reorder buffer, all acknowledged
+    egress_stall = 1'b1;
+    min_bytes = 300;
+    max_bytes = 300;
+    send_packets(2);
+    while (packets_done < packet_request) begin
+      wait_us(1.0);
+    end
+    wait_us(20.0);
+    if (!busy_set_seen) begin
+      miss("no header carried the busy flag during the egress stall");
+    end
+
+    // Lose busy clear while the block closes its gate
+    fork
+      release_with_status_lost("block idle", pass_ns);
+      wait_status(32'h2, 32'h2, 60.0, "clock gate not closed after egress drained", met);
+    join
+    if (met) begin
+      $display("bench: root gate closed after egress drained");
+    end
+
+    // Offer traffic, which must flow once the peer knows busy clear
+    min_bytes = 64;
+    max_bytes = 1518;
+    send_packets(20);
+    wait_delivered(200.0, "traffic after busy clear was lost");
   endtask
 
 endmodule
