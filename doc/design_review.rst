@@ -24,7 +24,10 @@ own peer and both ends of a link always reset together. Its runs ``sr1`` to
 ``sr6`` are the directed runs of SR-1 to SR-6. All six passed in one ``make
 bench-review`` run on the current design, and ``sr1`` printed ``FIGURE
 sr1_largest_span 223``. That bench counts the cells sent beyond D+128, the
-plan's window, rather than D+120.
+plan's window, rather than D+120. Two more runs lose every status frame for 3.5
+repeat intervals after an egress stall: ``sr2_lost`` with new cells waiting at
+the sender, and ``ac9`` with the block idle and its root gate closing. The run
+``ac9`` fails on the present design and is listed as open.
 
 .. list-table::
    :header-rows: 1
@@ -204,8 +207,8 @@ plan's window, rather than D+120.
        the peer arrives on that link. The design first stopped after three
        repeats, so a peer that missed three answers never learned that busy
        cleared or a link came back, and the repeats now have no limit.
-     - ``review bench +test=sr2``; a run with the peer's answers lost for
-       longer than three repeat intervals is open
+     - ``review bench +test=sr2``; ``review bench +test=sr2_lost``, with the
+       peer's answers lost for 3.5 repeat intervals
    * - SR-3
      - serious
      - Restart has no handshake and no source for the new session, so the two
@@ -327,8 +330,11 @@ plan's window, rather than D+120.
        copy is one cycle behind. The loop's budget is derived in the
        specification under Loss loop timing, with 0.8 ns left for routing.
      - Open until reviewed. ``top bench +test=loss_resend``, ``+test=skew``
-       and ``+test=resets`` pass on the changed RTL; the loop's timing is to
-       be shown by flat timing on the next routed top.
+       and ``+test=resets`` pass on the changed RTL. Every lane bench run
+       checks ``sack_mark_valid`` and ``sack_missing`` at each good end while
+       ``sack_peer_session`` changes, and ``top bench +test=crafted``
+       restarts four times with marks of the old session arriving. The loop's
+       timing is to be shown by flat timing on the next routed top.
    * - AC-9
      - serious
      - Status frames repeat until the peer answers (SR-2), but the repeat
@@ -340,8 +346,10 @@ plan's window, rather than D+120.
        answer would keep a block awake for good after every flag change that
        a silent peer never answers. A wake every 4096 core cycles while a
        frame waits is the candidate fix.
-     - Open until reviewed; the loopback benches cannot show the case,
-       because the block answers itself
+     - Open. ``review bench +test=ac9`` fails: with busy clear lost for 3.5
+       repeat intervals and the gate closed, no copy reaches the peer until
+       new traffic wakes the block. In the loopback that traffic wakes the
+       block that is its own peer, so the deadlock itself cannot be shown.
    * - AC-10
      - minor
      - The wake request into ``mte_clock_control`` was the OR of three
