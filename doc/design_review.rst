@@ -26,7 +26,10 @@ own peer and both ends of a link always reset together. Its runs ``sr1`` to
 ``sr6`` are the directed runs of SR-1 to SR-6. All six passed in one ``make
 bench-review`` run on the current design, and ``sr1`` printed ``FIGURE
 sr1_largest_span 223``. That bench counts the cells sent beyond D+128, the
-plan's window, rather than D+120.
+plan's window, rather than D+120. Two more runs lose every status frame for 3.5
+repeat intervals after an egress stall: ``sr2_lost`` with new cells waiting at
+the sender, and ``ac9`` with the block idle and its root gate closing. The run
+``ac9`` fails on the present design and is listed as open.
 
 .. list-table::
    :header-rows: 1
@@ -206,8 +209,8 @@ plan's window, rather than D+120.
        the peer arrives on that link. The design first stopped after three
        repeats, so a peer that missed three answers never learned that busy
        cleared or a link came back, and the repeats now have no limit.
-     - ``review bench +test=sr2``; a run with the peer's answers lost for
-       longer than three repeat intervals is open
+     - ``review bench +test=sr2``; ``review bench +test=sr2_lost``, with the
+       peer's answers lost for 3.5 repeat intervals
    * - SR-3
      - serious
      - Restart has no handshake and no source for the new session, so the two
@@ -333,9 +336,12 @@ plan's window, rather than D+120.
        skipped. The loop's budget is derived in the specification under Loss
        loop timing, with 0.8 ns left for routing.
      - ``top bench +test=loss_resend``, ``+test=skew`` and ``+test=resets``
-       pass on the changed RTL. The skipped edges were corrected in the
-       specification in d6df322. The loop's timing is open until flat timing
-       on the next routed top.
+       pass on the changed RTL. Every lane bench run checks
+       ``sack_mark_valid`` and ``sack_missing`` at each good end while
+       ``sack_peer_session`` changes, and ``top bench +test=crafted``
+       restarts four times with marks of the old session arriving. The
+       skipped edges were corrected in the specification in d6df322. The
+       loop's timing is open until flat timing on the next routed top.
    * - AC-9
      - serious
      - Status frames repeat until the peer answers (SR-2), but the repeat
@@ -353,8 +359,10 @@ plan's window, rather than D+120.
        while a frame waits was rejected, because a silent peer would then keep
        the block awake. Fixed in 408d5ed.
      - ``top bench +test=idle`` and ``review bench +test=sr2`` and
-       ``+test=sr5`` pass. Open: no run loses a copy while the block is idle,
-       because in the loopback the block answers its own copy
+       ``+test=sr5`` pass. ``review bench +test=ac9`` loses busy clear for
+       3.5 repeat intervals with the gate closed and checks that a copy
+       reaches the peer. Open: in the loopback the block answers its own
+       copy, so the deadlock itself cannot be shown there.
    * - AC-10
      - minor
      - The wake request into ``mte_clock_control`` was the OR of three
