@@ -24,7 +24,7 @@ BENCH_REVIEW_KIT = $(BENCH_REVIEW_KIT_ROOT)/sg13g2_stdcell/verilog/sg13g2_stdcel
   $(BENCH_REVIEW_KIT_ROOT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $(BENCH_REVIEW_KIT_ROOT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: bench-review bench-review-build bench-review-misses
+.PHONY: bench-review bench-review-build
 
 # Build the bench with Verilator
 bench-review-build:
