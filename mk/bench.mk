@@ -63,10 +63,7 @@ BENCH_EXTRA_DIR = build/tb_extra
 BENCH_EXTRA_HELPERS = tb/wexford_mte_clock.sv tb/wexford_mte_link.sv tb/wexford_mte_axis_source.sv \
   tb/wexford_mte_axis_sink.sv tb/wexford_mte_scoreboard.sv tb/wexford_mte_ahb_master.sv
 BENCH_CLOCKING_RUNS ?= +test=test_mode +test=gate_idle
-BENCH_PAIR_RUNS ?= +test=peer_off
-
-# Runs that fail on the current design, each listed in signoff/pending
-BENCH_PAIR_MISSES ?= +test=reset_alone +test=request_in_holdoff
+BENCH_PAIR_RUNS ?= +test=peer_off +test=reset_alone +test=request_in_holdoff
 
 # Build a bench with Verilator: its name, its top module, its own files
 define bench_extra_build
@@ -104,7 +101,7 @@ define bench_extra_run
 	test $$failed -eq 0
 endef
 
-.PHONY: bench-clocking bench-clocking-build bench-pair bench-pair-build bench-pair-misses
+.PHONY: bench-clocking bench-clocking-build bench-pair bench-pair-build
 
 bench-clocking-build:
 	$(call bench_extra_build,clocking,wexford_mte_clocking_tb,tb/wexford_mte_clocking_tb.sv)
@@ -117,6 +114,3 @@ bench-pair-build:
 
 bench-pair: bench-pair-build
 	$(call bench_extra_run,pair,$(BENCH_PAIR_RUNS))
-
-bench-pair-misses: bench-pair-build
-	$(call bench_extra_run,pair,$(BENCH_PAIR_MISSES))

@@ -75,10 +75,9 @@ The catch sits in the main bench because only the design's own bench counts
 at a release. Since a main-bench run now toggles ``test_clk``, the design
 description gives its period as 40 ns instead of null.
 
-The three failing runs are listed in ``signoff/pending`` and left out of the
+The three failing runs were listed in ``signoff/pending`` and left out of the
 sign-off configuration, because the mutant check needs every run to pass
-without a mutant. You can run them with ``make bench-review-misses`` and
-``make bench-pair-misses``.
+without a mutant.
 
 Failures
 ========
@@ -155,3 +154,25 @@ The ``gate_idle`` run shows the setting at the ports but cannot catch these.
 The three control survivors (``mte_ahb_regs.sv`` line 403,
 ``mte_loss_detect.sv`` line 365, ``lane_tx_queue.sv`` line 448) were not
 examined.
+
+After the RTL changes
+=====================
+
+On the RTL that repeats status frames until the peer answers and takes
+round-trip samples only from frames of the peer session (e5b294f), the
+review bench's run of this record is named ``sr2_interval``, beside the
+``sr2_lost`` and ``ac9`` runs of the session tests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - pair ``reset_alone``, ``request_in_holdoff``
+     - pass, now in the sign-off configuration
+   * - review ``sr2_interval``
+     - fails on the spacing alone: every link repeats its busy-clear frame
+       30 cycles after the first copy, where 4096 core cycles are specified;
+       listed in ``signoff/pending``
+   * - review ``sr2_lost``, ``ac9``
+     - pass

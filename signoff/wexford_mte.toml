@@ -36,7 +36,7 @@ top = "wexford_mte_review_tb"
 files = ["tb/wexford_mte_clock.sv", "tb/wexford_mte_link.sv", "tb/wexford_mte_axis_source.sv",
          "tb/wexford_mte_axis_sink.sv", "tb/wexford_mte_scoreboard.sv", "tb/wexford_mte_ahb_master.sv",
          "tb/wexford_mte_review_tap.sv", "tb/wexford_mte_review_tb.sv"]
-plusargs = ["+test=sr1", "+test=sr2", "+test=sr3", "+test=sr4", "+test=sr5", "+test=sr6", "+test=sr2_lost"]
+plusargs = ["+test=sr1", "+test=sr2", "+test=sr3", "+test=sr4", "+test=sr5", "+test=sr6", "+test=sr2_lost", "+test=ac9"]
 
 # Traffic with every root on test_clk, and GATE_IDLE changed in mid-traffic
 [[extra_bench]]
@@ -46,13 +46,12 @@ files = ["tb/wexford_mte_clock.sv", "tb/wexford_mte_link.sv", "tb/wexford_mte_ax
          "tb/wexford_mte_clocking_tb.sv"]
 plusargs = ["+test=test_mode", "+test=gate_idle"]
 
-# Two ends back to back, each with its own resets and agents. Its runs reset_alone and
-# request_in_holdoff fail and are run by make bench-pair-misses, as signoff/pending lists.
+# Two ends back to back, each with its own resets and agents
 [[extra_bench]]
 top = "wexford_mte_pair_tb"
 files = ["tb/wexford_mte_clock.sv", "tb/wexford_mte_link.sv", "tb/wexford_mte_ahb_master.sv",
          "tb/wexford_mte_stream.sv", "tb/wexford_mte_pair_tb.sv"]
-plusargs = ["+test=peer_off"]
+plusargs = ["+test=peer_off", "+test=reset_alone", "+test=request_in_holdoff"]
 
 # Scan flops replace the registers on the synthesized database and the chains are stitched after
 # placement, so scan_en is held low for the functional comparison

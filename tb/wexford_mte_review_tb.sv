@@ -41,7 +41,6 @@ module wexford_mte_review_tb;
   localparam real RESET_LEAD_NS          = 0.05;
   localparam int  AHB_WAIT_LIMIT         = 400;
   localparam int  LONG_RTO_UNITS         = 1500;
-  localparam int  STATUS_REPEAT_CYCLES   = 4096;
   localparam real LOSS_INTERVALS         = 3.5;
 
   localparam int KILL_NONE = 0;
@@ -854,7 +853,7 @@ module wexford_mte_review_tb;
     case (test_name)
       "sr1":   run_span();
       "sr2":   run_status_due();
-      "sr2_lost": run_status_lost();
+      "sr2_interval": run_status_interval();
       "sr3":   run_restart();
       "sr4":   run_reserved_slot();
       "sr5":   run_gate_open();
@@ -1059,7 +1058,7 @@ module wexford_mte_review_tb;
   // Busy clearing with every status frame lost for longer than three repeat
   // intervals. The copies keep their spacing, and the peer must still learn
   // that busy cleared.
-  task automatic run_status_lost();
+  task automatic run_status_interval();
     real interval;
     real window_ns;
 
