@@ -83,11 +83,65 @@ A variant that kept one window per lane, selected by ``sack_link``, came to
 3.89 ns on lane 0 with 619 um2 less area. It was not kept, because its
 ``sack_link`` bits would again select 64-bit multiplexers after the wire.
 
+Timed on a placement (top-13a)
+==============================
+
+top-13a took the changed RTL (89b387d) through the top's placement and clock
+tree with lane-6, the lane hardened with the new ports and its ``sack_*``
+pins at its inner corner. A placement region for ``mte_loss_detect``'s
+registers over the gap between lanes 1 and 2 was tried first, and global
+placement stopped at its first iteration, because it counted every fixed
+macro into the region (6.46 mm2 fixed against a region of 0.28 mm2):
+
+.. code-block:: text
+
+   [INFO GPL-0015] Region area:                280000.000 um^2
+   [INFO GPL-0017] Fixed instances area:       6457204.656 um^2
+   [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being nan.
+
+Without the region, ``make flat-timing`` on the clock-tree database with
+estimated wires (``OWN_TOP_PARASITICS=estimate``) gave:
+
+.. list-table:: Loss loop at the slow corner, clock tree, estimated wires
+   :header-rows: 1
+
+   * - Lane
+     - Loop (ns)
+     - Slack (ns)
+     - Lane side (ns)
+     - Top side (ns)
+   * - ``u_lane0``
+     - 8.445
+     - +0.065
+     - 0.712
+     - 6.556
+   * - ``u_lane1``
+     - 7.932
+     - +0.578
+     - 0.726
+     - 6.195
+   * - ``u_lane2``
+     - 7.760
+     - +0.750
+     - 0.603
+     - 5.989
+   * - ``u_lane3``
+     - 7.931
+     - +0.579
+     - 0.386
+     - 6.459
+
+The loop closes at this stage, but only by 65 ps on lane 0, against 8.04 to
+8.45 ns for the old RTL on top-8's clock-tree database. The lane side meets
+its 1.0 ns share. The top side, 6.0 to 6.6 ns, is over the budget's 4.8 ns
+of top wire, merge and compare, and routing added 1 to 2 ns to the loop on
+top-11f, so the change alone will not close the loop once routed. The rest
+has to come from placing ``mte_loss_detect`` by design (a region that global
+placement accepts, or its cells placed ahead of global placement), which is
+still open.
+
 Not run
 =======
 
-No placement, clock tree or routing was run on the changed RTL, so the wire
-and skew figures of the budget are allowances, not measurements. The flat
-timing check is to show the loop on the next routed top, with
-``mte_loss_detect`` placed in the band within 1.5 mm of every lane's
-``sack_*`` pins. The lane's new ports need the lane hardened again.
+No routing was run on the changed RTL. The lane's new ports were hardened in
+lane-6 and lane-7.
