@@ -75,7 +75,7 @@ the sender, and ``ac9`` with the block idle and its root gate closing. The run
        and only clear map bits mark a loss. ``mte_resend`` waits for the
        acknowledgement pipeline to drain and rechecks the entry. Relink writes
        use the bit mask.
-     - ``top bench +test=skew``; pipeline model at reduced size
+     - ``top bench +test=skew`` and the pipeline model at reduced size
    * - DR-5
      - serious
      - A timeout counted from hand-off to the lane fires before a queued
@@ -100,7 +100,7 @@ the sender, and ``ac9`` with the block idle and its root gate closing. The run
      - A frame acts only at a good end. A reorder slot is claimed at the
        header and a second copy is discarded while the claim stands.
        Acknowledgements are range-checked.
-     - ``top bench +test=header_errors``; ``lane bench +test=crc_framing``
+     - ``top bench +test=header_errors`` and ``lane bench +test=crc_framing``
    * - DR-8
      - serious
      - After a core reset, cells still on the fibre fall inside the new window
@@ -108,7 +108,7 @@ the sender, and ``ac9`` with the block idle and its root gate closing. The run
        resynchronizes.
      - Session number in every header, hold-off after reset, restart frames,
        frames of another session dropped.
-     - ``top bench +test=resets``; message model at reduced size
+     - ``top bench +test=resets`` and the message model at reduced size
    * - DR-9
      - serious
      - A receive reset clears the Gray write pointer (three bits at once)
@@ -118,7 +118,7 @@ the sender, and ``ac9`` with the block idle and its root gate closing. The run
        receive reset freezes writes, and the core side drops the partial cell
        and resynchronizes. Lane core registers are reset only by the core
        reset.
-     - ``lane bench +test=rx_reset``; ``top bench +test=resets``
+     - ``lane bench +test=rx_reset`` and ``top bench +test=resets``
    * - DR-10
      - serious
      - An AHB access while the core is in reset or gated waits for an answer
@@ -127,7 +127,7 @@ the sender, and ``ac9`` with the block idle and its root gate closing. The run
      - Configuration in ``hclk`` registers, copied after each reset. Accesses
        during core reset complete locally, an access wakes the clock, and
        ERROR follows after 256 ``hclk`` cycles.
-     - ``top bench +test=ahb``; ``top bench +test=resets``
+     - ``top bench +test=ahb`` and ``+test=resets``
    * - DR-11
      - serious
      - Always-on registers on the ungated branch sample ``s_axis_tvalid`` and
@@ -199,7 +199,7 @@ the sender, and ``ac9`` with the block idle and its root gate closing. The run
        lost, cell D+256 overwrites its table entry.
      - A new cell S is sent only while S minus the oldest unacknowledged
        sequence is below 256. The design applies a limit of 224 (AC-2).
-     - ``review bench +test=sr1``; message model at reduced size
+     - ``review bench +test=sr1`` and the message model at reduced size
    * - SR-2
      - serious
      - No frame is sent when the busy flag clears or a link recovers, so both
@@ -209,8 +209,8 @@ the sender, and ``ac9`` with the block idle and its root gate closing. The run
        the peer arrives on that link. The design first stopped after three
        repeats, so a peer that missed three answers never learned that busy
        cleared or a link came back, and the repeats now have no limit.
-     - ``review bench +test=sr2``; ``review bench +test=sr2_lost``, with the
-       peer's answers lost for 3.5 repeat intervals
+     - ``review bench +test=sr2``, and ``+test=sr2_lost`` with the peer's
+       answers lost for 3.5 repeat intervals
    * - SR-3
      - serious
      - Restart has no handshake and no source for the new session, so the two
@@ -218,9 +218,9 @@ the sender, and ``ac9`` with the block idle and its root gate closing. The run
      - Restart request and answer, session kept in an ``hclk`` register and
        raised by each core reset, repeats recognized within the hold-off
        time.
-     - ``review bench +test=sr3``, for one instance answering its own
-       request only, because both ends reset together in the loopback;
-       message model at reduced size
+     - The message model at reduced size, and ``review bench +test=sr3``
+       for one instance answering its own request only, because both ends
+       reset together in the loopback
    * - SR-4
      - serious
      - A resend needs a slot in a lane whose slots all hold cells beyond the
@@ -253,8 +253,8 @@ the sender, and ``ac9`` with the block idle and its root gate closing. The run
        slot *n* at word address 17\ *n* rotating through the banks.
        Admission window [D, D+120), busy above 90 occupied slots. The window
        holds 120 x 128 B / 376 MB/s = 40.9 us of skew at full rate.
-     - ``top bench +test=workload``; ``top bench +test=skew``; ``top bench
-       +test=backpressure``
+     - ``top bench +test=workload``, ``+test=skew`` and
+       ``+test=backpressure``
    * - AC-2
      - minor
      - Kept as two rules, the sender's window needs a count of outstanding
@@ -285,9 +285,9 @@ the sender, and ``ac9`` with the block idle and its root gate closing. The run
        the area north of it. The receive front end is not fenced near the
        SerDes pins, so the ``rx_clk`` tree and the receive input budget are to
        be shown after the clock tree.
-     - lane global route with no overflow (``runs/mte_lane_backend.rst``);
-       ``rx_clk`` insertion 1.95 ns in the signed-off lane (``make
-       clock-report-lane``)
+     - Lane global route with no overflow (run record "Lane back end: clock
+       tree to routing"), and ``rx_clk`` insertion of 1.95 ns in the
+       signed-off lane (``make clock-report-lane``)
    * - AC-5
      - serious
      - With the top's own core at 52% of its synthesized area, global routing
@@ -297,17 +297,17 @@ the sender, and ``ac9`` with the block idle and its root gate closing. The run
      - The top's own core is sized at 42%, about 190 um taller. A 250 um band
        over the lanes was tried and raised the overflow to 1,174, so the band
        stays at 150 um.
-     - Open: with the table moved (AC-7), top-11f's global route keeps an
-       overflow of 195 and its detailed routing, stopped after ten passes,
-       478 violations beside the table (``runs/top_backend.rst``,
-       ``runs/wexford_mte_signoff_1.rst``)
+     - Open. With the table moved (AC-7), top-11f's global route keeps an
+       overflow of 195, and its detailed routing, stopped after ten passes,
+       keeps 478 violations beside the table (run records "Top clock tree and
+       routing" and "The top's first whole sign-off run (top-11f)")
    * - AC-6
      - serious
      - The two lane SRAMs back to back, 1.89 um apart before rounding to the
        rows, left their NWells 1.44 um apart against the kit's 1.8 um (260
        NW.b1 markers).
      - A whole row separates the two SRAMs.
-     - lane sign-off, drc passes (``runs/mte_lane_signoff_3.rst``)
+     - Lane sign-off, drc passes (run record "Lane sign-off, third run")
    * - AC-7
      - serious
      - The sequence table at the centre of the band's north edge stood over
@@ -317,7 +317,8 @@ the sender, and ``ac9`` with the block idle and its root gate closing. The run
      - The table sits at the west end of the band's north edge, the band's
        cell density is capped at 30% and the top is placed at a density of
        0.45.
-     - top-11f: global route overflow 195 (``runs/top_backend.rst``)
+     - Global route overflow of 195 in top-11f (run record "Top clock tree
+       and routing")
    * - AC-8
      - serious
      - Flat on the routed top, the loss loop took 8.97 to 10.49 ns against the
@@ -361,8 +362,8 @@ the sender, and ``ac9`` with the block idle and its root gate closing. The run
      - ``top bench +test=idle`` and ``review bench +test=sr2`` and
        ``+test=sr5`` pass. ``review bench +test=ac9`` loses busy clear for
        3.5 repeat intervals with the gate closed and checks that a copy
-       reaches the peer. Open: in the loopback the block answers its own
-       copy, so the deadlock itself cannot be shown there.
+       reaches the peer. The deadlock itself stays open, because in the
+       loopback the block answers its own copy and it cannot be shown there.
    * - AC-10
      - minor
      - The wake request into ``mte_clock_control`` was the OR of three
@@ -370,7 +371,7 @@ the sender, and ``ac9`` with the block idle and its root gate closing. The run
        in one ``hclk`` cycle could glitch the synchronizer's input.
      - The OR is registered in ``hclk``, so only a flop feeds the crossing.
        The wake takes one ``hclk`` cycle longer.
-     - ``top bench +test=ahb``; sign-off's crossings check on the next
+     - ``top bench +test=ahb``, and sign-off's crossings check on the next
        netlist
    * - AC-11
      - minor
@@ -382,7 +383,7 @@ the sender, and ``ac9`` with the block idle and its root gate closing. The run
        that falls due on one link is raised on every waiting link, so that
        one wake serves them all, and only in the cycle in which the repeat
        falls due. Fixed in 408d5ed and 7fd6304.
-     - Open: no run measures the interval, because the loopback answers
+     - Open. No run measures the interval, because the loopback answers
        every copy. For the same reason sign-off's mutant run leaves a stuck
        bit of the repeat count alive.
    * - AC-12
@@ -392,11 +393,12 @@ the sender, and ``ac9`` with the block idle and its root gate closing. The run
        before it could have seen the copy. If that copy was lost, no repeat
        followed, and the peer could keep holding its cells for a busy flag
        that had cleared.
-     - Partly fixed in 408d5ed: frames of another session no longer answer.
+     - Partly fixed in 408d5ed, so that frames of another session no longer
+       answer.
        Open for the rest, because no header field shows that the peer
        received a status frame, and the lane, which builds the header, is not
-       changed before the re-freeze. A time rule proves no receipt either: a
-       later frame from the peer would still answer a lost copy, and in the
+       changed before the re-freeze. A time rule proves no receipt either, because
+       a later frame from the peer would still answer a lost copy, and in the
        loopback testbench the block's own copy, which returns after half a
        round trip, would not answer, so every idle run would send repeats.
        The candidate fix is for a status frame to return, in its end-code

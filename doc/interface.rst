@@ -2,12 +2,13 @@
 Wexford-MTE interface
 =====================
 
-This guide gives everything you can see at the ports of the top level
-``wexford_mte`` and of the lane partition ``mte_lane``: the port lists, the
-transfers between a lane and the top, the frame format on the links, the
-AXI4-Stream rules and the AHB-Lite register map. Wherever two requests can meet
-on one address or resource, the outcome is stated, or the order is stated to be
-free. The Wexford-MTE specification explains the reasons behind these rules.
+Wexford-MTE carries one AXI4-Stream user stream in each direction as 128-byte
+cells over up to four 1.25 GBd links, and it is configured over AHB-Lite. The
+top level ``wexford_mte`` contains four copies of the lane partition
+``mte_lane``, one for each link's SerDes. Both levels are defined here by what
+you can see at their ports. Wherever two requests can meet on one address or
+resource, the outcome is stated, or the order is stated to be free. The reasons
+behind these rules are given in the Wexford-MTE specification.
 
 All buses are little-endian. Byte *k* of a 64-bit word is bits
 [8k+7:8k], and byte 0 is the first on the wire and the first in a packet. Every

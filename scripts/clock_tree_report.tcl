@@ -7,8 +7,8 @@ puts "clock_tree_report: corner $corner"
 own_read_design
 
 # Sort register clock pins by clock, SRAMs apart
-# Arrivals are the late (derated) rising-edge arrivals at each clock pin, counted from the
-# clock's source port. Skew is the spread of these arrivals, insertion delay the latest one.
+# Skew and insertion are both taken from the late, derated rising-edge arrivals, counted from
+# the clock's source port.
 set register_pins {}
 set sram_pins {}
 set clocked {}

@@ -30,9 +30,7 @@ report_checks -path_delay min -group_path_count 10 -fields {slew capacitance inp
 report_checks -path_delay max -group_path_count 5 -format end -digits 3
 report_checks -path_delay min -group_path_count 5 -format end -digits 3
 
-# Time the loss loop of each lane against its budget
-# The loop must close within the period at the slow corner, with the real clock tree, setup,
-# uncertainty and OCV, so its slack must not be negative.
+# Time the loss loop of each lane against the period
 if {$mode eq "func" && $::own_flat} {
   set period [get_property [get_clocks core_clk] period]
   set budget $period

@@ -37,10 +37,8 @@ proc launch_registers {data_pin} {
 }
 
 # Measure each pointer bus of each lane
-# Both pointers of every lane copy cross between rx_clk and core_clk, which makes eight buses
-# flat on the top. Synthesis names each pointer bit's register after the synchronizer input it
-# drives (u_sync.d), so the bits are found from the pointer side and from the synchronizer side
-# apart, and a bit seen on one side alone is a fault.
+# Synthesis names each pointer register after the synchronizer input that it drives (u_sync.d).
+# The bits are therefore found from both sides apart, and a bit seen on one side alone is a fault.
 set lanes [expr {$::own_flat ? $::own_lanes : [list ""]}]
 set expected_lanes [expr {$::own_flat ? 4 : 1}]
 if {[llength $lanes] != $expected_lanes} {

@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
 # Run make steps in turn and tally them
-# Usage: run_steps.sh NAME STEP... ; every step runs, and the exit status is 1 if any failed.
 name=$1
 shift
 passed=0
@@ -17,5 +16,7 @@ for step in "$@"; do
     echo "$name: $step FAILED"
   fi
 done
+
+# Report the tally and fail if any step failed
 echo "$name: $passed passed, $failed failed${failures:+ ($failures )}"
 test "$failed" -eq 0

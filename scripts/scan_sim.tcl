@@ -50,7 +50,7 @@ source flow/lib/scan.tcl
 
 # Follow a routed clock tree to its port
 # The stitching's clock_root stops after 32 cells and at delay cells, which it never meets before the
-# tree is built; the top's routed tree has longer trunks and the delay cells that balance its branches.
+# tree is built. The top's routed tree has longer trunks and the delay cells that balance its branches.
 proc clock_root {iterm} {
   set inputs {lgcp CLK mux2 A0 buf A inv A dlygate A}
   for {set depth 0} {$depth < 1000} {incr depth} {

@@ -55,7 +55,7 @@ foreach library $libraries {
   step "liberty $library" {read_liberty $library}
 }
 
-# Write the harness: the block's own netlist with a SerDes at each lane
+# Write a harness of the block's own netlist with a SerDes at each lane
 # The SerDes ports become nets of the same names, driven or loaded by the SerDes, and each SerDes
 # takes its recovered clock at the new port rx_clk_in<i> and its transmit clock at tx_clk. The
 # block stays flat, so that its SPEF, with each SerDes pin in place of the port, annotates every net.

@@ -71,7 +71,7 @@ def main():
         print("tm2-spacing: PASSED (empty layer)")
         return
 
-    # Keep the parts wider than the rule's width: an opening by half of it
+    # Keep the parts wider than the rule's width by opening with half of it
     half = round(WIDTH_UM / 2 * microns)
     wide = lines.sized(-half).sized(half)
     print(f"tm2-spacing: {wide.count()} parts wider than {WIDTH_UM} um")
