@@ -409,6 +409,24 @@ and fixes.
      -
      - 63,387
      - 1,155,896 um2
+   * - top-13a (89b387d, RTL of AC-8 with lane-6)
+     - clock tree
+     - -0.26
+     - -0.99
+     - +0.05
+     -
+     -
+     -
+     -
+   * - top-13a (89b387d)
+     - global route
+     - -0.97
+     - -187
+     - -0.32
+     - 145
+     -
+     -
+     -
 
 Records:
 

@@ -408,3 +408,28 @@ specification (Wire plan of the band) counts 1,216 lane wires across the
 die's centre against 571 band tracks, which no placement of the same
 microarchitecture removes. The top stays at 42% until the merges listed
 there are made.
+
+The changed RTL (top-13a)
+-------------------------
+
+top-13a built the RTL with the loss loop's marks prepared in the lane (AC-8)
+on lane-6, whose ``sack_*`` pins sit at its inner corner, with top-11f's
+floorplan and outline. Placement met its bar (+0.011 ns with ideal clocks).
+At the clock tree setup stood at -0.26 ns on 7 endpoints, and the loss loop
+at 7.76 to 8.45 ns with estimated wires (the run record of the loss loop's
+RTL change has the table). Global routing:
+
+.. code-block:: text
+
+   Metal2          539280        205563           38.12%             0 /  2 /  9
+   Metal3          838733        447771           53.39%             3 /  0 / 45
+   Metal4          638534        139832           21.90%             0 /  3 / 25
+   Metal5          875864        338785           38.68%             4 /  0 / 59
+   TopMetal1         129331          5692            4.40%             0 /  1 /  7
+   Total          3021742       1137643           37.65%             7 /  6 / 145
+
+   corner      setup_wns    setup_tns     hold_wns     hold_tns
+   slow           -0.970     -187.006       -0.321       -3.270
+
+The overflow fell from 195 to 145, and setup at global routing is 0.29 ns
+worse than top-11f's. The sequence table is still at the west end.
