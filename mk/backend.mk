@@ -130,9 +130,10 @@ top-final: build/wexford_mte/final.odb build/wexford_mte/final.gds
 routed-pictures: build/mte_lane/final.png build/wexford_mte/final.png
 
 # Whole sign-off runs into build/signoff/NAME, where the top's levels check reads the lane's verdict
+# SIGNOFF_RECORD=--record writes a run's figures into runs/signoff.csv.
 # The lane is signed off after its ECO, and the top merges and reads that lane.
 lane-signoff: $(LANE_SIGNED).odb $(LANE_SIGNED).gds build/mte_lane/synth.v
-	$(SIGNOFF) run signoff/mte_lane.toml -j 4
+	$(SIGNOFF) run signoff/mte_lane.toml -j 4 $(SIGNOFF_RECORD)
 
 top-signoff: $(TOP_SIGNED).odb $(TOP_SIGNED).gds build/wexford_mte/synth.v build/mte_lane/signed_views/mte_lane.lef
-	$(SIGNOFF) run signoff/wexford_mte.toml -j 8
+	$(SIGNOFF) run signoff/wexford_mte.toml -j 8 $(SIGNOFF_RECORD)
