@@ -718,6 +718,7 @@ module mte_lane_tb;
   int model_loss;
   bit model_valid;
   int samples_taken;
+  int echoes_refused;
   longint last_sample_event;
   logic [15:0] est_rtt_shown;
   logic [15:0] est_rttvar_shown;
@@ -732,6 +733,8 @@ module mte_lane_tb;
   logic [5:0] peer_copy_before;
   int peer_seed;
   int peer_hold;
+  bit peer_pinned;
+  logic [5:0] peer_pinned_session;
   int marks_taken;
   int marks_refused;
   int marks_near_change;
@@ -985,7 +988,9 @@ module mte_lane_tb;
       marks_expected = {recv_mark_high, recv_mark_map};
     end
     marks_shown = {recv_mark_high, recv_mark_map};
-    if (header.echo_valid) begin
+
+    // Sample only from a frame that also qualifies for the loss marks
+    if (header.echo_valid && !header.frame_type[1] && header.session == peer_copy) begin
       sample = int'(16'(ts_now() - header.ts_echo));
       error = sample - model_rtt;
       model_rtt = model_rtt + (error >>> 3);
@@ -998,6 +1003,8 @@ module mte_lane_tb;
         void'(recent_samples.pop_front());
       end
       last_sample_event = core_cycle;
+    end else if (header.echo_valid) begin
+      echoes_refused++;
     end
   endfunction
 
@@ -1776,7 +1783,9 @@ module mte_lane_tb;
     // Change the peer session every few cycles, between the frames' own session and others
     peer_copy_before = peer_copy;
     peer_copy = peer_copy_next;
-    if (peer_hold > 0) begin
+    if (peer_pinned) begin
+      sack_peer_session = peer_pinned_session;
+    end else if (peer_hold > 0) begin
       peer_hold--;
     end else begin
       peer_hold = $unsigned($random(peer_seed)) % 13;
@@ -1804,6 +1813,19 @@ module mte_lane_tb;
   task automatic wait_cycles(input int cycles);
     repeat (cycles) @(negedge core_clk);
   endtask
+
+  // Hold the peer session fixed
+  task automatic pin_peer_session(input logic [5:0] session);
+    peer_pinned_session = session;
+    peer_pinned = 1'b1;
+    wait_cycles(3);
+  endtask
+
+  // Resume random peer session changes
+  function automatic void free_peer_session();
+    peer_pinned = 1'b0;
+    peer_hold = 0;
+  endfunction
 
   // Hold the core reset for a number of core_clk cycles
   task automatic core_reset(input int cycles);
@@ -2178,13 +2200,26 @@ module mte_lane_tb;
 
     // Nothing takes effect from a bad frame: marks, echo and samples
     note("good and bad frames against marks, echo and estimate");
+    pin_peer_session(lane_frames::session_now);
     status_requests = 0;
     /*verilator unroll_disable*/
     for (int index = 0; index < 24; index++) begin
       header = lane_frames::random_header(TYPE_DATA);
+      header.session = lane_frames::session_now;
       header.echo_valid = 1'b1;
       header.ts_echo = ts_now() - 16'($urandom_range(1, 200));
       header.link_seq = marks_expected[15:8] + 8'($urandom_range(0, 12)) - 8'd6;
+
+      // Give a stale echo, as after a reset of one end, on a frame that must give no sample
+      if (index % 6 == 4) begin
+        header.ts_echo = ts_now() - 16'($urandom_range(20000, 30000));
+        if (index % 12 == 4) begin
+          header.session = lane_frames::session_now + 6'($urandom_range(1, 63));
+        end else begin
+          header.frame_type = (index % 24 == 10) ? TYPE_RESTART_REQUEST : TYPE_RESTART_ANSWER;
+          header.end_codes = 64'd0;
+        end
+      end
       lane_frames::random_payload(payload);
       lane_frames::frame_bytes(header, payload, bytes);
       frame.delete();
@@ -2198,9 +2233,14 @@ module mte_lane_tb;
       drain_rx("marks and echo frame");
       status_requests = 1;
       drain_tx("status frame after a good or bad frame");
+      if (index % 6 == 4) begin
+        check_estimate($sformatf("after a stale echo in a frame of type %0d and session %0d, peer session %0d",
+                                 header.frame_type, header.session, peer_pinned_session), 2);
+      end
     end
     check_rx_counts("good and bad frames");
     check_estimate("after good and bad frames", 2);
+    free_peer_session();
   endtask
 
   task automatic run_tx();
@@ -2387,6 +2427,9 @@ module mte_lane_tb;
     ack_fields_random = 1'b0;
     resend_stall_percent = 10;
     send_bubble_percent = 0;
+
+    // Take the looped frames' session as the peer's
+    pin_peer_session(ack_session);
     /*verilator unroll_disable*/
     for (int delay_index = 0; delay_index < 3; delay_index++) begin
       loop_delay_symbols = loop_delay_list[delay_index];
@@ -2438,6 +2481,7 @@ module mte_lane_tb;
     end
     release_all(0);
     drain_tx("estimate end");
+    free_peer_session();
     note($sformatf("%0d data frames; the SerDes sent %0d idle symbols while a cell was waiting", data_frames_sent,
                    line_idles_with_cell));
     if (line_idles_with_cell > 0) begin
@@ -2512,6 +2556,8 @@ module mte_lane_tb;
   task automatic run_reset();
     logic [15:0] seq;
     int kind;
+    header_t header;
+    logic [63:0] payload [PAYLOAD_WORDS];
     seq = 16'h3000;
     tx_ready_mode = 1;
     ack_fields_random = 1'b1;
@@ -2540,6 +2586,9 @@ module mte_lane_tb;
       wait_cycles($urandom_range(0, 40));
 
       // Apply the reset at its minimum length, with accesses waiting at the release
+      if (kind != 1) begin
+        pin_peer_session(lane_frames::session_now);
+      end
       if (kind == 1) begin
         rx_reset_at($realtime + real'($urandom_range(1, 7999)) / 1000.0, rx_reset_length_ns());
         lane_frames::queue_random_frame(rx_queue, TYPE_DATA, 2);
@@ -2562,8 +2611,13 @@ module mte_lane_tb;
         end_core_cut();
       end
 
-      // Check that the next frames and cells go through
-      lane_frames::queue_random_frame(rx_queue, TYPE_DATA, 2);
+      // Check that the next frames and cells go through, the first with an echo
+      header = lane_frames::random_header(TYPE_DATA);
+      header.session = lane_frames::session_now;
+      header.echo_valid = 1'b1;
+      header.ts_echo = ts_now() - 16'($urandom_range(1, 200));
+      lane_frames::random_payload(payload);
+      lane_frames::queue_frame(rx_queue, header, payload, 2);
       lane_frames::queue_random_frame(rx_queue, lane_frames::random_type(), 2);
       drain_rx("after reset");
       drain_tx("after reset");
@@ -2571,6 +2625,7 @@ module mte_lane_tb;
       drain_tx("after reset release");
       if (kind != 1) begin
         check_estimate("after core reset", 2);
+        free_peer_session();
       end
     end
 
@@ -2624,6 +2679,8 @@ module mte_lane_tb;
     peer_copy_next = 6'd0;
     peer_copy_before = 6'd0;
     peer_hold = 0;
+    peer_pinned = 1'b0;
+    peer_pinned_session = 6'd0;
     marks_taken = 0;
     marks_refused = 0;
     marks_near_change = 0;
@@ -2683,6 +2740,7 @@ module mte_lane_tb;
     marks_shown = 16'hFFFF;
     ts_zero_cycle = 0;
     samples_taken = 0;
+    echoes_refused = 0;
     last_sample_event = -100;
     core_reset_left = 0;
     core_in_reset = 1'b1;
@@ -2755,6 +2813,7 @@ module mte_lane_tb;
     wait_cycles(20);
     note($sformatf("loss marks: %0d good ends qualified, %0d refused, %0d within a cycle of a peer session change",
                    marks_taken, marks_refused, marks_near_change));
+    note($sformatf("%0d echoes refused by type or session", echoes_refused));
     finish_run();
   end
 
