@@ -119,6 +119,12 @@ if {!$eco_output_hold} {
 }
 if {[info exists eco_setup_margin]} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+
+  # Repair the slew of the buffers that setup repair added
+  # In lane-7 it split the core reset's fan-out onto an x1 buffer with 0.95 ns of slew, which left the
+  # reset synchronizer's recovery 0.32 ns short.
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 }
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
 
