@@ -111,6 +111,11 @@ foreach name [lsort -unique $cap_pins] {
   puts "eco: $master to ${family}2 at $name"
 }
 
+# Keep x1 buffers out of the repair
+# A net that the repair creates has no wire yet, so an x1 buffer looks strong enough: in lane-7 one
+# drove eight reset pins through 0.15 pF of wire at 0.95 ns of slew once routed.
+set_dont_use sg13g2_buf_1
+
 # Repair what is left, then hold
 # Nets that the repair creates have no SPEF, so margins stand in for their wires.
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
@@ -118,12 +123,6 @@ if {!$eco_output_hold} {
   set_false_path -hold -to [all_outputs]
 }
 if {[info exists eco_setup_margin]} {
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
-
-  # Repair the slew of the buffers that setup repair added
-  # In lane-7 it split the core reset's fan-out onto an x1 buffer with 0.95 ns of slew, which left the
-  # reset synchronizer's recovery 0.32 ns short.
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 }
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
