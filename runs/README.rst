@@ -139,6 +139,33 @@ and fixes.
      - 0
      -
      - 457,818 um2
+   * - lane-6 (106b900, RTL of AC-8)
+     - routed, ECO, sign-off run (SIGNOFF FAIL)
+     - -0.03
+     - -0.03
+     - +0.004 (sign-off)
+     - 0
+     - 0
+     -
+     - 470,640 um2
+   * - lane-7 (e5b294f, round-trip fix)
+     - routed
+     - -0.74
+     - -1.66
+     - +0.01 (fast)
+     - 0
+     - 0
+     -
+     -
+   * - lane-7 (7b1f3cd)
+     - ECO, LANE7_INDEX
+     - LANE7_WNS
+     -
+     -
+     -
+     -
+     -
+     -
    * - top-6 (1d900ae)
      - placement
      - -1.12
@@ -469,3 +496,9 @@ Records:
   at both corners.
 - ``idle_power.rst``: the idle-power ratio on the routed top, with the share
   of pins annotated from simulation.
+- ``mte_lane_rebuild.rst``: the lane hardened again on the changed RTL
+  (lane-6, lane-7), and the ECO's fixes that its sign-off runs asked for.
+- ``top_bench.rst``: the top bench's test-mode, idle-gate and two-end runs,
+  and the top's mutant figure from 25 to 26 of 30.
+- ``session_tests.rst``: the lane's and the top's checks of the session
+  qualification of the loss marks, and the lost status frame runs.
