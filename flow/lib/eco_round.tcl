@@ -125,7 +125,8 @@ if {!$eco_output_hold} {
 if {[info exists eco_setup_margin]} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 }
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
+if {![info exists eco_hold_setup_margin]} { set eco_hold_setup_margin 0.0 }
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin
 
 # Release locked cells that the repair resized, so that detailed placement can move them
 # The lane's SRAM capture registers are locked beside the SRAM pins, and a wider one overlapped its

@@ -22,9 +22,11 @@ set eco_pin_slew 0.42
 set eco_pin_buffer sg13g2_buf_4
 set eco_drive_cap 0.255
 
-# Repair setup as well
-# lane-6 left one SRAM address 32 ps short after routing.
-set eco_setup_margin 0.05
+# Repair setup as well, and keep setup margin while repairing hold
+# Sign-off reads the SRAM address paths up to 0.37 ns later at the slow corner than this session's
+# extraction: lane-7's hold repair put two delay cells on a bank's A_ADDR[0] and left it -0.319 ns.
+set eco_setup_margin 0.4
+set eco_hold_setup_margin 0.4
 
 # Leave output hold to the top
 # Sign-off passes it by 0.1 ns at the fast corner, while this session reads some sack_* outputs
