@@ -157,9 +157,9 @@ and fixes.
      - 0
      -
      -
-   * - lane-7 (7b1f3cd)
-     - ECO, LANE7_INDEX
-     - LANE7_WNS
+   * - lane-7 (5a77a65)
+     - ECO, GDS, sign-off run (SIGNOFF FAIL on slack alone)
+     - -0.32
      -
      -
      -

@@ -55,7 +55,69 @@ added:
    fanout11357/X (sg13g2_buf_1)   8 loads, 0.15 pF, slew 0.95 ns, 0.81 ns
    u_rx_core_reset.sync_stage2$_DFF_PN0_/RESET_B   max_delay 6.0, slack -0.32 (VIOLATED)
 
-The ECO now repairs slew again after its setup repair and repairs setup once
-more.
+A second slew repair after setup repair changed nothing (-0.315 ns again),
+because a net that the repair creates has no wire when its buffer is sized.
+The ECO now keeps x1 buffers out of its repair, and its own reading of the
+routed ECO database was then +0.051 ns setup and +0.041 ns hold.
 
-LANE7_RESULT
+Its whole sign-off run (``make lane-signoff SIGNOFF_RECORD=--record`` on
+69fb2cd) passed 28 checks and failed slack alone:
+
+.. code-block:: text
+
+   FAIL  slack  recovery/func/slow: -0.01134 ns, core_rst_n to u_rx_core_reset.sync_stage2$_DFF_PN0_/RESET_B; 2 of 978 endpoints
+                setup/func/slow: -0.3189 ns, u_tx_queue.beat_count[0]$_DFF_PN0_/Q to u_tx_queue.g_bank[0].u_sram.u_macro/A_ADDR[0]; 4 of 8069 endpoints
+   SIGNOFF FAIL mte_lane (not signed off): 28 passed; failed: slack
+
+The SRAM address path carries two ``sg13g2_dlygate4sd3_1`` (0.79 and 0.90 ns)
+that the ECO's hold repair added, because the ECO's own extraction read the
+path 0.37 ns earlier than sign-off does at the slow corner. The clocks,
+electrical, DRC, LVS, antenna, gate simulation, coverage and mutant checks
+all passed (mutants 26 of 30 and 18 of 20).
+
+The ECO now keeps 0.4 ns of setup margin in its setup repair and in its hold
+repair.
+
+The lane's ECO on 5a77a65 read +0.047 ns setup and +0.044 ns hold on its own
+extraction. Its whole sign-off run (``make lane-signoff SIGNOFF_RECORD=--record``)
+cleared the recovery path and left one setup endpoint:
+
+.. code-block:: text
+
+   FAIL  slack  setup/func/slow: -0.3184 ns, u_tx_queue.beat_count[0]$_DFF_PN0_/Q to u_tx_queue.g_bank[0].u_sram.u_macro/A_ADDR[0]; 1 of 8069 endpoints
+
+   hold11107/X (sg13g2_dlygate4sd3_1)   0.7911   9.7113
+   hold11108/X (sg13g2_dlygate4sd3_1)   0.8988  10.8191
+   wire11067/X (sg13g2_buf_8)           0.3201  11.1392
+   u_tx_queue.g_bank[0].u_sram.u_macro/A_ADDR[0]       11.2067 data arrival
+
+The two delay cells come from the clock-tree stage's hold repair, and the ECO
+adds and resizes cells but takes none out, so setup margin in the ECO could not
+reach them. The ECO reads this path 0.37 ns earlier than sign-off. Taking the
+delay cells out of that path (or keeping setup margin in the clock-tree
+stage's hold repair for the SRAM address pins) is the next step. lane-7 is not
+signed off, and ``signoff/pending`` lists it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup (ns)
+     - Recovery (ns)
+     - Failed checks
+   * - lane-5 (RTL before AC-8)
+     - +0.237
+     - pass
+     - none (SIGNOFF PASS)
+   * - lane-6
+     - -0.032
+     - pass
+     - slack, electrical, clocks, record
+   * - lane-7, ECO without x1 buffers
+     - -0.319
+     - -0.011
+     - slack
+   * - lane-7, ECO with 0.4 ns of setup margin
+     - -0.318
+     - pass
+     - slack

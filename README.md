@@ -7,126 +7,144 @@ cells on another link and restores order before AXI4-Stream egress. It is
 built in IHP SG13G2 at a 117.5 MHz core clock as a top level (`wexford_mte`)
 with four copies of a hardened lane partition (`mte_lane`), and 13 SRAMs.
 
-![Routed lane partition, mte_lane](runs/mte_lane_routed.png)
+![Routed top, wexford_mte, with its four lanes as blocks along the south edge (top-11f)](runs/wexford_mte_routed.png)
 
-![Routed top, wexford_mte, with the four lanes as blocks](runs/wexford_mte_routed.png)
+The design is **not signed off**. The top is routed once (top-11f, f15649b)
+and fails its whole sign-off run on routing, DRC, LVS, antennas, timing and
+electrical checks (`runs/wexford_mte_signoff_1.rst`). Its floorplan does not
+route at the 52% starting utilization, and the band over the lanes carries
+twice the wires that its tracks allow (the specification, Wire plan of the
+band).
 
-The design is **not signed off**. In this first full pass of the flow both
-levels are routed and have a GDS and a whole sign-off run on record. The lane
-partition is signed off: routed, repaired by an ECO, and **SIGNOFF PASS** in
-its whole sign-off run (`runs/mte_lane_signoff_3.rst`). The top is routed
-with the sequence table at the west end of the band over the lanes (AC-7);
-its detailed routing was stopped after ten passes with 478 violations left
-around the table, and its whole sign-off run is recorded in
-`runs/wexford_mte_signoff_1.rst`, with every failing check listed in
-`signoff/pending`.
+The RTL was changed after top-11f, for reasons named in the design-review
+table: the loss loop's marks are prepared in the lane (AC-8), status frames
+repeat until the peer answers, on the always-on clock branch (SR-2, AC-9,
+AC-11), the wake request is registered before its synchronizer (AC-10), and
+round-trip samples come only from frames of the peer session. The lane was
+hardened again on this RTL (lane-7): its whole sign-off run fails on one
+SRAM address path alone (setup -0.318 ns), so the lane, signed off as lane-5
+on the RTL before, is not signed off on the RTL now. The top's layout and every
+top figure below are from the RTL before the change, except where a row names
+top-13a, the changed RTL through global routing.
 
-The RTL is frozen at commit 1e0b1bd: later RTL changes need a reason from a
-report, a review row or a failing test, named in the commit. Every miss is
-listed in `signoff/pending` with its figure.
+No release has been made. Release 1.0 needs one `make signoff` from a clean
+checkout, which rebuilds both levels to GDS, their ECOs and both sign-off
+runs. It was not started, because the top is not signed off and its next
+floorplan is still to be designed.
 
 ## Targets and results
 
 Figures are at the slow corner (1.08 V, 125 C) with 5% OCV unless stated.
-Placement figures use ideal clocks and estimated wires.
+Placement and clock-tree figures use estimated wires.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, ingress | 2.5 core cycles per beat | 2.344 | top bench `workload` (sign-off bench check), 1e0b1bd |
-| Throughput, egress | 2.5 core cycles per beat | 2.348 | top bench `workload` (sign-off bench check), 1e0b1bd |
-| Elastic-buffer latency | 58.55 ns | 33.53 ns (RTL, no wires) | lane bench `latency` (sign-off bench check), 1e0b1bd |
-| Timing, lane, both modes | 0 ns | setup +0.237 ns, hold +0.022 ns | lane sign-off on the ECO database (SIGNOFF PASS), bdf33b8 |
-| Timing, top, both modes | 0 ns | func: setup -2.253 ns (996 endpoints), hold -0.2245 ns slow, -0.160 ns fast; shift: output hold -1.759 ns on `scan_out`, hold -0.183 ns; no repair after the clock tree, lanes by their timing views | top sign-off run (SIGNOFF FAIL, `runs/wexford_mte_signoff_1.rst`), top-11f, f15649b |
-| Setup, top, at placement | within 5% of 8.51 ns (-0.43 ns) | -0.006 ns (top-11f) | `make top-place`, 562f920 |
-| Loss-detection loop, whole, with OCV, uncertainty and skew | 8.51 ns, budgeted with 0.8 ns left for routing | RTL before AC-8: 8.97 to 10.49 ns, the top's side 7.24 to 8.18 ns (flat, routed, no repair after the tree); RTL after AC-8: 3.84 ns from a lane's `sack_*` flop to the loss registers on the synthesized netlists, no wires | `make flat-timing` on the routed top (`runs/own_top_routed.rst`), top-11f, f15649b; OpenSTA on `make lane-synth top-synth` (`runs/loss_loop_rtl.rst`) |
-| core_clk skew and insertion, flat | 0.7 ns, 5.1 ns | 0.737 ns, 5.689 ns (flat over 20,814 registers, routed) | `make clock-report` on the routed top, top-11f, f15649b |
-| rx_clk skew and insertion | 0.5 ns, 2.7 ns | 0.108 ns, 1.953 ns | `make clock-report-lane` on the signed-off lane, bdf33b8 |
-| Gray bus spread and delay, both corners | 1.0 ns, 6.0 ns | 0.115 ns, 0.476 ns (slow); 0.051 ns, 0.201 ns (fast) | `make gray-report` on the signed-off lane, bdf33b8 |
-| Idle power over full load | 15% | 7.0% slow, 6.9% typical (7.96 of 114.35 mW slow; routed top and ECO lanes with parasitics) | `make idle-power` on the routed top, top-11f, f15649b |
-| Static IR drop | 2% lane, 1% top | both pass sign-off's ir check | lane sign-off, bdf33b8; top sign-off run, f15649b |
-| Starting utilization | 52% | lane 53.3%; top 40.7%, sized at 42% because it did not route at 50.5% | `scripts/check_floorplan.py`, a584df9; `make utilization` on the routed top, f15649b |
-| Placed cells in all | about 75,000 | about 130,700 (4 x 18,775 + 55,610) | lane-4 and top-11f |
-| Coverage, lines and branches | 90% | lane 99.8%, 99.7%; top 99.2%, 99.0% | sign-off coverage check, 1e0b1bd |
-| Mutants caught | 26 of 30, 14 of 20 | lane 27, 18; top 25, 17 | sign-off mutants check, 1e0b1bd |
+| Throughput, ingress and egress | 2.5 core cycles per beat | 2.344 and 2.348 | top bench `workload` in sign-off's bench check (CI rehearsal), 67ac75d |
+| Elastic-buffer latency | 58.55 ns | 33.53 ns (RTL, no wires) | lane bench `latency` in sign-off's bench check, 67ac75d |
+| Timing, lane, both modes | 0 ns | setup -0.318 ns on one endpoint (an SRAM address behind two hold delay cells), hold passes; lane-5 on the RTL before: setup +0.237 ns, hold +0.022 ns | lane sign-off on lane-7 (SIGNOFF FAIL, `runs/mte_lane_rebuild.rst`), 5a77a65; lane-5 (SIGNOFF PASS), bdf33b8 |
+| Timing, top, both modes | 0 ns | func: setup -2.253 ns (996 endpoints), hold -0.2245 ns slow, -0.160 ns fast; shift: output hold -1.759 ns on `scan_out`; no repair after the clock tree | top sign-off run (SIGNOFF FAIL, `runs/wexford_mte_signoff_1.rst`), top-11f, f15649b |
+| Loss-detection loop, whole, with OCV, uncertainty and skew | 8.51 ns, 0.8 ns of it left for routing | changed RTL: 7.76 to 8.45 ns (slack +0.065 ns on lane 0) on the clock-tree database; RTL before: 8.97 to 10.49 ns routed | `make flat-timing`, top-13a, 89b387d (`runs/loss_loop_rtl.rst`); top-11f, f15649b (`runs/own_top_routed.rst`) |
+| `core_clk` skew and insertion, flat | 0.7 ns, 5.1 ns | 0.737 ns, 5.689 ns | `make clock-report` on the routed top, top-11f, f15649b |
+| `rx_clk` skew and insertion | 0.5 ns, 2.7 ns | 0.108 ns, 1.953 ns | `make clock-report-lane`, lane-5, bdf33b8 |
+| Gray bus spread and delay, both corners | 1.0 ns, 6.0 ns | 0.115 ns, 0.476 ns slow; 0.051 ns, 0.201 ns fast; all eight buses flat | `make gray-report` on the routed top, top-11f (`runs/gray_bus_report.rst`) |
+| Idle power over full load | 15% | 7.0% slow, 6.9% typical, 99.7% of pins annotated | `make idle-power` on the routed top, top-11f (`runs/idle_power.rst`) |
+| Static IR drop | 2% lane, 1% top | 0.065% lane, 0.103% top | sign-off's ir check, lane-5 and top-11f |
+| Starting utilization | 52% | lane 53.3%; top 40.7% (sized at 42%); at 52% the top's global routing overflowed by 7,361 | `scripts/check_floorplan.py`; `make utilization`, top-11f; top-12a (`runs/top_backend.rst`) |
+| Die outline at 52% | 1,302,000 um2 lane, 8,330,000 um2 top | lane 1,292,500 um2; top 9,074,000 um2 | sign-off's goals, lane-7; top-11f |
+| Placed cells in all | about 75,000 | about 130,700 (4 x 18,775 + 55,610) | lane-4 and top-11f; by unit in the specification, Size |
+| SerDes ports against the SerDes view | agree with the SDC budgets | agree within 8 ps, except transmit, where the view sees the reference register's clock spread (hold -0.065 ns slow, -0.030 ns fast) | `make serdes-timing`, top-11f (`runs/serdes_timing.rst`) |
+| Coverage, lines and branches | 90% | both levels pass; top 99.4%, 98.8% by the design's own bench | sign-off's coverage check, CI rehearsal, 67ac75d |
+| Mutants caught | 26 of 30, 14 of 20 | lane 26, 18; top 26, 17 | sign-off's mutant check, CI rehearsal, 67ac75d |
 
 ## What is closed and what is open
 
-Closed: the specification and interface guide (`doc/`), the design-review
-table, two Murphi models (`make model`), the Python reference model and its
-vectors, the RTL of both levels, the top, lane and second-review benches with
-coverage over 90% at both levels, the constraints of both modes, both levels'
-floorplan, power grid, scan chains and clock tree, and the lane's routing. The
-lane's ECO (`make lane-eco`) repairs hold and the SRAM input slew on its
-routed database, and the lane passes its whole sign-off run. The
-project's own checks are written and each is seen to fail on a bad input:
-flat timing, clock skew and insertion, the Gray-bus report, the idle-power
-ratio, the four-state reset simulation, the scan shift simulation,
-utilization and the TopMetal2 spacing rule. No SDC limits the slew on clock
-paths, so no clock-slew measurement of the project's own is due.
+Closed: the specification with its wire plan, clock plan and size by unit,
+the interface guide, the integration guide, the design-review table, two
+Murphi models, the Python reference model, the RTL of both levels, the top,
+lane, clocking, two-end and second-review benches, the constraints of both
+modes, both levels' floorplans, power grids, scan chains and clock trees, and
+the SerDes timing views at the slow and fast corners. The project's own checks
+are written and each is seen to fail on a bad input: flat timing, clock skew
+and insertion, the Gray-bus report, the idle-power ratio, the four-state reset
+simulation, the scan shift simulation, utilization, the TopMetal2 spacing
+rule, the SerDes port timing and the lane abstract against the routed lane.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The top's routing: with the sequence table at the west end, global routing
-  keeps an overflow of 195 beside the table, and the detailed router, stopped
-  after ten passes, leaves 478 violations over and beside it. The top's first
-  whole sign-off run (`runs/wexford_mte_signoff_1.rst`) fails drc (83
-  markers), lvs (13 shorts), routing and antenna (520 nets; the routing stage
-  leaves antenna repair out) from these and from no repair after the clock
-  tree: setup -2.253 ns, hold -0.2245 ns, 289 slew and 199 capacitance
-  misses, 7 clock pins over 150 ps at the typical corner.
-- The top's own checks on the routed top (`runs/own_top_routed.rst`): flat
-  setup -3.10 ns and hold -0.86 ns in shift; `core_clk` skew 0.737 ns and
-  insertion 5.689 ns over 0.7 and 5.1 ns; the loss-detection loop at 8.97 to
-  10.49 ns, over the period. The lane now prepares the marks for the loop
-  (AC-8), and the loop is to be timed again on the next routed top.
-- The lane's RTL has changed since its sign-off (three `sack_*` ports for the
-  loss loop, AC-8), so the lane is to be hardened and signed off again.
-- The top did not route at 52% starting utilization and is built at 42%
-  (40.7% measured).
-- The top's mutant figure, 25 of 30 against 26, with the five survivors argued
-  unobservable at the ports.
-- About 75,000 placed cells in all against about 130,700, and the lane's SRAM
-  stack in the southern half (AC-4).
-- The Gray-bus report was run on the lane's layout, which the four lane
-  instances share, and not flat over them.
+- The top's routing and sign-off (top-11f): 478 router violations beside the
+  sequence table, 83 DRC markers, 13 LVS shorts, 520 antenna nets, setup -2.253
+  ns and hold -0.2245 ns, 289 slew and 199 capacitance misses, 7 clock pins
+  over 150 ps. The top's ECO reroutes the whole top (`runs/top_backend.rst`),
+  so no ECO'd top exists.
+- The top's floorplan at 52%: three floorplans missed (global-route overflow
+  of 32,335 and 28,836 at 50.5% with the table at the centre, 7,361 at 52%
+  with top-11f's floorplan), and the wire plan shows that the band needs the
+  merges that the specification lists before any floorplan can fit. The top
+  is built at 42%.
+- The loss loop on a routed top, with `mte_loss_detect` placed by design.
+- `core_clk` skew and insertion, with the clock plan of the specification not
+  yet built.
+- About 130,700 placed cells against about 75,000.
+- The review bench's `sr2_interval` run: each link repeats its busy-clear frame
+  30 cycles after the first copy, where 4096 core cycles are specified.
+- The answer rule of status frames (AC-12): a frame that the peer sent before
+  it could have seen the copy still counts as the answer.
+- The SerDes transmit hold with the SerDes view in place (above).
+- The lane's setup on lane-7: one SRAM address path at -0.318 ns, behind two
+  hold delay cells that the clock-tree stage put there and the ECO cannot
+  take out (`runs/mte_lane_rebuild.rst`).
 
-Passing on the routed top: idle power (7.0%), TopMetal2 spacing, the
-four-state reset simulation and the scan shift simulation of all 20 chains.
+## Hand-off
+
+`make handoff` writes the views that chip integration takes into
+`build/handoff/` (none of them is committed): the top's GDS, LEF, netlist,
+Liberty and SPEF at the slow, typical and fast corners and the SDC of both
+modes, the lane's abstract, Liberty and GDS, and the SerDes views. It first
+compares ten of the lane abstract's arcs with the routed lane. The views on
+record are from top-11f and lane-5, and `runs/handoff.rst` says how each is
+made. The integration guide (`doc/integration.rst`) gives the outline and
+pins, the power grid, the clocks, resets, scan and port timing, and every open
+item.
 
 ## Building and testing
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` from it signs a level off. It also needs OpenROAD with the
 OpenROAD flow scripts (`$FLOW_HOME`), Yosys with its built-in slang reader,
-Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit (`$PDK_ROOT`), Python 3 with
-pytest, and rumur for the protocol models.
+Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit (`$PDK_ROOT`), Python 3
+with pytest, and rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
 | `make check` | the test command, run by CI: locked limits, the reference model's unit tests, sign-off's design, bench, mutant and coverage checks of both levels, the second-review bench, the lane through placement with the floorplan check and its fault, and sign-off's early checks of both levels |
 | `make model` | the two protocol models (outside CI, about four minutes) |
-| `make bench-top`, `make bench-lane`, `make bench-review` | the testbenches alone |
+| `make bench-top`, `make bench-lane`, `make bench-review`, `make bench-clocking`, `make bench-pair` | the testbenches alone |
 | `make lane-place`, `make top-place` | each level through placement |
-| `make lane-final`, `make lane-eco`, `make lane-signoff` | the lane's clock tree, routing, fill and GDS, its ECO on the routed database, then its whole sign-off run |
-| `make top-cts`, `make top-grt`, `make top-final`, `make top-eco`, `make top-signoff` | the top's clock tree, global routing, detailed routing (ten passes), fill and GDS, its ECO on the routed database (its first run did not finish its incremental global route; `runs/top_backend.rst`), then its whole sign-off run |
-| `make flat-timing`, `make clock-report`, `make gray-report` | flat timing across the levels, clock skew and insertion, and the Gray-bus report (`own-timing-faults` shows each fail) |
+| `make lane-final`, `make lane-eco`, `make lane-signoff` | the lane's clock tree, routing, fill and GDS, its ECO on the routed database, then its whole sign-off run (`SIGNOFF_RECORD=--record` records its figures) |
+| `make top-cts`, `make top-grt`, `make top-final`, `make top-eco`, `make top-signoff` | the top's clock tree, global routing, detailed routing (ten passes), fill and GDS, its ECO on the routed database, then its whole sign-off run |
+| `make flat-timing`, `make clock-report`, `make gray-report` | flat timing across the levels, clock skew and insertion, and the Gray-bus report flat on the top (`own-timing-faults` shows each fail) |
 | `make idle-power`, `make tm2-spacing`, `make utilization` | the idle-power ratio, the TopMetal2 spacing rule and utilization per level (`own-layout-faults`) |
 | `make reset-sim`, `make scan-sim` | the four-state reset simulation and the scan shift simulation (`own-sim-faults`) |
+| `make serdes-timing`, `make serdes-timing-fault`, `make serdes-views` | the top's SerDes ports against the SerDes views, its fault case, and the views written again |
+| `make handoff`, `make handoff-lane-check` | the hand-off views, and the lane abstract against the routed lane |
 | `make signoff` | every level from a clean checkout to GDS, both whole sign-off runs and the checks above, with a tally; it fails where any of them fails |
 
-Build output goes to `build/`, which starts empty. `make check` takes about
-30 minutes, over the 20-minute aim, of which the top's mutant check takes 23.
+Build output goes to `build/`, which starts empty. `mk/backend.mk` names the
+database of each level that sign-off, the own checks and the hand-off read
+(`LANE_SIGNED`, `TOP_SIGNED`). `make check` took 23 minutes in a fresh clone
+with an empty HOME (67ac75d), against the 20-minute aim, 15 of them in the
+top's mutant check on eight threads.
 
 ## Where things are
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface guide, design-review table |
+| `doc/` | specification, interface guide, integration guide, design-review table |
 | `rtl/` | RTL: `common/` wrappers and package, `lane/`, `top/` |
 | `tb/` | testbenches |
 | `model/` | Murphi models, Python reference model and vector generator |
-| `tests/` | reference model tests, generated vectors (`cases/`), fault inputs |
-| `flow/` | constraints by level and mode, Tcl flow library, per-level setup, floorplan, grid, clock and ECO files |
+| `tests/` | reference model tests, generated vectors and fault inputs (`cases/`), fault scripts |
+| `flow/` | constraints by level and mode, Tcl flow library, per-level setup, floorplan, grid, clock and ECO files, SerDes views |
 | `signoff/` | sign-off configurations, locked limits, pending items |
-| `runs/` | run index and records |
-| `scripts/` | the project's own checks: floorplan and scan plan, flat timing, clock trees, Gray buses, idle power, TopMetal2 spacing, utilization, reset and scan shift simulation |
+| `runs/` | run index and records, layout pictures |
+| `scripts/` | the project's own checks and the hand-off scripts |
