@@ -454,6 +454,15 @@ and fixes.
      -
      -
      -
+   * - top-13a (89b387d)
+     - detailed route, ten passes, fill, GDS
+     - -2.16
+     - -336
+     - -0.41
+     - 145
+     - 289
+     - 64,423
+     - 1,171,511 um2
 
 Records:
 

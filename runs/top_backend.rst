@@ -433,3 +433,11 @@ RTL change has the table). Global routing:
 
 The overflow fell from 195 to 145, and setup at global routing is 0.29 ns
 worse than top-11f's. The sequence table is still at the west end.
+
+``make top-final`` then routed top-13a in 71 minutes on 8 threads. The
+router's ten passes went from 52,983 to 289 violations (478 for top-11f),
+and the GDS merged with "No orphan cells in the final layout". Extracted,
+setup is -2.156 ns on 782 core_clk endpoints and hold -0.411 ns, against
+-1.215 ns and -0.261 ns for top-11f, with no repair after the clock tree in
+either. top-13a merges lane-6, which lane-7 replaced, so it is a measurement
+of the changed RTL and not a database to sign off.
