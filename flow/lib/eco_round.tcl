@@ -111,6 +111,39 @@ foreach name [lsort -unique $cap_pins] {
   puts "eco: $master to ${family}2 at $name"
 }
 
+# Shrink hold delay cells on paths short of the setup margin, while their hold slack stays over a margin
+# The clock-tree stage's hold repair sees estimated wires, and left delay cells worth 1.7 ns on a path
+# that sign-off then read 0.32 ns short of setup (lane-7, an SRAM address pin); the repair below adds and
+# resizes cells but never shrinks a delay cell. A pin's slack is the worst over the corners: setup at
+# the slow one, hold at the fast one.
+if {[info exists eco_trim_hold_margin] && [info exists eco_setup_margin]} {
+  set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
+  set trimmed 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set size [lsearch $delay_cells $master]
+    if {$size < 0} continue
+    set pin [get_pins [$inst getName]/X]
+    set setup_before [get_property $pin slack_max]
+    if {$setup_before >= $eco_setup_margin} continue
+    set cell [get_cells [$inst getName]]
+    set kept $master
+    foreach smaller [lrange $delay_cells [expr {$size + 1}] end] {
+      replace_cell $cell $smaller
+      if {[get_property $pin slack_min] < $eco_trim_hold_margin} {
+        replace_cell $cell $kept
+        break
+      }
+      set kept $smaller
+    }
+    if {$kept eq $master} continue
+    incr trimmed
+    puts [format "eco: %s %s to %s, setup %.3f to %.3f ns, hold %.3f ns" [$inst getName] $master $kept \
+      $setup_before [get_property $pin slack_max] [get_property $pin slack_min]]
+  }
+  puts "eco: $trimmed delay cells made smaller"
+}
+
 # Keep x1 buffers out of the repair
 # A net that the repair creates has no wire yet, so an x1 buffer looks strong enough: in lane-7 one
 # drove eight reset pins through 0.15 pF of wire at 0.95 ns of slew once routed.

@@ -28,6 +28,11 @@ set eco_drive_cap 0.255
 set eco_setup_margin 0.4
 set eco_hold_setup_margin 0.4
 
+# Shrink the hold delay cells on setup-critical paths while 0.1 ns of hold slack stays
+# On lane-7's routed database this took its worst setup from -0.740 to -0.045 ns before repair, and
+# bank 0's A_ADDR[0] from -0.740 to +0.33 ns, with 0.40 ns of hold left there.
+set eco_trim_hold_margin 0.1
+
 # Leave output hold to the top
 # Sign-off passes it by 0.1 ns at the fast corner, while this session reads some sack_* outputs
 # under the margin. A delay cell there costs the loss loop 0.65 ns at the slow corner.
