@@ -13,6 +13,17 @@ set_global_routing_layer_adjustment Metal4 0.20
 set_global_routing_layer_adjustment Metal5 0.20
 set_global_routing_layer_adjustment TopMetal1 0.10
 
+# Keep signal wires off the sequence table above its pin row
+# The router crossed the table on Metal4 to TopMetal1 between its upright supply pins and the
+# straps over it: 228 of top-13a's 289 violations after ten passes lay inside the table's outline.
+set table [[ord::get_db_block] findInst u_seq_table.u_table.u_macro]
+set table_box [$table getBBox]
+set table_region [list [expr {[$table_box xMin] / 1000.0}] [expr {[$table_box yMin] / 1000.0 + 4.0}] \
+  [expr {[$table_box xMax] / 1000.0}] [expr {[$table_box yMax] / 1000.0}]]
+foreach layer {Metal4 Metal5 TopMetal1} {
+  set_global_routing_region_adjustment $table_region -layer $layer -adjustment 1.0
+}
+
 # Route the clock nets at normal spacing
 # With the tree's double-spacing rule, global routing ran round after round of 30 extra iterations
 # on 800 of overflow above the middle lanes, dropping the rule from one clock net a round.
@@ -43,10 +54,18 @@ if {[info commands ::global_route_stock] eq ""} {
 # within 20 minutes in the congested band above the middle lanes.
 set ::env(SKIP_ANTENNA_REPAIR) 1
 
-# Leave repair to the clock-tree stage
-# The resizer's wire buffers over the lanes could not be legalized after global routing (DPL-0036 on
-# 25 cells), since the stage's detailed placement moves a cell at most 240 um.
-set ::env(SKIP_INCREMENTAL_REPAIR) 1
+# Let the stage's repair legalize its buffers as far from a lane as placement does
+# The resizer drops wire buffers over the lanes, and the stage's detailed placement, which moves a
+# cell at most 240 um, could not legalize them (DPL-0036 on 25 cells).
+if {[info commands ::detailed_placement_stock] eq ""} {
+  rename ::detailed_placement ::detailed_placement_stock
+  proc ::detailed_placement {args} {
+    if {"-max_displacement" ni $args} {
+      lappend args -max_displacement {2000 1500}
+    }
+    ::detailed_placement_stock {*}$args
+  }
+}
 
 # Put a diode beside each lane input and each gate that a lane output drives
 # The lanes' abstracts carry no antenna values, so check_antennas cannot see the gates inside a
