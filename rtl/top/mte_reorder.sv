@@ -173,8 +173,9 @@ module mte_reorder (
   logic [63:0]          read_data;
   logic [3:0]           read_code;
   logic [3:0]           status_changed;
+  logic [3:0]           due_event;
+  logic [3:0]           due_event_q;
   logic [3:0]           due_raised;
-  logic [3:0]           due_raised_q;
   logic [1:0]           sampled_busy;
   logic [1:0][3:0]      sampled_up;
 
@@ -669,21 +670,28 @@ module mte_reorder (
 
   // Make status frames due: acknowledgements on every usable link, changed flags on every enabled link.
   // A new session announces the flags again, because the frames that carried them before were dropped.
+  // While ack_taken is seen, sent_busy and sent_up still hold the header before, so compare the flags
+  // against the ones that the taken header carried. Otherwise every change sends a second copy at once.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      status_changed[lane] = (sent_busy[lane] != ack_busy) || (sent_up[lane] != recv_up);
+      if (ack_taken[lane]) begin
+        status_changed[lane] = (sampled_busy[1] != ack_busy) || (sampled_up[1] != recv_up);
+      end else begin
+        status_changed[lane] = (sent_busy[lane] != ack_busy) || (sent_up[lane] != recv_up);
+      end
     end
   end
 
-  // Keep a due condition raised at the edge before a registered ack_taken. The top sees ack_taken one
-  // cycle late, so that condition is newer than the sampled header. The flags that the header carried
-  // are the ones from two cycles back.
+  // Keep an acknowledgement, repeat or announcement raised at the edge before a registered ack_taken.
+  // The top sees ack_taken one cycle late, so that event is newer than the sampled header. Changed flags
+  // are not kept, because the comparison above already covers that edge against the flags that the
+  // header carried, the ones from two cycles back.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       logic repeat_due;
       repeat_due       = status_repeat[lane] && !repeat_seen[lane];
-      due_raised[lane] = (ack_event && usable[lane]) ||
-                         (link_mask[lane] && (status_changed[lane] || repeat_due || announce));
+      due_event[lane]  = (ack_event && usable[lane]) || (link_mask[lane] && (repeat_due || announce));
+      due_raised[lane] = due_event[lane] || (link_mask[lane] && status_changed[lane]);
     end
   end
 
@@ -691,7 +699,7 @@ module mte_reorder (
     if (!rst_n) begin
       ack_busy        <= 1'b0;
       ack_due         <= 4'd0;
-      due_raised_q    <= 4'd0;
+      due_event_q     <= 4'd0;
       sampled_busy    <= 2'd0;
       sampled_up      <= '0;
       sent_busy       <= 4'd0;
@@ -705,11 +713,11 @@ module mte_reorder (
     end else begin
       ack_busy      <= (occupancy > BUSY_LEVEL) || egress_stalled;
       repeat_seen   <= status_repeat;
-      due_raised_q  <= due_raised;
+      due_event_q   <= due_event;
       sampled_busy  <= {sampled_busy[0], ack_busy};
       sampled_up    <= {sampled_up[0], recv_up};
       for (int lane = 0; lane < 4; lane++) begin
-        if (due_raised[lane] || (ack_taken[lane] && due_raised_q[lane])) begin
+        if (due_raised[lane] || (ack_taken[lane] && due_event_q[lane])) begin
           ack_due[lane] <= 1'b1;
         end else if (ack_taken[lane]) begin
           ack_due[lane] <= 1'b0;
