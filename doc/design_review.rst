@@ -28,8 +28,9 @@ bench-review`` run on the current design, and ``sr1`` printed ``FIGURE
 sr1_largest_span 223``. That bench counts the cells sent beyond D+128, the
 plan's window, rather than D+120. Two more runs lose every status frame for 3.5
 repeat intervals after an egress stall: ``sr2_lost`` with new cells waiting at
-the sender, and ``ac9`` with the block idle and its root gate closing. The run
-``ac9`` fails on the present design and is listed as open.
+the sender, and ``ac9`` with the block idle and its root gate closing. A third,
+``sr2_interval``, loses every frame but data in the same way and checks the
+spacing of the copies. All three pass on the current design.
 
 .. list-table::
    :header-rows: 1
@@ -382,10 +383,15 @@ the sender, and ``ac9`` with the block idle and its root gate closing. The run
        repeat falls due 4096 cycles after the last header there. A repeat
        that falls due on one link is raised on every waiting link, so that
        one wake serves them all, and only in the cycle in which the repeat
-       falls due. Fixed in 408d5ed and 7fd6304.
-     - Open. No run measures the interval, because the loopback answers
-       every copy. For the same reason sign-off's mutant run leaves a stuck
-       bit of the repeat count alive.
+       falls due. Fixed in 408d5ed and 7fd6304. The top also kept a changed
+       flag due over the edge at which it saw ``ack_taken``, so every change
+       sent a second copy one frame behind the first. It now compares the
+       flags with the ones that the taken header carried. Fixed in d732539.
+     - ``review bench +test=sr2_interval`` loses every frame but data for 3.5
+       repeat intervals and checks that consecutive copies are 4096 cycles
+       apart, within 64. Sign-off's mutant run has not been repeated with
+       it, so the stuck bit of the repeat count that survived before is
+       still counted as alive.
    * - AC-12
      - serious
      - Any good frame that arrived after the copy's header cleared the wait,

@@ -173,6 +173,54 @@ review bench's run of this record is named ``sr2_interval``, beside the
    * - review ``sr2_interval``
      - fails on the spacing alone: every link repeats its busy-clear frame
        30 cycles after the first copy, where 4096 core cycles are specified;
-       listed in ``signoff/pending``
+       listed in ``signoff/pending`` until d732539
    * - review ``sr2_lost``, ``ac9``
      - pass
+
+Status repeat spacing
+=====================
+
+The review bench's ``sr2_interval`` run releases an egress stall and loses
+every frame but data on all four links for 3.5 repeat intervals. On 9bcdaad
+it ended with these lines, one for each link::
+
+   bench: link 0 sent 5 status frames with busy clear, all lost
+   MISS 166241860: link 0 repeated its status frame after 30 cycles, expected 4096
+
+A trace of lane 0 showed the lane take the busy-clear header at 44,286 ns
+with the busy flag clear, and ``ack_due`` stay set after the top saw
+``ack_taken``. In that cycle ``status_changed`` in ``mte_reorder`` still
+compared ``ack_busy`` with ``sent_busy`` of the header before, and
+``due_raised_q`` carried the same stale comparison over the edge, so every
+flag change left a status frame due. The lane took a second header 27 cycles
+later, as soon as the first frame had gone, and that header restarted the
+repeat count. The three copies after it came about 4100 cycles apart,
+inside the bench's margin of 64 cycles.
+
+The flags are now compared, in the cycle in which the top sees
+``ack_taken``, with the ones that the taken header carried
+(``sampled_busy[1]`` and ``sampled_up[1]``), and only acknowledgements,
+repeats and announcements are kept over that edge (d732539). A flag that
+changes after the lane samples the header still makes a frame due, because
+it differs from the header's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - 9bcdaad
+     - d732539
+   * - review ``sr2_interval``, copies per link in 3.5 intervals
+     - 5
+     - 4
+   * - review ``sr2_interval``, first to second copy on link 0
+     - 30 cycles
+     - 4100 cycles (header to header, 4096 counts and the pipeline)
+   * - review bench, nine runs
+     - only ``sr2_interval`` run (fails, listed)
+     - 9 pass
+   * - top bench, twelve runs; pair and clocking benches
+     - not run
+     - pass
+
+Sign-off's bench and mutant checks were not run on d732539.

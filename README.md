@@ -85,8 +85,6 @@ Open, each listed in `signoff/pending` with its figure:
 - `core_clk` skew and insertion, with the clock plan of the specification not
   yet built.
 - About 130,700 placed cells against about 75,000.
-- The review bench's `sr2_interval` run: each link repeats its busy-clear frame
-  30 cycles after the first copy, where 4096 core cycles are specified.
 - The answer rule of status frames (AC-12): a frame that the peer sent before
   it could have seen the copy still counts as the answer.
 - The SerDes transmit hold with the SerDes view in place (above).
