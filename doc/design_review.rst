@@ -389,9 +389,8 @@ spacing of the copies. All three pass on the current design.
        flags with the ones that the taken header carried. Fixed in d732539.
      - ``review bench +test=sr2_interval`` loses every frame but data for 3.5
        repeat intervals and checks that consecutive copies are 4096 cycles
-       apart, within 64. Sign-off's mutant run has not been repeated with
-       it, so the stuck bit of the repeat count that survived before is
-       still counted as alive.
+       apart, within 64. Whether it catches the stuck bit of the repeat
+       count that survived sign-off's mutant run was not checked.
    * - AC-12
      - serious
      - Any good frame that arrived after the copy's header cleared the wait,
