@@ -11,12 +11,16 @@ TOP_SIGNED = build/wexford_mte/final
 
 # Settings by level and stage, given to ORFS on its command line and keyed with their stage
 # Buffer the lane's H-tree every 50 um, because at 100 um the rx_clk register tree's root drove
-# 16 leaf buffers against the fanout limit of 8. The top's trunk spans 3.8 mm, where 100 um keeps
-# the insertion delay inside its share.
+# 16 leaf buffers against the fanout limit of 8.
+# Buffer the top's H-tree every 300 um, because each sg13g2_buf_16 costs 0.10 to 0.13 ns at the
+# slow corner whatever its wire, and at 100 um the 3.8 mm strip took 17 levels (top-13a), against
+# about 20 ps for 300 um of clock wire. Cluster the top's macro sinks (lanes, SRAMs and clock
+# gates) within 200 um, since by default one leaf drove sinks up to 2.7 mm apart.
 mte_lane_CTS_SETTINGS = CTS_BUF_DISTANCE=50
 mte_lane_FINAL_SETTINGS = ADDITIONAL_GDS=$(SRAM_GDS)/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 mte_lane_FINAL_INPUTS =
-wexford_mte_CTS_SETTINGS = CTS_BUF_DISTANCE=100
+wexford_mte_CTS_SETTINGS = CTS_ARGS="-sink_clustering_enable -repair_clock_nets -distance_between_buffers 300 \
+  -sink_clustering_size 8 -macro_clustering_max_diameter 200 -macro_clustering_size 4"
 # The stock metrics report hangs at the top after the tree (report_checks through the clock muxes),
 # so the top's routing stages leave it out; each stage's own report gives the figures.
 wexford_mte_FINAL_SETTINGS = ADDITIONAL_GDS="$(SRAM_GDS)/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
@@ -44,7 +48,7 @@ $(1)_BACKEND = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile NUM_CORES
 
 # Clock tree and repair after it
 build/$(1)/keys/cts.key: build/$(1)/keys/place.key FORCE
-	@$$(KEY) $$@ build/$(1)/keys/place.key flow/$(1)/clock.tcl flow/lib/backend_report.tcl <(echo '$$($(1)_CTS_SETTINGS)')
+	@$$(KEY) $$@ build/$(1)/keys/place.key flow/$(1)/clock.tcl $$(wildcard flow/$(1)/clock_root.tcl) flow/lib/backend_report.tcl <(echo '$$($(1)_CTS_SETTINGS)')
 
 build/$(1)/cts.odb: build/$(1)/keys/cts.key build/$(1)/placed.odb
 	@echo "flow: clock tree of $(1)"
