@@ -19,7 +19,7 @@ TOP_SIGNED = build/wexford_mte/final
 mte_lane_CTS_SETTINGS = CTS_BUF_DISTANCE=50
 mte_lane_FINAL_SETTINGS = ADDITIONAL_GDS=$(SRAM_GDS)/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 mte_lane_FINAL_INPUTS =
-wexford_mte_CTS_SETTINGS = CTS_ARGS="-sink_clustering_enable -repair_clock_nets -distance_between_buffers 300 \
+wexford_mte_CTS_SETTINGS = PRE_CTS_TCL=flow/wexford_mte/clock_root.tcl CTS_ARGS="-sink_clustering_enable -repair_clock_nets -distance_between_buffers 300 \
   -sink_clustering_size 8 -macro_clustering_max_diameter 200 -macro_clustering_size 4"
 # The stock metrics report hangs at the top after the tree (report_checks through the clock muxes),
 # so the top's routing stages leave it out; each stage's own report gives the figures.

@@ -66,9 +66,8 @@ export POST_DETAIL_PLACE_TCL = flow/lib/supplies.tcl
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 1500}
 
 # Clock tree
-export PRE_CTS_TCL = flow/wexford_mte/clock_root.tcl
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 300
+export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/wexford_mte/clock.tcl
 export HOLD_SLACK_MARGIN = 0.05
