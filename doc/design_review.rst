@@ -430,8 +430,10 @@ Protocol model findings
 The two protocol models, run against the changed plan, found six more faults.
 Each was shown by a counterexample, and each fix is a rule of the Wexford-MTE
 specification (Protocol model results gives the models' sizes and limits). The
-last column names the run that is to check the case. These runs exist, but none
-of them has yet been shown to reach its case, so each stays open until it does.
+last column names the run that checks the case. Each run of the top bench
+counts how often the case is reached and checks the rule of its fix, from the
+frames at the link pins and the egress stream. A row stays open until its run
+is shown to reach the case.
 
 .. list-table::
    :header-rows: 1
@@ -449,7 +451,13 @@ of them has yet been shown to reach its case, so each stays open until it does.
        slot 0 still holds cell 2, which leaves egress as the new cell 0.
      - Taking a new peer session clears every reorder claim and arrival bit
        and the link marks.
-     - ``top bench +test=resets``
+     - ``top bench +test=resets`` holds a cell at link 3's port while D's
+       slot lies at 88 to 96, so that later cells fill the slots through slot
+       0, and then takes a request of another session there. Both resets runs
+       (default seed and ``+verilator+rand+reset+2``) reached the case once,
+       with 53 later cells held. No beat left egress in the 10 us after the
+       new peer session, and D never passed a cell that had not arrived.
+       ``+test=crafted`` reached it four more times with one later cell.
    * - PM-2
      - serious
      - A reset end requests on both links. The far end takes the first request
@@ -457,7 +465,11 @@ of them has yet been shown to reach its case, so each stays open until it does.
        to 0, and a resent copy of cell 0 is delivered twice.
      - A request of the current peer session within the hold-off time is
        answered again with the same answer and changes nothing else.
-     - ``top bench +test=resets``
+     - ``top bench +test=resets`` restarts once with link 3 at 6 us one way,
+       so that its request arrives as a repeat after cells of the session
+       have arrived. Each resets run reached the case once and
+       ``+test=skew`` three times. Every repeat got the first answer's
+       session and sequence, and D never moved back.
    * - PM-3
      - serious
      - A reset end requests on both links and gets two answers. It takes the
@@ -465,7 +477,11 @@ of them has yet been shown to reach its case, so each stays open until it does.
        resent copy of cell 0 is delivered twice.
      - An answer is taken only while its receiver waits for one, after its
        hold-off and before its first answer.
-     - ``top bench +test=resets``
+     - ``top bench +test=resets``, in the same restart, where the answer on
+       link 3 returns after the session was taken and cells have arrived.
+       Each resets run reached the case twice, ``+test=skew`` six times and
+       ``+test=workload`` 25 times. D never moved back, and the scoreboard
+       saw no cell twice.
    * - PM-4
      - serious
      - A status frame of the answering end, sent after the other end's reset
@@ -474,7 +490,11 @@ of them has yet been shown to reach its case, so each stays open until it does.
        was never received.
      - The answering end starts a new session when it takes a new peer
        session, and its answer carries it, so its older frames are dropped.
-     - ``top bench +test=resets``
+     - ``top bench +test=resets``, where the request of PM-1 is answered in an
+       established session. Each resets run reached the case once, with 8
+       frames of the old session arriving after the answer, and
+       ``+test=crafted`` five times. Every such answer carried a new session,
+       and no later header acknowledged a cell that had not arrived.
    * - PM-5
      - serious
      - One cell stays outstanding on a link while 64 more frames start there,
@@ -483,7 +503,12 @@ of them has yet been shown to reach its case, so each stays open until it does.
        four deviations can exceed.
      - A lane does not start a data frame while the outstanding bit of its
        next link sequence is set, and ``mte_spray`` treats that link as full.
-     - ``top bench +test=loss_resend``
+     - ``top bench +test=loss_resend`` loses nine data frames in a row on
+       link 1 alone with ``RTO_MIN`` at 1000 units (136 us), so that the
+       first lies below the map of every later mark. In 13 frame starts the
+       link sequence 63 back was still outstanding, and no frame started
+       while the one 64 back had no acknowledgement, mark or resend and was
+       younger than ``RTO_MIN``.
    * - PM-6
      - serious
      - A cell is acknowledged, and at the edge at which its link sequence is
@@ -492,4 +517,10 @@ of them has yet been shown to reach its case, so each stays open until it does.
        slot.
      - A loss mark takes effect only on an outstanding bit still set after
        that edge's release, so the release wins.
-     - ``top bench +test=loss_resend``
+     - Open. The bench counts a loss mark and an acknowledgement of one link
+       sequence that reach the pins within four core cycles of each other,
+       and no run of the top bench reaches that, ``+test=loss_resend``
+       included. Every resend in those runs carried its cell's first end
+       codes. A directed run needs crafted frames that meet at one edge of
+       the top, which the pins fix only to within the elastic buffers'
+       phase.

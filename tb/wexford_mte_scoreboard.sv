@@ -77,6 +77,13 @@ module wexford_mte_scoreboard (
     held_valid = 1'b0;
   end
 
+  // Drop what ingress took in a peer session that the block gave up
+  function automatic void drop_pending();
+    flushed_beats += longint'(expected.size());
+    expected.delete();
+    pending_beats = 0;
+  endfunction
+
   always @(posedge clk) begin
     beat_t seen;
     beat_t wanted;

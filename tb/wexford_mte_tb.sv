@@ -58,6 +58,12 @@ module wexford_mte_tb;
   localparam int  OLD_MARK_ROUNDS       = 4;
   localparam int  OLD_MARK_LINK         = 1;
   localparam int  OLD_MARK_AHEAD        = 40;
+  localparam real SKEW_LONG_NS          = 6000.0;
+  localparam int  HELD_CELL_PACKETS     = 20;
+  localparam int  HELD_SLOT_FIRST       = 88;
+  localparam int  HELD_SLOT_LAST        = 96;
+  localparam int  OUTSTANDING_RTO_UNITS = 1000;
+  localparam real OUTSTANDING_WAIT_US   = 150.0;
 
   // Clocks
   real    core_period_ns;
@@ -448,6 +454,8 @@ module wexford_mte_tb;
   logic   newest_known;
   int     current_session;
   real    round_trip_ns;
+  int     holdoff_setting;
+  int     rto_min_setting;
 
   initial begin
     bench_misses = 0;
@@ -460,6 +468,8 @@ module wexford_mte_tb;
     newest_known = 1'b0;
     current_session = 0;
     round_trip_ns = 0.0;
+    holdoff_setting = 12;
+    rto_min_setting = 64;
     // Start with the resets high, so that asserting them is an edge
     core_rst_n = 1'b1;
     hresetn = 1'b1;
@@ -637,6 +647,7 @@ module wexford_mte_tb;
                errors_injected[link], copies_sent[link]);
     end
     $display("bench: %0d cells first sent, %0d resent on the wire", first_sends, resends_seen);
+    report_cases();
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -704,6 +715,12 @@ module wexford_mte_tb;
     if (response) begin
       miss($sformatf("write of %03h answered ERROR", address));
     end
+    if (address == REG_HOLDOFF) begin
+      holdoff_setting = int'(value);
+    end
+    if (address == REG_RTO_MIN) begin
+      rto_min_setting = int'(value[15:0]);
+    end
   endtask
 
   task automatic expect_reg(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] wanted,
@@ -764,6 +781,8 @@ module wexford_mte_tb;
     @(posedge hclk);
     #1;
     hresetn = 1'b1;
+    holdoff_setting = 12;
+    rto_min_setting = 64;
   endtask
 
   task automatic pulse_rx_reset(input int link, input int cycles);
@@ -1381,8 +1400,48 @@ module wexford_mte_tb;
     wait_delivered(800.0, "traffic with false loss marks delivered");
     $display("bench: %0d copies of link 2 frames spliced over link 3", copies_sent[3]);
 
+    outstanding_past_64();
+
     wait_status(32'h2, 32'h2, 800.0, "clock gate closed after lossy traffic");
     expect_cell_counts("loss and resend");
+  endtask
+
+  // Lose nine data frames in a row on link 1 alone. The first of them lies
+  // below the map of every later mark, so only its timeout releases it,
+  // and RTO_MIN is set above the 82 us that 64 frame starts take. The lane
+  // must then wait at the link sequence that maps to its outstanding bit
+  // (PM-5).
+  task automatic outstanding_past_64();
+    int cases_before;
+    int frames_before;
+    realtime give_up;
+
+    $display("bench: %0t nine frames lost in a row on link 1 alone", $realtime);
+    cases_before = case_next_lseq_outstanding;
+    use_links(4'b0010);
+    reg_write(REG_RTO_MIN, OUTSTANDING_RTO_UNITS);
+    min_bytes = 1024;
+    max_bytes = 1024;
+    send_packets(1000000);
+    frames_before = frames_data[1];
+    give_up = $realtime + 20000.0;
+    while (frames_data[1] < frames_before + 4 && $realtime < give_up) begin
+      wait_core(1);
+    end
+    drop_data_request[1] = dropped_data[1] + 9;
+    give_up = $realtime + OUTSTANDING_WAIT_US * 1000.0;
+    while (case_next_lseq_outstanding == cases_before && $realtime < give_up) begin
+      wait_core(16);
+    end
+    $display("bench: %0t link 1 sent %0d data frames, next link sequence outstanding %0d times", $realtime,
+             frames_data[1] - frames_before, case_next_lseq_outstanding - cases_before);
+    if (case_next_lseq_outstanding == cases_before) begin
+      miss("outstanding past 64: the next link sequence of link 1 never met an outstanding bit");
+    end
+    packet_request = packets_done + 1;
+    wait_delivered(600.0, "traffic after nine lost frames");
+    reg_write(REG_RTO_MIN, 32'h40);
+    use_links(4'b1111);
   endtask
 
   // One link down in one direction, then both, then two links
@@ -2138,6 +2197,11 @@ module wexford_mte_tb;
       hreset_in_read(delay);
     end
 
+    // Restarts that meet cells of the session: a late repeat and a late
+    // answer, then a new peer session over a held cell
+    restart_over_skew();
+    restart_over_held_cell();
+
     // Every reset together at its minimum length, at a random moment
     for (int round = 0; round < RANDOM_ROUNDS; round++) begin
       wait_us(real'($urandom_range(4000, 500)) / 1000.0);
@@ -2152,6 +2216,117 @@ module wexford_mte_tb;
     packet_request = packets_done + 1;
     wait_delivered(400.0, "traffic after resets delivered");
     expect_no_loss("traffic after the last reset", 1'b1);
+  endtask
+
+  // Restart with one long fiber. The request and the answer on link 3 then
+  // arrive well after cells of the session have arrived on the other links,
+  // as a repeat of the current peer session (PM-2) and as an answer that
+  // its receiver no longer waits for (PM-3).
+  task automatic restart_over_skew();
+    int repeats_before;
+    int answers_before;
+    repeats_before = case_repeat_request;
+    answers_before = case_late_answer;
+    $display("bench: %0t restart with link 3 at %0.0f ns", $realtime, SKEW_LONG_NS);
+    set_fibers(1000.0, 1050.0, 1100.0, SKEW_LONG_NS);
+    reg_write(REG_HOLDOFF, holdoff_for_fibers());
+    pulse_core_reset(CORE_RESET_CORE_CYCLES);
+    wait_us(real'(holdoff_for_fibers()) * (1024.0 * core_period_ns) / 1000.0);
+    wait_session(40.0);
+    wait_us(4.0 * SKEW_LONG_NS / 1000.0);
+    $display("bench: %0t %0d late repeats and %0d late answers", $realtime, case_repeat_request - repeats_before,
+             case_late_answer - answers_before);
+
+    // Go back to the fibers of the run, with a core reset
+    set_fibers(1000.0, 1050.0, 1100.0, 1150.0);
+    reg_write(REG_HOLDOFF, 1);
+    pulse_core_reset(CORE_RESET_CORE_CYCLES);
+    wait_us((1024.0 * core_period_ns) / 1000.0);
+    wait_session(40.0);
+  endtask
+
+  // Hold one cell at link 3's transmit port while later cells arrive on the
+  // other links, then take a request of another session on link 3. The
+  // later cells must leave with the old peer session (PM-1), and the answer
+  // must start a new own session (PM-4). The loopback then comes back with
+  // a core reset.
+  task automatic restart_over_held_cell();
+    logic [31:0] value;
+    logic [5:0]  own;
+    logic [5:0]  requester;
+    longint      egress_before;
+    int          cases_before;
+    realtime     give_up;
+
+    $display("bench: %0t request of another session over a held cell", $realtime);
+    cases_before = case_restart_over_held_cell;
+    reg_write(REG_RTO_MIN, LONG_RTO_UNITS);
+
+    // Hold the cell while D's slot lies near the end of the 120 slots, so
+    // that later cells fill slot 0, where the new session starts
+    give_up = $realtime + 200000.0;
+    while (!(cum_known && int'(16'(cum_sent - session_first)) % 120 inside {[HELD_SLOT_FIRST : HELD_SLOT_LAST]}) &&
+           $realtime < give_up) begin
+      @(posedge core_clk);
+    end
+    $display("bench: %0t D at %04h, slot %0d", $realtime, cum_sent, int'(16'(cum_sent - session_first)) % 120);
+    link_tx_halt[3] = 1'b1;
+    min_bytes = 300;
+    max_bytes = 300;
+    valid_permille = 1000;
+    ready_permille = 1000;
+    send_packets(HELD_CELL_PACKETS);
+    // Cells that the spray gives link 3 then wait behind the frame held there
+    give_up = $realtime + 40000.0;
+    do begin
+      @(posedge core_clk);
+    end while (!(tx_valid[3] && !tx_ready[3]) && $realtime < give_up);
+    if ($realtime >= give_up) begin
+      miss("held cell: no frame waits at link 3");
+    end
+    while (packets_done < packet_request && $realtime < give_up) begin
+      wait_core(16);
+    end
+    wait_us(5.0);
+
+    // Send the request on the quiet link 3
+    reg_read(REG_STATUS, value);
+    own = value[21:16];
+    requester = 6'((int'(own) + 17) % 63 + 1);
+    foreign_requester[3] = requester;
+    egress_before = egress_beats;
+    send_crafted_frame(3, crafted_header(2'd2, requester, 16'h2000, 8'd0, {10'd0, requester}, 16'd0, 8'd0, 2'd0,
+                                         8'd0, 8'd0));
+    link_tx_halt[3] = 1'b0;
+    give_up = $realtime + 20000.0;
+    while (peer_session != int'(requester) && $realtime < give_up) begin
+      wait_core(1);
+    end
+    if (peer_session != int'(requester)) begin
+      miss("held cell: no answer to the request of another session");
+    end
+    u_scoreboard.drop_pending();
+    wait_us(10.0);
+    $display("bench: %0t %0d beats left egress after the new peer session", $realtime, egress_beats - egress_before);
+    if (egress_beats != egress_before) begin
+      rule_miss($sformatf("PM-1: %0d beats of the old peer session left egress after session %0d was taken",
+                          egress_beats - egress_before, requester));
+    end
+    if (case_restart_over_held_cell == cases_before) begin
+      miss("held cell: the request met no held later cell");
+    end
+
+    // Bring the loopback back with a core reset
+    foreign_requester[3] = 6'd0;
+    pulse_core_reset(CORE_RESET_CORE_CYCLES);
+    wait_us((1024.0 * core_period_ns) / 1000.0);
+    wait_session(40.0);
+    reg_write(REG_RTO_MIN, 32'h40);
+    valid_permille = 700;
+    ready_permille = 800;
+    min_bytes = 1;
+    max_bytes = 600;
+    send_packets(1000000);
   endtask
 
   // Drop the third data frame that each link sends in the session after a
@@ -2428,6 +2603,413 @@ module wexford_mte_tb;
       end
     end
   end
+
+  // Restart and loss cases of the design review. The bench follows the
+  // session rules and the link sequences of the specification from the
+  // frames at the pins, counts how often each failing case of PM-1 to PM-6
+  // is reached and checks the rule that its fix gives.
+  localparam real ANSWER_SETTLE_NS = 1000.0;
+  localparam real TIMEOUT_SLACK_NS = 2000.0;
+  localparam real RACE_WINDOW_NS = 4.0 * 8.51;
+
+  int          peer_session;
+  realtime     peer_taken_ns;
+  logic [5:0]  answer_session;
+  logic [15:0] answer_seq;
+  logic [5:0]  own_session;
+  logic [5:0]  session_before_answer;
+  realtime     new_session_answer_ns;
+  logic        repeat_request [4];
+  logic        answer_due;
+  logic        established_before;
+  realtime     own_holdoff_end_ns;
+  bit [65535:0] cell_arrived;
+  int          cells_arrived;
+  logic        cum_known;
+  logic [15:0] cum_sent;
+  logic [15:0] session_first;
+  realtime     cum_checked_from_ns;
+  logic        sender_cum_known;
+  logic [15:0] sender_cum;
+  bit [65535:0] cell_sacked;
+  realtime     ack_arrived_ns [int];
+  realtime     mark_arrived_ns [int];
+  bit [65535:0] cell_sent;
+  bit [65535:0] cell_resent;
+  logic [63:0] cell_end_codes [int];
+  int          resends_after_ack;
+  realtime     lseq_sent_ns [4][256];
+  logic        lseq_live [4][256];
+  logic [15:0] lseq_cell [4][256];
+  logic        lseq_marked [4][256];
+  realtime     lseq_marked_ns [4][256];
+
+  int          case_restart_over_held_cell;
+  int          case_repeat_request;
+  int          case_late_answer;
+  int          case_answer_in_session;
+  int          case_old_session_frame;
+  int          case_next_lseq_outstanding;
+  int          case_mark_meets_ack;
+  int          rule_misses;
+
+  initial begin
+    peer_session = -1;
+    peer_taken_ns = 0.0;
+    answer_session = '0;
+    answer_seq = '0;
+    own_session = '0;
+    session_before_answer = '0;
+    new_session_answer_ns = -1.0;
+    for (int link = 0; link < 4; link++) begin
+      repeat_request[link] = 1'b0;
+    end
+    answer_due = 1'b0;
+    established_before = 1'b0;
+    own_holdoff_end_ns = 0.0;
+    case_restart_over_held_cell = 0;
+    case_repeat_request = 0;
+    case_late_answer = 0;
+    case_answer_in_session = 0;
+    case_old_session_frame = 0;
+    case_next_lseq_outstanding = 0;
+    case_mark_meets_ack = 0;
+    resends_after_ack = 0;
+    rule_misses = 0;
+    forget_session();
+  end
+
+  // Report a broken rule of a design-review fix
+  function automatic void rule_miss(input string text);
+    rule_misses++;
+    miss(text);
+  endfunction
+
+  // Forget what the block received and sent in its peer session
+  function automatic void forget_session();
+    cell_arrived = '0;
+    cells_arrived = 0;
+    cum_known = 1'b0;
+    sender_cum_known = 1'b0;
+    cell_sacked = '0;
+    cell_sent = '0;
+    cell_resent = '0;
+    cell_end_codes.delete();
+    ack_arrived_ns.delete();
+    mark_arrived_ns.delete();
+    for (int link = 0; link < 4; link++) begin
+      for (int lseq = 0; lseq < 256; lseq++) begin
+        lseq_live[link][lseq] = 1'b0;
+        lseq_marked[link][lseq] = 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic logic seq_below(input logic [15:0] seq, input logic [15:0] limit);
+    return 16'(limit - seq - 16'd1) < 16'h8000;
+  endfunction
+
+  // Check whether the block's sent cell is acknowledged by the frames that arrived
+  function automatic logic cell_acknowledged(input logic [15:0] seq);
+    return (sender_cum_known && seq_below(seq, sender_cum)) || cell_sacked[seq];
+  endfunction
+
+  // Note when an acknowledgement of a sent cell first arrived
+  function automatic void note_ack(input logic [15:0] seq);
+    if (cell_sent[seq] && !ack_arrived_ns.exists(int'(seq))) begin
+      ack_arrived_ns[int'(seq)] = $realtime;
+      if (mark_arrived_ns.exists(int'(seq)) && $realtime - mark_arrived_ns[int'(seq)] <= RACE_WINDOW_NS) begin
+        case_mark_meets_ack++;
+      end
+    end
+  endfunction
+
+  // Take one frame that reached the receive pins with a good CRC
+  function automatic void note_arrival(input int link, input logic [191:0] header);
+    logic [1:0]  frame_type;
+    logic [5:0]  session;
+    logic [15:0] seq;
+    logic [15:0] cum;
+    int          held;
+    frame_type = header[1:0];
+    session = header[7:2];
+    seq = header[23:8];
+    cum = header[47:32];
+
+    // Restart requests: a new peer session, or a repeat of the current one
+    if (frame_type == 2'd2) begin
+      if ($realtime < own_holdoff_end_ns) begin
+        return;
+      end
+      repeat_request[link] = (int'(session) == peer_session) &&
+                             ($realtime - peer_taken_ns < holdoff_setting * 1024.0 * core_period_ns);
+      if (repeat_request[link]) begin
+        if (cells_arrived != 0) begin
+          case_repeat_request++;
+        end
+        return;
+      end
+      if (peer_session >= 0 && cum_known) begin
+        held = 0;
+        for (int offset = 1; offset < 120; offset++) begin
+          held += int'(cell_arrived[16'(cum_sent + offset)]);
+        end
+        if (held != 0) begin
+          case_restart_over_held_cell++;
+          $display("bench: %0t case PM-1: request of session %0d on link %0d with %0d later cells held beyond D %04h",
+                   $realtime, session, link, held, cum_sent);
+        end
+      end
+
+      // Take the new peer session as the block does
+      established_before = (peer_session >= 0);
+      peer_session = int'(session);
+      peer_taken_ns = $realtime;
+      answer_due = 1'b1;
+      forget_session();
+      session_first = seq;
+      cum_sent = seq;
+      cum_known = 1'b1;
+      cum_checked_from_ns = $realtime + ANSWER_SETTLE_NS;
+      return;
+    end
+
+    // Answers that name the block's session after it has one
+    if (frame_type == 2'd3) begin
+      if (cum[5:0] == own_session && peer_session >= 0 && cells_arrived != 0) begin
+        case_late_answer++;
+      end
+      return;
+    end
+
+    // Frames of the block's session from before an answer that replaced it
+    if (new_session_answer_ns >= 0.0 && session == session_before_answer && int'(session) != peer_session) begin
+      case_old_session_frame++;
+    end
+    if (int'(session) != peer_session) begin
+      return;
+    end
+
+    // Cells that the block takes, and acknowledgements of its own cells
+    if (frame_type == 2'd0 && !cell_arrived[seq]) begin
+      cell_arrived[seq] = 1'b1;
+      cells_arrived++;
+    end
+    if (sender_cum_known && seq_below(sender_cum, cum)) begin
+      for (int offset = 0; offset < int'(16'(cum - sender_cum)) && offset < 1024; offset++) begin
+        note_ack(16'(sender_cum + offset));
+      end
+    end
+    if (!sender_cum_known || seq_below(sender_cum, cum)) begin
+      sender_cum = cum;
+      sender_cum_known = 1'b1;
+    end
+    for (int offset = 0; offset < int'(header[71:64]); offset++) begin
+      cell_sacked[16'(header[63:48] + offset)] = 1'b1;
+      note_ack(16'(header[63:48] + offset));
+    end
+
+    // Loss marks: map bit k clear marks link sequence high-1-k lost
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      int          mark_link;
+      logic [7:0]  lseq;
+      logic [15:0] marked_cell;
+      mark_link = int'(header[73:72]);
+      lseq = 8'(header[81:74] - 8'd1 - 8'(bit_index));
+      if (!header[82 + bit_index] && lseq_live[mark_link][lseq] && !lseq_marked[mark_link][lseq]) begin
+        lseq_marked[mark_link][lseq] = 1'b1;
+        lseq_marked_ns[mark_link][lseq] = $realtime;
+        marked_cell = lseq_cell[mark_link][lseq];
+        mark_arrived_ns[int'(marked_cell)] = $realtime;
+        if (ack_arrived_ns.exists(int'(marked_cell)) &&
+            $realtime - ack_arrived_ns[int'(marked_cell)] <= RACE_WINDOW_NS) begin
+          case_mark_meets_ack++;
+        end
+      end
+    end
+  endfunction
+
+  // Take one frame leaving the block
+  function automatic void note_departure(input int link, input logic [191:0] header);
+    logic [1:0]  frame_type;
+    logic [5:0]  session;
+    logic [15:0] seq;
+    logic [7:0]  lseq;
+    logic [7:0]  oldest;
+    logic [15:0] cum;
+    frame_type = header[1:0];
+    session = header[7:2];
+    seq = header[23:8];
+    lseq = header[31:24];
+    cum = header[47:32];
+
+    // Answers: the first one for a new peer session, or the same one again
+    if (frame_type == 2'd3) begin
+      if (int'(cum[5:0]) != peer_session) begin
+        return;
+      end
+      if (!answer_due) begin
+        if (session != answer_session || seq != answer_seq) begin
+          rule_miss($sformatf("PM-2: repeat of session %0d answered as session %0d at %04h, first answer %0d at %04h",
+                              cum[5:0], session, seq, answer_session, answer_seq));
+        end
+        return;
+      end
+      if (established_before) begin
+        case_answer_in_session++;
+        if (session == own_session) begin
+          rule_miss($sformatf("PM-4: answer to session %0d in an established session keeps session %0d", cum[5:0],
+                              session));
+        end
+        session_before_answer = own_session;
+        new_session_answer_ns = $realtime;
+      end
+      answer_due = 1'b0;
+      answer_session = session;
+      answer_seq = seq;
+      own_session = session;
+      return;
+    end
+    if (frame_type == 2'd2) begin
+      own_session = session;
+      return;
+    end
+
+    if (peer_session < 0) begin
+      return;
+    end
+
+    // D never moves back in a peer session, and passes only cells that arrived
+    if (cum_known && $realtime > cum_checked_from_ns) begin
+      if (seq_below(cum, cum_sent)) begin
+        rule_miss($sformatf("PM-1 to PM-3: D moves back from %04h to %04h in peer session %0d", cum_sent, cum,
+                            peer_session));
+      end else begin
+        for (int offset = 0; offset < int'(16'(cum - cum_sent)); offset++) begin
+          if (!cell_arrived[16'(cum_sent + offset)]) begin
+            rule_miss($sformatf("link %0d acknowledges cell %04h, which never arrived in peer session %0d", link,
+                                16'(cum_sent + offset), peer_session));
+            break;
+          end
+        end
+      end
+    end
+    if (cum_known && !seq_below(cum, cum_sent)) begin
+      cum_sent = cum;
+    end
+    if (frame_type != 2'd0) begin
+      return;
+    end
+
+    // Data frames: the link sequence 64 back must be released first, by an
+    // acknowledgement, a loss mark, or a timeout, which never comes before RTO_MIN
+    oldest = lseq - 8'd64;
+    if (lseq_live[link][oldest] && !cell_acknowledged(lseq_cell[link][oldest]) &&
+        !cell_resent[lseq_cell[link][oldest]] && !lseq_marked[link][oldest] &&
+        $realtime - lseq_sent_ns[link][oldest] < rto_min_setting * 16.0 * core_period_ns - TIMEOUT_SLACK_NS) begin
+      rule_miss($sformatf("PM-5: link %0d starts link sequence %02h while cell %04h at %02h is outstanding", link,
+                          lseq, lseq_cell[link][oldest], oldest));
+    end
+    lseq_live[link][oldest] = 1'b0;
+    lseq_live[link][lseq] = 1'b1;
+    lseq_cell[link][lseq] = seq;
+    lseq_marked[link][lseq] = 1'b0;
+    oldest = lseq - 8'd63;
+    if (lseq_live[link][oldest] && !cell_acknowledged(lseq_cell[link][oldest]) &&
+        !cell_resent[lseq_cell[link][oldest]] && !lseq_marked[link][oldest]) begin
+      case_next_lseq_outstanding++;
+    end
+
+    // A resend repeats its own cell's end codes, never those of an empty or reused slot
+    if (cell_sent[seq]) begin
+      if (header[191:128] != cell_end_codes[int'(seq)]) begin
+        rule_miss($sformatf("PM-6: cell %04h resent on link %0d with end codes %016h, first sent with %016h", seq,
+                            link, header[191:128], cell_end_codes[int'(seq)]));
+      end
+      if (ack_arrived_ns.exists(int'(seq))) begin
+        resends_after_ack++;
+      end
+      cell_resent[seq] = 1'b1;
+    end else begin
+      cell_end_codes[int'(seq)] = header[191:128];
+    end
+    cell_sent[seq] = 1'b1;
+    lseq_sent_ns[link][lseq] = $realtime;
+  endfunction
+
+  // Watch the frames at both sides of every link
+  for (genvar link = 0; link < 4; link++) begin : g_cases
+    logic       in_frame;
+    logic [7:0] body [$];
+
+    initial begin
+      in_frame = 1'b0;
+    end
+
+    always @(posedge link_clk[link]) begin
+      if (sent_strobe[link]) begin
+        note_departure(link, sent_header[link]);
+      end
+    end
+
+    always @(posedge link_clk[link]) begin
+      logic [31:0]  crc;
+      logic [31:0]  received_crc;
+      logic [191:0] header;
+      int           length;
+      if (rx_k[link] && rx_data[link] == 8'hFB) begin
+        in_frame = 1'b1;
+        body.delete();
+      end else if (in_frame && rx_k[link]) begin
+        in_frame = 1'b0;
+        length = body.size();
+        if (rx_data[link] == 8'hFD && (length == 24 + 4 || length == 24 + 128 + 4)) begin
+          crc = '1;
+          for (int index = 0; index < length - 4; index++) begin
+            crc = g_link[0].u_link.crc_step(crc, body[index]);
+          end
+          received_crc = {body[length - 1], body[length - 2], body[length - 3], body[length - 4]};
+          if (~crc == received_crc) begin
+            for (int index = 0; index < 24; index++) begin
+              header[8 * index +: 8] = body[index];
+            end
+            note_arrival(link, header);
+          end
+        end
+      end else if (in_frame) begin
+        body.push_back(rx_data[link]);
+      end
+    end
+  end
+
+  // Start afresh at every core reset, and ignore requests in its hold-off
+  always @(posedge core_rst_n) begin
+    own_holdoff_end_ns = $realtime + holdoff_setting * 1024.0 * core_period_ns;
+  end
+
+  always @(negedge core_rst_n) begin
+    peer_session = -1;
+    answer_due = 1'b0;
+    new_session_answer_ns = -1.0;
+    for (int link = 0; link < 4; link++) begin
+      repeat_request[link] = 1'b0;
+    end
+    forget_session();
+  end
+
+  // Report how often each case was reached and whether its rule held
+  task automatic report_cases();
+    $display("bench: case PM-1, new peer session over a held later cell: %0d", case_restart_over_held_cell);
+    $display("bench: case PM-2, repeat request after cells arrived: %0d", case_repeat_request);
+    $display("bench: case PM-3, answer after the session was taken: %0d", case_late_answer);
+    $display("bench: case PM-4, answer in an established session: %0d, old-session frames after it: %0d",
+             case_answer_in_session, case_old_session_frame);
+    $display("bench: case PM-5, next link sequence still outstanding: %0d", case_next_lseq_outstanding);
+    $display("bench: case PM-6, loss mark within %0.1f ns of the acknowledgement: %0d", RACE_WINDOW_NS,
+             case_mark_meets_ack);
+    $display("bench: %0d resends of cells whose acknowledgement had arrived", resends_after_ack);
+    $display("bench: restart and loss rules broken: %0d", rule_misses);
+  endtask
 
   // Frames that no peer of the loopback would send, each on a quiet link
   task automatic run_crafted();
