@@ -156,8 +156,12 @@ the sender, and ``ac9`` with the block idle and its root gate closing. The run
        bits changing.
      - The Gray sequence changes one bit per step at every even depth,
        including the wrap.
-     - ``lane bench +test=latency`` at the design's depth of 8; other depths
-       open
+     - ``make bench-lane-depths`` runs the lane bench's ``+test=latency`` at
+       three receive clock rates and ``+test=rx_reset`` at every even depth
+       from 8 to 24, and checks that each write and read pointer step changes
+       one bit and that the pointer repeats only after twice the depth. All
+       36 runs passed with no bad step, with 54 to 116 pointer wraps at depth
+       24 and more at every smaller depth.
    * - DR-15
      - minor
      - In shift, the ``hclk`` chain's scan-port registers sit about 3 ns before
