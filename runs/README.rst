@@ -506,7 +506,8 @@ Records:
 - ``idle_power.rst``: the idle-power ratio on the routed top, with the share
   of pins annotated from simulation.
 - ``mte_lane_rebuild.rst``: the lane hardened again on the changed RTL
-  (lane-6, lane-7), and the ECO's fixes that its sign-off runs asked for.
+  (lane-6, lane-7, lane-8), the ECO's fixes that its sign-off runs asked for,
+  and lane-8's whole sign-off run (SIGNOFF PASS).
 - ``top_bench.rst``: the top bench's test-mode, idle-gate and two-end runs,
   and the top's mutant figure from 25 to 26 of 30.
 - ``session_tests.rst``: the lane's and the top's checks of the session

@@ -1,6 +1,6 @@
-============================================
-The lane on the changed RTL (lane-6, lane-7)
-============================================
+=====================================================
+The lane on the changed RTL (lane-6, lane-7, lane-8)
+=====================================================
 
 The lane was hardened again on the RTL that prepares the loss loop's marks in
 the lane (AC-8). Its new ports are ``sack_peer_session`` (in) and
@@ -98,6 +98,38 @@ delay cells out of that path (or keeping setup margin in the clock-tree
 stage's hold repair for the SRAM address pins) is the next step. lane-7 is not
 signed off, and ``signoff/pending`` lists it.
 
+lane-8 (9bcdaad)
+================
+
+lane-8 is lane-7's routed database with a new ECO step. The ECO reads each hold
+delay cell whose output has less setup slack than its 0.4 ns margin, and swaps
+it for a smaller delay cell while the cell's hold slack stays over 0.1 ns. On
+lane-7's routed database this made 14 cells ``sg13g2_dlygate4sd1_1`` in place
+of ``sg13g2_dlygate4sd3_1``, among them the two on bank 0's address:
+
+.. code-block:: text
+
+   eco: hold11107 sg13g2_dlygate4sd3_1 to sg13g2_dlygate4sd1_1, setup -0.740 to -0.316 ns, hold 0.564 ns
+   eco: hold11108 sg13g2_dlygate4sd3_1 to sg13g2_dlygate4sd1_1, setup -0.316 to 0.114 ns, hold 0.399 ns
+   eco: after slow  setup   0.036 ns, hold   0.146 ns
+   eco: after fast  setup   0.456 ns, hold   0.038 ns
+
+The first whole sign-off run on it failed only because ``signoff/pending``
+still listed the lane's slack. With the row removed, the second run
+(``make lane-signoff SIGNOFF_RECORD=--record`` on 2f8f86a, the lane's inputs
+unchanged from 9bcdaad) passed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+         setup/func/slow_1p08V_125C   0.1135 ns, u_elastic_buffer.read_index[1]$_DFF_PN0_/Q to _21063_/GATE
+         output_setup/func/slow       0.037896 ns, sack_valid$_DFF_PN0_/Q to sack_valid
+         recovery/func/slow           0.073364 ns, core_rst_n to u_rx_core_reset.sync_stage2$_DFF_PN0_/RESET_B
+   PASS  mutants      26 of 30 caught (86.7%), control 18 of 20 (90%)
+   SIGNOFF PASS mte_lane: 29 passed
+
+The lane is signed off again, on the changed RTL.
+
 .. list-table::
    :header-rows: 1
 
@@ -121,3 +153,7 @@ signed off, and ``signoff/pending`` lists it.
      - -0.318
      - pass
      - slack
+   * - lane-8, ECO with smaller delay cells
+     - +0.038
+     - pass
+     - none (SIGNOFF PASS)

@@ -21,9 +21,8 @@ table: the loss loop's marks are prepared in the lane (AC-8), status frames
 repeat until the peer answers, on the always-on clock branch (SR-2, AC-9,
 AC-11), the wake request is registered before its synchronizer (AC-10), and
 round-trip samples come only from frames of the peer session. The lane was
-hardened again on this RTL (lane-7): its whole sign-off run fails on one
-SRAM address path alone (setup -0.318 ns), so the lane, signed off as lane-5
-on the RTL before, is not signed off on the RTL now. The top's layout and every
+hardened again on this RTL and is signed off on it: lane-8's whole sign-off
+run gives `SIGNOFF PASS` (`runs/mte_lane_rebuild.rst`). The top's layout and every
 top figure below are from the RTL before the change, except where a row names
 top-13a, the changed RTL through global routing.
 
@@ -41,7 +40,7 @@ Placement and clock-tree figures use estimated wires.
 |---|---|---|---|
 | Throughput, ingress and egress | 2.5 core cycles per beat | 2.344 and 2.348 | top bench `workload` in sign-off's bench check (CI rehearsal), 67ac75d |
 | Elastic-buffer latency | 58.55 ns | 33.53 ns (RTL, no wires) | lane bench `latency` in sign-off's bench check, 67ac75d |
-| Timing, lane, both modes | 0 ns | setup -0.318 ns on one endpoint (an SRAM address behind two hold delay cells), hold passes; lane-5 on the RTL before: setup +0.237 ns, hold +0.022 ns | lane sign-off on lane-7 (SIGNOFF FAIL, `runs/mte_lane_rebuild.rst`), 5a77a65; lane-5 (SIGNOFF PASS), bdf33b8 |
+| Timing, lane, both modes | 0 ns | setup +0.038 ns (output `sack_valid`), hold +0.022 ns | lane sign-off on lane-8 (SIGNOFF PASS, `runs/mte_lane_rebuild.rst`), 2f8f86a |
 | Timing, top, both modes | 0 ns | func: setup -2.253 ns (996 endpoints), hold -0.2245 ns slow, -0.160 ns fast; shift: output hold -1.759 ns on `scan_out`; no repair after the clock tree | top sign-off run (SIGNOFF FAIL, `runs/wexford_mte_signoff_1.rst`), top-11f, f15649b |
 | Loss-detection loop, whole, with OCV, uncertainty and skew | 8.51 ns, 0.8 ns of it left for routing | changed RTL: 7.76 to 8.45 ns (slack +0.065 ns on lane 0) on the clock-tree database; RTL before: 8.97 to 10.49 ns routed | `make flat-timing`, top-13a, 89b387d (`runs/loss_loop_rtl.rst`); top-11f, f15649b (`runs/own_top_routed.rst`) |
 | `core_clk` skew and insertion, flat | 0.7 ns, 5.1 ns | 0.737 ns, 5.689 ns | `make clock-report` on the routed top, top-11f, f15649b |
@@ -50,7 +49,7 @@ Placement and clock-tree figures use estimated wires.
 | Idle power over full load | 15% | 7.0% slow, 6.9% typical, 99.7% of pins annotated | `make idle-power` on the routed top, top-11f (`runs/idle_power.rst`) |
 | Static IR drop | 2% lane, 1% top | 0.065% lane, 0.103% top | sign-off's ir check, lane-5 and top-11f |
 | Starting utilization | 52% | lane 53.3%; top 40.7% (sized at 42%); at 52% the top's global routing overflowed by 7,361 | `scripts/check_floorplan.py`; `make utilization`, top-11f; top-12a (`runs/top_backend.rst`) |
-| Die outline at 52% | 1,302,000 um2 lane, 8,330,000 um2 top | lane 1,292,500 um2; top 9,074,000 um2 | sign-off's goals, lane-7; top-11f |
+| Die outline at 52% | 1,302,000 um2 lane, 8,330,000 um2 top | lane 1,292,500 um2; top 9,074,000 um2 | sign-off's goals, lane-8; top-11f |
 | Placed cells in all | about 75,000 | about 130,700 (4 x 18,775 + 55,610) | lane-4 and top-11f; by unit in the specification, Size |
 | SerDes ports against the SerDes view | agree with the SDC budgets | agree within 8 ps, except transmit, where the view sees the reference register's clock spread (hold -0.065 ns slow, -0.030 ns fast) | `make serdes-timing`, top-11f (`runs/serdes_timing.rst`) |
 | Coverage, lines and branches | 90% | both levels pass; top 99.4%, 98.8% by the design's own bench | sign-off's coverage check, CI rehearsal, 67ac75d |
@@ -88,9 +87,6 @@ Open, each listed in `signoff/pending` with its figure:
 - The answer rule of status frames (AC-12): a frame that the peer sent before
   it could have seen the copy still counts as the answer.
 - The SerDes transmit hold with the SerDes view in place (above).
-- The lane's setup on lane-7: one SRAM address path at -0.318 ns, behind two
-  hold delay cells that the clock-tree stage put there and the ECO cannot
-  take out (`runs/mte_lane_rebuild.rst`).
 
 ## Hand-off
 
