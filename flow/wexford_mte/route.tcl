@@ -13,14 +13,16 @@ set_global_routing_layer_adjustment Metal4 0.20
 set_global_routing_layer_adjustment Metal5 0.20
 set_global_routing_layer_adjustment TopMetal1 0.10
 
-# Keep signal wires off the sequence table above its pin row
-# The router crossed the table on Metal4 to TopMetal1 between its upright supply pins and the
-# straps over it: 228 of top-13a's 289 violations after ten passes lay inside the table's outline.
+# Keep signal wires off the sequence table on Metal4 and Metal5, clear of its pin row
+# The router crossed the table between its upright Metal4 supply pins and the Metal5 straps over it:
+# 228 of top-13a's 289 violations after ten passes lay inside the table's outline. On top-14's clock
+# tree, global routing overflowed by 236 beside the table without this and 257 with it. TopMetal1
+# stays open, because closing it too raised the overflow to 1,144.
 set table [[ord::get_db_block] findInst u_seq_table.u_table.u_macro]
 set table_box [$table getBBox]
-set table_region [list [expr {[$table_box xMin] / 1000.0}] [expr {[$table_box yMin] / 1000.0 + 4.0}] \
+set table_region [list [expr {[$table_box xMin] / 1000.0}] [expr {[$table_box yMin] / 1000.0 + 16.0}] \
   [expr {[$table_box xMax] / 1000.0}] [expr {[$table_box yMax] / 1000.0}]]
-foreach layer {Metal4 Metal5 TopMetal1} {
+foreach layer {Metal4 Metal5} {
   set_global_routing_region_adjustment $table_region -layer $layer -adjustment 1.0
 }
 
