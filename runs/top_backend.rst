@@ -441,3 +441,46 @@ setup is -2.156 ns on 782 core_clk endpoints and hold -0.411 ns, against
 -1.215 ns and -0.261 ns for top-11f, with no repair after the clock tree in
 either. top-13a merges lane-6, which lane-7 replaced, so it is a measurement
 of the changed RTL and not a database to sign off.
+
+Clock root, table and repair at global routing (top-14)
+-------------------------------------------------------
+
+top-14 builds the RTL with the status-frame fix (SR-2 interval) on lane-8's
+views, with top-11f's floorplan and outline. Three changes came from reading
+top-13a's databases:
+
+- The clock tree was 17 buffer levels deep along the 3.8 mm strip, with the
+  root gate 0.8 mm from the ``core_clk`` pin and delay chains of up to 51
+  buffers to balance it: the latest top register sat at 6.68 ns at the slow
+  corner. The root mux and gate are now placed beside the pin, the tree is
+  buffered every 300 um, and macro sinks are clustered within 200 um.
+- 228 of top-13a's 289 router violations lay inside the sequence table's
+  outline, on Metal4 and Metal5 between its upright supply pins and the
+  straps over it. Global routing now has no Metal4 or Metal5 capacity over
+  the table above its pin row. Closing TopMetal1 there as well raised the
+  overflow beside the table from 236 to 1,144, so it stays open.
+- top-13a reached detailed routing with unrepaired wires, such as a
+  ``nor2_1`` driving 0.52 pF at 6.5 ns of slew into ``u_lane0/ack_count``
+  (-2.16 ns). The global-routing stage repairs again, and its detailed
+  placement may move the buffers off the lanes as placement does.
+
+.. code-block:: text
+
+   clock tree, slow:  setup -0.262 ns (8 endpoints), hold +0.035 ns; top registers up to 5.18 ns (6.68 ns in top-13a)
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          522473        199421           38.17%             0 /  2 / 11
+   Metal3          813923        450469           55.35%             2 /  0 / 23
+   Metal4          618889        140940           22.77%             0 /  3 / 25
+   Metal5          846083        354715           41.92%             2 /  0 / 59
+   TopMetal1         126119          7563            6.00%             0 /  2 /  7
+   Total          2927487       1153108           39.39%             4 /  7 / 125
+
+   corner      setup_wns    setup_tns     hold_wns     hold_tns
+   slow           -0.370       -0.824       -0.075       -0.167
+   fast            0.992        0.000       -0.066       -0.187
+
+Against top-13a at global routing, setup went from -0.970 ns on 671
+endpoints to -0.370 ns on 5, hold from -0.321 ns to -0.075 ns, and the
+overflow from 145 to 125. The typical corner still has 90 clock pins over
+150 ps, and the flat ``core_clk`` spread is not yet measured on this tree.
