@@ -2225,14 +2225,17 @@ module wexford_mte_tb;
   task automatic restart_over_skew();
     int repeats_before;
     int answers_before;
+    int session_before;
     repeats_before = case_repeat_request;
     answers_before = case_late_answer;
+    session_before = next_session(current_session);
     $display("bench: %0t restart with link 3 at %0.0f ns", $realtime, SKEW_LONG_NS);
     set_fibers(1000.0, 1050.0, 1100.0, SKEW_LONG_NS);
     reg_write(REG_HOLDOFF, holdoff_for_fibers());
     pulse_core_reset(CORE_RESET_CORE_CYCLES);
     wait_us(real'(holdoff_for_fibers()) * (1024.0 * core_period_ns) / 1000.0);
     wait_session(40.0);
+    check_new_session(session_before, "core reset after hresetn in core reads");
     wait_us(4.0 * SKEW_LONG_NS / 1000.0);
     $display("bench: %0t %0d late repeats and %0d late answers", $realtime, case_repeat_request - repeats_before,
              case_late_answer - answers_before);

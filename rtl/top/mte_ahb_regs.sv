@@ -118,6 +118,7 @@ module mte_ahb_regs (
   logic                core_session_request;
   logic                core_session_ack;
   logic [5:0]          core_snapshot_session;
+  logic                copy_session_differs;
   logic [3:0][15:0]    tx_frames;
   logic [3:0][15:0]    rx_frames;
   logic [3:0][15:0]    rx_errors;
@@ -448,13 +449,17 @@ module mte_ahb_regs (
     .q     (core_session_ack)
   );
 
+  // Report the own session again when a copy carries another one, as the first copy after hresetn alone
+  // can. The running core keeps its session while the hclk register counts again from 0.
+  assign copy_session_differs = core_cfg_request && !core_cfg_ack && cfg_loaded && (cfg_transfer[62:57] != cfg_session);
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_session_dirty    <= 1'b0;
       core_session_request  <= 1'b0;
       core_snapshot_session <= 6'd0;
     end else begin
-      if (session_advance) begin
+      if (session_advance || copy_session_differs) begin
         core_session_dirty <= 1'b1;
       end else if (!core_session_request && !core_session_ack && core_session_dirty) begin
         core_session_dirty    <= 1'b0;
