@@ -47,14 +47,17 @@ proc delay_leaves {label registers target} {
 }
 
 # Delay a whole tree by delay cells at its root until its registers reach the target
+# The tree then hangs on an sg13g2_buf_4 behind the delay cells, since an sg13g2_dlygate4sd3_1 that
+# drove the tree's first two buffers gave them 0.27 ns of slew at the slow corner.
 proc delay_root {label root_pin registers target} {
+  set loads [get_pins -of_objects [get_nets -of_objects [get_pins $root_pin]] -filter "direction == input"]
   set step 0.0
   for {set round 0} {$round < 12} {incr round} {
     estimate_parasitics -placement
     set gap [expr {$target - [mean_arrival $registers]}]
     puts "balance: $label round $round, [format %.3f $gap] ns early"
     if {$gap < 0.1 || ($step > 0.0 && $gap < $step / 2)} {
-      return
+      break
     }
     set before [mean_arrival $registers]
     set net [get_full_name [get_nets -of_objects [get_pins $root_pin]]]
@@ -62,6 +65,10 @@ proc delay_root {label root_pin registers target} {
       -buffer_name balance_${label}_$round -net_name balance_${label}_$round
     estimate_parasitics -placement
     set step [expr {[mean_arrival $registers] - $before}]
+  }
+  if {$round > 0} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name balance_${label}_drive \
+      -net_name balance_${label}_drive
   }
 }
 
