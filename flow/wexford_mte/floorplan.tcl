@@ -46,15 +46,16 @@ foreach sram $reorder x [list $west [expr {$west + $sram_width + $sram_gap}] $ea
 }
 block_around $reorder 8.0 4.0
 
-# Put the sequence table at the west end, north of the 150 um band over the lanes, pins south
-# At the centre, the table stood over the pins of the two middle lanes and walled off the wires from
-# them to the logic north of it: only TopMetal1 crosses an SRAM, and global routing overflowed by
-# 2,000 to 2,400 on and beside the table with realistic layer adjustments.
+# Put the sequence table at the west end under the reorder row, pins south, with a channel for the row's pins
+# North of the band (top-13a), logic above and below the table wired across it, and 228 of the router's
+# 289 violations lay inside its outline. Under the reorder row no logic sits north of it.
 set table [find_masters RM_IHPSG13_2P_256x32*]
 if {[llength $table] != 1} { error "floorplan: expected one 256x32 SRAM, found [llength $table]" }
-set band 150.0
-place_sram [lindex $table 0] [expr {$core_left + 20.0}] [expr {$lane_top + $band}] R0
+set table_height [expr {[[[lindex $table 0] getMaster] getHeight] / 1000.0}]
+set table_channel 60.0
+place_sram [lindex $table 0] $west [expr {$sram_bottom - $table_channel - $table_height}] R0
 block_around $table 8.0 4.0
+set band 150.0
 
 # Cap the cell density in the band at 30%, so that its wires to and across the lanes keep tracks
 # At top-10 the band's Metal3 and Metal5 demand stood at or over their capacity from x 0.5 to 3.5 mm.
