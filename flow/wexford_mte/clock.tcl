@@ -129,10 +129,8 @@ set obstacles [lmap box $obstacles {list [expr {[$box xMin] / double($microns) -
 
 # Buffer each lane's core_clk pin on the band's edge above it
 # The tree's leaf for a lane stood up to 0.8 mm from the pin, which gave the pin 0.47 ns of slew
-# at the slow corner. The band over the lanes takes no cells, so the buffer stands on its north
-# edge. Over lane 0 the sequence table stands on that edge, and a buffer legalized north of the
-# table routes round it, since Metal1 to TopMetal1 are closed over the table, so the buffer slides
-# along the edge to the table's side.
+# at the slow corner. The buffer stands on the band's north edge, and slides along it past any
+# macro or blockage there.
 foreach lane {0 1 2 3} {
   set pin [get_pins u_lane$lane/core_clk]
   set box [[$block findITerm u_lane$lane/core_clk] getBBox]
