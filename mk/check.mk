@@ -1,14 +1,19 @@
 # Checks that CI runs
 
 OPENROAD_PYTHON = openroad -python -exit
-CHECK_STEPS ?= check-lock check-model-tests check-lane-function check-top-function check-review-bench \
-  check-lane-place check-lane-floorplan check-floorplan-fault check-lane-early check-top-early
+CHECK_STEPS ?= check-lock check-model-tests check-lane-function check-top-function check-review-bench
+FLOW_CHECK_STEPS ?= check-lane-place check-lane-floorplan check-floorplan-fault check-lane-early check-top-early
 
-.PHONY: check $(CHECK_STEPS)
+.PHONY: check $(CHECK_STEPS) $(FLOW_CHECK_STEPS)
 
-# Run every step, then print the tally
+# Run the flow's steps beside the function checks, then print both tallies
+# The two groups share no build folder. The flow's log is shown once the function checks end.
 check:
-	@MAKE="$(MAKE)" scripts/run_steps.sh check $(CHECK_STEPS)
+	@mkdir -p build/ci
+	@MAKE="$(MAKE)" scripts/run_steps.sh flow-check $(FLOW_CHECK_STEPS) > build/ci/flow_steps.log 2>&1 & flow=$$!; \
+	  MAKE="$(MAKE)" scripts/run_steps.sh check $(CHECK_STEPS); status=$$?; \
+	  wait $$flow; flow_status=$$?; cat build/ci/flow_steps.log; \
+	  test $$status -eq 0 && test $$flow_status -eq 0
 
 check-lock:
 	$(SIGNOFF) lock
