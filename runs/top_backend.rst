@@ -484,3 +484,38 @@ Against top-13a at global routing, setup went from -0.970 ns on 671
 endpoints to -0.370 ns on 5, hold from -0.321 ns to -0.075 ns, and the
 overflow from 145 to 125. The typical corner still has 90 clock pins over
 150 ps, and the flat ``core_clk`` spread is not yet measured on this tree.
+
+The table under the reorder row (top-15)
+----------------------------------------
+
+With the table north of the band, logic both north and south of it wired
+across it. top-15 puts the table at the west end directly under the reorder
+row, with a 60 um channel for bank 0's pins, so that no logic sits north of
+it. top-15 also carries the session fix (the session register after
+``hresetn`` alone) and a reworked clock stage: repeaters halfway along long
+clock nets, buffers at slow clock gates, and 0.3 ns taken out of the top
+branches that lead to no lane pin, which left 70 clock pins over 150 ps at
+the typical corner before and 1 after on top-14's placement. Tried first on
+top-14's netlist, the table's move alone took global routing from an
+overflow of 125 to none. top-15:
+
+.. code-block:: text
+
+   placement:   setup +0.08 ns with ideal clocks (top-14 netlist, same floorplan)
+   clock tree:  setup -0.323 ns (7 endpoints), hold +0.060 ns slow, +0.018 ns fast
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          522481        208576           39.92%             0 /  0 /  0
+   Metal3          814021        437045           53.69%             0 /  0 /  0
+   Metal4          618894        116276           18.79%             0 /  0 /  0
+   Metal5          846012        322966           38.18%             0 /  0 /  0
+   TopMetal1         126120          1704            1.35%             0 /  0 /  0
+   Total          2927528       1086567           37.12%             0 /  0 /  0
+
+   corner      setup_wns    setup_tns     hold_wns     hold_tns
+   slow           -0.022       -0.022       -0.090       -0.090
+   fast            0.956        0.000       -0.145       -0.145
+
+This is the first top floorplan with no global-routing overflow at the
+adjustments that detailed routing needs, and timing at global routing is
+within 0.15 ns on both checks, so detailed routing started from it.
