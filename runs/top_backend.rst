@@ -501,7 +501,7 @@ overflow of 125 to none. top-15:
 
 .. code-block:: text
 
-   placement:   setup +0.08 ns with ideal clocks (top-14 netlist, same floorplan)
+   placement:   setup +0.041 ns with ideal clocks, 56,034 cells
    clock tree:  setup -0.323 ns (7 endpoints), hold +0.060 ns slow, +0.018 ns fast
 
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
