@@ -519,3 +519,25 @@ overflow of 125 to none. top-15:
 This is the first top floorplan with no global-routing overflow at the
 adjustments that detailed routing needs, and timing at global routing is
 within 0.15 ns on both checks, so detailed routing started from it.
+
+The 52% outline with the table under the reorder row
+----------------------------------------------------
+
+top-15's floorplan was also built at the outline that 52% starting
+utilization gives with lane-8's width, 3,917.12 x 2,151.92 um (8.43 mm2, on
+top-14's netlist, 4 threads). Placement gave -0.113 ns with ideal clocks
+(82.5% by the report, which counts the lanes), and the clock-tree stage
+stopped before its own repair:
+
+.. code-block:: text
+
+   clock root: u_core_clock_mux.u_cell at 1967.04 2135.7 um
+   [INFO DPL-0035]  clkbuf_regs_1_core_clk
+   [INFO DPL-0035]  wire33810
+   [ERROR DPL-0036] Detailed placement failed.
+
+The root cells stand on the top row in the gap between the middle reorder
+banks, and the stage's legalization could not place the register tree's
+first buffer beside them. The outline was not taken further in this run, so
+its global route is not known. Note that even a routed 52% outline is 8.43
+mm2 with lane-8's width, over the 8.33 mm2 goal.
