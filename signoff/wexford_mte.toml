@@ -36,8 +36,8 @@ top = "wexford_mte_review_tb"
 files = ["tb/wexford_mte_clock.sv", "tb/wexford_mte_link.sv", "tb/wexford_mte_axis_source.sv",
          "tb/wexford_mte_axis_sink.sv", "tb/wexford_mte_scoreboard.sv", "tb/wexford_mte_ahb_master.sv",
          "tb/wexford_mte_review_tap.sv", "tb/wexford_mte_review_tb.sv"]
-plusargs = ["+test=sr1", "+test=sr2", "+test=sr3", "+test=sr4", "+test=sr5", "+test=sr6", "+test=sr2_interval", "+test=sr2_lost",
-            "+test=ac9"]
+plusargs = ["+test=sr1", "+test=sr2", "+test=sr3", "+test=sr4", "+test=sr5", "+test=sr6", "+test=sr2_interval",
+            "+test=sr2_interval_alone", "+test=sr2_lost", "+test=ac9"]
 
 # Traffic with every root on test_clk, and GATE_IDLE changed in mid-traffic
 [[extra_bench]]

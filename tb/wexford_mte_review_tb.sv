@@ -26,6 +26,7 @@ module wexford_mte_review_tb;
   localparam logic [11:0] REG_DROPS       = 12'h090;
   localparam logic [31:0] ID_VALUE        = 32'h4D544531;
   localparam logic [31:0] CTRL_RUN        = 32'h000000F1;
+  localparam logic [31:0] CTRL_LINK0_ALONE = 32'h00000011;
   localparam logic [31:0] CTRL_LINKS_01   = 32'h00000031;
 
   // Reset lengths and protocol constants
@@ -853,7 +854,8 @@ module wexford_mte_review_tb;
     case (test_name)
       "sr1":   run_span();
       "sr2":   run_status_due();
-      "sr2_interval": run_status_interval();
+      "sr2_interval": run_status_interval(CTRL_RUN);
+      "sr2_interval_alone": run_status_interval(CTRL_LINK0_ALONE);
       "sr3":   run_restart();
       "sr4":   run_reserved_slot();
       "sr5":   run_gate_open();
@@ -1057,14 +1059,17 @@ module wexford_mte_review_tb;
 
   // Busy clearing with every status frame lost for longer than three repeat
   // intervals. The copies keep their spacing, and the peer must still learn
-  // that busy cleared.
-  task automatic run_status_interval();
+  // that busy cleared. Run it with one link enabled as well, because a repeat
+  // due on one waiting link is due on all of them, and only a lone link shows
+  // its own timer.
+  task automatic run_status_interval(input logic [31:0] control);
     real interval;
     real window_ns;
 
     start_watchdog(1500.0);
     set_fibers(2000.0, 2100.0, 2200.0, 2300.0);
-    bring_up(1, CTRL_RUN, 32, 64);
+    bring_up(1, control, 32, 64);
+    $display("bench: %0t status repeats timed with link mask %04b", $realtime, control[7:4]);
     send_packets(1000000);
     wait_us(10.0);
     hold_sender();
@@ -1085,8 +1090,11 @@ module wexford_mte_review_tb;
       loss_other_permille[link] = 0;
     end
 
-    // Check the copies sent so far on every link
+    // Check the copies sent so far on every enabled link
     for (int link = 0; link < 4; link++) begin
+      if (!control[4 + link]) begin
+        continue;
+      end
       $display("bench: link %0d sent %0d status frames with busy clear, all lost", link, busy_clear_times[link].size());
       if (busy_clear_times[link].size() < STATUS_REPEATS + 1) begin
         miss($sformatf("link %0d sent %0d status frames with busy clear in %0d repeat intervals", link,
