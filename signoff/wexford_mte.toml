@@ -28,9 +28,8 @@ sdc = ["flow/wexford_mte/func.sdc"]
 name = "shift"
 sdc = ["flow/wexford_mte/shift.sdc"]
 
-# Directed runs for the six second-review cases and for busy clear lost over three repeat intervals. The
-# run ac9 of make bench-review is left out while it fails (listed in signoff/pending), because every run
-# must pass with no mutant on.
+# Directed runs for the six second-review cases, the status repeat interval and busy clear lost over
+# three repeat intervals
 [[extra_bench]]
 top = "wexford_mte_review_tb"
 files = ["tb/wexford_mte_clock.sv", "tb/wexford_mte_link.sv", "tb/wexford_mte_axis_source.sv",
