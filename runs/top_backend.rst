@@ -538,6 +538,23 @@ stopped before its own repair:
 
 The root cells stand on the top row in the gap between the middle reorder
 banks, and the stage's legalization could not place the register tree's
-first buffer beside them. The outline was not taken further in this run, so
-its global route is not known. Note that even a routed 52% outline is 8.43
-mm2 with lane-8's width, over the 8.33 mm2 goal.
+first buffer beside them. With the stage's legalization allowed to move
+cells as far as placement does, the tree was built (setup -0.806 ns) and
+global routing overflowed:
+
+.. code-block:: text
+
+   Metal2          404596        219519           54.26%             1 /  3 / 176
+   Metal3          630218        461181           73.18%             5 /  1 / 2637
+   Metal4          477481        181168           37.94%             1 /  5 / 305
+   Metal5          664572        391427           58.90%             6 /  1 / 3623
+   TopMetal1         101523         12210           12.03%             0 /  2 / 49
+   Total          2278390       1265505           55.54%            13 / 12 / 6790
+
+The table's move, which took the 42% outline from 125 to none, takes the 52%
+outline only from 7,361 (top-12a) to 6,790, nearly all of it on the two
+horizontal layers, Metal3 and Metal5. This is the fourth floorplan at about
+52% that misses, and it agrees with the specification's wire plan of the
+band: the lane wires that run along the strip need the merges listed there.
+Even a routed 52% outline would be 8.43 mm2 with lane-8's width, over the
+8.33 mm2 goal.
