@@ -26,12 +26,12 @@ wexford_mte_CTS_SETTINGS = PRE_CTS_TCL=flow/wexford_mte/clock_root.tcl CTS_ARGS=
 wexford_mte_FINAL_SETTINGS = ADDITIONAL_GDS="$(SRAM_GDS)/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
   $(SRAM_GDS)/RM_IHPSG13_2P_256x32_c2_bm_bist.gds build/mte_lane/eco.gds" SKIP_REPORT_METRICS=1
 wexford_mte_FINAL_INPUTS = build/mte_lane/eco.gds
-# Stop the top's detailed routing after ten passes, then repair antennas once
+# Stop the top's detailed routing after ten passes, and leave antenna repair out
 # With the table at the west end (top-11f), the router took 47,182 violations down to 601 in nine
-# passes, and then 13 minutes a pass to lose 15 to 100 more around the table: 448 stood after the
-# thirteenth. Without antenna repair, top-11f left 520 nets over the antenna ratio.
-wexford_mte_DRT_SETTINGS = DETAILED_ROUTE_END_ITERATION=10 SKIP_ANTENNA_REPAIR_POST_DRT=0 \
-  MAX_REPAIR_ANTENNAS_ITER_DRT=1
+# passes, and then 13 minutes a pass to lose 15 to 100 more around the table. top-15 reached 78
+# violations after ten passes, but its antenna round (873 diodes) made the router start again from
+# 40,710, and five passes of ten minutes each left 7,043.
+wexford_mte_DRT_SETTINGS = DETAILED_ROUTE_END_ITERATION=10 SKIP_ANTENNA_REPAIR_POST_DRT=1
 
 # Fill cells only, after detailed routing: decap cells break M1.b, and fill placed ahead of the
 # router leaves no room for the diodes of its own antenna repair (DPL-0036).
