@@ -51,10 +51,12 @@ if {[info commands ::global_route_stock] eq ""} {
   }
 }
 
-# Leave antenna repair to the detailed-routing stage
-# At the top, the incremental global routes of the antenna repair after global routing did not end
-# within 20 minutes in the congested band above the middle lanes.
-set ::env(SKIP_ANTENNA_REPAIR) 1
+# Repair antennas on the global route
+# With the table under the reorder row there is no overflow, and the stage's antenna rounds took 570
+# violations to none in minutes (top-15). In the congested band of top-11f they had not ended
+# within 20 minutes, and the router's own antenna round after detailed routing routes the whole top
+# again.
+set ::env(SKIP_ANTENNA_REPAIR) 0
 
 # Let the stage's repair legalize its buffers as far from a lane as placement does
 # The resizer drops wire buffers over the lanes, and the stage's detailed placement, which moves a
