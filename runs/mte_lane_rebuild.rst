@@ -157,3 +157,43 @@ The lane is signed off again, on the changed RTL.
      - +0.038
      - pass
      - none (SIGNOFF PASS)
+
+The lane's clock gates, for its next hardening
+==============================================
+
+lane-8's view gives its ``core_clk`` tree 1.526 to 2.659 ns at the slow
+corner. Six registers, ``u_tx_queue.order_slots[20][*]``, set the late end:
+their clock gate ``_21102_`` was moved by the tree builder to the centre of
+its registers, which lay on the SRAM stack, and legalized 220 um away, so it
+drives its tree's root buffer through 420 um of wire (0.94 ns of slew once
+extracted). Three more gates drive roots 68 to 173 um away. With the lane's
+internal spread of about 1.1 ns in its view, the flat ``core_clk`` skew of
+0.7 ns cannot be met from the top.
+
+A trial of the lane's clock stage on lane-8's placement (not routed, not
+signed off, and not in the flow) put an ``sg13g2_buf_16`` beside every
+``core_clk`` gate whose loads lie over 60 um away or whose root sees over
+0.16 ns of slew. It buffered exactly those four gates and gave, with
+placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane-8
+     - Trial
+   * - ``core_clk`` latency, slow
+     - 1.63 to 2.46 ns
+     - 1.63 to 2.31 ns
+   * - Spread, slow / fast
+     - 0.83 / 0.39 ns
+     - 0.68 / 0.34 ns
+   * - Setup, hold after the stage (slow)
+     - +0.034, +0.131 ns
+     - +0.034, +0.131 ns
+   * - Clock pins over 150 ps, typical
+     - 25
+     - 19
+
+The lane keeps lane-8's clock stage until it is hardened and signed off
+again with this step.
