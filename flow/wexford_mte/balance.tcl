@@ -39,7 +39,7 @@ proc delay_leaves {label registers target} {
     set before [mean_arrival $registers]
     dict for {net pins} $groups {
       insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins $pins \
-        -buffer_name balance_${label}_$round -net_name balance_${label}_$round
+        -buffer_name balance_${label}_$round -net_name balance_${label}_net_$round
     }
     estimate_parasitics -placement
     set step [expr {[mean_arrival $registers] - $before}]
@@ -62,13 +62,13 @@ proc delay_root {label root_pin registers target} {
     set before [mean_arrival $registers]
     set net [get_full_name [get_nets -of_objects [get_pins $root_pin]]]
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net \
-      -buffer_name balance_${label}_$round -net_name balance_${label}_$round
+      -buffer_name balance_${label}_$round -net_name balance_${label}_net_$round
     estimate_parasitics -placement
     set step [expr {[mean_arrival $registers] - $before}]
   }
   if {$round > 0} {
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name balance_${label}_drive \
-      -net_name balance_${label}_drive
+      -net_name balance_${label}_drive_net
   }
 }
 

@@ -153,7 +153,7 @@ foreach lane {0 1 2 3} {
     }
   }
   insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets -of_objects $pin] -load_pins $pin \
-    -location [list $x $y] -buffer_name lane${lane}_clock -net_name lane${lane}_clock
+    -location [list $x $y] -buffer_name lane${lane}_clock -net_name lane${lane}_clock_net
   puts "clock: lane $lane pin buffer at [format %.1f $x] [format %.1f $y] um"
 }
 
@@ -243,7 +243,7 @@ foreach entry $far_gates {
   set stages [expr {round(($arrival - [gate_tree_arrival $net]) / 0.11)}]
   for {set stage 0} {$stage < $stages} {incr stage} {
     insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $clock_pin \
-      -buffer_name clock_gate_delay -net_name clock_gate_delay
+      -buffer_name clock_gate_delay -net_name clock_gate_delay_net
     incr delay_cells
   }
 }
@@ -310,8 +310,12 @@ proc repeat_clock_nets {limit near obstacles} {
       }
       set x [expr {$x0 / double($microns) + $sum_x / [llength $loads] / 2}]
       set y [expr {$y0 / double($microns) + $sum_y / [llength $loads] / 2}]
+      # Name the new net apart from its buffer
+      # insert_buffer numbers buffers and nets from one counter, so a net named like the buffers took
+      # the name of a later buffer, and its SPEF nodes were read as that buffer's pins (top-15: 183
+      # clock nets partly annotated, STA-1652).
       insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [nearest_free_spot $x $y $obstacles] \
-        -buffer_name clock_repeater -net_name clock_repeater
+        -buffer_name clock_repeater -net_name clock_repeater_net
       incr repeaters
     }
   }

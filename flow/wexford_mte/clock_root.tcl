@@ -35,7 +35,7 @@ set root_x [expr {double($pin_x) / $microns}]
 set root_row [expr {double($root_y) / $microns}]
 set always_on [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $root_loads \
   -location [list [expr {$root_x - 22.0}] $root_row] \
-  -buffer_name core_root_always_on -net_name core_root_always_on]
+  -buffer_name core_root_always_on -net_name core_root_always_on_net]
 [$block findInst [get_full_name $always_on]] setSourceType NETLIST
 
 # Buffer the root gate's output beside it
@@ -47,7 +47,7 @@ set always_on [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $root_loads \
 set gate_net [get_nets -of_objects [get_pins u_clock_control.u_root_gate.u_cell/GCLK]]
 set gate_buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net $gate_net \
   -location [list [expr {$root_x + 14.0}] $root_row] \
-  -buffer_name core_gclk_root -net_name core_gclk_root]
+  -buffer_name core_gclk_root -net_name core_gclk_root_net]
 [$block findInst [get_full_name $gate_buffer]] setSourceType NETLIST
 
 # Legalize the root cells and keep them there
