@@ -87,8 +87,10 @@ lane_views = for corner in slow fast typ; do \
     run RUN_SCRIPT=flow/lib/abstract.tcl > $(2)_$$corner.log 2>&1 || (tail -5 $(2)_$$corner.log; exit 1); \
   done
 
-# The flow's views come from the routed lane
-LANE_VIEW_SOURCE ?= build/mte_lane/final
+# Build the top on the views of the lane as it is signed off, after its ECO
+# Sign-off compares the lane's LEF with the one that the top's layout was made with: top-15, built on
+# the routed lane's views, differed in the obstructions of Metal1 to TopMetal1.
+LANE_VIEW_SOURCE ?= $(LANE_SIGNED)
 build/mte_lane/keys/abstract.key: $(LANE_VIEW_SOURCE).odb $(LANE_VIEW_SOURCE).spef FORCE
 	@$(KEY) $@ $(LANE_VIEW_SOURCE).odb $(LANE_VIEW_SOURCE).spef flow/lib/abstract.tcl flow/mte_lane/view.sdc
 
