@@ -64,6 +64,7 @@ module wexford_mte_link (
   output logic [15:0] sent_seq,
   output logic [7:0]  sent_lseq,
   output logic [191:0] sent_header,
+  output logic        sent_cut,
   output int          frames_data,
   output int          frames_other,
   output int          frames_request,
@@ -198,6 +199,7 @@ module wexford_mte_link (
     sent_seq = '0;
     sent_lseq = '0;
     sent_header = '0;
+    sent_cut = 1'b0;
     tx_ready = 1'b0;
     tx_fifo_after_push = 0;
     for (int index = 0; index < RING_SIZE; index++) begin
@@ -256,6 +258,7 @@ module wexford_mte_link (
     logic [8:0]   symbol;
     logic [8:0]   head;
     logic         head_cut;
+    logic         header_cut;
     fiber_entry_t entry;
     logic [1:0]   header_type;
     logic [15:0]  header_seq;
@@ -321,6 +324,17 @@ module wexford_mte_link (
         sent_seq <= header_seq;
         sent_lseq <= lookahead[3][7:0];
         sent_strobe <= 1'b1;
+
+        // Flag a header cut by a core reset or a halt of the transmitter.
+        // Its bytes after the cut are the serializer's IDLE fill, not the
+        // block's, and the receiver aborts the frame at the first of them.
+        header_cut = head_cut;
+        for (int byte_index = 0; byte_index < 24; byte_index++) begin
+          if (lookahead[byte_index][9]) begin
+            header_cut = 1'b1;
+          end
+        end
+        sent_cut <= header_cut;
         frame_is_data = (header_type == 2'd0);
         check_header(header_type);
         frame_symbols = frame_is_data ? DATA_FRAME_SYMBOLS : OTHER_FRAME_SYMBOLS;

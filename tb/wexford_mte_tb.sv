@@ -264,6 +264,7 @@ module wexford_mte_tb;
   logic [15:0] sent_seq [4];
   logic [7:0]  sent_lseq [4];
   logic [191:0] sent_header [4];
+  logic        sent_cut [4];
   int          frames_data [4];
   int          frames_other [4];
   int          frames_request [4];
@@ -320,6 +321,7 @@ module wexford_mte_tb;
       .sent_seq            (sent_seq[link]),
       .sent_lseq           (sent_lseq[link]),
       .sent_header         (sent_header[link]),
+      .sent_cut            (sent_cut[link]),
       .frames_data         (frames_data[link]),
       .frames_other        (frames_other[link]),
       .frames_request      (frames_request[link]),
@@ -539,13 +541,13 @@ module wexford_mte_tb;
     always @(posedge link_clk[link]) begin
       int key;
       if (sent_strobe[link] && trace_frames) begin
-        $display("frame %0t link %0d: type %0d session %0d seq %04h lseq %02h cum %04h sack %04h+%0d mark %0d:%02h/%02h up %04b busy %0d echo %0d",
+        $display("frame %0t link %0d: type %0d session %0d seq %04h lseq %02h cum %04h sack %04h+%0d mark %0d:%02h/%02h up %04b busy %0d echo %0d cut %0d",
                  $realtime, link, sent_type[link], sent_session[link], sent_seq[link], sent_lseq[link],
                  sent_header[link][47:32], sent_header[link][63:48], sent_header[link][71:64],
                  sent_header[link][73:72], sent_header[link][81:74], sent_header[link][89:82],
-                 sent_header[link][93:90], sent_header[link][94], sent_header[link][95]);
+                 sent_header[link][93:90], sent_header[link][94], sent_header[link][95], sent_cut[link]);
       end
-      if (sent_strobe[link] && sent_type[link] == 2'd0) begin
+      if (sent_strobe[link] && !sent_cut[link] && sent_type[link] == 2'd0) begin
         key = {10'd0, sent_session[link], sent_seq[link]};
         if (sent_link_of.exists(key)) begin
           resends_seen++;
@@ -567,6 +569,8 @@ module wexford_mte_tb;
   // Check every timestamp echo against the data frames sent on its link. In
   // loopback a link receives its own frames, and a spliced copy brings the
   // frames of the link before it, so those count once copies have started.
+  // A header cut by a reset or a transmitter halt is skipped, because the
+  // serializer filled it with IDLE symbols and the receiver aborts it.
   bit [65535:0] data_ts_sent [4];
   logic         copies_started;
 
@@ -596,7 +600,7 @@ module wexford_mte_tb;
   for (genvar link = 0; link < 4; link++) begin : g_echo
     always @(posedge link_clk[link]) begin
       logic [15:0] stamp;
-      if (sent_strobe[link]) begin
+      if (sent_strobe[link] && !sent_cut[link]) begin
         stamp = sent_header[link][127:112];
         if (sent_header[link][95] && !data_ts_sent[link][stamp] && $realtime > core_reset_seen_ns + 1000.0) begin
           miss($sformatf("link %0d header echoes %04h, the send time of no data frame on that link", link, stamp));
@@ -2589,7 +2593,7 @@ module wexford_mte_tb;
 
   for (genvar link = 0; link < 4; link++) begin : g_header_fields
     always @(posedge link_clk[link]) begin
-      if (sent_strobe[link] && !sent_type[link][1]) begin
+      if (sent_strobe[link] && !sent_cut[link] && !sent_type[link][1]) begin
         last_cum = sent_header[link][47:32];
         last_mark_high[sent_header[link][73:72]] = sent_header[link][81:74];
         if (sent_type[link] == 2'd0) begin
@@ -2597,7 +2601,7 @@ module wexford_mte_tb;
           last_data_lseq[link] = sent_lseq[link];
         end
       end
-      if (sent_strobe[link] && mark_watch && sent_header[link][73:72] == 2'd0) begin
+      if (sent_strobe[link] && !sent_cut[link] && mark_watch && sent_header[link][73:72] == 2'd0) begin
         mark_headers++;
         if (sent_header[link][81:74] != mark_wanted_high || sent_header[link][89:82] != mark_wanted_map) begin
           miss($sformatf("link %0d header carries link 0's mark %02h/%02h, expected %02h/%02h", link,
@@ -2949,8 +2953,9 @@ module wexford_mte_tb;
       in_frame = 1'b0;
     end
 
+    // Skip a header cut by a reset or a transmitter halt
     always @(posedge link_clk[link]) begin
-      if (sent_strobe[link]) begin
+      if (sent_strobe[link] && !sent_cut[link]) begin
         note_departure(link, sent_header[link]);
       end
     end
