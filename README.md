@@ -7,29 +7,25 @@ cells on another link and restores order before AXI4-Stream egress. It is
 built in IHP SG13G2 at a 117.5 MHz core clock as a top level (`wexford_mte`)
 with four copies of a hardened lane partition (`mte_lane`), and 13 SRAMs.
 
-![Routed top, wexford_mte, with its four lanes as blocks along the south edge (top-11f)](runs/wexford_mte_routed.png)
+![Routed top, wexford_mte, with its four lanes as blocks along the south edge and the sequence table under the reorder row at the north-west corner (top-15)](runs/wexford_mte_routed.png)
 
-The design is **not signed off**. The top is routed once (top-11f, f15649b)
-and fails its whole sign-off run on routing, DRC, LVS, antennas, timing and
-electrical checks (`runs/wexford_mte_signoff_1.rst`). Its floorplan does not
-route at the 52% starting utilization, and the band over the lanes carries
-twice the wires that its tracks allow (the specification, Wire plan of the
-band).
-
-The RTL was changed after top-11f, for reasons named in the design-review
-table: the loss loop's marks are prepared in the lane (AC-8), status frames
-repeat until the peer answers, on the always-on clock branch (SR-2, AC-9,
-AC-11), the wake request is registered before its synchronizer (AC-10), and
-round-trip samples come only from frames of the peer session. The lane was
-hardened again on this RTL and is signed off on it: lane-8's whole sign-off
-run gives `SIGNOFF PASS` (`runs/mte_lane_rebuild.rst`). The top's layout and every
-top figure below are from the RTL before the change, except where a row names
-top-13a, the changed RTL through global routing.
+The design is **not signed off**. The lane is: lane-8, on the current RTL,
+gives `SIGNOFF PASS` in its whole sign-off run (`runs/mte_lane_rebuild.rst`).
+The top is not. Its latest build, top-15, is the current RTL on lane-8 with
+the sequence table under the reorder row. It is the first top floorplan with
+no global-routing overflow, and detailed routing left 106 violations after
+ten passes (478 in top-11f). Its whole sign-off run fails on setup in the loss
+loop (-2.071 ns), hold, routing shorts, LVS, antennas and electrical checks,
+and on eight checks that could not read its netlist or parasitics, because
+the clock stage had named new nets like its buffers
+(`runs/wexford_mte_signoff_2.rst`). That naming, and the lane views the top
+was built on, are fixed in the flow for the next build. The top is built at
+42% starting utilization, because the band over the lanes carries more
+wires along the strip than its tracks allow at 52% (the specification, Wire
+plan of the band).
 
 No release has been made. Release 1.0 needs one `make signoff` from a clean
-checkout, which rebuilds both levels to GDS, their ECOs and both sign-off
-runs. It was not started, because the top is not signed off and its next
-floorplan is still to be designed.
+checkout that signs off both levels, and the top is not signed off.
 
 ## Targets and results
 
@@ -38,22 +34,22 @@ Placement and clock-tree figures use estimated wires.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, ingress and egress | 2.5 core cycles per beat | 2.344 and 2.348 | top bench `workload` in sign-off's bench check (CI rehearsal), 67ac75d |
+| Throughput, ingress and egress | 2.5 core cycles per beat | 2.344 and 2.348 | top bench `workload` in sign-off's bench check, top-15 run and CI rehearsal, ec75d45 |
 | Elastic-buffer latency | 58.55 ns | 33.53 ns (RTL, no wires) | lane bench `latency` in sign-off's bench check, 67ac75d |
 | Timing, lane, both modes | 0 ns | setup +0.038 ns (output `sack_valid`), hold +0.022 ns | lane sign-off on lane-8 (SIGNOFF PASS, `runs/mte_lane_rebuild.rst`), 2f8f86a |
-| Timing, top, both modes | 0 ns | func: setup -2.253 ns (996 endpoints), hold -0.2245 ns slow, -0.160 ns fast; shift: output hold -1.759 ns on `scan_out`; no repair after the clock tree | top sign-off run (SIGNOFF FAIL, `runs/wexford_mte_signoff_1.rst`), top-11f, f15649b |
-| Loss-detection loop, whole, with OCV, uncertainty and skew | 8.51 ns, 0.8 ns of it left for routing | changed RTL: 7.76 to 8.45 ns (slack +0.065 ns on lane 0) on the clock-tree database; RTL before: 8.97 to 10.49 ns routed | `make flat-timing`, top-13a, 89b387d (`runs/loss_loop_rtl.rst`); top-11f, f15649b (`runs/own_top_routed.rst`) |
-| `core_clk` skew and insertion, flat | 0.7 ns, 5.1 ns | 0.737 ns, 5.689 ns | `make clock-report` on the routed top, top-11f, f15649b |
+| Timing, top, both modes | 0 ns | func: setup -2.071 ns (919 endpoints, the loss loop), recovery -0.182 ns, hold -0.252 ns slow, -0.171 ns fast; shift: hold -0.299 ns fast, output hold -0.157 ns; no repair after detailed routing | top sign-off run on top-15 (SIGNOFF FAIL, `runs/wexford_mte_signoff_2.rst`), 75acf28 |
+| Loss-detection loop, whole, with OCV, uncertainty and skew | 8.51 ns, 0.8 ns of it left for routing | 7.76 to 8.45 ns (slack +0.065 ns on lane 0) on top-13a's clock-tree database; on top-15, routed, sign-off's setup miss lies in the loop (-2.071 ns by the lane views), and the flat check could not read its parasitics | `make flat-timing`, top-13a, 89b387d (`runs/loss_loop_rtl.rst`); top-15 sign-off |
+| `core_clk` skew and insertion, flat | 0.7 ns, 5.1 ns | top-11f: 0.737 ns, 5.689 ns; top-15: top registers up to 4.98 ns routed (stage report, lanes by their views), flat figure not read (parasitics) | `make clock-report`, top-11f, f15649b; top-15 final report |
 | `rx_clk` skew and insertion | 0.5 ns, 2.7 ns | 0.108 ns, 1.953 ns | `make clock-report-lane`, lane-5, bdf33b8 |
-| Gray bus spread and delay, both corners | 1.0 ns, 6.0 ns | 0.115 ns, 0.476 ns slow; 0.051 ns, 0.201 ns fast; all eight buses flat | `make gray-report` on the routed top, top-11f (`runs/gray_bus_report.rst`) |
-| Idle power over full load | 15% | 7.0% slow, 6.9% typical, 99.7% of pins annotated | `make idle-power` on the routed top, top-11f (`runs/idle_power.rst`) |
-| Static IR drop | 2% lane, 1% top | 0.065% lane, 0.103% top | sign-off's ir check, lane-5 and top-11f |
-| Starting utilization | 52% | lane 53.3%; top 40.7% (sized at 42%); at 52% the top's global routing overflowed by 7,361 | `scripts/check_floorplan.py`; `make utilization`, top-11f; top-12a (`runs/top_backend.rst`) |
-| Die outline at 52% | 1,302,000 um2 lane, 8,330,000 um2 top | lane 1,292,500 um2; top 9,074,000 um2 | sign-off's goals, lane-8; top-11f |
-| Placed cells in all | about 75,000 | about 130,700 (4 x 18,775 + 55,610) | lane-4 and top-11f; by unit in the specification, Size |
-| SerDes ports against the SerDes view | agree with the SDC budgets | agree within 8 ps, except transmit, where the view sees the reference register's clock spread (hold -0.065 ns slow, -0.030 ns fast) | `make serdes-timing`, top-11f (`runs/serdes_timing.rst`) |
-| Coverage, lines and branches | 90% | both levels pass; top 99.4%, 98.8% by the design's own bench | sign-off's coverage check, CI rehearsal, 67ac75d |
-| Mutants caught | 26 of 30, 14 of 20 | lane 26, 18; top 26, 17 | sign-off's mutant check, CI rehearsal, 67ac75d |
+| Gray bus spread and delay, both corners | 1.0 ns, 6.0 ns | top-11f: 0.115 ns, 0.476 ns slow; 0.051 ns, 0.201 ns fast; all eight buses flat; not read on top-15 (parasitics) | `make gray-report` on the routed top, top-11f (`runs/gray_bus_report.rst`) |
+| Idle power over full load | 15% | top-11f: 7.0% slow, 6.9% typical, 99.7% of pins annotated; not read on top-15 (its netlist did not build) | `make idle-power` on the routed top, top-11f (`runs/idle_power.rst`) |
+| Static IR drop | 2% lane, 1% top | 0.065% lane, 0.103% top; top-15 not read (its netlist did not load) | sign-off's ir check, lane-5 and top-11f |
+| Starting utilization | 52% | lane 53.2%; top 40.8% (sized at 42%); at about 52% four floorplans overflowed global routing, the best by 6,790 | `make utilization`, lane-8 and top-15; `runs/top_backend.rst` |
+| Die outline at 52% | 1,302,000 um2 lane, 8,330,000 um2 top | lane 1,292,500 um2; top 9,169,665 um2 | sign-off's goals, lane-8; top-15 |
+| Placed cells in all | about 75,000 | about 155,100 (4 x 22,500 + 65,078, with clock trees and antenna diodes, without fill) | lane-8 and top-15 final reports; by unit in the specification, Size |
+| SerDes ports against the SerDes view | agree with the SDC budgets | top-11f: agree within 8 ps, except transmit hold (-0.065 ns slow, -0.030 ns fast, the reference register's clock spread); top-15 not claimed, since the check read a partly annotated SPEF without failing | `make serdes-timing`, top-11f (`runs/serdes_timing.rst`) |
+| Coverage, lines and branches | 90% | both levels pass; top 99.4%, 99.0% by the design's own bench | sign-off's coverage check, top-15 run and CI rehearsal, ec75d45 |
+| Mutants caught | 26 of 30, 14 of 20 | lane 26, 18; top 26, 17 | sign-off's mutant checks, lane-8 and top-15 runs |
 
 ## What is closed and what is open
 
@@ -70,23 +66,56 @@ rule, the SerDes port timing and the lane abstract against the routed lane.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The top's routing and sign-off (top-11f): 478 router violations beside the
-  sequence table, 83 DRC markers, 13 LVS shorts, 520 antenna nets, setup -2.253
-  ns and hold -0.2245 ns, 289 slew and 199 capacitance misses, 7 clock pins
-  over 150 ps. The top's ECO reroutes the whole top (`runs/top_backend.rst`),
-  so no ECO'd top exists.
-- The top's floorplan at 52%: three floorplans missed (global-route overflow
-  of 32,335 and 28,836 at 50.5% with the table at the centre, 7,361 at 52%
-  with top-11f's floorplan), and the wire plan shows that the band needs the
-  merges that the specification lists before any floorplan can fit. The top
-  is built at 42%.
+- The top's sign-off on top-15 (`runs/wexford_mte_signoff_2.rst`): setup
+  -2.071 ns in the loss loop and the session logic, mostly x1 drivers on long
+  wires that global routing read as met; hold -0.252 ns; 106 router
+  violations with 17 shorts and 12 LVS shorts at the centre of the strip;
+  126 antenna nets; 42 slew and 81 capacitance misses. The top's ECO, which
+  would repair setup, hold and the electrical misses on the routed database,
+  routes the whole top again (2.5 hours at ten passes), and was not run on
+  top-15.
+- Eight sign-off checks (rtl, structure, equiv, crossings, power, ir,
+  parasitics, gatesim on the layout) and the own flat timing, clock, Gray-bus,
+  idle-power, reset and scan checks could not read top-15, whose clock stage
+  named new nets like buffers. The flow is fixed, and the next top build
+  needs about 80 minutes to GDS and an hour of sign-off.
+- In top-15's sign-off run, the gate-level resets run of the synthesized top
+  failed at seeds 2 and 3 (`link 3 header echoes bcbc`). The bench's new rule
+  checks read a header that the bench's own link model had cut with a
+  transmitter halt, and the RTL failed the same way at that seed. The checks
+  now skip cut headers, and copies of sign-off's 48 gate-level runs pass
+  (`runs/gatesim_cut_header.rst`); sign-off itself has not run them again.
+- The top's starting utilization: four floorplans at about 52% overflowed
+  global routing (28,836 and more, 7,361, and 6,790 with the table under the
+  reorder row), nearly all on the horizontal layers, as the specification's
+  wire plan predicts until the merges listed there are made. The top is
+  built at 42%, and its die (9.17 mm2) misses the 8.33 mm2 goal. With
+  lane-8's width, even the 52% outline is 8.43 mm2.
 - The loss loop on a routed top, with `mte_loss_detect` placed by design.
-- `core_clk` skew and insertion, with the clock plan of the specification not
-  yet built.
-- About 130,700 placed cells against about 75,000.
+- `core_clk` skew and insertion flat: the lane's view alone spreads 1.1 ns,
+  because one clock gate in the lane drives its tree through 420 um of wire
+  (`runs/mte_lane_rebuild.rst` gives the cause and a trial fix for the
+  lane's next hardening).
+- About 155,100 placed cells against about 75,000.
 - The answer rule of status frames (AC-12): a frame that the peer sent before
   it could have seen the copy still counts as the answer.
-- The SerDes transmit hold with the SerDes view in place (above).
+- The SerDes transmit hold with the SerDes view in place (top-11f).
+
+Weaknesses found and not yet fixed:
+
+- Design review row PM-6 (a loss mark and an acknowledgement of one link
+  sequence at one edge) is not reached by any bench run.
+- After `hresetn` alone, a core reset within about 80 ns of the first
+  configuration copy still starts the session after the register's reset
+  value rather than after the running core's.
+- Top mutants 13, 16, 23, 94 and 110 survive. 16 and 23 may be equivalent
+  (a register that samples every cycle, and a read enable during writes
+  whose read data is not used); 13, 94 and 110 need directed tests (the core
+  running while `hresetn` is held, a core reset swept over the cycles after
+  an answer, a repeated loss mark during a read-back).
+- `make serdes-timing` passed on top-15 while its SPEF was partly
+  annotated; its reading does not yet fail on STA-1652 warnings.
+- The clocking and pair benches repeat much of the main bench's setup code.
 
 ## Hand-off
 
