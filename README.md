@@ -108,11 +108,15 @@ Weaknesses found and not yet fixed:
 - After `hresetn` alone, a core reset within about 80 ns of the first
   configuration copy still starts the session after the register's reset
   value rather than after the running core's.
-- Top mutants 13, 16, 23, 94 and 110 survive. 16 and 23 may be equivalent
-  (a register that samples every cycle, and a read enable during writes
-  whose read data is not used); 13, 94 and 110 need directed tests (the core
-  running while `hresetn` is held, a core reset swept over the cycles after
-  an answer, a repeated loss mark during a read-back).
+- Top mutants 13, 16, 20, 23, 94 and 110 survive (top-15 run). 16 and 23 may
+  be equivalent (a register that samples every cycle, and a read enable
+  during writes whose read data is not used); 13, 94 and 110 need directed
+  tests (the core running while `hresetn` is held, a core reset swept over
+  the cycles after an answer, a repeated loss mark during a read-back). The
+  review bench's run with link 0 alone catches 20's fault when it is put in
+  link 0's repeat counter by hand, yet sign-off's mutant 20 survives, so it
+  probably sits in another link's counter and needs a run with that link
+  alone.
 - `make serdes-timing` passed on top-15 while its SPEF was partly
   annotated; its reading does not yet fail on STA-1652 warnings.
 - The clocking and pair benches repeat much of the main bench's setup code.
