@@ -489,11 +489,18 @@ Records:
 - ``top_backend.rst``: the top's clock tree, its failed global routes at
   50.5% and with routability mode, the resizing to 42%, and the spreading
   of the strip and the sequence table's move to the west end (top-11a to
-  top-11i), the routed top, its two ECO runs and the 52% outline (top-12a).
+  top-11i), the routed top, its two ECO runs, the 52% outline (top-12a), the
+  changed RTL (top-13a), the clock root, table and repair at global routing
+  (top-14), the table under the reorder row (top-15) and the fourth 52%
+  floorplan.
 - ``own_timing_top_cts.rst``: flat timing and clock trees of the top after
   its tree, on estimated wires.
 - ``wexford_mte_signoff_1.rst``: the top's first whole sign-off run, on the
   routed top of top-11f (SIGNOFF FAIL).
+- ``wexford_mte_signoff_2.rst``: the top's second whole sign-off run, on the
+  routed top of top-15 (SIGNOFF FAIL), with the causes of each failed check.
+- ``gatesim_cut_header.rst``: the gate-level resets run that failed on a
+  header cut by the bench's own link model, and the fix of the bench.
 - ``own_top_routed.rst``: the project's own checks on the routed top.
 - ``own_timing_lane.rst``, ``own_layout_lane.rst``, ``own_sim.rst``: the
   project's own checks on the routed lane and their fault cases.
