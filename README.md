@@ -15,7 +15,8 @@ The top is not. Its latest build, top-15, is the current RTL on lane-8 with
 the sequence table under the reorder row. It is the first top floorplan with
 no global-routing overflow, and detailed routing left 106 violations after
 ten passes (478 in top-11f). Its whole sign-off run fails on setup in the loss
-loop (-2.071 ns), hold, routing shorts, LVS, antennas and electrical checks,
+loop (-2.071 ns), hold, routing shorts, 19 DRC markers of one rule, LVS,
+antennas and electrical checks,
 and on eight checks that could not read its netlist or parasitics, because
 the clock stage had named new nets like its buffers
 (`runs/wexford_mte_signoff_2.rst`). That naming, and the lane views the top
