@@ -261,6 +261,20 @@ Earlier versions of the view and the harness were run and replaced:
    * - This version
      - within 8 ps, transmit exactly at its expected difference
 
+Partly annotated parasitics
+===========================
+
+Each session now fails when ``report_parasitic_annotation`` counts a driver
+whose net the SPEF annotates only in part, as happens when the SPEF names
+pins that the netlist lacks (``STA-1652`` while reading). Before this, the
+run passed on top-15, whose clock stage had named 183 nets like cells. Run
+again on top-15's sign-off copies (``make serdes-timing
+TOP_SIGNED=<top-15 layout and slow SPEF>``, commit 2657a52 plus this
+change), every session fails::
+
+    FAIL: 183 drivers are partly annotated from build/ana/top15.spef
+    serdes timing FAILED in: func/slow func/fast shift/slow shift/fast
+
 What was not checked
 ====================
 

@@ -176,6 +176,23 @@ set_propagated_clock [all_clocks]
 report_parasitic_annotation -report_unannotated > $out/${run}_${mode}_${corner}_unannotated.txt
 report_parasitic_annotation
 
+# Fail where the SPEF annotates a driver only in part
+# A SPEF whose nodes name pins that the netlist lacks (STA-1652 while reading) leaves those nets
+# partly annotated, and their delays then read short: top-15's first run passed so on 183 clock
+# nets. Drivers with no parasitics at all are the unused inputs and the harness's own clock
+# drivers, listed in the file above.
+set partial ""
+set annotation [open $out/${run}_${mode}_${corner}_unannotated.txt]
+foreach line [split [read $annotation] "\n"] {
+  regexp {^Found (\d+) partially unannotated drivers} $line -> partial
+}
+close $annotation
+if {$partial eq ""} {
+  fail "report_parasitic_annotation gave no count of partly annotated drivers"
+} elseif {$partial > 0} {
+  fail "$partial drivers are partly annotated from $parasitics"
+}
+
 # Clock arrival of the rising edge at a pin, early or late
 proc clock_arrival {pin side} {
   sta::worst_slack_cmd $side
