@@ -25,6 +25,9 @@ wexford_mte_CTS_SETTINGS = PRE_CTS_TCL=flow/wexford_mte/clock_root.tcl CTS_ARGS=
 # so the top's routing stages leave it out; each stage's own report gives the figures.
 wexford_mte_FINAL_SETTINGS = ADDITIONAL_GDS="$(SRAM_GDS)/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
   $(SRAM_GDS)/RM_IHPSG13_2P_256x32_c2_bm_bist.gds build/mte_lane/eco.gds" SKIP_REPORT_METRICS=1
+# The flow's own extraction takes sign-off's rules (the kit's IHP_rcx_patterns.rules), since the
+# platform's rcx_patterns.rules read top-15 at -1.308 ns where sign-off read -2.071 ns.
+wexford_mte_FINAL_SETTINGS += RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 wexford_mte_FINAL_INPUTS = build/mte_lane/eco.gds
 # Stop the top's detailed routing after ten passes, and leave antenna repair out
 # With the table at the west end (top-11f), the router took 47,182 violations down to 601 in nine

@@ -42,6 +42,8 @@ export POST_SYNTH_TCL = flow/lib/scan_swap.tcl
 # Floorplan sized from the synthesized cell area and the lanes' outline
 include $(WEXFORD_BUILD)/size.mk
 export MAKE_TRACKS = flow/lib/tracks.tcl
+# Wire parasitics fitted to sign-off's extraction, for every estimate of the top's stages
+export LAYER_PARASITICS_FILE = flow/wexford_mte/set_rc.tcl
 export FASTROUTE_TCL = flow/lib/route_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL = flow/wexford_mte/route.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -70,7 +72,10 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/wexford_mte/clock.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# Hold margin of 0.08 ns: top-15, repaired to 0.05 ns at global routing, read -0.252 ns slow and
+# -0.171 ns fast at sign-off on the lanes' core_clk outputs (sack_*), most of it from the
+# parasitics that the platform's figures understated (see set_rc.tcl).
+export HOLD_SLACK_MARGIN = 0.08
 export SETUP_SLACK_MARGIN = 0.0
 
 # Threads, pinned so that runs repeat
