@@ -58,6 +58,33 @@ if {[info commands ::global_route_stock] eq ""} {
 # again.
 set ::env(SKIP_ANTENNA_REPAIR) 0
 
+# Repair antennas with a margin of 20% on the ratio
+# Repaired to none on the global route, top-15 still had 126 nets over the ratio once routed in
+# detail, most of them less than 10% over (211.6 against 200 on ack_restart[6]).
+if {[info commands ::repair_antennas_stock] eq ""} {
+  rename ::repair_antennas ::repair_antennas_stock
+  proc ::repair_antennas {args} {
+    if {"-ratio_margin" ni $args} {
+      lappend args -ratio_margin 20
+    }
+    ::repair_antennas_stock {*}$args
+  }
+}
+
+# Route globally again where antenna repair left the stage without global routes
+# On top-16 the stage's last estimate stopped with EST-0005 after repair_antennas had inserted
+# jumpers on three nets and left three violations.
+if {[info commands ::estimate_parasitics_stock] eq ""} {
+  rename ::estimate_parasitics ::estimate_parasitics_stock
+  proc ::estimate_parasitics {args} {
+    if {"-global_routing" in $args && ![grt::have_routes]} {
+      puts "route: no global routes after antenna repair, routing again"
+      global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+    }
+    ::estimate_parasitics_stock {*}$args
+  }
+}
+
 # Let the stage's repair legalize its buffers as far from a lane as placement does
 # The resizer drops wire buffers over the lanes, and the stage's detailed placement, which moves a
 # cell at most 240 um, could not legalize them (DPL-0036 on 25 cells).
