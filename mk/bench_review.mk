@@ -5,7 +5,7 @@ BENCH_REVIEW_TIMEOUT ?= 60
 BENCH_REVIEW_PERIOD = 8.51
 BENCH_REVIEW_JOBS ?= 2
 BENCH_REVIEW_MODULE = wexford_mte_review_tb
-BENCH_REVIEW_RUNS ?= +test=sr1 +test=sr2 +test=sr3 +test=sr4 +test=sr5 +test=sr6 +test=sr2_interval +test=sr2_interval_alone +test=sr2_lost +test=ac9
+BENCH_REVIEW_RUNS ?= +test=sr1 +test=sr2 +test=sr3 +test=sr4 +test=sr5 +test=sr6 +test=sr2_interval +test=sr2_interval_alone +test=sr2_interval_link3 +test=sr2_lost +test=ac9
 
 # Bench helpers shared with the top-level testbench, then the review bench
 BENCH_REVIEW_FILES = tb/wexford_mte_clock.sv tb/wexford_mte_link.sv tb/wexford_mte_axis_source.sv \

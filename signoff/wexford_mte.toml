@@ -28,15 +28,15 @@ sdc = ["flow/wexford_mte/func.sdc"]
 name = "shift"
 sdc = ["flow/wexford_mte/shift.sdc"]
 
-# Directed runs for the six second-review cases, the status repeat interval and busy clear lost over
-# three repeat intervals
+# Directed runs for the six second-review cases, the status repeat interval (with every link, link 0
+# alone and link 3 alone) and busy clear lost over three repeat intervals
 [[extra_bench]]
 top = "wexford_mte_review_tb"
 files = ["tb/wexford_mte_clock.sv", "tb/wexford_mte_link.sv", "tb/wexford_mte_axis_source.sv",
          "tb/wexford_mte_axis_sink.sv", "tb/wexford_mte_scoreboard.sv", "tb/wexford_mte_ahb_master.sv",
          "tb/wexford_mte_review_tap.sv", "tb/wexford_mte_review_tb.sv"]
 plusargs = ["+test=sr1", "+test=sr2", "+test=sr3", "+test=sr4", "+test=sr5", "+test=sr6", "+test=sr2_interval",
-            "+test=sr2_interval_alone", "+test=sr2_lost", "+test=ac9"]
+            "+test=sr2_interval_alone", "+test=sr2_interval_link3", "+test=sr2_lost", "+test=ac9"]
 
 # Traffic with every root on test_clk, and GATE_IDLE changed in mid-traffic
 [[extra_bench]]

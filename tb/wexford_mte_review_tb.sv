@@ -27,6 +27,7 @@ module wexford_mte_review_tb;
   localparam logic [31:0] ID_VALUE        = 32'h4D544531;
   localparam logic [31:0] CTRL_RUN        = 32'h000000F1;
   localparam logic [31:0] CTRL_LINK0_ALONE = 32'h00000011;
+  localparam logic [31:0] CTRL_LINK3_ALONE = 32'h00000081;
   localparam logic [31:0] CTRL_LINKS_01   = 32'h00000031;
 
   // Reset lengths and protocol constants
@@ -856,6 +857,7 @@ module wexford_mte_review_tb;
       "sr2":   run_status_due();
       "sr2_interval": run_status_interval(CTRL_RUN);
       "sr2_interval_alone": run_status_interval(CTRL_LINK0_ALONE);
+      "sr2_interval_link3": run_status_interval(CTRL_LINK3_ALONE);
       "sr3":   run_restart();
       "sr4":   run_reserved_slot();
       "sr5":   run_gate_open();
@@ -1061,7 +1063,7 @@ module wexford_mte_review_tb;
   // intervals. The copies keep their spacing, and the peer must still learn
   // that busy cleared. Run it with one link enabled as well, because a repeat
   // due on one waiting link is due on all of them, and only a lone link shows
-  // its own timer.
+  // its own timer. Links 0 and 3 each get a run alone.
   task automatic run_status_interval(input logic [31:0] control);
     real interval;
     real window_ns;
