@@ -47,6 +47,8 @@ module wexford_mte_tb;
   localparam int  COPY_ROUNDS           = 4;
   localparam int  FALSE_LOSS_ROUNDS     = 20;
   localparam int  RESET_SWEEP_LIMIT     = 12;
+  localparam real REPORT_SWEEP_NS       = 10.0;
+  localparam int  REPORT_SWEEP_STEPS    = 32;
   localparam int  RANDOM_ROUNDS         = 1;
   localparam int  LONG_RTO_UNITS        = 4000;
   localparam int  LSEQ_BEFORE_RESET     = 80;
@@ -1948,6 +1950,7 @@ module wexford_mte_tb;
     send_packets(20);
     wait_delivered(100.0, "traffic with every link enabled again");
     test_clock_lanes();
+    core_reset_in_session_report();
   endtask
 
   // Note when each data frame's EOF reaches the pins and when egress offers
@@ -2491,6 +2494,60 @@ module wexford_mte_tb;
     end
     reg_write(REG_HOLDOFF, 1);
     reg_write(REG_CTRL, CTRL_RUN);
+  endtask
+
+  // Sweep a core reset over the cycles after hresetn alone in which the
+  // register takes the running core's session back. The new session counts
+  // on from 0 before the first copy has left hclk, from 1 after it, and from
+  // the core's session once the register has it, so over the sweep the
+  // outcome may only move forward through 1, 2 and the old session plus 1.
+  task automatic core_reset_in_session_report();
+    int          old_session;
+    int          stage;
+    int          last_stage;
+
+    last_stage = 0;
+    for (int step = 0; step <= REPORT_SWEEP_STEPS; step++) begin
+      old_session = current_session;
+      pulse_hreset();
+      #(step * REPORT_SWEEP_NS);
+      core_rst_n = 1'b0;
+      wait_status(32'h1, 32'h1, 5.0, "core reset after hresetn alone not seen");
+      reg_write(REG_HOLDOFF, holdoff_for_fibers());
+      wait_core(CORE_RESET_CORE_CYCLES);
+      @(posedge core_clk);
+      #1;
+      core_rst_n = 1'b1;
+      wait_us(holdoff_for_fibers() * (1024.0 * core_period_ns) / 1000.0);
+      wait_session(40.0);
+      session_cleared = 1'b0;
+
+      // Place the outcome in its stage of the handshake
+      if (current_session == 1) begin
+        stage = 0;
+      end else if (current_session == 2) begin
+        stage = 1;
+      end else if (current_session == old_session % 63 + 1) begin
+        stage = 2;
+      end else begin
+        stage = -1;
+        miss($sformatf("core reset %0.0f ns after hresetn alone in session %0d: new session %0d", step * REPORT_SWEEP_NS,
+                       old_session, current_session));
+      end
+      $display("bench: core reset %0.0f ns after hresetn alone: session %0d after %0d", step * REPORT_SWEEP_NS,
+               current_session, old_session);
+      if (stage >= 0 && stage < last_stage) begin
+        miss($sformatf("core reset %0.0f ns after hresetn alone: session %0d after %0d, where an earlier reset counted on from a later register value",
+                       step * REPORT_SWEEP_NS, current_session, old_session));
+      end
+      if (stage > last_stage) begin
+        last_stage = stage;
+      end
+    end
+    if (last_stage != 2) begin
+      miss($sformatf("no core reset within %0.0f ns after hresetn alone counted on from the core's session",
+                     REPORT_SWEEP_STEPS * REPORT_SWEEP_NS));
+    end
   endtask
 
   // Assert every reset at a random moment, each held for its minimum length,
