@@ -393,8 +393,10 @@ spacing of the copies. All three pass on the current design.
        flags with the ones that the taken header carried. Fixed in d732539.
      - ``review bench +test=sr2_interval`` loses every frame but data for 3.5
        repeat intervals and checks that consecutive copies are 4096 cycles
-       apart, within 64. Whether it catches the stuck bit of the repeat
-       count that survived sign-off's mutant run was not checked.
+       apart, within 64. ``+test=sr2_interval_alone`` and
+       ``+test=sr2_interval_link3`` do the same with link 0 or link 3
+       enabled alone, and catch a stuck top bit in that lane's repeat
+       count.
    * - AC-12
      - serious
      - Any good frame that arrived after the copy's header cleared the wait,
