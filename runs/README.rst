@@ -519,3 +519,6 @@ Records:
   and the top's mutant figure from 25 to 26 of 30.
 - ``session_tests.rst``: the lane's and the top's checks of the session
   qualification of the loss marks, and the lost status frame runs.
+- ``mutant_tests.rst``: the top's six mutant survivors of top-15, the two
+  new checks that catch 20 and 94, and why 13, 16, 23 and 110 change nothing
+  at the ports.
