@@ -50,7 +50,7 @@ Placement and clock-tree figures use estimated wires.
 | Placed cells in all | about 75,000 | about 155,100 (4 x 22,500 + 65,078, with clock trees and antenna diodes, without fill) | lane-8 and top-15 final reports; by unit in the specification, Size |
 | SerDes ports against the SerDes view | agree with the SDC budgets | top-11f: agree within 8 ps, except transmit hold (-0.065 ns slow, -0.030 ns fast, the reference register's clock spread); top-15 not claimed, since the check read a partly annotated SPEF without failing | `make serdes-timing`, top-11f (`runs/serdes_timing.rst`) |
 | Coverage, lines and branches | 90% | both levels pass; top 99.4%, 99.0% by the design's own bench | sign-off's coverage check, top-15 run and CI rehearsal, ec75d45 |
-| Mutants caught | 26 of 30, 14 of 20 | lane 26, 18; top 26, 17 | sign-off's mutant checks, lane-8 and top-15 runs |
+| Mutants caught | 26 of 30, 14 of 20 | lane 26, 18; top 26, 18 by its own bench, 27, 19 with the extra benches | sign-off's mutant checks, lane-8 run and top on 9d5e571 (`runs/mutant_tests.rst`) |
 
 ## What is closed and what is open
 
@@ -108,16 +108,17 @@ Weaknesses found and not yet fixed:
   sequence at one edge) is not reached by any bench run.
 - After `hresetn` alone, a core reset within about 80 ns of the first
   configuration copy still starts the session after the register's reset
-  value rather than after the running core's.
-- Top mutants 13, 16, 20, 23, 94 and 110 survive (top-15 run). 16 and 23 may
-  be equivalent (a register that samples every cycle, and a read enable
-  during writes whose read data is not used); 13, 94 and 110 need directed
-  tests (the core running while `hresetn` is held, a core reset swept over
-  the cycles after an answer, a repeated loss mark during a read-back). The
-  review bench's run with link 0 alone catches 20's fault when it is put in
-  link 0's repeat counter by hand, yet sign-off's mutant 20 survives, so it
-  probably sits in another link's counter and needs a run with that link
-  alone.
+  value rather than after the running core's. The `ahb` run's sweep sees
+  this for core resets 60 to 170 ns after the release, which start session
+  2 whatever the core's session was (`runs/mutant_tests.rst`).
+- Top mutants 13, 16, 23 and 110 survive sign-off's mutant check. None of
+  them can change what the top's ports show: the core's copy of `GATE_IDLE`
+  is read only after a copy has replaced it, the read-back buffer's head
+  register samples 0 inside every core reset, reorder bank 2's output
+  differs only after writes whose data no read selects, and the top never
+  sends a lane an outcome for a slot that is being read back
+  (`runs/mutant_tests.rst`). Mutants 20 and 94 are caught by the review
+  bench's `sr2_interval_link3` and the main bench's `ahb` run.
 - `make serdes-timing` passed on top-15 while its SPEF was partly
   annotated; its reading does not yet fail on STA-1652 warnings.
 - The clocking and pair benches repeat much of the main bench's setup code.
