@@ -2531,14 +2531,15 @@ module wexford_mte_tb;
         stage = 2;
       end else begin
         stage = -1;
-        miss($sformatf("core reset %0.0f ns after hresetn alone in session %0d: new session %0d", step * REPORT_SWEEP_NS,
-                       old_session, current_session));
+        miss($sformatf("core reset %0.0f ns after hresetn alone in session %0d: new session %0d",
+                       step * REPORT_SWEEP_NS, old_session, current_session));
       end
       $display("bench: core reset %0.0f ns after hresetn alone: session %0d after %0d", step * REPORT_SWEEP_NS,
                current_session, old_session);
       if (stage >= 0 && stage < last_stage) begin
-        miss($sformatf("core reset %0.0f ns after hresetn alone: session %0d after %0d, where an earlier reset counted on from a later register value",
-                       step * REPORT_SWEEP_NS, current_session, old_session));
+        miss($sformatf("core reset %0.0f ns after hresetn alone: session %0d after %0d, %s",
+                       step * REPORT_SWEEP_NS, current_session, old_session,
+                       "where an earlier reset counted on from a later register value"));
       end
       if (stage > last_stage) begin
         last_stage = stage;
