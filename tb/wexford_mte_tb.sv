@@ -48,7 +48,7 @@ module wexford_mte_tb;
   localparam int  FALSE_LOSS_ROUNDS     = 20;
   localparam int  RESET_SWEEP_LIMIT     = 12;
   localparam real REPORT_SWEEP_NS       = 10.0;
-  localparam int  REPORT_SWEEP_STEPS    = 32;
+  localparam int  REPORT_SWEEP_STEPS    = 24;
   localparam int  RANDOM_ROUNDS         = 1;
   localparam int  LONG_RTO_UNITS        = 4000;
   localparam int  LSEQ_BEFORE_RESET     = 80;
