@@ -66,7 +66,7 @@ have no run of their own.
 The ``ahb`` run now ends with a sweep of a core reset over the cycles after
 ``hresetn`` alone in which the session register takes the running core's
 session back (the specification, Sessions and restart). The core reset is
-asserted 0 to 320 ns after ``hresetn`` is released, in 10 ns steps, and
+asserted 0 to 240 ns after ``hresetn`` is released, in 10 ns steps, and
 ``HOLDOFF`` is written while it is held. The session that follows can count on
 from three values of the register: 0 before the first configuration copy has
 left ``hclk`` (new session 1), the copy's session 1 (new session 2), and the
@@ -84,7 +84,7 @@ steps must reach the third. The real RTL gives:
      - 1
    * - 60 to 170 ns
      - 2
-   * - 180 to 320 ns
+   * - 180 to 240 ns (to 320 ns at 70bad59)
      - old session plus 1
 
 With mutant 94, a core reset that meets the core's report makes the report
@@ -133,8 +133,8 @@ there.
 
 These four were also checked with a probe copy of the RTL, outside the
 project, that prints whenever the mutated logic would have acted. All 28
-runs of the top, review, clocking and pair benches were made on it, and all
-pass:
+runs of the top, review, clocking and pair benches were made on it at
+70bad59, whose sweep still ran to 320 ns, and all pass:
 
 .. list-table::
    :header-rows: 1
@@ -159,8 +159,8 @@ pass:
 Runs
 ====
 
-Every run below was made on the RTL of 2657a52 with the bench changes of this
-record.
+Every run below was made on b6e905f, which holds the RTL of 2657a52 and the
+bench changes of this record.
 
 .. list-table::
    :header-rows: 1
@@ -170,11 +170,13 @@ record.
      - Result
    * - ``signoff run signoff/wexford_mte.toml --only lock,design,bench``
      - PARTIAL, lock, design and bench pass (21 of 21 items). The ``ahb`` run
-       takes 7.0 s and 1.31 ms of simulation (2.4 s and 0.62 ms before).
+       takes 6.5 s and 1.14 ms of simulation (2.4 s and 0.62 ms in top-15's
+       run), and the 12 runs 40.0 s in all (43 s in top-15's run, on another
+       load of the machine).
    * - review bench ``+test=sr2_interval_link3``
      - pass, 1.3 s and 257 us of simulation
    * - ``signoff run signoff/wexford_mte.toml --only mutants``
-     - PASS in 1,002 s. All modules 27 of 30 (26 before), control 19 of 20
+     - PASS in 994 s. All modules 27 of 30 (26 before), control 19 of 20
        with one proved equivalent (18 before). Mutant 20 fails
        ``sr2_interval_link3`` and mutant 94 fails ``ahb``, with the lines
        quoted above. By the design's own bench alone, 86.7% of all modules

@@ -50,7 +50,7 @@ Placement and clock-tree figures use estimated wires.
 | Placed cells in all | about 75,000 | about 155,100 (4 x 22,500 + 65,078, with clock trees and antenna diodes, without fill) | lane-8 and top-15 final reports; by unit in the specification, Size |
 | SerDes ports against the SerDes view | agree with the SDC budgets | top-11f: agree within 8 ps, except transmit hold (-0.065 ns slow, -0.030 ns fast, the reference register's clock spread); top-15 not claimed, since the check read a partly annotated SPEF without failing | `make serdes-timing`, top-11f (`runs/serdes_timing.rst`) |
 | Coverage, lines and branches | 90% | both levels pass; top 99.4%, 99.0% by the design's own bench | sign-off's coverage check, top-15 run and CI rehearsal, ec75d45 |
-| Mutants caught | 26 of 30, 14 of 20 | lane 26, 18; top 26, 18 by its own bench, 27, 19 with the extra benches | sign-off's mutant checks, lane-8 run and top on 9d5e571 (`runs/mutant_tests.rst`) |
+| Mutants caught | 26 of 30, 14 of 20 | lane 26, 18; top 26, 18 by its own bench, 27, 19 with the extra benches | sign-off's mutant checks, lane-8 run and top on b6e905f (`runs/mutant_tests.rst`) |
 
 ## What is closed and what is open
 
