@@ -463,6 +463,51 @@ and fixes.
      - 289
      - 64,423
      - 1,171,511 um2
+   * - top-15 (75acf28, table under the reorder row)
+     - global route
+     - -0.01
+     - -0.01
+     - -0.09 (slow), -0.15 (fast)
+     - 0
+     - -
+     - 65,078
+     - 1,168,374 um2
+   * - top-15 (75acf28)
+     - detailed route, ten passes, fill, GDS; sign-off
+     - -2.07
+     - -519
+     - -0.25 (slow), -0.17 (fast)
+     - 0
+     - 106 (router), 19 (DRC)
+     - 65,078
+     - 1,168,374 um2
+   * - top-16 (ce6b9dc, wires fitted to sign-off)
+     - placement
+     - +0.06
+     - 0
+     - -0.66
+     - -
+     - -
+     - 57,124
+     - 980,482 um2
+   * - top-16 (ce6b9dc)
+     - clock tree
+     - -0.80
+     - -23.1
+     - +0.10 (slow), +0.04 (fast)
+     - -
+     - -
+     - 64,044
+     - 1,189,865 um2
+   * - top-16 (ce6b9dc)
+     - global route
+     - -0.33
+     - -5.86
+     - +0.09 (slow), +0.00 (fast)
+     - 0
+     - -
+     - 67,782
+     - 1,216,109 um2
 
 Records:
 
@@ -491,8 +536,9 @@ Records:
   of the strip and the sequence table's move to the west end (top-11a to
   top-11i), the routed top, its two ECO runs, the 52% outline (top-12a), the
   changed RTL (top-13a), the clock root, table and repair at global routing
-  (top-14), the table under the reorder row (top-15) and the fourth 52%
-  floorplan.
+  (top-14), the table under the reorder row (top-15), the fourth 52%
+  floorplan, and the wire parasitics fitted to sign-off's extraction
+  (top-16).
 - ``own_timing_top_cts.rst``: flat timing and clock trees of the top after
   its tree, on estimated wires.
 - ``wexford_mte_signoff_1.rst``: the top's first whole sign-off run, on the

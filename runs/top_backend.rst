@@ -558,3 +558,70 @@ horizontal layers, Metal3 and Metal5. This is the fourth floorplan at about
 band: the lane wires that run along the strip need the merges listed there.
 Even a routed 52% outline would be 8.43 mm2 with lane-8's width, over the
 8.33 mm2 goal.
+
+Wire parasitics fitted to sign-off (top-16)
+-------------------------------------------
+
+top-15 left global routing at -0.012 ns and read -2.071 ns at sign-off on
+the same paths, most of them with x1 drivers on wires of 200 to 270 fF. Read
+on the global route, those nets had 56 to 160 fF (``place25733`` 107 fF
+against 268 fF in sign-off's SPEF, ``_42989_`` 56 fF against 136 fF). The
+flow's estimates take the platform's ``setRC.tcl``, whose Metal5 has
+0.086 fF/um. A least-squares fit of sign-off's net capacitance over the
+routed lengths by layer of top-15's 32,904 signal nets of 20 um and more
+(median error 8.6%) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Platform (fF/um)
+     - Fitted to sign-off (fF/um)
+   * - Metal2
+     - 0.169
+     - 0.164
+   * - Metal3
+     - 0.183
+     - 0.226
+   * - Metal4
+     - 0.166
+     - 0.188
+   * - Metal5
+     - 0.086
+     - 0.233
+   * - TopMetal1
+     - (LEF) 0.111
+     - 0.154
+
+On the same routes the platform's figures give 68% of sign-off's
+capacitance. The flow's own extraction used the platform's
+``rcx_patterns.rules`` and read -1.308 ns where sign-off, with the kit's
+``IHP_rcx_patterns.rules``, read -2.071 ns. The top now takes the fitted
+figures for every estimate (``flow/wexford_mte/set_rc.tcl``, with vias at
+the technology's 20 ohm a cut) and extracts with sign-off's rules. The hold
+margin of the flow's repair went from 0.05 to 0.08 ns. The lane keeps the
+platform's figures, since it is signed off.
+
+top-16 is top-15's floorplan and netlist with these changes and the signed
+lane views (lane-8 after its ECO):
+
+.. code-block:: text
+
+   placement:   setup +0.058 ns with ideal clocks, 57,124 cells
+   clock tree:  setup -0.803 ns (75 endpoints), hold +0.104 ns slow, +0.044 ns fast
+                core_clk register latency 2.38 to 6.00 ns at slow (top-15: 1.98 to 5.14)
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          521725        214592           41.13%             0 /  0 /  0
+   Total          2926016       1107325           37.84%             0 /  0 /  0
+
+   corner      setup_wns    setup_tns     hold_wns     hold_tns
+   slow           -0.333       -5.864        0.088        0.000
+   fast            0.934        0.000        0.001        0.000
+
+The stage's repair now sees the wires that sign-off will, and stopped at
+-0.250 ns on 18 endpoints (``RSZ-0062``), against 826 failing endpoints when
+it began. The clock tree's insertion grew by 0.9 ns with the heavier clock
+wires. The first run of the stage stopped at its last estimate with
+``EST-0005`` (no global routes) after ``repair_antennas`` had inserted
+jumpers on three nets; the stage now routes again in that case.
