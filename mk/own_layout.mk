@@ -42,13 +42,13 @@ tm2-spacing-lane:
 	$(PYTHON_EXE) scripts/tm2_spacing.py build/mte_lane/eco.gds
 
 tm2-spacing-top:
-	$(PYTHON_EXE) scripts/tm2_spacing.py --require-shapes build/wexford_mte/final.gds
+	$(PYTHON_EXE) scripts/tm2_spacing.py --require-shapes $(TOP_SIGNED).gds
 
 # Utilization of both levels at the start and after routing
 utilization:
 	$(OPENROAD_PYTHON) scripts/utilization.py \
 	  mte_lane build/mte_lane/floorplan.odb build/mte_lane/eco.odb \
-	  wexford_mte build/wexford_mte/floorplan.odb build/wexford_mte/final.odb
+	  wexford_mte build/wexford_mte/floorplan.odb $(TOP_SIGNED).odb
 
 # Each check must fail on its fault
 OWN_LAYOUT_FAULTS = $(OWN_LAYOUT_DIR)/faults
