@@ -7,7 +7,9 @@ SRAM_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
 # Each level's database that sign-off, the own checks and the hand-off views read, as a path
 # without its extension (.odb, .gds, .spef, .v, .sdc)
 LANE_SIGNED = build/mte_lane/eco
-TOP_SIGNED = build/wexford_mte/eco
+# The top is signed off on its routed database: its ECO (make top-eco) rerouted 2,081 nets on top-16
+# with detours (lane_ack_start[38] from 196 fF to 931 fF) and read -12.890 ns after it.
+TOP_SIGNED = build/wexford_mte/final
 
 # Settings by level and stage, given to ORFS on its command line and keyed with their stage
 # Buffer the lane's H-tree every 50 um, because at 100 um the rx_clk register tree's root drove
