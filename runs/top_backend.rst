@@ -625,3 +625,50 @@ it began. The clock tree's insertion grew by 0.9 ns with the heavier clock
 wires. The first run of the stage stopped at its last estimate with
 ``EST-0005`` (no global routes) after ``repair_antennas`` had inserted
 jumpers on three nets; the stage now routes again in that case.
+
+Detailed routing took ten passes to 287 violations (58,133 after the first
+pass, 4,965 after the fourth, 794 after the ninth). With the flow's
+extraction now on sign-off's rules, the routed top reads:
+
+.. code-block:: text
+
+   stage 5_route of wexford_mte, parasitics extraction
+   corner      setup_wns    setup_tns     hold_wns     hold_tns
+   slow           -0.233       -0.558       -0.146       -0.673
+   fast            0.919        0.000       -0.122       -0.933
+   setup failing at slow in core_clk: 3 endpoints
+   electrical violators: 21
+
+Against top-15 (-2.071 ns on 919 endpoints at sign-off), setup is within
+0.25 ns on three endpoints. The electrical misses left are the diodes at the
+ends of long lane-output nets (up to 5.26 ns of slew), the unbuffered
+``test_mode`` input into the two clock muxes (4.82 ns), and five fanout
+misses of placement's buffers.
+
+The top's ECO on top-16 (``make top-eco``)
+------------------------------------------
+
+The ECO buffered ``test_clk`` at its port, put a buffer at each of 669 lane
+inputs with more than 0.48 ns of slew, repaired setup and hold (with the bus
+inputs taken 0.55 ns early for scan-shift hold) and routed again:
+
+.. code-block:: text
+
+   eco: before slow  setup  -0.233 ns, hold  -0.146 ns
+   eco: before fast  setup   0.911 ns, hold  -0.126 ns
+   eco: 905 cells added
+   eco: 2081 nets to route again
+   [WARNING GRT-0115] Global routing finished with congestion.
+   ... ten passes, 36,798 violations after the first, 127 after the tenth
+   eco: after slow  setup -12.890 ns, hold  -0.080 ns
+   eco: after fast  setup  -1.930 ns, hold  -0.441 ns
+   eco: after electrical violators 487
+
+The rerouted nets took long detours: ``lane_ack_start[38]`` grew from
+196 fF to 931 fF (4.1 kohm), and its x1 driver reached 12.96 ns of slew. The
+669 pin buffers stand in the rows along the lanes' north edges, where the
+lane pins already crowd the routing, and the ECO's incremental global route
+ran without the routing stage's region adjustments and passed its overflow
+on. The ECO's database is not used, and the top is signed off on its routed
+database. A next ECO must buffer only the lane inputs that sign-off's slew
+limit fails, and route with the routing stage's adjustments.
