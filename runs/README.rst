@@ -508,6 +508,24 @@ and fixes.
      - -
      - 67,782
      - 1,216,109 um2
+   * - top-16 (ce6b9dc)
+     - detailed route, ten passes, fill, GDS; sign-off (007ba8e)
+     - -0.87
+     - -15.96
+     - -0.05 (slow), -0.16 (fast)
+     - 0
+     - 287 (router)
+     - 67,782
+     - 1,216,109 um2
+   * - top-16 ECO (61971b5)
+     - repair and ten passes of detailed route, not used
+     - -12.89
+     - -
+     - -0.08 (slow), -0.44 (fast)
+     - -
+     - 127 (router)
+     - 68,687
+     - -
 
 Records:
 
@@ -545,6 +563,9 @@ Records:
   routed top of top-11f (SIGNOFF FAIL).
 - ``wexford_mte_signoff_2.rst``: the top's second whole sign-off run, on the
   routed top of top-15 (SIGNOFF FAIL), with the causes of each failed check.
+- ``wexford_mte_signoff_3.rst``: the top's third whole sign-off run, on the
+  routed top of top-16 (SIGNOFF FAIL), with every check that reads its
+  netlist and parasitics passing.
 - ``gatesim_cut_header.rst``: the gate-level resets run that failed on a
   header cut by the bench's own link model, and the fix of the bench.
 - ``own_top_routed.rst``: the project's own checks on the routed top.

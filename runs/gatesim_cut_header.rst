@@ -75,3 +75,7 @@ set on ten headers, nine at core resets and the one above.
      - 12 of 12 pass, 32.2 s
 
 The runs at the final netlist and sign-off itself were not repeated.
+
+Sign-off's third whole run of the top (top-16, commit 007ba8e) ran the
+gate-level benches again: every run, the resets run at all four seeds
+included, passes on the synthesized top and on the layout's netlist.

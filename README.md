@@ -7,23 +7,23 @@ cells on another link and restores order before AXI4-Stream egress. It is
 built in IHP SG13G2 at a 117.5 MHz core clock as a top level (`wexford_mte`)
 with four copies of a hardened lane partition (`mte_lane`), and 13 SRAMs.
 
-![Routed top, wexford_mte, with its four lanes as blocks along the south edge and the sequence table under the reorder row at the north-west corner (top-15)](runs/wexford_mte_routed.png)
+![Routed top, wexford_mte, with its four lanes as blocks along the south edge and the sequence table under the reorder row at the north-west corner (top-16)](runs/wexford_mte_routed.png)
 
 The design is **not signed off**. The lane is: lane-8, on the current RTL,
 gives `SIGNOFF PASS` in its whole sign-off run (`runs/mte_lane_rebuild.rst`).
-The top is not. Its latest build, top-15, is the current RTL on lane-8 with
-the sequence table under the reorder row. It is the first top floorplan with
-no global-routing overflow, and detailed routing left 106 violations after
-ten passes (478 in top-11f). Its whole sign-off run fails on setup in the loss
-loop (-2.071 ns), hold, routing shorts, 19 DRC markers of one rule, LVS,
-antennas and electrical checks,
-and on eight checks that could not read its netlist or parasitics, because
-the clock stage had named new nets like its buffers
-(`runs/wexford_mte_signoff_2.rst`). That naming, and the lane views the top
-was built on, are fixed in the flow for the next build. The top is built at
-42% starting utilization, because the band over the lanes carries more
-wires along the strip than its tracks allow at 52% (the specification, Wire
-plan of the band).
+The top is not. Its latest build, top-16, is top-15's floorplan with the
+flow's wire estimates fitted to sign-off's extraction, on lane-8's signed
+views. Its whole sign-off run (`runs/wexford_mte_signoff_3.rst`) passes every
+check that reads the netlist and parasitics (structure, equivalence,
+crossings, gate-level simulation, power, IR drop, parasitics, macros), and
+fails on setup (-0.865 ns on 92 endpoints, against -2.071 ns on 919 for
+top-15), hold, 287 router violations in one dense band with their LVS shorts
+and DRC markers, antennas, electrical misses and one port register's clock
+skew. The top's ECO, which was to repair these, rerouted its changed nets
+with long detours and is not used. The top is built at 42% starting
+utilization, because the band over the lanes carries more wires along the
+strip than its tracks allow at 52% (the specification, Wire plan of the
+band).
 
 No release has been made. Release 1.0 needs one `make signoff` from a clean
 checkout that signs off both levels, and the top is not signed off.
@@ -38,17 +38,17 @@ Placement and clock-tree figures use estimated wires.
 | Throughput, ingress and egress | 2.5 core cycles per beat | 2.344 and 2.348 | top bench `workload` in sign-off's bench check, top-15 run and CI rehearsal, ec75d45 |
 | Elastic-buffer latency | 58.55 ns | 33.53 ns (RTL, no wires) | lane bench `latency` in sign-off's bench check, 67ac75d |
 | Timing, lane, both modes | 0 ns | setup +0.038 ns (output `sack_valid`), hold +0.022 ns | lane sign-off on lane-8 (SIGNOFF PASS, `runs/mte_lane_rebuild.rst`), 2f8f86a |
-| Timing, top, both modes | 0 ns | func: setup -2.071 ns (919 endpoints, the loss loop), recovery -0.182 ns, hold -0.252 ns slow, -0.171 ns fast; shift: hold -0.299 ns fast, output hold -0.157 ns; no repair after detailed routing | top sign-off run on top-15 (SIGNOFF FAIL, `runs/wexford_mte_signoff_2.rst`), 75acf28 |
-| Loss-detection loop, whole, with OCV, uncertainty and skew | 8.51 ns, 0.8 ns of it left for routing | 7.76 to 8.45 ns (slack +0.065 ns on lane 0) on top-13a's clock-tree database; on top-15, routed, sign-off's setup miss lies in the loop (-2.071 ns by the lane views), and the flat check could not read its parasitics | `make flat-timing`, top-13a, 89b387d (`runs/loss_loop_rtl.rst`); top-15 sign-off |
-| `core_clk` skew and insertion, flat | 0.7 ns, 5.1 ns | top-11f: 0.737 ns, 5.689 ns; top-15: top registers up to 4.98 ns routed (stage report, lanes by their views), flat figure not read (parasitics) | `make clock-report`, top-11f, f15649b; top-15 final report |
+| Timing, top, both modes | 0 ns | func: setup -0.865 ns (92 endpoints, the session logic into a clock gate's enable and the loss loop), recovery -0.062 ns, hold -0.054 ns slow, -0.162 ns fast; shift: hold -0.292 ns slow, -0.268 ns fast (bus inputs), output hold -0.610 ns (scan_out); no repair after detailed routing | top sign-off run on top-16 (SIGNOFF FAIL, `runs/wexford_mte_signoff_3.rst`), 007ba8e |
+| Loss-detection loop, whole, with OCV, uncertainty and skew | 8.51 ns, 0.8 ns of it left for routing | routed, flat: 8.742 to 9.105 ns (slack -0.232 to -0.595 ns; top side 7.72 to 8.12 ns), against 8.97 to 10.49 ns on top-11f | `make flat-timing` on top-16, 007ba8e |
+| `core_clk` skew and insertion, flat | 0.7 ns, 5.1 ns | top-16: 1.820 ns, 5.877 ns (top registers alone 1.116 ns, each lane 1.662 ns) | `make clock-report` on top-16, 007ba8e |
 | `rx_clk` skew and insertion | 0.5 ns, 2.7 ns | 0.108 ns, 1.953 ns | `make clock-report-lane`, lane-5, bdf33b8 |
-| Gray bus spread and delay, both corners | 1.0 ns, 6.0 ns | top-11f: 0.115 ns, 0.476 ns slow; 0.051 ns, 0.201 ns fast; all eight buses flat; not read on top-15 (parasitics) | `make gray-report` on the routed top, top-11f (`runs/gray_bus_report.rst`) |
-| Idle power over full load | 15% | top-11f: 7.0% slow, 6.9% typical, 99.7% of pins annotated; not read on top-15 (its netlist did not build) | `make idle-power` on the routed top, top-11f (`runs/idle_power.rst`) |
+| Gray bus spread and delay, both corners | 1.0 ns, 6.0 ns | top-16: 0.141 ns, 0.479 ns slow; 0.060 ns, 0.201 ns fast; all eight buses flat | `make gray-report` on the routed top, top-16, 007ba8e |
+| Idle power over full load | 15% | top-16: 6.2% slow (7.451 over 119.673 mW), 6.1% typical, 99.7% of the top's pins and 99.8% of the lanes' annotated | `make idle-power` on the routed top, top-16, 007ba8e |
 | Static IR drop | 2% lane, 1% top | 0.065% lane, 0.103% top; top-15 not read (its netlist did not load) | sign-off's ir check, lane-5 and top-11f |
 | Starting utilization | 52% | lane 53.2%; top 40.8% (sized at 42%); at about 52% four floorplans overflowed global routing, the best by 6,790 | `make utilization`, lane-8 and top-15; `runs/top_backend.rst` |
-| Die outline at 52% | 1,302,000 um2 lane, 8,330,000 um2 top | lane 1,292,500 um2; top 9,169,665 um2 | sign-off's goals, lane-8; top-15 |
-| Placed cells in all | about 75,000 | about 155,100 (4 x 22,500 + 65,078, with clock trees and antenna diodes, without fill) | lane-8 and top-15 final reports; by unit in the specification, Size |
-| SerDes ports against the SerDes view | agree with the SDC budgets | top-11f: agree within 8 ps, except transmit hold (-0.065 ns slow, -0.030 ns fast, the reference register's clock spread); top-15 not claimed, since the check read a partly annotated SPEF without failing | `make serdes-timing`, top-11f (`runs/serdes_timing.rst`) |
+| Die outline at 52% | 1,302,000 um2 lane, 8,330,000 um2 top | lane 1,292,500 um2; top 9,169,665 um2 | sign-off's goals, lane-8; top-16 |
+| Placed cells in all | about 75,000 | about 157,800 (4 x 22,500 + 67,782, with clock trees and antenna diodes, without fill) | lane-8 and top-16 final reports; by unit in the specification, Size |
+| SerDes ports against the SerDes view | agree with the SDC budgets | top-16: agree within 8 ps in both modes at both corners, except transmit hold (-0.393 ns slow, -0.083 ns fast with the view, the reference register's clock spread of 0.530 and 0.223 ns) | `make serdes-timing`, top-16, 007ba8e (`runs/serdes_timing.rst`) |
 | Coverage, lines and branches | 90% | both levels pass; top 99.4%, 99.0% by the design's own bench | sign-off's coverage check, top-15 run and CI rehearsal, ec75d45 |
 | Mutants caught | 26 of 30, 14 of 20 | lane 26, 18; top 26, 18 by its own bench, 27, 19 with the extra benches | sign-off's mutant checks, lane-8 run and top on b6e905f (`runs/mutant_tests.rst`) |
 
@@ -67,40 +67,41 @@ rule, the SerDes port timing and the lane abstract against the routed lane.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The top's sign-off on top-15 (`runs/wexford_mte_signoff_2.rst`): setup
-  -2.071 ns in the loss loop and the session logic, mostly x1 drivers on long
-  wires that global routing read as met; hold -0.252 ns; 106 router
-  violations with 17 shorts and 12 LVS shorts at the centre of the strip;
-  126 antenna nets; 42 slew and 81 capacitance misses. The top's ECO, which
-  would repair setup, hold and the electrical misses on the routed database,
-  routes the whole top again (2.5 hours at ten passes), and was not run on
-  top-15.
-- Eight sign-off checks (rtl, structure, equiv, crossings, power, ir,
-  parasitics, gatesim on the layout) and the own flat timing, clock, Gray-bus,
-  idle-power, reset and scan checks could not read top-15, whose clock stage
-  named new nets like buffers. The flow is fixed, and the next top build
-  needs about 80 minutes to GDS and an hour of sign-off.
-- In top-15's sign-off run, the gate-level resets run of the synthesized top
-  failed at seeds 2 and 3 (`link 3 header echoes bcbc`). The bench's new rule
-  checks read a header that the bench's own link model had cut with a
-  transmitter halt, and the RTL failed the same way at that seed. The checks
-  now skip cut headers, and copies of sign-off's 48 gate-level runs pass
-  (`runs/gatesim_cut_header.rst`); sign-off itself has not run them again.
+- The top's sign-off on top-16 (`runs/wexford_mte_signoff_3.rst`): setup
+  -0.865 ns on 92 endpoints, in the session logic into a clock gate's enable
+  and in the loss loop. Sign-off extracts the slow corner with about 11%
+  more RC than the flow's nominal extraction, which read -0.233 ns on three
+  endpoints. Hold misses by -0.054 ns slow and -0.162 ns fast on reorder
+  bank 0's write data, and shift hold by up to -0.292 ns on the bus inputs
+  and -0.610 ns on `scan_out`. The router left 287 violations after ten
+  passes in one dense band (y 1.55 to 1.60 mm), with 27 LVS shorts; 554
+  antenna nets, because global routing had to route the top again after its
+  antenna repair; 21 slew and 21 capacitance misses; one `core_clk` port
+  register 0.715 ns from the port registers' mean.
+- The top's ECO (`make top-eco`) on top-16 put buffers at 669 lane inputs,
+  repaired setup and hold, and routed 2,081 nets again, with long detours
+  (setup -12.890 ns after it). It is not used; the next one must buffer only
+  the lane inputs that fail sign-off's slew limit and route with the
+  routing stage's adjustments (`runs/top_backend.rst`).
+- The flow's slow-corner estimates and extraction are nominal. They need
+  sign-off's corner scaling before the next top build.
 - The top's starting utilization: four floorplans at about 52% overflowed
   global routing (28,836 and more, 7,361, and 6,790 with the table under the
   reorder row), nearly all on the horizontal layers, as the specification's
   wire plan predicts until the merges listed there are made. The top is
   built at 42%, and its die (9.17 mm2) misses the 8.33 mm2 goal. With
   lane-8's width, even the 52% outline is 8.43 mm2.
-- The loss loop on a routed top, with `mte_loss_detect` placed by design.
-- `core_clk` skew and insertion flat: the lane's view alone spreads 1.1 ns,
+- The loss loop on the routed top: 8.742 to 9.105 ns against 8.51 ns flat
+  (top-16), with `mte_loss_detect` not yet placed by design.
+- `core_clk` skew and insertion flat, 1.820 ns and 5.877 ns on top-16: the
+  lane's view alone spreads 1.1 ns,
   because one clock gate in the lane drives its tree through 420 um of wire
   (`runs/mte_lane_rebuild.rst` gives the cause and a trial fix for the
   lane's next hardening).
-- About 155,100 placed cells against about 75,000.
+- About 157,800 placed cells against about 75,000.
 - The answer rule of status frames (AC-12): a frame that the peer sent before
   it could have seen the copy still counts as the answer.
-- The SerDes transmit hold with the SerDes view in place (top-11f).
+- The SerDes transmit hold with the SerDes view in place (top-16).
 
 Weaknesses found and not yet fixed:
 
@@ -119,8 +120,6 @@ Weaknesses found and not yet fixed:
   sends a lane an outcome for a slot that is being read back
   (`runs/mutant_tests.rst`). Mutants 20 and 94 are caught by the review
   bench's `sr2_interval_link3` and the main bench's `ahb` run.
-- `make serdes-timing` passed on top-15 while its SPEF was partly
-  annotated; its reading does not yet fail on STA-1652 warnings.
 - The clocking and pair benches repeat much of the main bench's setup code.
 
 ## Hand-off
