@@ -7,8 +7,8 @@
 define eco_rules
 $(1)_ECO = build/$(1)/eco
 $(1)_ECO_BASE = build/$(1)/orfs_eco/results/ihp-sg13g2/$(1)/base
-$(1)_ECO_INPUTS = flow/$(1)/eco.tcl flow/lib/eco_round.tcl flow/lib/eco_timing.tcl flow/lib/backend_report.tcl \
-  $$(addprefix flow/$(1)/,flow.sdc func.sdc electrical.sdc crossings.sdc)
+$(1)_ECO_INPUTS = flow/$(1)/eco.tcl $$(wildcard flow/$(1)/set_rc.tcl) flow/lib/eco_round.tcl flow/lib/eco_timing.tcl \
+  flow/lib/backend_report.tcl $$(addprefix flow/$(1)/,flow.sdc func.sdc electrical.sdc crossings.sdc)
 
 # The routed level and its parasitics
 $(1)_ECO_START ?= build/$(1)/final.odb

@@ -79,7 +79,7 @@ if {[info commands ::estimate_parasitics_stock] eq ""} {
   proc ::estimate_parasitics {args} {
     if {"-global_routing" in $args && ![grt::have_routes]} {
       puts "route: no global routes after antenna repair, routing again"
-      global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+      global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_after_antennas.rpt
     }
     ::estimate_parasitics_stock {*}$args
   }
