@@ -672,3 +672,15 @@ ran without the routing stage's region adjustments and passed its overflow
 on. The ECO's database is not used, and the top is signed off on its routed
 database. A next ECO must buffer only the lane inputs that sign-off's slew
 limit fails, and route with the routing stage's adjustments.
+
+Corner scaling of the estimates
+-------------------------------
+
+Sign-off extracts once and writes each corner's SPEF with its own
+capacitance unit: 1.12 pF at the slow corner, 1 at the typical and 0.88 at
+the fast one, with the resistance unchanged. The fit above was made against
+the slow SPEF, so its figures are the slow corner's, and top-16's estimates
+took them at the fast corner too. Fast hold then read +0.001 ns at global
+routing and -0.162 ns at sign-off. ``set_rc.tcl`` now sets each corner's
+capacitance by its factor over 1.12 (0.786 at the fast corner). This is
+keyed with the top's stages, and no top has been built with it yet.

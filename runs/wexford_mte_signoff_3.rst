@@ -75,12 +75,16 @@ Setup
 The worst path runs from ``peer_session[4]`` through the session logic into
 the enable of a clock gate (``_84322_/GATE``), as in top-15. Read on the same database
 with the same constraints, the flow's SPEF gives -0.233 ns and sign-off's
--0.865 ns. Every net of the path carries about 11% more capacitance in
+-0.865 ns. Every net of the path carries 12% more capacitance in
 sign-off's slow SPEF (``peer_session[4]``'s output 140 fF against 155 fF),
-because sign-off extracts the slow corner with maximum RC and the fast one
-with minimum RC, about 11% from nominal, while the flow's estimates and its
-extraction are nominal. The flow needs that corner scaling before the next
-top build, so that its repair closes against the same figures.
+because sign-off extracts once and writes the slow corner's SPEF with a
+capacitance unit of 1.12 pF and the fast corner's with 0.88 pF, while the
+flow's extraction is nominal. The flow's estimates, fitted to the slow SPEF
+(``top_backend.rst``), took the slow figures at the fast corner too, where
+hold then read better than it is (+0.001 ns at global routing, -0.162 ns at
+sign-off). ``flow/wexford_mte/set_rc.tcl`` now scales the estimates by corner
+as sign-off scales its SPEF; no top has been built with it yet, and the
+flow's own extraction still needs the same scaling.
 
 Flat, ``make flat-timing`` reads the same setup miss and the loss loop at
 8.742 to 9.105 ns against 8.51 ns (top-11f: 8.97 to 10.49 ns).

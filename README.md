@@ -69,9 +69,9 @@ Open, each listed in `signoff/pending` with its figure:
 
 - The top's sign-off on top-16 (`runs/wexford_mte_signoff_3.rst`): setup
   -0.865 ns on 92 endpoints, in the session logic into a clock gate's enable
-  and in the loss loop. Sign-off extracts the slow corner with about 11%
-  more RC than the flow's nominal extraction, which read -0.233 ns on three
-  endpoints. Hold misses by -0.054 ns slow and -0.162 ns fast on reorder
+  and in the loss loop. Sign-off scales the extracted capacitance by 1.12
+  at the slow corner and 0.88 at the fast one, and the flow's own
+  extraction, which read -0.233 ns on three endpoints, is nominal. Hold misses by -0.054 ns slow and -0.162 ns fast on reorder
   bank 0's write data, and shift hold by up to -0.292 ns on the bus inputs
   and -0.610 ns on `scan_out`. The router left 287 violations after ten
   passes in one dense band (y 1.55 to 1.60 mm), with 27 LVS shorts; 554
@@ -83,8 +83,11 @@ Open, each listed in `signoff/pending` with its figure:
   (setup -12.890 ns after it). It is not used; the next one must buffer only
   the lane inputs that fail sign-off's slew limit and route with the
   routing stage's adjustments (`runs/top_backend.rst`).
-- The flow's slow-corner estimates and extraction are nominal. They need
-  sign-off's corner scaling before the next top build.
+- The flow's extraction is nominal, and its estimates on top-16 took the
+  slow corner's capacitance at the fast corner too, where hold then read
+  better than it is. The estimates are now scaled by corner as sign-off
+  scales its SPEF (not yet built); the flow's extraction still needs the
+  same scaling.
 - The top's starting utilization: four floorplans at about 52% overflowed
   global routing (28,836 and more, 7,361, and 6,790 with the table under the
   reorder row), nearly all on the horizontal layers, as the specification's
