@@ -35,7 +35,7 @@ Placement and clock-tree figures use estimated wires.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, ingress and egress | 2.5 core cycles per beat | 2.344 and 2.348 | top bench `workload` in sign-off's bench check, top-15 run and CI rehearsal, ec75d45 |
+| Throughput, ingress and egress | 2.5 core cycles per beat | 2.344 and 2.348 | top bench `workload` in sign-off's bench check, top-16 run, 007ba8e |
 | Elastic-buffer latency | 58.55 ns | 33.53 ns (RTL, no wires) | lane bench `latency` in sign-off's bench check, 67ac75d |
 | Timing, lane, both modes | 0 ns | setup +0.038 ns (output `sack_valid`), hold +0.022 ns | lane sign-off on lane-8 (SIGNOFF PASS, `runs/mte_lane_rebuild.rst`), 2f8f86a |
 | Timing, top, both modes | 0 ns | func: setup -0.865 ns (92 endpoints, the session logic into a clock gate's enable and the loss loop), recovery -0.062 ns, hold -0.054 ns slow, -0.162 ns fast; shift: hold -0.292 ns slow, -0.268 ns fast (bus inputs), output hold -0.610 ns (scan_out); no repair after detailed routing | top sign-off run on top-16 (SIGNOFF FAIL, `runs/wexford_mte_signoff_3.rst`), 007ba8e |
@@ -44,12 +44,12 @@ Placement and clock-tree figures use estimated wires.
 | `rx_clk` skew and insertion | 0.5 ns, 2.7 ns | 0.108 ns, 1.953 ns | `make clock-report-lane`, lane-5, bdf33b8 |
 | Gray bus spread and delay, both corners | 1.0 ns, 6.0 ns | top-16: 0.141 ns, 0.479 ns slow; 0.060 ns, 0.201 ns fast; all eight buses flat | `make gray-report` on the routed top, top-16, 007ba8e |
 | Idle power over full load | 15% | top-16: 6.2% slow (7.451 over 119.673 mW), 6.1% typical, 99.7% of the top's pins and 99.8% of the lanes' annotated | `make idle-power` on the routed top, top-16, 007ba8e |
-| Static IR drop | 2% lane, 1% top | 0.065% lane, 0.103% top; top-15 not read (its netlist did not load) | sign-off's ir check, lane-5 and top-11f |
-| Starting utilization | 52% | lane 53.2%; top 40.8% (sized at 42%); at about 52% four floorplans overflowed global routing, the best by 6,790 | `make utilization`, lane-8 and top-15; `runs/top_backend.rst` |
+| Static IR drop | 2% lane, 1% top | 0.065% lane, 0.10% top | sign-off's ir check, lane-5 and top-16 (007ba8e) |
+| Starting utilization | 52% | lane 53.2%; top 40.8% (sized at 42%); at about 52% four floorplans overflowed global routing, the best by 6,790 | `make utilization`, lane-8 and top-16; `runs/top_backend.rst` |
 | Die outline at 52% | 1,302,000 um2 lane, 8,330,000 um2 top | lane 1,292,500 um2; top 9,169,665 um2 | sign-off's goals, lane-8; top-16 |
 | Placed cells in all | about 75,000 | about 157,800 (4 x 22,500 + 67,782, with clock trees and antenna diodes, without fill) | lane-8 and top-16 final reports; by unit in the specification, Size |
 | SerDes ports against the SerDes view | agree with the SDC budgets | top-16: agree within 8 ps in both modes at both corners, except transmit hold (-0.393 ns slow, -0.083 ns fast with the view, the reference register's clock spread of 0.530 and 0.223 ns) | `make serdes-timing`, top-16, 007ba8e (`runs/serdes_timing.rst`) |
-| Coverage, lines and branches | 90% | both levels pass; top 99.4%, 99.0% by the design's own bench | sign-off's coverage check, top-15 run and CI rehearsal, ec75d45 |
+| Coverage, lines and branches | 90% | both levels pass; top 99.4%, 99.0% by the design's own bench | sign-off's coverage check, top-16 run, 007ba8e |
 | Mutants caught | 26 of 30, 14 of 20 | lane 26, 18; top 26, 18 by its own bench, 27, 19 with the extra benches | sign-off's mutant checks, lane-8 run and top on b6e905f (`runs/mutant_tests.rst`) |
 
 ## What is closed and what is open
