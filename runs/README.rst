@@ -526,6 +526,15 @@ and fixes.
      - 127 (router)
      - 68,687
      - -
+   * - top-17 (d73efeb, estimates scaled by corner)
+     - global route
+     - -0.57
+     - -14.1
+     - +0.09 (slow), +0.07 (fast)
+     - 0
+     - -
+     - 68,465
+     - 1,226,520 um2
 
 Records:
 

@@ -684,3 +684,24 @@ took them at the fast corner too. Fast hold then read +0.001 ns at global
 routing and -0.162 ns at sign-off. ``set_rc.tcl`` now sets each corner's
 capacitance by its factor over 1.12 (0.786 at the fast corner). This is
 keyed with the top's stages, and no top has been built with it yet.
+
+top-17 is top-16 with the estimates scaled by corner (d73efeb), built to
+global routing only:
+
+.. code-block:: text
+
+   placement:   setup -0.053 ns with ideal clocks, 57,065 cells
+   clock tree:  setup -0.434 ns (83 endpoints), hold +0.130 ns slow, +0.046 ns fast
+
+   Total          2926016       1103296           37.71%             0 /  0 /  0
+
+   corner      setup_wns    setup_tns     hold_wns     hold_tns
+   slow           -0.574      -14.129        0.090        0.000
+   fast            1.020        0.000        0.071        0.000
+
+The hold repair now sees the fast corner's lighter wires, and fast hold at
+global routing went from +0.001 ns (top-16) to +0.071 ns. Antenna repair
+ended with no violation and kept its routes, so the stage did not route
+again. Setup is 0.24 ns worse than top-16's at this stage; the repair
+stopped at -0.383 ns on reorder read data (``u_reorder.bank_rdata[5]``),
+with ``RSZ-0062``. top-17 was not routed in detail.
