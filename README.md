@@ -11,7 +11,7 @@ with four copies of a hardened lane partition (`mte_lane`), and 13 SRAMs.
 
 The design is **not signed off**. The lane is: lane-8, on the current RTL,
 gives `SIGNOFF PASS` in its whole sign-off run (`runs/mte_lane_rebuild.rst`).
-The top is not. Its latest build, top-16, is top-15's floorplan with the
+The top is not. Its latest routed build, top-16, is top-15's floorplan with the
 flow's wire estimates fitted to sign-off's extraction, on lane-8's signed
 views. Its whole sign-off run (`runs/wexford_mte_signoff_3.rst`) passes every
 check that reads the netlist and parasitics (structure, equivalence,
