@@ -57,9 +57,14 @@ place_sram [lindex $table 0] $west [expr {$sram_bottom - $table_channel - $table
 block_around $table 8.0 4.0
 set band 150.0
 
-# Cap the cell density in the band at 30%, so that its wires to and across the lanes keep tracks
+# Keep cells out of the band over the lanes, so that its wires to and across the lanes keep tracks
 # At top-10 the band's Metal3 and Metal5 demand stood at or over their capacity from x 0.5 to 3.5 mm.
-create_blockage -region [list $core_left [expr {$lane_top + 2.0}] $core_right [expr {$lane_top + $band - 4.0}]] -max_density 30
+# Until top-17 the band was a blockage with a maximum density of 30%. The global placer filled it to
+# that density, but the detailed placer treats every blockage that is not soft as full: it moved
+# those cells out of the band onto the rows just north of it, which stood 90 to 110% full from
+# y 1.53 to 1.58 mm (placed top-17). top-16's 287 router violations, 73 DRC markers and 27 LVS
+# shorts all lay in those rows. A full blockage lets the global placer spread those cells itself.
+create_blockage -region [list $core_left [expr {$lane_top + 2.0}] $core_right [expr {$lane_top + $band - 4.0}]]
 
 # Put the SerDes pins of each lane on the south edge below its own SerDes pins
 set left [expr {$core_middle - $row_width / 2}]
