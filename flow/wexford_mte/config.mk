@@ -76,6 +76,12 @@ export POST_CTS_TCL = flow/wexford_mte/clock.tcl
 # -0.171 ns fast at sign-off on the lanes' core_clk outputs (sack_*), most of it from the
 # parasitics that the platform's figures understated (see set_rc.tcl).
 export HOLD_SLACK_MARGIN = 0.08
+
+# Repair slew and capacitance to 80% of the limits
+# top-16, repaired to the limits on its estimates, missed sign-off's 300 fF on 21 drivers (up to
+# 357 fF) and its 2.507 ns slew on x1 gates driving lane inputs 0.5 mm away (up to 3.02 ns).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0.0
 
 # Threads, pinned so that runs repeat
