@@ -7,6 +7,9 @@ set eco_sdc $::env(WEXFORD_SDC)
 set eco_out $::env(WEXFORD_ECO_OUT)
 set eco_result $::env(RESULTS_DIR)/6_1_fill.odb
 
+# Read the parasitics at each corner with sign-off's capacitance unit
+source flow/wexford_mte/spef_corners.tcl
+
 # Repair with the lane's margins over sign-off, in the same library
 set eco_hold_margin 0.05
 set eco_slew_margin 20
@@ -37,8 +40,10 @@ set eco_global_route_args {-allow_congestion}
 set eco_route_iterations 10
 set eco_antenna_rounds 0
 
-# Steps of the top's own, run inside the round's first repair_design and its hold repair
-# The round is shared with the lane; these wrappers add what only the top needs.
+# Steps of the top's own, run inside the round's first repair_design
+# The round is shared with the lane; this wrapper adds what only the top needs. The ports that
+# the ECO of top-16 buffered (test_clk) and repaired for shift hold (the bus inputs) are now
+# buffered in the routing stage and constrained in the flow's SDC.
 if {[info commands ::repair_design_stock] eq ""} {
   rename ::repair_design ::repair_design_stock
   proc ::repair_design {args} {
@@ -46,44 +51,7 @@ if {[info commands ::repair_design_stock] eq ""} {
     # their parasitics from the SPEF.
     source flow/wexford_mte/set_rc.tcl
 
-    # Buffer the test_clk input next to its port
-    # top-15's test_clk port drove 1.3 pF of wire to its ten loads, with no port buffer (sign-off's
-    # electrical check fails that).
-    set block [ord::get_db_block]
-    if {[$block findInst eco_test_clk_buffer] eq "NULL"} {
-      set bterm [$block findBTerm test_clk]
-      if {$bterm eq "NULL"} { error "eco: no test_clk port" }
-      set box [[lindex [$bterm getBPins] 0] getBBox]
-      set buffer [insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell sg13g2_buf_16 \
-        -buffer_name eco_test_clk_buffer -net_name eco_test_clk_net \
-        -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]]
-      set clock_net [[[sta::sta_to_db_inst $buffer] findITerm X] getNet]
-      $clock_net setSigType CLOCK
-      set loads [llength [$clock_net getITerms]]
-      puts "eco: test_clk buffered at its port, [expr {$loads - 1}] loads"
-    }
     ::repair_design_stock {*}$args
   }
 }
-if {[info commands ::repair_timing_stock] eq ""} {
-  rename ::repair_timing ::repair_timing_stock
-  proc ::repair_timing {args} {
-    if {"-hold" ni $args} {
-      return [::repair_timing_stock {*}$args]
-    }
-    # Repair the bus inputs for hold as scan shift times them
-    # Shift mode counts every input from test_clk's mean register arrival, which lies before hclk's
-    # (func.sdc's reference for the bus inputs) at the fast corner: top-15 missed shift hold by up to
-    # 0.308 ns on hwdata, haddr and hsize into the bus registers, which pass in func. The repair
-    # takes the bus inputs 0.55 ns earlier for hold, and the func constraint comes back after it.
-    if {![info exists ::hclk_outside]} { error "eco: func.sdc's hclk reference (hclk_outside) is not set" }
-    set bus_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready}]
-    set_input_delay {*}$::hclk_outside -min -0.55 $bus_inputs
-    puts "eco: bus inputs taken 0.55 ns early for the hold repair"
-    set result [::repair_timing_stock {*}$args]
-    set_input_delay {*}$::hclk_outside -min 0.0 $bus_inputs
-    return $result
-  }
-}
-
 source flow/lib/eco_round.tcl

@@ -98,6 +98,23 @@ if {[info commands ::detailed_placement_stock] eq ""} {
   }
 }
 
+# Buffer test_mode and test_clk next to their ports
+# Placement's port buffering leaves out inputs under case analysis, and func holds both. top-16's
+# test_mode port drove 12 loads across the die unbuffered, with 5.19 ns of slew against sign-off's
+# 2.507 ns at the clock muxes' select pins and at the lanes' test_mode pins.
+set block [ord::get_db_block]
+foreach {port cell type} {test_mode sg13g2_buf_16 SIGNAL test_clk sg13g2_buf_16 CLOCK} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} { error "route: no $port port" }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set buffer [insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell $cell \
+    -buffer_name ${port}_port_buffer -net_name ${port}_buffered \
+    -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0 - 10.0}]]]
+  set net [[[sta::sta_to_db_inst $buffer] findITerm X] getNet]
+  $net setSigType $type
+  puts "route: $port buffered at its port, [expr {[llength [$net getITerms]] - 1}] loads"
+}
+
 # Put a diode beside each lane input and each gate that a lane output drives
 # The lanes' abstracts carry no antenna values, so check_antennas cannot see the gates inside a
 # lane, nor count a lane's output as the driver that discharges a top net.
