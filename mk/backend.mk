@@ -30,7 +30,9 @@ wexford_mte_FINAL_SETTINGS = ADDITIONAL_GDS="$(SRAM_GDS)/RM_IHPSG13_1P_512x64_c2
 # The flow's own extraction takes sign-off's rules (the kit's IHP_rcx_patterns.rules), since the
 # platform's rcx_patterns.rules read top-15 at -1.308 ns where sign-off read -2.071 ns.
 wexford_mte_FINAL_SETTINGS += RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-wexford_mte_FINAL_INPUTS = build/mte_lane/eco.gds
+# The top's stage reports read each corner's parasitics with sign-off's capacitance unit
+wexford_mte_REPORT_SCRIPT = flow/wexford_mte/report.tcl
+wexford_mte_FINAL_INPUTS = build/mte_lane/eco.gds flow/wexford_mte/report.tcl flow/wexford_mte/spef_corners.tcl
 # Stop the top's detailed routing after ten passes, and leave antenna repair out
 # With the table at the west end (top-11f), the router took 47,182 violations down to 601 in nine
 # passes, and then 13 minutes a pass to lose 15 to 100 more around the table. top-15 reached 78
@@ -53,7 +55,7 @@ $(1)_BACKEND = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile NUM_CORES
 
 # Clock tree and repair after it
 build/$(1)/keys/cts.key: build/$(1)/keys/place.key FORCE
-	@$$(KEY) $$@ build/$(1)/keys/place.key flow/$(1)/clock.tcl $$(wildcard flow/$(1)/clock_root.tcl) flow/lib/backend_report.tcl <(echo '$$($(1)_CTS_SETTINGS)')
+	@$$(KEY) $$@ build/$(1)/keys/place.key flow/$(1)/clock.tcl $$(wildcard flow/$(1)/clock_root.tcl) $$(wildcard flow/$(1)/balance.tcl) flow/lib/backend_report.tcl <(echo '$$($(1)_CTS_SETTINGS)')
 
 build/$(1)/cts.odb: build/$(1)/keys/cts.key build/$(1)/placed.odb
 	@echo "flow: clock tree of $(1)"
@@ -123,7 +125,7 @@ backend_step = $($(1)_BACKEND) $(3) > $($(1)_OUT)/$(2).log 2>&1 || (tail -30 $($
 
 # Report one stage: $(1) level, $(2) ORFS stage, $(3) parasitics, $(4) report name
 backend_report = $($(1)_BACKEND) WEXFORD_STAGE=$(2) WEXFORD_PARASITICS=$(3) WEXFORD_REPORT=$($(1)_OUT)/$(4).txt \
-  run RUN_SCRIPT=flow/lib/backend_report.tcl > $($(1)_OUT)/$(4).log 2>&1; \
+  run RUN_SCRIPT=$(or $($(1)_REPORT_SCRIPT),flow/lib/backend_report.tcl) > $($(1)_OUT)/$(4).log 2>&1; \
   test -s $($(1)_OUT)/$(4).txt || (tail -30 $($(1)_OUT)/$(4).log; exit 1)
 
 $(eval $(call backend_rules,mte_lane))
