@@ -7,7 +7,7 @@
 define eco_rules
 $(1)_ECO = build/$(1)/eco
 $(1)_ECO_BASE = build/$(1)/orfs_eco/results/ihp-sg13g2/$(1)/base
-$(1)_ECO_INPUTS = flow/$(1)/eco.tcl $$(wildcard flow/$(1)/set_rc.tcl) flow/lib/eco_round.tcl flow/lib/eco_timing.tcl \
+$(1)_ECO_INPUTS = flow/$(1)/eco.tcl $$(wildcard flow/$(1)/set_rc.tcl flow/$(1)/spef_corners.tcl flow/$(1)/report.tcl) flow/lib/eco_round.tcl flow/lib/eco_timing.tcl \
   flow/lib/backend_report.tcl $$(addprefix flow/$(1)/,flow.sdc func.sdc electrical.sdc crossings.sdc)
 
 # The routed level and its parasitics
@@ -33,7 +33,7 @@ build/$(1)/eco.odb: build/$(1)/eco.key $$($(1)_ECO_START) $$($(1)_ECO_SPEF)
 	$$(call eco_step,$(1),final,do-6_report)
 	$$(call eco_step,$(1),gds,do-gds)
 	$$($(1)_ECO_ORFS) WEXFORD_STAGE=6_final WEXFORD_PARASITICS=$$($(1)_ECO_BASE)/6_final.spef \
-	  WEXFORD_REPORT=$$($(1)_ECO)/report.txt run RUN_SCRIPT=flow/lib/backend_report.tcl > $$($(1)_ECO)/report.log 2>&1; \
+	  WEXFORD_REPORT=$$($(1)_ECO)/report.txt run RUN_SCRIPT=$$(or $$($(1)_REPORT_SCRIPT),flow/lib/backend_report.tcl) > $$($(1)_ECO)/report.log 2>&1; \
 	  test -s $$($(1)_ECO)/report.txt || (tail -30 $$($(1)_ECO)/report.log; exit 1)
 	@cat $$($(1)_ECO)/report.txt
 	cp $$($(1)_ECO_BASE)/6_final.gds build/$(1)/eco.gds
