@@ -14,7 +14,10 @@ source flow/wexford_mte/spef_corners.tcl
 set eco_hold_margin 0.05
 set eco_slew_margin 20
 set eco_cap_margin 20
-set eco_pin_slew 0.48
+# Buffer only the lane inputs whose slew is over 80% of sign-off's 2.507 ns
+# At 0.48 ns (the lane's figure) the ECO of top-16 put buffers at 669 lane inputs in the crowded rows
+# along the lanes' north edges, and the 2,081 nets that it routed again took long detours.
+set eco_pin_slew 2.0
 set eco_pin_buffer sg13g2_buf_4
 set eco_drive_cap 0.255
 
