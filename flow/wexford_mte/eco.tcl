@@ -43,6 +43,71 @@ set eco_global_route_args {-allow_congestion}
 set eco_route_iterations 10
 set eco_antenna_rounds 0
 
+# Time the routed top in shift, in a session of its own, for the output ports' hold there
+# The flow times func only, and a lane's scan outputs reach their ports too early in shift (see
+# shift_hold.tcl).
+set eco_shift_margin 0.1
+set eco_shift_hold $eco_out/shift_hold.txt
+set ::env(WEXFORD_SHIFT_HOLD) $eco_shift_hold
+exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) flow/wexford_mte/shift_hold.tcl \
+  >& $eco_out/shift_hold.log
+set eco_shift_slacks {}
+set file [open $eco_shift_hold]
+foreach line [split [string trim [read $file]] "\n"] {
+  if {[llength $line] != [llength $::env(CORNERS)] + 1} { error "eco: unparsed line in $eco_shift_hold: $line" }
+  dict set eco_shift_slacks [lindex $line 0] [lrange $line 1 end]
+}
+close $file
+if {![dict size $eco_shift_slacks]} { error "eco: no output port in $eco_shift_hold" }
+
+# Each corner's worst func hold slack at an output port
+proc eco_port_hold_slacks {port} {
+  set slacks {}
+  foreach corner $::env(CORNERS) {
+    sta::redirect_string_begin
+    report_checks -path_delay min -corner $corner -to [get_ports $port] -format end
+    set text [sta::redirect_string_end]
+    if {![regexp -line {^\S+ \(output\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $text -> slack]} {
+      error "eco: no hold check at $port at corner $corner"
+    }
+    lappend slacks $slack
+  }
+  return $slacks
+}
+
+# Delay each output port that misses shift hold, by delay cells ahead of the port
+# Each cell's delay at each corner is read as the gain in func hold slack at the port.
+proc eco_delay_shift_ports {} {
+  set block [ord::get_db_block]
+  set cells 0
+  dict for {port shift} $::eco_shift_slacks {
+    set need {}
+    set short 0
+    foreach slack $shift {
+      lappend need [expr {$::eco_shift_margin - $slack}]
+      if {$slack < $::eco_shift_margin} { set short 1 }
+    }
+    if {!$short} continue
+    set start [eco_port_hold_slacks $port]
+    set bterm [$block findBTerm $port]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0 - 10.0}]]
+    for {set count 1} {$count <= 10} {incr count} {
+      incr cells
+      insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell sg13g2_dlygate4sd3_1 \
+        -location $location -buffer_name eco_shift_delay$cells -net_name eco_shift_net$cells
+      set done 1
+      foreach before $start after [eco_port_hold_slacks $port] wanted $need {
+        if {$after - $before < $wanted} { set done 0 }
+      }
+      if {$done} break
+    }
+    if {!$done} { error "eco: ten delay cells did not give $port the [join $need /] ns that shift hold needs" }
+    puts "eco: $port, shift hold [join $shift /] ns, $count delay cells, func hold [join $start /] to\
+      [join [eco_port_hold_slacks $port] /] ns"
+  }
+}
+
 # Steps of the top's own, run inside the round's first repair_design
 # The round is shared with the lane; this wrapper adds what only the top needs. The ports that
 # the ECO of top-16 buffered (test_clk) and repaired for shift hold (the bus inputs) are now
@@ -53,6 +118,8 @@ if {[info commands ::repair_design_stock] eq ""} {
     # Estimate the wires of new nets as sign-off extracts them (see set_rc.tcl); routed nets keep
     # their parasitics from the SPEF.
     source flow/wexford_mte/set_rc.tcl
+
+    eco_delay_shift_ports
 
     ::repair_design_stock {*}$args
   }
