@@ -37,6 +37,23 @@ set eco_placement_args {-max_displacement {2000 1500}}
 set eco_layer_adjustments {Metal2 0.30 Metal3 0.20 Metal4 0.20 Metal5 0.20 TopMetal1 0.10}
 set eco_global_route_args {-allow_congestion}
 
+# Keep the ECO's new wires off the sequence table on Metal4 and Metal5, as the routing stage does
+# (route.tcl): the first ECO's global route had only the layer adjustments.
+if {[info commands ::global_route_stock] eq ""} {
+  rename ::global_route ::global_route_stock
+  proc ::global_route {args} {
+    if {"-start_incremental" in $args} {
+      set box [[[ord::get_db_block] findInst u_seq_table.u_table.u_macro] getBBox]
+      set region [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0 + 16.0}] \
+        [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+      foreach layer {Metal4 Metal5} {
+        set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+      }
+    }
+    ::global_route_stock {*}$args
+  }
+}
+
 # Give the detailed router the routing stage's ten passes, and leave antenna repair out
 # At the top the router routes every net again after this ECO (52,105 violations at its first pass,
 # 4,748 after five), so each router run costs a full detailed route of about 2.5 hours.
