@@ -705,3 +705,77 @@ ended with no violation and kept its routes, so the stage did not route
 again. Setup is 0.24 ns worse than top-16's at this stage; the repair
 stopped at -0.383 ns on reorder read data (``u_reorder.bank_rdata[5]``),
 with ``RSZ-0062``. top-17 was not routed in detail.
+
+The band's pile-up, and top-18
+------------------------------
+
+All of top-16's router violations, DRC markers and LVS shorts lay in one band
+at y 1.55 to 1.60 mm. The cell area of top-17's placed database by 10 um of
+height, from x 0.4 to 3.5 mm, gives the cause:
+
+.. code-block:: text
+
+   y (mm)   top-17 placed   top-18 placed
+   1.58        51.6%           52.6%
+   1.57        64.9%           56.7%
+   1.56        56.1%           36.5%
+   1.55       100.3%           64.8%
+   1.54       109.0%           52.3%
+   1.53        74.1%            4.5%
+   1.39-1.52    0%              0%
+
+The band over the lanes (y 1.387 to 1.531 mm) was a placement blockage with
+a maximum density of 30%. The global placer filled it to that density, but
+the detailed placer treats every blockage that is not soft as full, and
+moved those cells onto the first rows north of the band: 79,000 um2 of the
+108,000 um2 of cells in those rows at y 1.54 to 1.60 mm were flip-flops, the
+top's registers of the lanes' ports. Hold buffers, clock buffers and diodes
+then filled the same rows at global routing (110% at y 1.54). The band is
+now a full blockage, so that the global placer spreads those cells itself
+(``floorplan.tcl``).
+
+top-18 (commits 687a3a9 to 9395138) carries that and the fixes of top-16's
+other sign-off misses that have a cause in the flow:
+
+- The band as a full blockage (above).
+- Slew and capacitance repaired to 80% of the limits (``SLEW_MARGIN`` and
+  ``CAP_MARGIN`` of 20): top-16 missed sign-off's 300 fF on 21 drivers.
+- ``test_mode`` and ``test_clk`` buffered at their ports in the routing
+  stage (``route.tcl``); placement's port buffering leaves out inputs under
+  case analysis, and ``test_mode`` drove 12 loads across the die with
+  5.19 ns of slew.
+- The flow's SDC takes the bus inputs 0.55 ns early and the lanes' rx_clk
+  scan outputs 0.8 ns late for hold, as shift mode counts them from
+  ``test_clk``'s mean arrival (``flow.sdc``).
+- The always-on clock branch advanced to the mean of the 392 core_clk port
+  registers (``balance.tcl``): its own delay chain under the shared chain
+  kept the three buffers that every other top branch lost, and
+  ``u_clock_control.ingress_seen`` stood 0.715 ns from that mean at
+  sign-off. Two of the chain's five buffers came out at top-18's tree.
+
+.. code-block:: text
+
+   placement:   setup -0.040 ns with ideal clocks, 56,805 cells
+   clock tree:  setup -0.353 ns (23 endpoints), hold +0.096 ns slow
+                balance: 392 core_clk port registers at 5.270 ns on average,
+                ingress_seen 0.269 ns after them, two delay buffers out
+   global route:
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          521725        223595           42.86%             0 /  0 /  0
+   Metal3          814021        446174           54.81%             0 /  0 /  0
+   Metal5          846012        321263           37.97%             0 /  0 /  0
+   Total          2926016       1083538           37.03%             0 /  0 /  0
+
+   corner      setup_wns    setup_tns     hold_wns     hold_tns
+   slow           -0.529       -3.200        0.183        0.000
+   fast            1.001        0.000       -0.261       -0.261
+   setup failing at slow in core_clk: 48 endpoints
+
+Setup at global routing is 0.045 ns better than top-17's on 48 endpoints
+against 90; the repair stopped on the reorder read data again
+(``u_reorder.bank_rdata[5]``, -0.518 ns). The one hold miss at the fast
+corner is ``hresetn`` to ``hreadyout``: the flow's SDC takes ``hresetn``
+0.55 ns early with the other bus inputs, although shift holds it by case
+analysis and func counts it from 0, so this path exists only in the flow's
+constraints. Twelve diodes on lane nets still read over the slew limit on
+placement estimates at this stage.

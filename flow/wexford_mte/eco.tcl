@@ -138,7 +138,13 @@ if {[info commands ::repair_design_stock] eq ""} {
 
     eco_delay_shift_ports
 
-    ::repair_design_stock {*}$args
+    # Repair test_mode's net too, which repair_design leaves alone while func holds the port by
+    # case analysis: on top-18's global route its port buffer drove 3.1 mm of wire to 13 loads at
+    # 4.45 ns of slew on estimated wires, and two buffers mended it once the case was lifted.
+    unset_case_analysis [get_ports test_mode]
+    set result [::repair_design_stock {*}$args]
+    set_case_analysis 0 [get_ports test_mode]
+    return $result
   }
 }
 source flow/lib/eco_round.tcl
