@@ -63,7 +63,9 @@ set eco_antenna_rounds 0
 # Time the routed top in shift, in a session of its own, for the output ports' hold there
 # The flow times func only, and a lane's scan outputs reach their ports too early in shift (see
 # shift_hold.tcl).
-set eco_shift_margin 0.1
+# A margin of 0.03 ns: the top's transmit outputs stand at +0.05 to +0.10 ns of shift hold (top-18),
+# and one delay cell (0.6 ns at slow) would take that from their func setup.
+set eco_shift_margin 0.03
 set eco_shift_hold $eco_out/shift_hold.txt
 set ::env(WEXFORD_SHIFT_HOLD) $eco_shift_hold
 exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) flow/wexford_mte/shift_hold.tcl \
@@ -92,7 +94,7 @@ proc eco_port_hold_slacks {port} {
   return $slacks
 }
 
-# Delay each output port that misses shift hold, by delay cells ahead of the port
+# Delay each output port that misses shift hold, by delay cells beside the port's driver
 # Each cell's delay at each corner is read as the gain in func hold slack at the port.
 proc eco_delay_shift_ports {} {
   set block [ord::get_db_block]
@@ -107,8 +109,9 @@ proc eco_delay_shift_ports {} {
     if {!$short} continue
     set start [eco_port_hold_slacks $port]
     set bterm [$block findBTerm $port]
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0 - 10.0}]]
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} { error "eco: $port has no driver" }
+    set location [lmap value [[$driver getInst] getLocation] { expr {$value / 1000.0} }]
     for {set count 1} {$count <= 10} {incr count} {
       incr cells
       insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell sg13g2_dlygate4sd3_1 \
