@@ -37,11 +37,29 @@ set eco_placement_args {-max_displacement {2000 1500}}
 set eco_layer_adjustments {Metal2 0.30 Metal3 0.20 Metal4 0.20 Metal5 0.20 TopMetal1 0.10}
 set eco_global_route_args {-allow_congestion}
 
+# Route again the signal nets that the routing stage's detailed router left with violations
+# top-18's router stopped with two Metal2 shorts to the supplies on two signal nets.
+set eco_route_drc build/wexford_mte/orfs/reports/ihp-sg13g2/wexford_mte/base/5_route_drc.rpt
+if {![file exists $eco_route_drc]} { error "eco: no router report $eco_route_drc" }
+set file [open $eco_route_drc]
+set eco_violation_nets [lsort -unique [regexp -all -inline {net:[^ \t\n]+} [read $file]]]
+close $file
+
 # Keep the ECO's new wires off the sequence table on Metal4 and Metal5, as the routing stage does
 # (route.tcl): the first ECO's global route had only the layer adjustments.
 if {[info commands ::global_route_stock] eq ""} {
   rename ::global_route ::global_route_stock
   proc ::global_route {args} {
+    if {"-end_incremental" in $args} {
+      set block [ord::get_db_block]
+      foreach name $::eco_violation_nets {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        puts "eco: [$net getName] routed again, for the routing stage's violations on it"
+      }
+    }
     if {"-start_incremental" in $args} {
       set box [[[ord::get_db_block] findInst u_seq_table.u_table.u_macro] getBBox]
       set region [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0 + 16.0}] \
