@@ -535,6 +535,42 @@ and fixes.
      - -
      - 68,465
      - 1,226,520 um2
+   * - top-18 (9395138, band fully blocked, margins, port buffers)
+     - placement
+     - -0.04
+     - -0.04
+     - -0.79
+     - -
+     - -
+     - 56,805
+     - 978,228 um2
+   * - top-18 (9395138)
+     - clock tree
+     - -0.35
+     - -1.74
+     - +0.10 (slow), -0.25 (fast)
+     - -
+     - -
+     - 64,376
+     - 1,198,117 um2
+   * - top-18 (9395138)
+     - global route
+     - -0.53
+     - -3.20
+     - +0.18 (slow), -0.26 (fast, hresetn to hreadyout, the flow's SDC only)
+     - 0
+     - -
+     - 68,067
+     - 1,226,981 um2
+   * - top-18 (9395138)
+     - detailed route, 11 passes in 30 minutes, fill, GDS; flow extraction scaled by corner
+     - -0.24
+     - -2.07
+     - +0.06 (slow), -0.28 (fast)
+     - 0
+     - 2 (router)
+     - 68,067
+     - 1,226,981 um2
 
 Records:
 

@@ -779,3 +779,18 @@ corner is ``hresetn`` to ``hreadyout``: the flow's SDC takes ``hresetn``
 analysis and func counts it from 0, so this path exists only in the flow's
 constraints. Twelve diodes on lane nets still read over the slew limit on
 placement estimates at this stage.
+
+Detailed routing of top-18 took 30 minutes on 8 threads (top-16: about
+85) and ended its eleven passes with two violations, Metal2 shorts of two
+signal nets to the supplies (50,905 after the first pass, 1,043 after the
+fourth, 62 after the fifth). The flow's extraction, now read at each corner
+with sign-off's capacitance unit (``spef_corners.tcl``), gives:
+
+.. code-block:: text
+
+   stage 5_route of wexford_mte, parasitics extraction
+   corner      setup_wns    setup_tns     hold_wns     hold_tns
+   slow           -0.242       -2.069        0.055        0.000
+   fast            1.023        0.000       -0.277       -0.372
+   setup failing at slow in core_clk: 21 endpoints
+   electrical violators: 2
