@@ -72,11 +72,25 @@ if {[info commands ::global_route_stock] eq ""} {
   }
 }
 
-# Give the detailed router the routing stage's ten passes, and leave antenna repair out
-# At the top the router routes every net again after this ECO (52,105 violations at its first pass,
-# 4,748 after five), so each router run costs a full detailed route of about 2.5 hours.
+# Give the detailed router the routing stage's ten passes
+# On top-16 the router routed every net again after the ECO (52,105 violations at its first pass,
+# 4,748 after five); top-18's whole detailed route took 30 minutes.
 set eco_route_iterations 10
-set eco_antenna_rounds 0
+
+# Repair antennas in two rounds, with a margin of 20% on the ratio as in the routing stage
+# The routing stage repairs them on its global route only, since a round after detailed routing
+# routed the whole top again on top-15; top-18's global route left none, and its detailed route
+# 153 nets over the ratio at sign-off (worst 411).
+set eco_antenna_rounds 2
+if {[info commands ::repair_antennas_stock] eq ""} {
+  rename ::repair_antennas ::repair_antennas_stock
+  proc ::repair_antennas {args} {
+    if {"-ratio_margin" ni $args} {
+      lappend args -ratio_margin 20
+    }
+    ::repair_antennas_stock {*}$args
+  }
+}
 
 # Time the routed top in shift, in a session of its own, for the output ports' hold there
 # The flow times func only, and a lane's scan outputs reach their ports too early in shift (see
@@ -162,6 +176,12 @@ if {[info commands ::repair_design_stock] eq ""} {
     # Repair test_mode's net too, which repair_design leaves alone while func holds the port by
     # case analysis: on top-18's global route its port buffer drove 3.1 mm of wire to 13 loads at
     # 4.45 ns of slew on estimated wires, and two buffers mended it once the case was lifted.
+    # Take scan_in[19] 0.55 ns early for hold, as the flow's SDC takes the bus inputs: it feeds the
+    # hclk chain, which shift counts from test_clk's mean, and top-18 missed shift hold there by up
+    # to 0.140 ns at the fast corner.
+    if {![info exists ::hclk_outside]} { error "eco: func.sdc's hclk reference (hclk_outside) is not set" }
+    set_input_delay {*}$::hclk_outside -min -0.55 [get_ports {scan_in[19]}]
+
     unset_case_analysis [get_ports test_mode]
     set result [::repair_design_stock {*}$args]
     set_case_analysis 0 [get_ports test_mode]
