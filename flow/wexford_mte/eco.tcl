@@ -42,8 +42,70 @@ set eco_global_route_args {-allow_congestion}
 set eco_route_drc build/wexford_mte/orfs/reports/ihp-sg13g2/wexford_mte/base/5_route_drc.rpt
 if {![file exists $eco_route_drc]} { error "eco: no router report $eco_route_drc" }
 set file [open $eco_route_drc]
-set eco_violation_nets [lsort -unique [regexp -all -inline {net:[^ \t\n]+} [read $file]]]
+set eco_route_text [read $file]
 close $file
+set eco_violation_nets [lsort -unique [regexp -all -inline {net:[^ \t\n]+} $eco_route_text]]
+
+# Signal nets shorted to a supply, with the marker's centre in um
+set eco_supply_shorts {}
+foreach {all net supply x0 y0 x1 y1} [regexp -all -inline \
+  {violation type: Short\s+srcs: net:(\S+) net:(VDD|VSS)\s+bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $eco_route_text] {
+  dict set eco_supply_shorts $net [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+
+# Move the load nearest each such short along its row, to the nearest free spot at least four sites
+# away, so that its pin no longer lines up with the driver in the next row
+# top-18's two shorts were each a driver and its load abutting across a row boundary at the same x,
+# and routing those nets again in the first ECO left both shorts where they were.
+proc eco_move_shorted_loads {} {
+  set block [ord::get_db_block]
+  set site 480
+  dict for {name spot} $::eco_supply_shorts {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "eco: no net $name" }
+    lassign $spot x y
+    set best ""
+    set best_distance 1e9
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+      set box [[$iterm getInst] getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2000.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2000.0 - $y)}]
+      if {$distance < $best_distance} { set best [$iterm getInst]; set best_distance $distance }
+    }
+    if {$best eq "" || $best_distance > 10.0} { error "eco: no load of $name within 10 um of its short at $x $y" }
+    set box [$best getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set neighbours {}
+    foreach inst [$block getInsts] {
+      if {$inst eq $best} continue
+      set other [$inst getBBox]
+      if {[$other yMax] <= [$box yMin] || [$other yMin] >= [$box yMax]} continue
+      if {[$other xMax] < [$box xMin] - 60000 || [$other xMin] > [$box xMax] + 60000} continue
+      lappend neighbours [list [$other xMin] [$other xMax]]
+    }
+    set core [$block getCoreArea]
+    set moved 0
+    for {set step 4} {$step <= 100 && !$moved} {incr step} {
+      foreach sign {1 -1} {
+        set left [expr {[$box xMin] + $sign * $step * $site}]
+        set right [expr {$left + $width}]
+        if {$left < [$core xMin] || $right > [$core xMax]} continue
+        set free 1
+        foreach interval $neighbours {
+          if {[lindex $interval 0] < $right && [lindex $interval 1] > $left} { set free 0; break }
+        }
+        if {$free} {
+          lassign [$best getLocation] old_x old_y
+          $best setLocation [expr {$old_x + $left - [$box xMin]}] $old_y
+          puts "eco: [$best getName] moved [expr {$sign * $step}] sites, off its short on $name"
+          set moved 1
+          break
+        }
+      }
+    }
+    if {!$moved} { error "eco: no free spot in the row of [$best getName]" }
+  }
+}
 
 # Keep the ECO's new wires off the sequence table on Metal4 and Metal5, as the routing stage does
 # (route.tcl): the first ECO's global route had only the layer adjustments.
@@ -173,19 +235,15 @@ if {[info commands ::repair_design_stock] eq ""} {
 
     eco_delay_shift_ports
 
-    # Repair test_mode's net too, which repair_design leaves alone while func holds the port by
-    # case analysis: on top-18's global route its port buffer drove 3.1 mm of wire to 13 loads at
-    # 4.45 ns of slew on estimated wires, and two buffers mended it once the case was lifted.
     # Take scan_in[19] 0.55 ns early for hold, as the flow's SDC takes the bus inputs: it feeds the
     # hclk chain, which shift counts from test_clk's mean, and top-18 missed shift hold there by up
     # to 0.140 ns at the fast corner.
     if {![info exists ::hclk_outside]} { error "eco: func.sdc's hclk reference (hclk_outside) is not set" }
     set_input_delay {*}$::hclk_outside -min -0.55 [get_ports {scan_in[19]}]
 
-    unset_case_analysis [get_ports test_mode]
-    set result [::repair_design_stock {*}$args]
-    set_case_analysis 0 [get_ports test_mode]
-    return $result
+    eco_move_shorted_loads
+
+    ::repair_design_stock {*}$args
   }
 }
 source flow/lib/eco_round.tcl
