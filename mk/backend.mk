@@ -7,9 +7,10 @@ SRAM_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
 # Each level's database that sign-off, the own checks and the hand-off views read, as a path
 # without its extension (.odb, .gds, .spef, .v, .sdc)
 LANE_SIGNED = build/mte_lane/eco
-# The top is signed off on its routed database: its ECO (make top-eco) rerouted 2,081 nets on top-16
-# with detours (lane_ack_start[38] from 196 fF to 931 fF) and read -12.890 ns after it.
-TOP_SIGNED = build/wexford_mte/final
+# The top is signed off after its ECO (make top-eco), which on top-18 repaired setup, hold, shift
+# output hold and antennas, moved the loads of the router's two supply shorts, and rerouted 313 nets
+# to no violation.
+TOP_SIGNED = build/wexford_mte/eco
 
 # Settings by level and stage, given to ORFS on its command line and keyed with their stage
 # Buffer the lane's H-tree every 50 um, because at 100 um the rx_clk register tree's root drove

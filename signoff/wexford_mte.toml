@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/wexford_mte/synth.v"
-odb = "build/wexford_mte/final.odb"
-gds = "build/wexford_mte/final.gds"
+odb = "build/wexford_mte/eco.odb"
+gds = "build/wexford_mte/eco.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
