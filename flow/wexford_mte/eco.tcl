@@ -139,11 +139,12 @@ if {[info commands ::global_route_stock] eq ""} {
 # 4,748 after five); top-18's whole detailed route took 30 minutes.
 set eco_route_iterations 10
 
-# Repair antennas in two rounds, with a margin of 20% on the ratio as in the routing stage
+# Repair antennas in rounds, with a margin of 20% on the ratio as in the routing stage
 # The routing stage repairs them on its global route only, since a round after detailed routing
 # routed the whole top again on top-15; top-18's global route left none, and its detailed route
 # 153 nets over the ratio at sign-off (worst 411).
-set eco_antenna_rounds 2
+# Four rounds: two left 6 nets at sign-off on top-18 (worst ratio 280.7), from 153.
+set eco_antenna_rounds 4
 if {[info commands ::repair_antennas_stock] eq ""} {
   rename ::repair_antennas ::repair_antennas_stock
   proc ::repair_antennas {args} {
@@ -219,6 +220,49 @@ proc eco_delay_shift_ports {} {
     if {!$done} { error "eco: ten delay cells did not give $port the [join $need /] ns that shift hold needs" }
     puts "eco: $port, shift hold [join $shift /] ns, $count delay cells, func hold [join $start /] to\
       [join [eco_port_hold_slacks $port] /] ns"
+  }
+}
+
+# Delay the clock of each register that still misses setup after the repair, where the paths from
+# its output keep the room
+# top-18's ECO left one endpoint 0.104 ns short at sign-off, u_reorder.bank_rdata[5]: the reorder
+# SRAM's read (6.86 ns at the slow corner) and a long wire to the register, with the SRAM and the
+# register clocked within 0.1 ns of each other. Each sg13g2_buf_2 ahead of the register's clock pin
+# moves about 0.1 ns of the cycle from the paths out of the register to the path into it; the hold
+# repair that follows sees the later clock.
+proc eco_skew_registers {} {
+  set margin $::eco_setup_margin
+  sta::redirect_string_begin
+  report_checks -path_delay max -format end -slack_max $margin -group_path_count 100 -endpoint_path_count 1
+  set text [sta::redirect_string_end]
+  set skewed 0
+  foreach {all pin slack} [regexp -all -inline -line {^(\S+/D)(?: \(\S+\))?\s+\S+\s+\S+\s+(-?[0-9.]+) \((?:VIOLATED|MET)\)} $text] {
+    set cell [get_cells -of_objects [get_pins $pin]]
+    set name [get_full_name $cell]
+    set clock_pin [get_pins -quiet $name/CLK]
+    set output [get_pins -quiet $name/Q]
+    if {$clock_pin eq "" || $output eq ""} continue
+    for {set count 1} {$count <= 4} {incr count} {
+      set before_out [get_property $output slack_max]
+      if {[get_property [get_pins $pin] slack_max] >= $margin || $before_out < 2 * $margin + 0.1} break
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $clock_pin \
+        -buffer_name eco_skew_buffer$skewed -net_name eco_skew_net$skewed]
+      [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+      incr skewed
+      puts [format "eco: %s clock delayed, setup at D %.3f ns, at Q %.3f to %.3f ns" $name \
+        [get_property [get_pins $pin] slack_max] $before_out [get_property $output slack_max]]
+    }
+  }
+  puts "eco: $skewed clock buffers for useful skew"
+}
+if {[info commands ::repair_timing_stock] eq ""} {
+  rename ::repair_timing ::repair_timing_stock
+  proc ::repair_timing {args} {
+    set result [::repair_timing_stock {*}$args]
+    if {"-setup" in $args} {
+      eco_skew_registers
+    }
+    return $result
   }
 }
 
