@@ -794,3 +794,62 @@ with sign-off's capacitance unit (``spef_corners.tcl``), gives:
    fast            1.023        0.000       -0.277       -0.372
    setup failing at slow in core_clk: 21 endpoints
    electrical violators: 2
+
+The top's ECO on top-18 (``make top-eco``)
+------------------------------------------
+
+top-18's sign-off before any ECO (``wexford_mte_signoff_4.rst``) left setup
+-0.242 ns on 21 endpoints, hold -0.032 ns at the fast corner, shift output
+hold -0.507 ns on the lanes' rx_clk scan outputs, shift hold -0.140 ns from
+``scan_in[19]``, two Metal2 shorts to the supplies and 153 antenna nets. The
+ECO (``flow/wexford_mte/eco.tcl`` around the shared round) now:
+
+- reads the routed top's SPEF at each corner with sign-off's capacitance
+  unit (``spef_corners.tcl``);
+- times the routed top in shift in a session of its own
+  (``shift_hold.tcl``), and puts delay cells beside the driver of each
+  output port short of 0.03 ns there, counting each cell's delay at each
+  corner as the gain in func hold at the port (on top-16 the session read
+  ``scan_out[8]`` at -0.57 ns where sign-off read -0.610 ns);
+- takes ``scan_in[19]`` 0.55 ns early for hold, as the flow's SDC takes the
+  bus inputs;
+- moves the load of each net that the router left shorted to a supply at
+  least four sites along its row, since routing those nets again left both
+  shorts where they were (first ECO of top-18);
+- buffers only the lane inputs over 80% of sign-off's slew limit (top-16's
+  ECO buffered 669 at the lane's 0.48 ns);
+- after its setup repair, delays the clock of a register still short of
+  setup by ``sg13g2_buf_2`` cells, one at a time, while the paths from its
+  output keep the room (``u_reorder.bank_rdata[5]``, behind the reorder
+  SRAM's 6.86 ns read, was 0.104 ns short after the second ECO);
+- keeps its new wires off the sequence table, as the routing stage does,
+  and repairs antennas in four rounds at a 20% ratio margin.
+
+Four ECO runs were made on top-18's routed database. The first stopped at a
+south-edge port (RSZ-0086, a delay cell placed below the die); the second
+was stopped to add antenna rounds and ``scan_in[19]``; the third routed to
+0 violations but left the two shorts, one setup endpoint at -0.104 ns, six
+antenna nets, and a ``test_mode`` buffer that it had added with the case
+analysis lifted, which read 3.83 ns where sign-off had passed the routed net
+(that step is removed). The fourth, the ECO that the top is signed off on,
+took 37 minutes on 8 threads:
+
+.. code-block:: text
+
+   eco: before slow  setup  -0.242 ns, hold   0.055 ns
+   eco: before fast  setup   1.023 ns, hold  -0.277 ns
+   eco: scan_out[8], shift hold -0.61/-0.13 ns, 1 delay cells, func hold 2.77/0.69 to 3.42/0.95 ns
+   ... eight scan outputs, one delay cell each
+   eco: _52369_ moved -16 sites, off its short on _13390_
+   eco: _56854_ moved -9 sites, off its short on _17665_
+   eco: u_reorder.bank_rdata[5]$_DFF_P_ clock delayed, setup at D 0.056 ns, at Q 6.480 to 6.382 ns
+   eco: 86 cells added
+   eco: 316 nets to route again
+   detailed route: 0 violations; antenna rounds inserted 261, 17, 6 and 6 diodes, 5 nets left
+   eco: after slow  setup   0.054 ns, hold   0.110 ns
+   eco: after fast  setup   1.024 ns, hold  -0.275 ns
+
+The fast hold miss that the flow still reports is ``hresetn`` to
+``hreadyout``, which exists only in the flow's SDC (see top-18 above). The
+ten electrical violators that the flow reports are fanout counts that
+include antenna diodes, which sign-off does not count as fanout.
