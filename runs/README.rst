@@ -571,6 +571,15 @@ and fixes.
      - 2 (router)
      - 68,067
      - 1,226,981 um2
+   * - top-18 ECO (ce33ac4)
+     - shift output hold, useful skew, shorted loads moved, antenna repair, 316 nets routed again; sign-off (``wexford_mte_signoff_5.rst``)
+     - +0.05 (flow), all timing passes at sign-off
+     - 0
+     - +0.11 (slow, flow); sign-off passes both modes
+     - 0
+     - 0 (router)
+     - 68,443
+     - 1,230,103 um2
 
 Records:
 
@@ -600,8 +609,8 @@ Records:
   top-11i), the routed top, its two ECO runs, the 52% outline (top-12a), the
   changed RTL (top-13a), the clock root, table and repair at global routing
   (top-14), the table under the reorder row (top-15), the fourth 52%
-  floorplan, and the wire parasitics fitted to sign-off's extraction
-  (top-16).
+  floorplan, the wire parasitics fitted to sign-off's extraction
+  (top-16), the band's pile-up and top-18, and the top's ECO on top-18.
 - ``own_timing_top_cts.rst``: flat timing and clock trees of the top after
   its tree, on estimated wires.
 - ``wexford_mte_signoff_1.rst``: the top's first whole sign-off run, on the
@@ -611,6 +620,10 @@ Records:
 - ``wexford_mte_signoff_3.rst``: the top's third whole sign-off run, on the
   routed top of top-16 (SIGNOFF FAIL), with every check that reads its
   netlist and parasitics passing.
+- ``wexford_mte_signoff_4.rst``: the top's fourth whole sign-off run, on the
+  routed top of top-18 before its ECO (SIGNOFF FAIL).
+- ``wexford_mte_signoff_5.rst``: the top's fifth whole sign-off run, on
+  top-18 after its ECO.
 - ``gatesim_cut_header.rst``: the gate-level resets run that failed on a
   header cut by the bench's own link model, and the fix of the bench.
 - ``own_top_routed.rst``: the project's own checks on the routed top.

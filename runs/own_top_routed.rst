@@ -91,3 +91,40 @@ The Gray-bus report measures the two buses of the lane, which all four lane
 instances share as one layout; it was not run flat over the four instances.
 Idle power was read on the final netlists of the top and the four lanes with
 their parasitics (99.8% of nets annotated, 929 nets without RC).
+
+top-18 after its ECO
+====================
+
+The own checks on the top after its ECO (``build/wexford_mte/eco.odb``,
+commit ce33ac4's ECO on top-18) and the ECO'd lane-8, one ``make`` target
+at a time:
+
+.. code-block:: text
+
+   utilization   FAIL  mte_lane 53.2% at the start, 62.4% at the end; wexford_mte 40.8% and 49.5%
+   tm2-spacing   pass
+   gray-report   pass  spread 0.141 ns, delay 0.479 ns at slow; 0.060 ns, 0.201 ns at fast
+   clock-report  FAIL  core_clk skew 1.800 ns (0.7), insertion 5.600 ns (5.1); the top's own
+                       registers 0.714 ns (top-16: 1.116 ns), each lane 1.662 ns; rx_clk 0.111 ns, 1.969 ns
+   flat-timing   FAIL  see below
+
+Flat, the loss loop now takes 8.434 to 8.516 ns at the slow corner against
+8.51 ns (top-16: 8.742 to 9.105 ns): lane 0 misses by 0.001 ns and lane 2 by
+0.006 ns, lanes 1 and 3 meet by 0.076 and 0.046 ns. The top side is 7.29 to
+7.79 ns. The other flat misses are paths that the lane's timing view does
+not carry and that flat timing counts against the mean arrival of every
+register, the lanes' included:
+
+- func, slow: ``core_reset_stage`` into the lanes' ``sack_*`` registers'
+  resets, -0.420 ns on 53 endpoints (sign-off, with the lane's view, passes
+  recovery at +0.230 ns);
+- shift: ``scan_in[17]`` into ``u_egress.word_data[12]``, -0.254 ns at slow
+  and -0.181 ns at fast, and the AXI4-Stream inputs into the segmenter's
+  input registers at fast (-0.123 ns, 40 endpoints in all), which sign-off
+  passes in shift;
+- func, fast: the same ``scan_in[17]`` path, -0.008 ns.
+
+``make idle-power`` passes: idle 7.152 mW over a workload of 119.109 mW is
+6.0% at the slow corner, and 8.863 over 150.209 mW is 5.9% at the typical
+one, with 99.7% of the top's standard-cell pins and 99.8% of the lanes'
+annotated from simulation; the 13 SRAMs are left out of both figures.

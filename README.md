@@ -7,23 +7,23 @@ cells on another link and restores order before AXI4-Stream egress. It is
 built in IHP SG13G2 at a 117.5 MHz core clock as a top level (`wexford_mte`)
 with four copies of a hardened lane partition (`mte_lane`), and 13 SRAMs.
 
-![Routed top, wexford_mte, with its four lanes as blocks along the south edge and the sequence table under the reorder row at the north-west corner (top-16)](runs/wexford_mte_routed.png)
+![Routed top, wexford_mte, after its ECO, with its four lanes as blocks along the south edge, the empty band over them, and the sequence table under the reorder row at the north-west corner (top-18)](runs/wexford_mte_routed.png)
 
 The design is **not signed off**. The lane is: lane-8, on the current RTL,
 gives `SIGNOFF PASS` in its whole sign-off run (`runs/mte_lane_rebuild.rst`).
-The top is not. Its latest routed build, top-16, is top-15's floorplan with the
-flow's wire estimates fitted to sign-off's extraction, on lane-8's signed
-views. Its whole sign-off run (`runs/wexford_mte_signoff_3.rst`) passes every
-check that reads the netlist and parasitics (structure, equivalence,
-crossings, gate-level simulation, power, IR drop, parasitics, macros), and
-fails on setup (-0.865 ns on 92 endpoints, against -2.071 ns on 919 for
-top-15), hold, 287 router violations in one dense band with their LVS shorts
-and DRC markers, antennas, electrical misses and one port register's clock
-skew. The top's ECO, which was to repair these, rerouted its changed nets
-with long detours and is not used. The top is built at 42% starting
-utilization, because the band over the lanes carries more wires along the
-strip than its tracks allow at 52% (the specification, Wire plan of the
-band).
+The top is not. Its latest build, top-18, keeps top-15's floorplan with the
+band over the lanes fully blocked (the detailed placer had treated the band's
+30% density cap as a full blockage and piled its cells onto the rows just
+north of it, where all of top-16's 287 router violations lay), the flow's
+wire estimates and extraction scaled by corner as sign-off scales its SPEF,
+slew and capacitance repaired with a 20% margin, the test ports buffered, and
+the always-on clock branch balanced to the port registers. Detailed routing
+left 2 violations in 30 minutes. The top's ECO (`make top-eco`) then
+repaired shift output hold (measured in a shift-mode session), setup by
+useful skew on one register, hold and antennas, and moved the loads of the
+two nets that the router had shorted to the supplies. Its whole sign-off run
+(`runs/wexford_mte_signoff_5.rst`) passes timing in both modes at every
+corner, routing, LVS, electrical and clocks; SIGNOFF_RESULT_SENTENCE
 
 No release has been made. Release 1.0 needs one `make signoff` from a clean
 checkout that signs off both levels, and the top is not signed off.
@@ -38,16 +38,16 @@ Placement and clock-tree figures use estimated wires.
 | Throughput, ingress and egress | 2.5 core cycles per beat | 2.344 and 2.348 | top bench `workload` in sign-off's bench check, top-16 run, 007ba8e |
 | Elastic-buffer latency | 58.55 ns | 33.53 ns (RTL, no wires) | lane bench `latency` in sign-off's bench check, 67ac75d |
 | Timing, lane, both modes | 0 ns | setup +0.038 ns (output `sack_valid`), hold +0.022 ns | lane sign-off on lane-8 (SIGNOFF PASS, `runs/mte_lane_rebuild.rst`), 2f8f86a |
-| Timing, top, both modes | 0 ns | func: setup -0.865 ns (92 endpoints, the session logic into a clock gate's enable and the loss loop), recovery -0.062 ns, hold -0.054 ns slow, -0.162 ns fast; shift: hold -0.292 ns slow, -0.268 ns fast (bus inputs), output hold -0.610 ns (scan_out); no repair after detailed routing | top sign-off run on top-16 (SIGNOFF FAIL, `runs/wexford_mte_signoff_3.rst`), 007ba8e |
-| Loss-detection loop, whole, with OCV, uncertainty and skew | 8.51 ns, 0.8 ns of it left for routing | routed, flat: 8.742 to 9.105 ns (slack -0.232 to -0.595 ns; top side 7.72 to 8.12 ns), against 8.97 to 10.49 ns on top-11f | `make flat-timing` on top-16, 007ba8e |
-| `core_clk` skew and insertion, flat | 0.7 ns, 5.1 ns | top-16: 1.820 ns, 5.877 ns (top registers alone 1.116 ns, each lane 1.662 ns) | `make clock-report` on top-16, 007ba8e |
+| Timing, top, both modes | 0 ns | passes: setup, hold, recovery and removal in func and shift at the slow, typical and fast corners (before the ECO: setup -0.242 ns on 21 endpoints, shift output hold -0.507 ns) | top sign-off run on top-18 after its ECO (`runs/wexford_mte_signoff_5.rst`), ECO of ce33ac4 |
+| Loss-detection loop, whole, with OCV, uncertainty and skew | 8.51 ns, 0.8 ns of it left for routing | routed, flat: 8.434 to 8.516 ns (slack +0.076 to -0.006 ns; top side 7.29 to 7.79 ns), against 8.742 to 9.105 ns on top-16 | `make flat-timing` on top-18 after its ECO, ce33ac4 |
+| `core_clk` skew and insertion, flat | 0.7 ns, 5.1 ns | top-18: 1.800 ns, 5.600 ns (top registers alone 0.714 ns, each lane 1.662 ns) | `make clock-report` on top-18 after its ECO, ce33ac4 |
 | `rx_clk` skew and insertion | 0.5 ns, 2.7 ns | 0.108 ns, 1.953 ns | `make clock-report-lane`, lane-5, bdf33b8 |
-| Gray bus spread and delay, both corners | 1.0 ns, 6.0 ns | top-16: 0.141 ns, 0.479 ns slow; 0.060 ns, 0.201 ns fast; all eight buses flat | `make gray-report` on the routed top, top-16, 007ba8e |
-| Idle power over full load | 15% | top-16: 6.2% slow (7.451 over 119.673 mW), 6.1% typical, 99.7% of the top's pins and 99.8% of the lanes' annotated | `make idle-power` on the routed top, top-16, 007ba8e |
+| Gray bus spread and delay, both corners | 1.0 ns, 6.0 ns | top-18: 0.141 ns, 0.479 ns slow; 0.060 ns, 0.201 ns fast; all eight buses flat | `make gray-report` on top-18 after its ECO, ce33ac4 |
+| Idle power over full load | 15% | top-18: 6.0% slow (7.152 over 119.109 mW), 5.9% typical, 99.7% of the top's pins and 99.8% of the lanes' annotated | `make idle-power` on top-18 after its ECO, ce33ac4 |
 | Static IR drop | 2% lane, 1% top | 0.065% lane, 0.10% top | sign-off's ir check, lane-5 and top-16 (007ba8e) |
-| Starting utilization | 52% | lane 53.2%; top 40.8% (sized at 42%); at about 52% four floorplans overflowed global routing, the best by 6,790 | `make utilization`, lane-8 and top-16; `runs/top_backend.rst` |
-| Die outline at 52% | 1,302,000 um2 lane, 8,330,000 um2 top | lane 1,292,500 um2; top 9,169,665 um2 | sign-off's goals, lane-8; top-16 |
-| Placed cells in all | about 75,000 | about 157,800 (4 x 22,500 + 67,782, with clock trees and antenna diodes, without fill) | lane-8 and top-16 final reports; by unit in the specification, Size |
+| Starting utilization | 52% | lane 53.2%; top 40.8% (sized at 42%); at about 52% four floorplans overflowed global routing, the best by 6,790 | `make utilization`, lane-8 and top-18; `runs/top_backend.rst` |
+| Die outline at 52% | 1,302,000 um2 lane, 8,330,000 um2 top | lane 1,292,500 um2; top 9,169,665 um2 | sign-off's goals, lane-8; top-18 |
+| Placed cells in all | about 75,000 | about 158,400 (4 x 22,500 + 68,443, with clock trees and antenna diodes, without fill) | lane-8 and top-18 ECO reports; by unit in the specification, Size |
 | SerDes ports against the SerDes view | agree with the SDC budgets | top-16: agree within 8 ps in both modes at both corners, except transmit hold (-0.393 ns slow, -0.083 ns fast with the view, the reference register's clock spread of 0.530 and 0.223 ns) | `make serdes-timing`, top-16, 007ba8e (`runs/serdes_timing.rst`) |
 | Coverage, lines and branches | 90% | both levels pass; top 99.4%, 99.0% by the design's own bench | sign-off's coverage check, top-16 run, 007ba8e |
 | Mutants caught | 26 of 30, 14 of 20 | lane 26, 18; top 26, 18 by its own bench, 27, 19 with the extra benches | sign-off's mutant checks, lane-8 run and top on b6e905f (`runs/mutant_tests.rst`) |
@@ -67,41 +67,31 @@ rule, the SerDes port timing and the lane abstract against the routed lane.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The top's sign-off on top-16 (`runs/wexford_mte_signoff_3.rst`): setup
-  -0.865 ns on 92 endpoints, in the session logic into a clock gate's enable
-  and in the loss loop. Sign-off scales the extracted capacitance by 1.12
-  at the slow corner and 0.88 at the fast one, and the flow's own
-  extraction, which read -0.233 ns on three endpoints, is nominal. Hold misses by -0.054 ns slow and -0.162 ns fast on reorder
-  bank 0's write data, and shift hold by up to -0.292 ns on the bus inputs
-  and -0.610 ns on `scan_out`. The router left 287 violations after ten
-  passes in one dense band (y 1.55 to 1.60 mm), with 27 LVS shorts; 554
-  antenna nets, because global routing had to route the top again after its
-  antenna repair; 21 slew and 21 capacitance misses; one `core_clk` port
-  register 0.715 ns from the port registers' mean.
-- The top's ECO (`make top-eco`) on top-16 put buffers at 669 lane inputs,
-  repaired setup and hold, and routed 2,081 nets again, with long detours
-  (setup -12.890 ns after it). It is not used; the next one must buffer only
-  the lane inputs that fail sign-off's slew limit and route with the
-  routing stage's adjustments (`runs/top_backend.rst`).
-- The flow's extraction is nominal, and its estimates on top-16 took the
-  slow corner's capacitance at the fast corner too, where hold then read
-  better than it is. The estimates are now scaled by corner as sign-off
-  scales its SPEF (not yet built); the flow's extraction still needs the
-  same scaling.
+- The top's sign-off after its ECO on top-18 (`runs/wexford_mte_signoff_5.rst`):
+  ANTENNA_DRC_SENTENCE
+- The flow's own SDC takes `hresetn` 0.55 ns early with the other bus
+  inputs, so the flow reports a hold miss from `hresetn` to `hreadyout`
+  (-0.275 ns at the fast corner) that neither mode of sign-off has, since
+  shift holds `hresetn` by case analysis. `scan_in[19]`, which shift also
+  counts early, is taken early only by the ECO, not yet by the flow's SDC.
 - The top's starting utilization: four floorplans at about 52% overflowed
   global routing (28,836 and more, 7,361, and 6,790 with the table under the
   reorder row), nearly all on the horizontal layers, as the specification's
   wire plan predicts until the merges listed there are made. The top is
   built at 42%, and its die (9.17 mm2) misses the 8.33 mm2 goal. With
   lane-8's width, even the 52% outline is 8.43 mm2.
-- The loss loop on the routed top: 8.742 to 9.105 ns against 8.51 ns flat
-  (top-16), with `mte_loss_detect` not yet placed by design.
-- `core_clk` skew and insertion flat, 1.820 ns and 5.877 ns on top-16: the
-  lane's view alone spreads 1.1 ns,
+- The loss loop on the routed top: 8.434 to 8.516 ns against 8.51 ns flat
+  (top-18 after its ECO; lane 0 misses by 0.001 ns and lane 2 by 0.006 ns),
+  with `mte_loss_detect` not yet placed by design. Flat timing also reads
+  misses that the lane's view does not carry: `core_reset_stage` into the
+  lanes' `sack_*` resets (-0.420 ns) and, in shift, `scan_in[17]` and the
+  AXI4-Stream inputs (-0.254 ns slow, -0.181 ns fast) (`runs/own_top_routed.rst`).
+- `core_clk` skew and insertion flat, 1.800 ns and 5.600 ns on top-18 (the
+  top's own registers 0.714 ns): the lane alone spreads 1.662 ns,
   because one clock gate in the lane drives its tree through 420 um of wire
   (`runs/mte_lane_rebuild.rst` gives the cause and a trial fix for the
   lane's next hardening).
-- About 157,800 placed cells against about 75,000.
+- About 158,400 placed cells against about 75,000.
 - The answer rule of status frames (AC-12): a frame that the peer sent before
   it could have seen the copy still counts as the answer.
 - The SerDes transmit hold with the SerDes view in place (top-16).
