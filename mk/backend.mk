@@ -139,7 +139,11 @@ top-cts: build/wexford_mte/cts.odb
 top-grt: build/wexford_mte/grt.odb
 top-route: build/wexford_mte/routed.odb
 top-final: build/wexford_mte/final.odb build/wexford_mte/final.gds
-routed-pictures: build/mte_lane/final.png build/wexford_mte/final.png
+routed-pictures: build/mte_lane/final.png build/wexford_mte/final.png $(TOP_SIGNED).png
+
+# The top's layout after its ECO
+build/wexford_mte/eco.png: build/wexford_mte/eco.odb flow/lib/picture.tcl flow/lib/picture.py
+	$(call draw_picture,$<,build/wexford_mte/eco)
 
 # Whole sign-off runs into build/signoff/NAME, where the top's levels check reads the lane's verdict
 # SIGNOFF_RECORD=--record writes a run's figures into runs/signoff.csv.

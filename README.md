@@ -23,7 +23,10 @@ repaired shift output hold (measured in a shift-mode session), setup by
 useful skew on one register, hold and antennas, and moved the loads of the
 two nets that the router had shorted to the supplies. Its whole sign-off run
 (`runs/wexford_mte_signoff_5.rst`) passes timing in both modes at every
-corner, routing, LVS, electrical and clocks; SIGNOFF_RESULT_SENTENCE
+corner, routing, DRC, LVS, electrical and clocks. It fails only on the
+pending rows for slack, routing, DRC and LVS that were listed before the
+ECO, under which nothing fails any more (they are removed), and stays open
+on five antenna nets and the die area (9.17 mm2 against the 8.33 mm2 goal).
 
 No release has been made. Release 1.0 needs one `make signoff` from a clean
 checkout that signs off both levels, and the top is not signed off.
@@ -68,7 +71,9 @@ rule, the SerDes port timing and the lane abstract against the routed lane.
 Open, each listed in `signoff/pending` with its figure:
 
 - The top's sign-off after its ECO on top-18 (`runs/wexford_mte_signoff_5.rst`):
-  ANTENNA_DRC_SENTENCE
+  five nets over the antenna ratio, all lane outputs into hold delay cells,
+  on Metal2 (ratios 265 to 284 against 200), which the ECO's four repair
+  rounds left; and the die area (below).
 - The flow's own SDC takes `hresetn` 0.55 ns early with the other bus
   inputs, so the flow reports a hold miss from `hresetn` to `hreadyout`
   (-0.275 ns at the fast corner) that neither mode of sign-off has, since
