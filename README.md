@@ -38,7 +38,7 @@ Placement and clock-tree figures use estimated wires.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, ingress and egress | 2.5 core cycles per beat | 2.344 and 2.348 | top bench `workload` in sign-off's bench check, top-16 run, 007ba8e |
+| Throughput, ingress and egress | 2.5 core cycles per beat | 2.344 and 2.348 | top bench `workload` in sign-off's bench check, top-18 ECO run (`runs/wexford_mte_signoff_5.rst`) |
 | Elastic-buffer latency | 58.55 ns | 33.53 ns (RTL, no wires) | lane bench `latency` in sign-off's bench check, 67ac75d |
 | Timing, lane, both modes | 0 ns | setup +0.038 ns (output `sack_valid`), hold +0.022 ns | lane sign-off on lane-8 (SIGNOFF PASS, `runs/mte_lane_rebuild.rst`), 2f8f86a |
 | Timing, top, both modes | 0 ns | passes: setup, hold, recovery and removal in func and shift at the slow, typical and fast corners (before the ECO: setup -0.242 ns on 21 endpoints, shift output hold -0.507 ns) | top sign-off run on top-18 after its ECO (`runs/wexford_mte_signoff_5.rst`), ECO of ce33ac4 |
@@ -47,13 +47,13 @@ Placement and clock-tree figures use estimated wires.
 | `rx_clk` skew and insertion | 0.5 ns, 2.7 ns | 0.108 ns, 1.953 ns | `make clock-report-lane`, lane-5, bdf33b8 |
 | Gray bus spread and delay, both corners | 1.0 ns, 6.0 ns | top-18: 0.141 ns, 0.479 ns slow; 0.060 ns, 0.201 ns fast; all eight buses flat | `make gray-report` on top-18 after its ECO, ce33ac4 |
 | Idle power over full load | 15% | top-18: 6.0% slow (7.152 over 119.109 mW), 5.9% typical, 99.7% of the top's pins and 99.8% of the lanes' annotated | `make idle-power` on top-18 after its ECO, ce33ac4 |
-| Static IR drop | 2% lane, 1% top | 0.065% lane, 0.10% top | sign-off's ir check, lane-5 and top-16 (007ba8e) |
+| Static IR drop | 2% lane, 1% top | 0.065% lane, 0.074% top | sign-off's ir check, lane-5 and top-18 after its ECO |
 | Starting utilization | 52% | lane 53.2%; top 40.8% (sized at 42%); at about 52% four floorplans overflowed global routing, the best by 6,790 | `make utilization`, lane-8 and top-18; `runs/top_backend.rst` |
 | Die outline at 52% | 1,302,000 um2 lane, 8,330,000 um2 top | lane 1,292,500 um2; top 9,169,665 um2 | sign-off's goals, lane-8; top-18 |
 | Placed cells in all | about 75,000 | about 158,400 (4 x 22,500 + 68,443, with clock trees and antenna diodes, without fill) | lane-8 and top-18 ECO reports; by unit in the specification, Size |
-| SerDes ports against the SerDes view | agree with the SDC budgets | top-16: agree within 8 ps in both modes at both corners, except transmit hold (-0.393 ns slow, -0.083 ns fast with the view, the reference register's clock spread of 0.530 and 0.223 ns) | `make serdes-timing`, top-16, 007ba8e (`runs/serdes_timing.rst`) |
-| Coverage, lines and branches | 90% | both levels pass; top 99.4%, 99.0% by the design's own bench | sign-off's coverage check, top-16 run, 007ba8e |
-| Mutants caught | 26 of 30, 14 of 20 | lane 26, 18; top 26, 18 by its own bench, 27, 19 with the extra benches | sign-off's mutant checks, lane-8 run and top on b6e905f (`runs/mutant_tests.rst`) |
+| SerDes ports against the SerDes view | agree with the SDC budgets | top-18: agree within 0.02 ns in both modes at both corners once the transmit reference register's clock spread (0.473 ns slow, 0.214 ns fast) is counted; transmit hold with the view -0.336 ns slow, -0.166 ns fast | `make serdes-timing` on top-18 after its ECO, ce33ac4 (`runs/serdes_timing.rst`) |
+| Coverage, lines and branches | 90% | both levels pass; top 99.9% and 99.6% in sign-off's coverage check, 99.4% and 99.0% by the design's own bench | sign-off's coverage check, top-18 ECO run |
+| Mutants caught | 26 of 30, 14 of 20 | lane 26, 18; top 26, 18 by its own bench, 27, 19 with the extra benches | sign-off's mutant checks, lane-8 run and the top-18 ECO run (`runs/mutant_tests.rst`) |
 
 ## What is closed and what is open
 
@@ -99,7 +99,8 @@ Open, each listed in `signoff/pending` with its figure:
 - About 158,400 placed cells against about 75,000.
 - The answer rule of status frames (AC-12): a frame that the peer sent before
   it could have seen the copy still counts as the answer.
-- The SerDes transmit hold with the SerDes view in place (top-16).
+- The SerDes transmit hold with the SerDes view in place: -0.336 ns slow and
+  -0.166 ns fast on top-18.
 
 Weaknesses found and not yet fixed:
 
