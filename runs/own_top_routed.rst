@@ -128,3 +128,12 @@ register, the lanes' included:
 6.0% at the slow corner, and 8.863 over 150.209 mW is 5.9% at the typical
 one, with 99.7% of the top's standard-cell pins and 99.8% of the lanes'
 annotated from simulation; the 13 SRAMs are left out of both figures.
+
+``make serdes-timing`` passes in both modes at both corners: the SerDes
+ports timed against the SerDes views agree with the SDC budgets once the
+transmit reference register's clock spread (0.473 ns slow, 0.214 ns fast)
+is counted; transmit hold with the view is -0.336 ns slow and -0.166 ns fast
+(``serdes_timing.rst``). ``make scan-sim`` shifts all 20 of the top's chains
+(the longest traced at 2,812 registers) and the lane's four, with no
+failure, and ``make reset-sim`` passes its seven runs (102,526 samples
+checked on the top's netlist, none unknown). ``make tm2-spacing`` passes.

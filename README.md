@@ -159,8 +159,8 @@ with pytest, and rumur for the protocol models.
 
 Build output goes to `build/`, which starts empty. `mk/backend.mk` names the
 database of each level that sign-off, the own checks and the hand-off read
-(`LANE_SIGNED`, `TOP_SIGNED`). `make check` took 19 minutes in a fresh clone
-with an empty HOME (ec75d45), against the 20-minute aim, with the flow's steps
+(`LANE_SIGNED`, `TOP_SIGNED`). `make check` took 18 minutes in a fresh clone
+with an empty HOME (dcdf662, `.ci/run`), against the 20-minute aim, with the flow's steps
 run beside the function checks; the top's mutant check alone took 16 minutes
 on eight threads.
 
