@@ -293,3 +293,15 @@ What was not checked
   little from sign-off's.
 - The top is not signed off, and 457 drivers have no parasitics in both runs:
   unused input ports and the tree's dummy clock loads.
+
+top-18 after its ECO
+====================
+
+``make serdes-timing`` on the top after its ECO (``eco.odb`` and
+``eco.spef``, the ECO of commit ce33ac4) passes in both modes at both
+corners. The transmit reference register's clock spread is 0.473 ns at the
+slow corner and 0.214 ns at the fast one (top-16: 0.530 and 0.223 ns), and
+with the view in place transmit hold reads -0.336 ns slow (``transmit0``)
+and -0.166 ns fast (``transmit0``), against -0.393 and -0.083 ns on top-16.
+``eco.spef`` is the flow's one extraction, read with the same unit at both
+corners, as above.
