@@ -175,9 +175,16 @@ fails on all ten arcs, by 0.07 to 1.66 ns.
 What is not covered
 ===================
 
-- The top is not signed off. Its hand-off views carry top-11f's 478 router
-  violations, its setup of -2.253 ns and the other misses that
-  ``signoff/pending`` lists.
+- The top is not signed off. The views above were made from top-11f, which
+  carried 478 router violations and a setup of -2.253 ns.
+- ``make handoff`` was run again on top-18 after its ECO
+  (``build/wexford_mte/eco.odb``, lane-8's ``eco.odb``, commit 15e331a): it
+  passed, with the lane check within 0.010 ns or 1% on its ten arcs and the
+  top's SPEF at 1,725.4 pF slow, 1,540.56 pF typical and 1,355.7 pF fast
+  (1.120 and 0.880 of typical). That top passes sign-off's timing, routing,
+  DRC and LVS, and still has five antenna nets and a die over its goal
+  (``wexford_mte_signoff_5.rst``). The integration guide's pin map and
+  figures are still those of top-11f's views.
 - The top's timing models are functional only. Shift is given by
   ``wexford_mte_shift.sdc`` alone.
 - Nothing compares the top's own Liberty with its layout the way the lane

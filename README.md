@@ -127,9 +127,10 @@ Weaknesses found and not yet fixed:
 `build/handoff/` (none of them is committed): the top's GDS, LEF, netlist,
 Liberty and SPEF at the slow, typical and fast corners and the SDC of both
 modes, the lane's abstract, Liberty and GDS, and the SerDes views. It first
-compares ten of the lane abstract's arcs with the routed lane. The views on
-record are from top-11f and lane-5, and `runs/handoff.rst` says how each is
-made. The integration guide (`doc/integration.rst`) gives the outline and
+compares ten of the lane abstract's arcs with the routed lane. The views were
+last made from top-18 after its ECO and lane-8 (15e331a), and
+`runs/handoff.rst` says how each is made; the integration guide's pin map
+and figures are still those of top-11f's views. The integration guide (`doc/integration.rst`) gives the outline and
 pins, the power grid, the clocks, resets, scan and port timing, and every open
 item.
 
