@@ -67,6 +67,9 @@ are written and each is seen to fail on a bad input: flat timing, clock skew
 and insertion, the Gray-bus report, the idle-power ratio, the four-state reset
 simulation, the scan shift simulation, utilization, the TopMetal2 spacing
 rule, the SerDes port timing and the lane abstract against the routed lane.
+At the top, sign-off's timing in both modes at every corner, routing, DRC,
+LVS, electrical and clock checks pass on top-18 after its ECO
+(`runs/wexford_mte_signoff_5.rst`).
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -74,11 +77,6 @@ Open, each listed in `signoff/pending` with its figure:
   five nets over the antenna ratio, all lane outputs into hold delay cells,
   on Metal2 (ratios 265 to 284 against 200), which the ECO's four repair
   rounds left; and the die area (below).
-- The flow's own SDC takes `hresetn` 0.55 ns early with the other bus
-  inputs, so the flow reports a hold miss from `hresetn` to `hreadyout`
-  (-0.275 ns at the fast corner) that neither mode of sign-off has, since
-  shift holds `hresetn` by case analysis. `scan_in[19]`, which shift also
-  counts early, is taken early only by the ECO, not yet by the flow's SDC.
 - The top's starting utilization: four floorplans at about 52% overflowed
   global routing (28,836 and more, 7,361, and 6,790 with the table under the
   reorder row), nearly all on the horizontal layers, as the specification's
@@ -104,6 +102,13 @@ Open, each listed in `signoff/pending` with its figure:
 
 Weaknesses found and not yet fixed:
 
+- The flow's own SDC takes `hresetn` 0.55 ns early with the other bus
+  inputs, so the flow reports a hold miss from `hresetn` to `hreadyout`
+  (-0.275 ns at the fast corner) that neither mode of sign-off has, since
+  shift holds `hresetn` by case analysis. `scan_in[19]`, which shift also
+  counts early, is taken early only by the ECO, not yet by the flow's SDC.
+- The top's ECO and its routing stage each wrap `repair_antennas` with the
+  same seven lines (`flow/wexford_mte/eco.tcl`, `flow/wexford_mte/route.tcl`).
 - Design review row PM-6 (a loss mark and an acknowledgement of one link
   sequence at one edge) is not reached by any bench run.
 - After `hresetn` alone, a core reset within about 80 ns of the first
