@@ -98,3 +98,20 @@ What was not run
 Flat timing, clock skew and insertion, the Gray buses and idle power are
 the project's own checks, not sign-off's; their figures on this database are
 in ``own_top_routed.rst`` (top-18 after its ECO).
+
+The run again with those rows removed
+=====================================
+
+``make top-signoff SIGNOFF_RECORD=--record`` on the same database, with the
+four rows removed from ``signoff/pending`` (commit 21e5e9c), took 61
+minutes (3,645 s in drc):
+
+.. code-block:: text
+
+   SIGNOFF OPEN wexford_mte (not signed off): 28 passed; open: antenna, goals;
+   not applicable: frozen, rebuilt, faults, record
+
+Every check passes but ``antenna`` (the five nets above) and ``goals`` (the
+die area), both listed in ``signoff/pending``; ``drc`` passes its three decks
+and ``levels`` reads lane-8's SIGNOFF PASS. Its figures are in
+``runs/signoff.csv``.

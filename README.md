@@ -25,8 +25,9 @@ two nets that the router had shorted to the supplies. Its whole sign-off run
 (`runs/wexford_mte_signoff_5.rst`) passes timing in both modes at every
 corner, routing, DRC, LVS, electrical and clocks. It fails only on the
 pending rows for slack, routing, DRC and LVS that were listed before the
-ECO, under which nothing fails any more (they are removed), and stays open
-on five antenna nets and the die area (9.17 mm2 against the 8.33 mm2 goal).
+ECO, under which nothing fails any more. Run again with those rows removed,
+it gives `SIGNOFF OPEN` (28 passed): only five antenna nets and the die area
+(9.17 mm2 against the 8.33 mm2 goal) stay open.
 
 No release has been made. Release 1.0 needs one `make signoff` from a clean
 checkout that signs off both levels, and the top is not signed off.
