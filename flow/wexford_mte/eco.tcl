@@ -112,7 +112,8 @@ proc eco_move_shorted_loads {} {
 if {[info commands ::global_route_stock] eq ""} {
   rename ::global_route ::global_route_stock
   proc ::global_route {args} {
-    if {"-end_incremental" in $args} {
+    if {"-end_incremental" in $args && ![info exists ::eco_violation_nets_routed]} {
+      set ::eco_violation_nets_routed 1
       set block [ord::get_db_block]
       foreach name $::eco_violation_nets {
         set net [$block findNet [string range $name 4 end]]
@@ -145,9 +146,146 @@ set eco_route_iterations 10
 # 153 nets over the ratio at sign-off (worst 411).
 # Four rounds: two left 6 nets at sign-off on top-18 (worst ratio 280.7), from 153.
 set eco_antenna_rounds 4
+set eco_antenna_round 0
+
+# From the third round on, buffer a gate behind a lane output that is still over the ratio
+# The lanes' pins are on Metal2 at their north edges, under the band that holds no cells, so a net
+# from a lane runs at least 146 um of Metal2 to its first gate. After top-18's ECO, five hold delay
+# cells (sg13g2_dlygate4sd3_1, gate area 0.1092 um2) ended such runs at ratios of 265 to 284; the
+# router joined the diodes of every round to the net on Metal3, off the gate's Metal2 island, so
+# two further rounds of diodes left all five. A buffer whose input gate is large enough for the
+# ratio with the round's 20% margin takes the gate's place on the lane's net, beside it; the delay
+# cell then drives only the buffer's short output net. Only a gate with 0.3 ns of setup slack or
+# more is buffered, since the buffer adds about 0.1 ns at the slow corner.
+set eco_antenna_buffer_round 3
+set eco_antenna_buffer_slack 0.3
+set eco_antenna_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
+# Each standard cell's input gate area in um2, from the library's LEF
+proc eco_gate_areas {} {
+  set areas {}
+  foreach lef $::env(SC_LEF) {
+    set file [open $lef]
+    set master ""
+    set pin ""
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {^MACRO\s+(\S+)} $line -> master]} continue
+      if {[regexp {^\s+PIN\s+(\S+)} $line -> pin]} continue
+      if {[regexp {^\s+ANTENNAGATEAREA\s+([0-9.]+)} $line -> area]} {
+        dict set areas $master/$pin $area
+      }
+    }
+    close $file
+  }
+  if {![dict size $areas]} { error "eco: no ANTENNAGATEAREA in $::env(SC_LEF)" }
+  return $areas
+}
+
+# Violating pins of a check_antennas report, as a dict of instance/pin to the worst ratio over its limit
+proc eco_antenna_violations {report} {
+  set file [open $report]
+  set violations {}
+  set pin ""
+  set ratio ""
+  foreach line [split [read $file] "\n"] {
+    set line [string map {\\ {}} $line]
+    if {[regexp {^\s*Pin:\s+(\S+)\s+\((\S+)\)} $line -> pin master]} continue
+    if {[regexp {ratio:\s+([0-9.]+)\s*$} $line -> ratio]} continue
+    if {[regexp {\(VIOLATED\)} $line]} {
+      if {$pin eq "" || $ratio eq ""} { error "eco: VIOLATED line without a pin and ratio in $report: $line" }
+      if {![dict exists $violations $pin] || [dict get $violations $pin] < $ratio} {
+        dict set violations $pin $ratio
+      }
+    }
+  }
+  close $file
+  return $violations
+}
+
+proc eco_buffer_antenna_gates {} {
+  set block [ord::get_db_block]
+  set report $::eco_out/antenna_round$::eco_antenna_round.rpt
+  check_antennas -report_file $report
+  set violations [eco_antenna_violations $report]
+  set areas [eco_gate_areas]
+  set chosen {}
+  dict for {name ratio} $violations {
+    set at [string last / $name]
+    set inst_name [string range $name 0 [expr {$at - 1}]]
+    set pin_name [string range $name [expr {$at + 1}] end]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { error "eco: no instance $inst_name in the antenna report" }
+    set net [[$inst findITerm $pin_name] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} {
+      puts "eco: $name (ratio $ratio) is not behind a lane output, left to the diodes"
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![dict exists $areas $master/$pin_name]} { error "eco: no gate area for $master/$pin_name" }
+    set slack [get_property [get_pins $name] slack_max]
+    if {$slack < $::eco_antenna_buffer_slack} {
+      puts "eco: $name (ratio $ratio) has $slack ns of setup slack, left to the diodes"
+      continue
+    }
+    set needed [expr {$ratio * [dict get $areas $master/$pin_name] / 160.0}]
+    set cell ""
+    foreach candidate $::eco_antenna_buffers {
+      if {[dict get $areas $candidate/A] >= $needed} { set cell $candidate; break }
+    }
+    if {$cell eq ""} {
+      puts "eco: $name (ratio $ratio) needs a gate of $needed um2, more than any buffer's, left to the diodes"
+      continue
+    }
+    lappend chosen $name $cell [$net getName] [lmap value [$inst getLocation] { expr {$value / 1000.0} }] $ratio
+  }
+  if {![llength $chosen]} { return 0 }
+
+  global_route -start_incremental
+  set count 0
+  set nets {}
+  set new {}
+  foreach {name cell net_name location ratio} $chosen {
+    incr count
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -location $location \
+      -buffer_name eco_antenna_buffer$count -net_name eco_antenna_net$count]
+    lappend new [sta::sta_to_db_inst $buffer]
+    lappend nets $net_name
+    puts "eco: $cell ahead of $name on $net_name (ratio $ratio), setup [get_property [get_pins $name] slack_max] ns"
+  }
+
+  # Legalize only the new buffers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $new} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement {*}$::eco_placement_args
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+
+  # Route the lanes' nets and the buffers' output nets again
+  foreach inst $new {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+  }
+  global_route -end_incremental {*}$::eco_global_route_args
+  puts "eco: $count buffers ahead of gates over the antenna ratio"
+  return $count
+}
+
 if {[info commands ::repair_antennas_stock] eq ""} {
   rename ::repair_antennas ::repair_antennas_stock
   proc ::repair_antennas {args} {
+    incr ::eco_antenna_round
+    if {$::eco_antenna_round >= $::eco_antenna_buffer_round && [eco_buffer_antenna_gates]} {
+      return
+    }
     if {"-ratio_margin" ni $args} {
       lappend args -ratio_margin 20
     }
@@ -223,6 +361,37 @@ proc eco_delay_shift_ports {} {
   }
 }
 
+# Repair the loss loop's registers to a further 0.15 ns of setup, in this session only
+# Flat timing of the routed top (make flat-timing) counts the loop from each lane's sack register
+# 0.07 to 0.10 ns worse than the lane's timing view does: after top-18's ECO the loop of lane 2 had
+# +0.068 ns with the view and -0.006 ns flat, lane 0 +0.094 and -0.001 ns. A larger setup
+# uncertainty on the clock pins of mte_loss_detect's and mte_seq_table's registers makes the
+# setup repair give their paths that room; it is taken off again before hold repair, and the
+# constraints written for the later steps and for sign-off are those read at the start.
+set eco_loss_loop_extra 0.15
+proc eco_loss_loop_margin {action} {
+  set pins [get_pins -of_objects [get_cells {u_loss_detect.* u_seq_table.*}] -filter "is_clock==1"]
+  if {![llength $pins]} { error "eco: no clock pin in u_loss_detect or u_seq_table" }
+  if {$action eq "set"} {
+    if {![regexp {set_clock_uncertainty -setup ([0-9.]+) \[get_clocks core_clk\]} \
+      [exec cat flow/wexford_mte/func.sdc] -> uncertainty]} {
+      error "eco: no setup uncertainty of core_clk in func.sdc"
+    }
+    set_clock_uncertainty -setup [expr {$uncertainty + $::eco_loss_loop_extra}] $pins
+    puts "eco: setup uncertainty [expr {$uncertainty + $::eco_loss_loop_extra}] ns at [llength $pins] loss loop registers"
+  } else {
+    unset_clock_uncertainty -setup $pins
+  }
+  set slacks {}
+  foreach pin [get_pins -of_objects [get_cells {u_loss_detect.* u_seq_table.*}] -filter "direction==input"] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} { lappend slacks $slack }
+  }
+  if {![llength $slacks]} { error "eco: no setup slack at the loss loop registers" }
+  set worst [lindex [lsort -real $slacks] 0]
+  puts "eco: loss loop registers' worst setup slack $worst ns, with the extra uncertainty $action"
+}
+
 # Delay the clock of each register that still misses setup after the repair, where the paths from
 # its output keep the room
 # top-18's ECO left one endpoint 0.104 ns short at sign-off, u_reorder.bank_rdata[5]: the reorder
@@ -258,8 +427,12 @@ proc eco_skew_registers {} {
 if {[info commands ::repair_timing_stock] eq ""} {
   rename ::repair_timing ::repair_timing_stock
   proc ::repair_timing {args} {
+    if {"-setup" in $args} {
+      eco_loss_loop_margin set
+    }
     set result [::repair_timing_stock {*}$args]
     if {"-setup" in $args} {
+      eco_loss_loop_margin unset
       eco_skew_registers
     }
     return $result
