@@ -528,10 +528,16 @@ is shown to reach the case.
        slot.
      - A loss mark takes effect only on an outstanding bit still set after
        that edge's release, so the release wins.
-     - Open. The bench counts a loss mark and an acknowledgement of one link
-       sequence that reach the pins within four core cycles of each other,
-       and no run of the top bench reaches that, ``+test=loss_resend``
-       included. Every resend in those runs carried its cell's first end
-       codes. A directed run needs crafted frames that meet at one edge of
-       the top, which the pins fix only to within the elastic buffers'
-       phase.
+     - ``make bench-loss-detect`` drives ``mte_loss_detect`` alone and meets
+       a release and a lane's mark of one link sequence at one edge in 96
+       trials (every link, every lane as the marker, map bits 0 to 7, link
+       sequences that wrap). Every trial gave kind 0 alone, and a second loss
+       of the same mark left after the release. The release-first contrast
+       run passes too. The mark-first contrast run fails, which is listed
+       under the open items: an acknowledgement one edge after the mark
+       cancels the queued loss, and where the mark's position was already
+       loaded for output the lane gets kind 0 and then kind 1 for one link
+       sequence (67 of 96 trials), where the specification gives kind 1
+       alone. ``make bench-loss-detect-fault`` shows the same-edge run failing
+       on a copy of the RTL in which the mark wins. The top bench still never
+       reaches the case at the pins.

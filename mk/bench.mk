@@ -65,13 +65,15 @@ BENCH_EXTRA_HELPERS = tb/wexford_mte_clock.sv tb/wexford_mte_link.sv tb/wexford_
 BENCH_CLOCKING_RUNS ?= +test=test_mode +test=gate_idle
 BENCH_PAIR_RUNS ?= +test=peer_off +test=reset_alone +test=request_in_holdoff
 
-# Build a bench with Verilator: its name, its top module, its own files
+# Build a bench with Verilator: its name, its top module, its own files, and optionally the design
+# sources in place of the ones that the design description lists
 define bench_extra_build
 	mkdir -p $(BENCH_EXTRA_DIR)/$(1)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
 	  --top-module $(2) -j $(BENCH_TOP_JOBS) -Itb \
 	  -Mdir $(BENCH_EXTRA_DIR)/$(1)/obj -o sim \
-	  $(BENCH_TOP_KIT) $(BENCH_TOP_RTL) $(BENCH_EXTRA_HELPERS) $(3) > $(BENCH_EXTRA_DIR)/$(1)/build.log 2>&1 \
+	  $(BENCH_TOP_KIT) $(if $(4),$(4),$(BENCH_TOP_RTL)) $(BENCH_EXTRA_HELPERS) $(3) \
+	  > $(BENCH_EXTRA_DIR)/$(1)/build.log 2>&1 \
 	  || { tail -40 $(BENCH_EXTRA_DIR)/$(1)/build.log; exit 1; }
 endef
 
@@ -114,3 +116,36 @@ bench-pair-build:
 
 bench-pair: bench-pair-build
 	$(call bench_extra_run,pair,$(BENCH_PAIR_RUNS))
+
+# Unit bench of mte_loss_detect: a release and a loss mark of one link sequence at one edge (PM-6)
+BENCH_LOSS_DETECT_RUNS ?= +test=same_edge +test=mark_first +test=release_first
+BENCH_LOSS_DETECT_FAULT = tests/faults/loss_detect_mark_wins.patch
+BENCH_LOSS_DETECT_FAULT_DIR = $(BENCH_EXTRA_DIR)/loss-detect-fault
+BENCH_LOSS_DETECT_FAULT_RTL = $(addprefix $(BENCH_LOSS_DETECT_FAULT_DIR)/,$(BENCH_TOP_RTL))
+
+.PHONY: bench-loss-detect bench-loss-detect-build bench-loss-detect-fault
+
+bench-loss-detect-build:
+	$(call bench_extra_build,loss-detect,mte_loss_detect_tb,tb/mte_loss_detect_tb.sv)
+
+bench-loss-detect: bench-loss-detect-build
+	$(call bench_extra_run,loss-detect,$(BENCH_LOSS_DETECT_RUNS))
+
+# Run the bench on a copy of the RTL in which the mark wins; the target passes only if the bench fails there
+bench-loss-detect-fault:
+	@rm -rf $(BENCH_LOSS_DETECT_FAULT_DIR) && mkdir -p $(BENCH_LOSS_DETECT_FAULT_DIR)
+	@echo "bench-loss-detect-fault: $(BENCH_LOSS_DETECT_FAULT) on a copy of the RTL"
+	@cp -r rtl $(BENCH_LOSS_DETECT_FAULT_DIR)/
+	@patch -s -p1 -d $(BENCH_LOSS_DETECT_FAULT_DIR) < $(BENCH_LOSS_DETECT_FAULT)
+	$(call bench_extra_build,loss-detect-fault,mte_loss_detect_tb,tb/mte_loss_detect_tb.sv,$(BENCH_LOSS_DETECT_FAULT_RTL))
+	@log=$(BENCH_LOSS_DETECT_FAULT_DIR)/test_same_edge.log; \
+	timeout $(BENCH_TOP_TIMEOUT) $(BENCH_LOSS_DETECT_FAULT_DIR)/obj/sim +test=same_edge \
+	  +period_ns=$(BENCH_TOP_PERIOD) > $$log 2>&1; \
+	status=$$?; \
+	last=$$(grep -v "^- " $$log | tail -n 1); \
+	if [ "$$last" = "BENCH FAIL" ] && grep -m 3 "MISS.*released and marked at one edge" $$log; then \
+	  grep "^bench: same edge reached" $$log; \
+	  echo "bench-loss-detect-fault: fault caught (exit $$status)"; \
+	else \
+	  tail -20 $$log; echo "bench-loss-detect-fault: fault MISSED"; exit 1; \
+	fi

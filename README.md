@@ -110,8 +110,13 @@ Weaknesses found and not yet fixed:
   counts early, is taken early only by the ECO, not yet by the flow's SDC.
 - The top's ECO and its routing stage each wrap `repair_antennas` with the
   same seven lines (`flow/wexford_mte/eco.tcl`, `flow/wexford_mte/route.tcl`).
-- Design review row PM-6 (a loss mark and an acknowledgement of one link
-  sequence at one edge) is not reached by any bench run.
+- `make bench-loss-detect` (the loss-detection unit alone) fails its
+  mark-first run: an acknowledgement one edge after a lane's loss mark
+  cancels the queued loss, which the specification does not provide for, and
+  in 67 of 96 trials the lane gets kind 0 and then kind 1 for one link
+  sequence where the specification gives kind 1 alone. Its same-edge run
+  (design review row PM-6) and release-first run pass. The RTL is frozen, so
+  this stays a listed miss (`signoff/pending`, `loss_detect_mark_first`).
 - After `hresetn` alone, a core reset within about 80 ns of the first
   configuration copy still starts the session after the register's reset
   value rather than after the running core's. The `ahb` run's sweep sees
