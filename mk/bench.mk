@@ -77,12 +77,15 @@ define bench_extra_build
 	  || { tail -40 $(BENCH_EXTRA_DIR)/$(1)/build.log; exit 1; }
 endef
 
-# Run a bench's runs under a time-out: its name, its runs
+# Run a bench's runs under a time-out: its name, its runs, and optionally the prefix of its keys in
+# signoff/pending. A run whose miss is listed there (key PREFIX_NAME) is reported but not counted,
+# and fails once it passes.
 define bench_extra_run
-	@failed=0; start=$$(date +%s%N); \
+	@failed=0; listed=0; start=$$(date +%s%N); \
 	for run in $(2); do \
 	  name=$$(echo $$run | tr -d '+' | tr ',=' '__'); \
 	  log=$(BENCH_EXTRA_DIR)/$(1)/$$name.log; \
+	  key=$(if $(3),$(3)_$$(echo $${name#test_}),); \
 	  run_start=$$(date +%s%N); \
 	  timeout $(BENCH_TOP_TIMEOUT) $(BENCH_EXTRA_DIR)/$(1)/obj/sim $$(echo $$run | tr ',' ' ') \
 	    +period_ns=$(BENCH_TOP_PERIOD) > $$log 2>&1; \
@@ -91,6 +94,14 @@ define bench_extra_run
 	  last=$$(grep -v "^- " $$log | tail -n 1); \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" $$log; then \
 	    printf "bench-$(1): %-28s pass  %6.2f s\n" $$run $$seconds; \
+	    if [ -n "$$key" ] && grep -q "^$$key " signoff/pending; then \
+	      echo "bench-$(1): $$run passes, so its row $$key must leave signoff/pending"; \
+	      failed=$$((failed + 1)); \
+	    fi; \
+	  elif [ -n "$$key" ] && grep -q "^$$key " signoff/pending; then \
+	    printf "bench-$(1): %-28s FAIL  %6.2f s (exit %s), listed in signoff/pending\n" $$run $$seconds $$status; \
+	    grep -m 8 "MISS\|%Error" $$log; \
+	    listed=$$((listed + 1)); \
 	  else \
 	    printf "bench-$(1): %-28s FAIL  %6.2f s (exit %s)\n" $$run $$seconds $$status; \
 	    grep -m 8 "MISS\|%Error" $$log; \
@@ -98,7 +109,7 @@ define bench_extra_run
 	  fi; \
 	  grep "^FIGURE" $$log || true; \
 	done; \
-	printf "bench-$(1): %d runs, %d failed, %.1f s in all\n" $(words $(2)) $$failed \
+	printf "bench-$(1): %d runs, %d failed, %d listed, %.1f s in all\n" $(words $(2)) $$failed $$listed \
 	  $$(awk "BEGIN { print ($$(date +%s%N) - $$start) / 1e9 }"); \
 	test $$failed -eq 0
 endef
@@ -129,7 +140,7 @@ bench-loss-detect-build:
 	$(call bench_extra_build,loss-detect,mte_loss_detect_tb,tb/mte_loss_detect_tb.sv)
 
 bench-loss-detect: bench-loss-detect-build
-	$(call bench_extra_run,loss-detect,$(BENCH_LOSS_DETECT_RUNS))
+	$(call bench_extra_run,loss-detect,$(BENCH_LOSS_DETECT_RUNS),loss_detect)
 
 # Run the bench on a copy of the RTL in which the mark wins; the target passes only if the bench fails there
 bench-loss-detect-fault:

@@ -1,7 +1,8 @@
 # Checks that CI runs
 
 OPENROAD_PYTHON = openroad -python -exit
-CHECK_STEPS ?= check-lock check-model-tests check-lane-function check-top-function check-review-bench
+CHECK_STEPS ?= check-lock check-model-tests check-lane-function check-top-function check-review-bench \
+  check-loss-detect
 FLOW_CHECK_STEPS ?= check-lane-place check-lane-floorplan check-floorplan-fault check-lane-early check-top-early
 
 .PHONY: check $(CHECK_STEPS) $(FLOW_CHECK_STEPS)
@@ -32,6 +33,11 @@ check-top-function:
 	$(SIGNOFF) run signoff/wexford_mte.toml --only $(FUNCTION_CHECKS) --out build/ci/top_function -j $(FUNCTION_THREADS)
 
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+
+# Unit runs of the loss detection, and the same-edge run on a copy of the RTL in which the mark wins
+check-loss-detect:
+	$(MAKE) --no-print-directory bench-loss-detect
+	$(MAKE) --no-print-directory bench-loss-detect-fault
 
 # Directed runs of the second-review cases
 check-review-bench:
