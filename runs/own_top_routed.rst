@@ -117,7 +117,7 @@ register, the lanes' included:
 
 - func, slow: ``core_reset_stage`` into the lanes' ``sack_*`` registers'
   resets, -0.420 ns on 53 endpoints (sign-off, with the lane's view, passes
-  recovery at +0.230 ns);
+  recovery at +0.240 ns);
 - shift: ``scan_in[17]`` into ``u_egress.word_data[12]``, -0.254 ns at slow
   and -0.181 ns at fast, and the AXI4-Stream inputs into the segmenter's
   input registers at fast (-0.123 ns, 40 endpoints in all), which sign-off

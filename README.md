@@ -45,10 +45,10 @@ Placement and clock-tree figures use estimated wires.
 | Timing, top, both modes | 0 ns | passes: setup, hold, recovery and removal in func and shift at the slow, typical and fast corners (before the ECO: setup -0.242 ns on 21 endpoints, shift output hold -0.507 ns) | top sign-off run on top-18 after its ECO (`runs/wexford_mte_signoff_5.rst`), ECO of ce33ac4 |
 | Loss-detection loop, whole, with OCV, uncertainty and skew | 8.51 ns, 0.8 ns of it left for routing | routed, flat: 8.434 to 8.516 ns (slack +0.076 to -0.006 ns; top side 7.29 to 7.79 ns), against 8.742 to 9.105 ns on top-16 | `make flat-timing` on top-18 after its ECO, ce33ac4 |
 | `core_clk` skew and insertion, flat | 0.7 ns, 5.1 ns | top-18: 1.800 ns, 5.600 ns (top registers alone 0.714 ns, each lane 1.662 ns) | `make clock-report` on top-18 after its ECO, ce33ac4 |
-| `rx_clk` skew and insertion | 0.5 ns, 2.7 ns | 0.108 ns, 1.953 ns | `make clock-report-lane`, lane-5, bdf33b8 |
+| `rx_clk` skew and insertion | 0.5 ns, 2.7 ns | 0.111 ns, 1.969 ns (worst lane instance, flat) | `make clock-report` on top-18 after its ECO with lane-8, ce33ac4 |
 | Gray bus spread and delay, both corners | 1.0 ns, 6.0 ns | top-18: 0.141 ns, 0.479 ns slow; 0.060 ns, 0.201 ns fast; all eight buses flat | `make gray-report` on top-18 after its ECO, ce33ac4 |
 | Idle power over full load | 15% | top-18: 6.0% slow (7.152 over 119.109 mW), 5.9% typical, 99.7% of the top's pins and 99.8% of the lanes' annotated | `make idle-power` on top-18 after its ECO, ce33ac4 |
-| Static IR drop | 2% lane, 1% top | 0.065% lane, 0.074% top | sign-off's ir check, lane-5 and top-18 after its ECO |
+| Static IR drop | 2% lane, 1% top | 0.063% lane, 0.074% top | sign-off's ir check, lane-8 and top-18 after its ECO |
 | Starting utilization | 52% | lane 53.2%; top 40.8% (sized at 42%); at about 52% four floorplans overflowed global routing, the best by 6,790 | `make utilization`, lane-8 and top-18; `runs/top_backend.rst` |
 | Die outline at 52% | 1,302,000 um2 lane, 8,330,000 um2 top | lane 1,292,500 um2; top 9,169,665 um2 | sign-off's goals, lane-8; top-18 |
 | Placed cells in all | about 75,000 | about 158,400 (4 x 22,500 + 68,443, with clock trees and antenna diodes, without fill) | lane-8 and top-18 ECO reports; by unit in the specification, Size |
