@@ -107,6 +107,40 @@ proc eco_move_shorted_loads {} {
   }
 }
 
+# Drive each lane's core_rst_n pin from an sg13g2_buf_8
+# Flat timing of top-18 after its ECO missed recovery by 0.420 ns from core_reset_stage into the
+# lanes' sack registers, where the lane's view passed +0.406 ns at the pin: the view's scalar
+# constraint sees neither the 1.16 ns slew from the sg13g2_buf_1 that drove 0.185 pF of wire to
+# lane 1's pin, which slowed the lane's input buffer by about 0.35 ns, nor the OCV on the lane's
+# own reset tree of 4.2 ns.
+proc eco_drive_lane_resets {} {
+  set block [ord::get_db_block]
+  set strong [[ord::get_db] findMaster sg13g2_buf_8]
+  set count 0
+  foreach lane [$block getInsts] {
+    if {[[$lane getMaster] getName] ne "mte_lane"} continue
+    set iterm [$lane findITerm core_rst_n]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: [$lane getName] has no core_rst_n net" }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} { error "eco: [$lane getName]/core_rst_n has no driver" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set pin [get_pins [$lane getName]/core_rst_n]
+    set before [get_property $pin slew_max]
+    if {[regexp {^sg13g2_buf_(\d+)$} $master -> size]} {
+      if {$size >= 8} continue
+      $inst swapMaster $strong
+    } else {
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
+        -location [lmap value [$inst getLocation] { expr {$value / 1000.0} }] \
+        -buffer_name eco_reset_buffer$count -net_name eco_reset_net$count
+    }
+    incr count
+    puts [format "eco: %s/core_rst_n driven by sg13g2_buf_8 in place of %s %s, slew %.3f to %.3f ns" \
+      [$lane getName] $master [$inst getName] $before [get_property $pin slew_max]]
+  }
+}
+
 # Keep the ECO's new wires off the sequence table on Metal4 and Metal5, as the routing stage does
 # (route.tcl): the first ECO's global route had only the layer adjustments.
 if {[info commands ::global_route_stock] eq ""} {
@@ -144,19 +178,21 @@ set eco_route_iterations 10
 # The routing stage repairs them on its global route only, since a round after detailed routing
 # routed the whole top again on top-15; top-18's global route left none, and its detailed route
 # 153 nets over the ratio at sign-off (worst 411).
-# Four rounds: two left 6 nets at sign-off on top-18 (worst ratio 280.7), from 153.
-set eco_antenna_rounds 4
+# Two rounds left 6 nets at sign-off on top-18 (worst ratio 280.7), from 153. From the third round,
+# gates still over the ratio are buffered (below), and diodes take only what cannot be.
+set eco_antenna_rounds 5
 set eco_antenna_round 0
 
-# From the third round on, buffer a gate behind a lane output that is still over the ratio
+# From the third round on, put a buffer ahead of each gate that is still over the ratio
 # The lanes' pins are on Metal2 at their north edges, under the band that holds no cells, so a net
 # from a lane runs at least 146 um of Metal2 to its first gate. After top-18's ECO, five hold delay
 # cells (sg13g2_dlygate4sd3_1, gate area 0.1092 um2) ended such runs at ratios of 265 to 284; the
 # router joined the diodes of every round to the net on Metal3, off the gate's Metal2 island, so
-# two further rounds of diodes left all five. A buffer whose input gate is large enough for the
-# ratio with the round's 20% margin takes the gate's place on the lane's net, beside it; the delay
-# cell then drives only the buffer's short output net. Only a gate with 0.3 ns of setup slack or
-# more is buffered, since the buffer adds about 0.1 ns at the slow corner.
+# two further rounds of diodes left all five, and a synchronizer's input at a ratio of 405 outlasted
+# three. A buffer whose input gate is large enough for the ratio with the round's 20% margin takes
+# the gate's place on the net, beside it, and the gate then hangs on the buffer's short output net.
+# Only a gate with 0.3 ns of setup slack or more is buffered, since the buffer adds about 0.1 ns at
+# the slow corner.
 set eco_antenna_buffer_round 3
 set eco_antenna_buffer_slack 0.3
 set eco_antenna_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
@@ -182,13 +218,13 @@ proc eco_gate_areas {} {
 }
 
 # Violating pins of a check_antennas report, as a dict of instance/pin to the worst ratio over its limit
+# The report gives the database's names, in which brackets inside a name are escaped.
 proc eco_antenna_violations {report} {
   set file [open $report]
   set violations {}
   set pin ""
   set ratio ""
   foreach line [split [read $file] "\n"] {
-    set line [string map {\\ {}} $line]
     if {[regexp {^\s*Pin:\s+(\S+)\s+\((\S+)\)} $line -> pin master]} continue
     if {[regexp {ratio:\s+([0-9.]+)\s*$} $line -> ratio]} continue
     if {[regexp {\(VIOLATED\)} $line]} {
@@ -215,10 +251,10 @@ proc eco_buffer_antenna_gates {} {
     set pin_name [string range $name [expr {$at + 1}] end]
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} { error "eco: no instance $inst_name in the antenna report" }
+    set name [string map {\\ {}} $name]
     set net [[$inst findITerm $pin_name] getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} {
-      puts "eco: $name (ratio $ratio) is not behind a lane output, left to the diodes"
+    if {[$net getSigType] ne "SIGNAL"} {
+      puts "eco: $name (ratio $ratio) is on a [$net getSigType] net, left to the diodes"
       continue
     }
     set master [[$inst getMaster] getName]
@@ -458,6 +494,23 @@ if {[info commands ::repair_design_stock] eq ""} {
     if {![info exists ::hclk_outside]} { error "eco: func.sdc's hclk reference (hclk_outside) is not set" }
     set_input_delay {*}$::hclk_outside -min -0.55 [get_ports {scan_in[19]}]
 
+    # Take scan_in[17] 0.55 ns and the AXI4-Stream inputs 0.45 ns early for hold
+    # Flat timing of top-18 after its ECO counts shift from test_clk's mean arrival over the lanes'
+    # port registers as well, 0.40 ns earlier at the fast corner than sign-off's mean, and missed
+    # shift hold from scan_in[17] by 0.254 ns (slow) and from the AXI4-Stream inputs into the
+    # segmenter's input registers by up to 0.123 ns (fast), where sign-off passes.
+    if {![info exists ::core_outside]} { error "eco: func.sdc's core_clk reference (core_outside) is not set" }
+    set_input_delay {*}$::core_outside -min -0.55 [get_ports {scan_in[17]}]
+    set_input_delay {*}$::core_outside -min -0.45 [get_ports -filter "direction == input" {s_axis_* m_axis_*}]
+
+    # Give the SerDes transmit outputs 0.45 ns of hold beyond the budget
+    # The SerDes view clocks tx_clk at the late arrival of the register that the budgets count
+    # from, 0.473 ns after its early arrival at the slow corner and 0.214 ns at the fast one on
+    # top-18, so transmit hold with the view was -0.336 ns slow and -0.166 ns fast where the
+    # budget passed (make serdes-timing).
+    set_output_delay {*}$::core_outside -min -0.45 [get_ports {tx_data* tx_k* tx_valid*}]
+
+    eco_drive_lane_resets
     eco_move_shorted_loads
 
     ::repair_design_stock {*}$args
