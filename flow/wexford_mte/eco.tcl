@@ -107,38 +107,46 @@ proc eco_move_shorted_loads {} {
   }
 }
 
-# Drive each lane's core_rst_n pin from an sg13g2_buf_8
-# Flat timing of top-18 after its ECO missed recovery by 0.420 ns from core_reset_stage into the
-# lanes' sack registers, where the lane's view passed +0.406 ns at the pin: the view's scalar
-# constraint sees neither the 1.16 ns slew from the sg13g2_buf_1 that drove 0.185 pF of wire to
-# lane 1's pin, which slowed the lane's input buffer by about 0.35 ns, nor the OCV on the lane's
-# own reset tree of 4.2 ns.
-proc eco_drive_lane_resets {} {
+# Drive each lane input that arrives slowly and close to its limit from an sg13g2_buf_8
+# The lane's view holds each input's setup as one figure, whatever the slew at the pin, and without
+# the OCV of the lane's own paths. Flat timing of top-18 after its ECO missed recovery by 0.420 ns
+# from core_reset_stage into the lanes' sack registers, where the view passed +0.406 ns at the pin:
+# an sg13g2_buf_1 drove 0.185 pF of wire to lane 1's core_rst_n with a slew of 1.16 ns, which
+# slowed the lane's input buffer by about 0.35 ns. The trial ECO that mended that left u_spray's
+# send_seq[11] into lane 0 at -0.207 ns flat and +0.522 ns with the view, behind a buf_1 with a
+# slew of 1.15 ns.
+set eco_lane_input_slew 0.5
+set eco_lane_input_slack 1.5
+proc eco_drive_lane_inputs {} {
   set block [ord::get_db_block]
   set strong [[ord::get_db] findMaster sg13g2_buf_8]
   set count 0
   foreach lane [$block getInsts] {
     if {[[$lane getMaster] getName] ne "mte_lane"} continue
-    set iterm [$lane findITerm core_rst_n]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: [$lane getName] has no core_rst_n net" }
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} { error "eco: [$lane getName]/core_rst_n has no driver" }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    set pin [get_pins [$lane getName]/core_rst_n]
-    set before [get_property $pin slew_max]
-    if {[regexp {^sg13g2_buf_(\d+)$} $master -> size]} {
-      if {$size >= 8} continue
+    foreach iterm [$lane getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set pin [get_pins [$lane getName]/[[$iterm getMTerm] getName]]
+      set slew [get_property $pin slew_max]
+      set slack [get_property $pin slack_max]
+      if {![string is double -strict $slew] || ![string is double -strict $slack]} continue
+      if {$slew < $::eco_lane_input_slew || $slack > $::eco_lane_input_slack} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} { error "eco: [get_full_name $pin] has no driver" }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^sg13g2_buf_(\d+)$} $master -> size] || $size >= 8} {
+        puts [format "eco: %s, slew %.3f ns, slack %.3f ns, driven by %s, left as it is" [get_full_name $pin] $slew $slack $master]
+        continue
+      }
       $inst swapMaster $strong
-    } else {
-      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
-        -location [lmap value [$inst getLocation] { expr {$value / 1000.0} }] \
-        -buffer_name eco_reset_buffer$count -net_name eco_reset_net$count
+      incr count
+      puts [format "eco: %s driven by sg13g2_buf_8 in place of %s %s, slew %.3f to %.3f ns, slack %.3f to %.3f ns" \
+        [get_full_name $pin] $master [$inst getName] $slew [get_property $pin slew_max] $slack [get_property $pin slack_max]]
     }
-    incr count
-    puts [format "eco: %s/core_rst_n driven by sg13g2_buf_8 in place of %s %s, slew %.3f to %.3f ns" \
-      [$lane getName] $master [$inst getName] $before [get_property $pin slew_max]]
   }
+  puts "eco: $count lane input drivers made sg13g2_buf_8"
 }
 
 # Keep the ECO's new wires off the sequence table on Metal4 and Metal5, as the routing stage does
@@ -404,19 +412,27 @@ proc eco_delay_shift_ports {} {
 # uncertainty on the clock pins of mte_loss_detect's and mte_seq_table's registers makes the
 # setup repair give their paths that room; it is taken off again before hold repair, and the
 # constraints written for the later steps and for sign-off are those read at the start.
+# The lanes' inputs get 0.5 ns more, since the same flat timing read u_spray's send_seq[11] into lane 0
+# 0.73 ns worse than the lane's view (see eco_drive_lane_inputs).
 set eco_loss_loop_extra 0.15
+set eco_lane_input_extra 0.5
 proc eco_loss_loop_margin {action} {
   set pins [get_pins -of_objects [get_cells {u_loss_detect.* u_seq_table.*}] -filter "is_clock==1"]
   if {![llength $pins]} { error "eco: no clock pin in u_loss_detect or u_seq_table" }
+  set lane_pins [get_pins {u_lane*/core_clk}]
+  if {[llength $lane_pins] != 4} { error "eco: [llength $lane_pins] lane core_clk pins" }
   if {$action eq "set"} {
     if {![regexp {set_clock_uncertainty -setup ([0-9.]+) \[get_clocks core_clk\]} \
       [exec cat flow/wexford_mte/func.sdc] -> uncertainty]} {
       error "eco: no setup uncertainty of core_clk in func.sdc"
     }
     set_clock_uncertainty -setup [expr {$uncertainty + $::eco_loss_loop_extra}] $pins
-    puts "eco: setup uncertainty [expr {$uncertainty + $::eco_loss_loop_extra}] ns at [llength $pins] loss loop registers"
+    set_clock_uncertainty -setup [expr {$uncertainty + $::eco_lane_input_extra}] $lane_pins
+    puts "eco: setup uncertainty [expr {$uncertainty + $::eco_loss_loop_extra}] ns at [llength $pins] loss loop registers,\
+      [expr {$uncertainty + $::eco_lane_input_extra}] ns at the lanes' core_clk pins"
   } else {
     unset_clock_uncertainty -setup $pins
+    unset_clock_uncertainty -setup $lane_pins
   }
   set slacks {}
   foreach pin [get_pins -of_objects [get_cells {u_loss_detect.* u_seq_table.*}] -filter "direction==input"] {
@@ -494,14 +510,13 @@ if {[info commands ::repair_design_stock] eq ""} {
     if {![info exists ::hclk_outside]} { error "eco: func.sdc's hclk reference (hclk_outside) is not set" }
     set_input_delay {*}$::hclk_outside -min -0.55 [get_ports {scan_in[19]}]
 
-    # Take scan_in[17] 0.55 ns and the AXI4-Stream inputs 0.45 ns early for hold
+    # Take scan_in[17] 0.55 ns early for hold
     # Flat timing of top-18 after its ECO counts shift from test_clk's mean arrival over the lanes'
     # port registers as well, 0.40 ns earlier at the fast corner than sign-off's mean, and missed
-    # shift hold from scan_in[17] by 0.254 ns (slow) and from the AXI4-Stream inputs into the
-    # segmenter's input registers by up to 0.123 ns (fast), where sign-off passes.
+    # shift hold from scan_in[17] by 0.254 ns (slow), where sign-off passes. The same taken 0.45 ns
+    # early for the AXI4-Stream inputs cost s_axis_tready 0.2 ns of setup, so they are left as they are.
     if {![info exists ::core_outside]} { error "eco: func.sdc's core_clk reference (core_outside) is not set" }
     set_input_delay {*}$::core_outside -min -0.55 [get_ports {scan_in[17]}]
-    set_input_delay {*}$::core_outside -min -0.45 [get_ports -filter "direction == input" {s_axis_* m_axis_*}]
 
     # Give the SerDes transmit outputs 0.45 ns of hold beyond the budget
     # The SerDes view clocks tx_clk at the late arrival of the register that the budgets count
@@ -510,7 +525,7 @@ if {[info commands ::repair_design_stock] eq ""} {
     # budget passed (make serdes-timing).
     set_output_delay {*}$::core_outside -min -0.45 [get_ports {tx_data* tx_k* tx_valid*}]
 
-    eco_drive_lane_resets
+    eco_drive_lane_inputs
     eco_move_shorted_loads
 
     ::repair_design_stock {*}$args
