@@ -137,20 +137,31 @@ spacing of the copies. All three pass on the current design.
      - The always-on branch is delayed to the gated tree's mean arrival. The
        AXI4-Stream ready and valid come from gated port registers cleared
        before the gate closes.
-     - Open (sign-off clocks check and flat timing in ``func``)
+     - The top's sign-off on top-18 after its second ECO: the clocks check
+       holds ``core_clk``'s 392 port registers within 0.257 ns of their mean
+       at the slow corner (0.5 ns allowed), and setup passes in ``func`` at
+       every corner. ``make flat-timing`` on the same database has no failing
+       endpoint in ``func`` (run records "The top's sixth whole sign-off run"
+       and "The project's own checks on the routed top").
    * - DR-12
      - serious
      - The sequence-table SRAM just north of the lanes covers the pin ends of
        lanes 1 and 2, and about 400 nets each must pass a 60 um channel.
      - A 150 um band north of the lanes' centre ends is free of macros, with
        the table north of it.
-     - Open (top placement and global route)
+     - top-18, with the table under the reorder row: global routing with no
+       overflow, and sign-off's routing and DRC checks pass after its ECOs
+       (run records "Top clock tree and routing" and "The top's sixth
+       whole sign-off run").
    * - DR-13
      - minor
      - The 512x64 access time of 6.5 ns at the slow corner leaves about
        1.2 ns, and a bank whose pins face away from its reader misses.
      - Read data is captured along each SRAM's pin edge.
-     - Open (placed timing at the slow corner)
+     - The top's sign-off on top-18 after its second ECO: setup passes at the
+       slow corner, and its worst endpoint is reorder bank 2's read into
+       ``u_reorder.bank_rdata[161]`` at +0.056 ns ("The top's sixth whole
+       sign-off run").
    * - DR-14
      - minor
      - At ``EB_DEPTH`` = 24 a plain Gray count wraps from 47 to 0 with three
@@ -168,15 +179,22 @@ spacing of the copies. All three pass on the current design.
      - In shift, the ``hclk`` chain's scan-port registers sit about 3 ns before
        the core chains', outside the 0.8 ns window.
      - ``hclk`` is balanced to the core insertion.
-     - Open (sign-off clocks check in ``shift``)
+     - The top's sign-off on top-18 after its second ECO: in ``shift`` the
+       clocks check holds the 521 port registers, the ``hclk`` chain's
+       included, within 0.620 ns of their mean at the slow corner (1.2 ns
+       allowed) ("The top's sixth whole sign-off run").
    * - DR-16
      - minor
      - In shift every root carries ``test_clk``, so crossings become
        same-clock paths, and hold repair would pad the Gray buses or the
        functional exceptions would match nothing.
      - Crossing exceptions by register name in both modes.
-     - Open (sign-off exceptions in ``shift``, Gray-bus report after hold
-       repair)
+     - The top's sign-off on top-18 after its second ECO: the exceptions
+       check finds all 17 exceptions matching paths and none blanket, and the
+       crossings check passes. ``make gray-report`` on the same database,
+       after the ECO's hold repair, reads every Gray bus within 0.141 ns of
+       spread and 0.479 ns of delay at the slow corner ("The project's own
+       checks on the routed top").
    * - DR-17
      - minor
      - After idle, the first echo carries a timestamp from before the idle and

@@ -580,6 +580,15 @@ and fixes.
      - 0 (router)
      - 68,443
      - 1,230,103 um2
+   * - top-18 second ECO (4011fb1)
+     - antenna gates buffered, lane input drivers, loss loop and lane input setup margins, 722 nets routed again
+     - +0.06 (flow); flat +0.056, loss loop +0.120 to +0.276
+     - 0
+     - +0.21 (slow, flow); flat +0.158 (slow), +0.022 (fast) in func
+     - 0
+     - 0 (router)
+     - 68,580
+     - 1,232,956 um2
 
 Records:
 
@@ -610,7 +619,8 @@ Records:
   changed RTL (top-13a), the clock root, table and repair at global routing
   (top-14), the table under the reorder row (top-15), the fourth 52%
   floorplan, the wire parasitics fitted to sign-off's extraction
-  (top-16), the band's pile-up and top-18, and the top's ECO on top-18.
+  (top-16), the band's pile-up and top-18, and the top's two ECOs on
+  top-18.
 - ``own_timing_top_cts.rst``: flat timing and clock trees of the top after
   its tree, on estimated wires.
 - ``wexford_mte_signoff_1.rst``: the top's first whole sign-off run, on the
@@ -624,6 +634,8 @@ Records:
   routed top of top-18 before its ECO (SIGNOFF FAIL).
 - ``wexford_mte_signoff_5.rst``: the top's fifth whole sign-off run, on
   top-18 after its ECO.
+- ``wexford_mte_signoff_6.rst``: the top's sixth whole sign-off run, on
+  top-18 after its second ECO, open only on the die area.
 - ``gatesim_cut_header.rst``: the gate-level resets run that failed on a
   header cut by the bench's own link model, and the fix of the bench.
 - ``own_top_routed.rst``: the project's own checks on the routed top.

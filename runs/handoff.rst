@@ -181,10 +181,13 @@ What is not covered
   (``build/wexford_mte/eco.odb``, lane-8's ``eco.odb``, commit 15e331a): it
   passed, with the lane check within 0.010 ns or 1% on its ten arcs and the
   top's SPEF at 1,725.4 pF slow, 1,540.56 pF typical and 1,355.7 pF fast
-  (1.120 and 0.880 of typical). That top passes sign-off's timing, routing,
-  DRC and LVS, and still has five antenna nets and a die over its goal
-  (``wexford_mte_signoff_5.rst``). The integration guide's pin map and
-  figures are still those of top-11f's views.
+  (1.120 and 0.880 of typical).
+- It was run once more on top-18 after its second ECO (commit 949206a), in
+  4 minutes: the lane check passed within 0.010 ns or 1%, and the top's SPEF
+  is 1,726.5 pF slow, 1,541.49 pF typical and 1,356.5 pF fast. That top
+  passes every sign-off check but the die-area goal
+  (``wexford_mte_signoff_6.rst``), and the integration guide takes its
+  figures from it.
 - The top's timing models are functional only. Shift is given by
   ``wexford_mte_shift.sdc`` alone.
 - Nothing compares the top's own Liberty with its layout the way the lane

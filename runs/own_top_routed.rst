@@ -137,3 +137,36 @@ is counted; transmit hold with the view is -0.336 ns slow and -0.166 ns fast
 (the longest traced at 2,812 registers) and the lane's four, with no
 failure, and ``make reset-sim`` passes its seven runs (102,526 samples
 checked on the top's netlist, none unknown). ``make tm2-spacing`` passes.
+
+top-18 after its second ECO
+===========================
+
+The own checks on the top after its second ECO (``build/wexford_mte/eco.odb``,
+the ECO of commit 4011fb1 on top-18) and the ECO'd lane-8, one ``make``
+target at a time:
+
+.. code-block:: text
+
+   flat-timing   FAIL  func: setup +0.056 ns, hold +0.158 ns (slow), +0.022 ns (fast);
+                       loss loop 8.234 to 8.390 ns (slack +0.120 to +0.276 ns);
+                       shift: hold -0.014 ns (slow, 1 endpoint), -0.122 ns (fast, 39)
+   utilization   FAIL  mte_lane 53.2% at the start, 62.4% at the end; wexford_mte 40.8% and 49.5%
+   serdes-timing pass  transmit hold with the view +0.778 ns (slow), +0.296 ns (fast)
+   gray-report   pass  spread 0.141 ns, delay 0.479 ns at slow; 0.060 ns, 0.201 ns at fast
+   clock-report  FAIL  core_clk skew 1.801 ns (0.7), insertion 5.601 ns (5.1); the top's own
+                       registers 0.711 ns, each lane 1.662 ns; rx_clk 0.111 ns, 1.968 ns
+   idle-power    pass  6.0% at slow (7.152 over 119.155 mW), 5.9% at typ; 99.7% and 99.8% annotated
+   reset-sim     pass  7 runs, 102,526 samples checked on the top's netlist, none unknown
+   scan-sim      pass  20 of the top's chains (longest traced 2,812) and the lane's 4
+   tm2-spacing   pass
+
+Flat, the loss loop now closes in every lane, with 0.120 ns to spare in
+lane 2, and recovery from ``core_reset_stage`` into the lanes' resets passes,
+since the ECO drives every slow lane input from ``sg13g2_buf_8`` and repairs
+the lanes' inputs and the loss loop with extra margin (``top_backend.rst``,
+The top's second ECO on top-18). The only flat misses left are shift hold
+checks from the AXI4-Stream inputs into the D pins of the segmenter's input
+registers (``s_axis_tdata[25]`` into ``u_segmenter.in_data[25]`` is the
+worst). Flat timing counts shift from ``test_clk``'s mean arrival over every
+port register of the flat netlist, the lanes' included, which lies 0.40 ns
+before sign-off's mean at the fast corner, and sign-off passes these paths.

@@ -305,3 +305,28 @@ with the view in place transmit hold reads -0.336 ns slow (``transmit0``)
 and -0.166 ns fast (``transmit0``), against -0.393 and -0.083 ns on top-16.
 ``eco.spef`` is the flow's one extraction, read with the same unit at both
 corners, as above.
+
+top-18 after its second ECO
+===========================
+
+The second ECO asks 0.45 ns of hold at the transmit outputs, beyond the
+budget's 0.0 ns, to cover the reference register's clock spread. ``make
+serdes-timing`` on its database (commit 4011fb1) passes in both modes at
+both corners, with the same spread (0.473 ns slow, 0.214 ns fast), and
+transmit hold with the view in place now passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Transmit hold, budget
+     - Transmit hold, view
+     - Transmit setup, view
+   * - slow
+     - +1.251 ns (``transmit0``)
+     - +0.778 ns
+     - +2.012 ns (``transmit1``)
+   * - fast
+     - +0.510 ns (``transmit0``)
+     - +0.296 ns
+     - +3.635 ns (``transmit1``)

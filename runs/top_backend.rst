@@ -853,3 +853,64 @@ The fast hold miss that the flow still reports is ``hresetn`` to
 ``hreadyout``, which exists only in the flow's SDC (see top-18 above). The
 ten electrical violators that the flow reports are fanout counts that
 include antenna diodes, which sign-off does not count as fanout.
+
+The top's second ECO on top-18
+------------------------------
+
+Sign-off after the first ECO left five antenna nets open, and flat timing of
+the same database (``own_top_routed.rst``) missed the loss loop of lanes 0
+and 2 by up to 0.006 ns, recovery from ``core_reset_stage`` into the lanes'
+``sack_*`` registers by 0.420 ns, and shift hold from ``scan_in[17]`` and
+the AXI4-Stream inputs. The SerDes view also read transmit hold at -0.336 ns.
+Each has its cause in how the top's timing sees the lanes:
+
+- The five antenna nets were lane outputs, which leave the lane on Metal2 at
+  its north edge and run at least 146 um of Metal2 across the empty band, into
+  hold delay cells whose input gate is 0.1092 um2. The router joined every
+  round's diodes to the net on Metal3, off the gate's own Metal2 island, so
+  two more rounds of diodes left all five.
+- The lane's timing view gives each input's setup as one figure, whatever
+  the slew at the pin, and without the OCV of the lane's own paths. A
+  ``sg13g2_buf_1`` drove 0.185 pF of wire to lane 1's ``core_rst_n`` with a
+  slew of 1.16 ns, which slowed the lane's input buffer by about 0.35 ns: the
+  view read +0.406 ns at the pin, and flat timing -0.420 ns at the registers.
+- The loss loop reads 0.07 to 0.10 ns worse flat than with the view.
+
+The ECO now puts a buffer ahead of each gate that is still over the antenna
+ratio from its third round, sized for the ratio with a 20% margin and only
+where the gate has 0.3 ns of setup slack; gives each lane input with more
+than 0.5 ns of slew and less than 1.5 ns of slack an ``sg13g2_buf_8`` driver
+where a smaller buffer drove it; repairs setup with 0.15 ns more uncertainty
+at the clock pins of ``mte_loss_detect``'s and ``mte_seq_table``'s registers
+and 0.5 ns more at the lanes' ``core_clk`` pins, in its own session only;
+takes ``scan_in[17]`` 0.55 ns early for hold, as ``scan_in[19]``; and asks
+0.45 ns of hold at the SerDes transmit outputs.
+
+Two runs stopped on script faults (a bracketed name in the antenna report, an
+SRAM taken for a lane), and two were stopped by hand to add changes. The
+first that finished (08d71ca) also took the AXI4-Stream inputs 0.45 ns early: flat, it closed the loss loop and
+every hold, but its delay cells cost ``s_axis_tready`` 0.2 ns of setup
+(-0.199 ns), and flat setup then read ``u_spray``'s ``send_seq[11]`` into
+lane 0 at -0.207 ns (+0.522 ns with the view, behind a ``buf_1`` with 1.15 ns
+of slew). The second that finished (4011fb1) keeps the AXI4-Stream inputs
+as they were and adds the lane input drivers. It took 41 minutes on 8 threads:
+
+.. code-block:: text
+
+   eco: 49 lane input drivers made sg13g2_buf_8
+   eco: setup uncertainty 0.4 ns at 1487 loss loop registers, 0.75 ns at the lanes' core_clk pins
+   eco: loss loop registers' worst setup slack 0.214987 ns, with the extra uncertainty unset
+   [INFO RSZ-0032] Inserted 196 hold buffers.
+   eco: 219 cells added
+   eco: 722 nets to route again
+   antenna rounds: 167 and 16 nets, 264 and 22 diodes; then 8 nets, 8 buffers; then 0
+   eco: after slow  setup   0.056 ns, hold   0.214 ns
+   eco: after fast  setup   1.021 ns, hold  -0.273 ns
+
+The fast hold figure is ``hresetn`` to ``hreadyout`` in the flow's SDC only,
+as before. ``make flat-timing`` on this database gives setup +0.056 ns and
+hold +0.158 ns in func at the slow corner, +0.022 ns hold at the fast one,
+and the loss loop at 8.234 to 8.390 ns (slack +0.120 to +0.276 ns). What it
+still misses is shift hold from the AXI4-Stream inputs into the segmenter's
+input registers, -0.122 ns at the fast corner on 39 endpoints and -0.014 ns
+at the slow one (see ``own_top_routed.rst``).
