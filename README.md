@@ -110,9 +110,8 @@ Weaknesses found and not yet fixed:
   `repair_antennas` (`flow/wexford_mte/eco.tcl`, `flow/wexford_mte/route.tcl`).
 - The lane's timing view gives each input's setup as one figure, whatever
   the slew at the pin, and without the OCV of the lane's own paths, so the
-  top's sign-off reads lane inputs up to 0.73 ns better than flat timing
-  (top-18 after its first ECO, `send_seq[11]` into lane 0 behind a 1.15 ns
-  slew). The second ECO drives such inputs from `sg13g2_buf_8` and repairs
+  top's timing reads lane inputs up to 0.73 ns better than flat timing (the
+  trial ECO of 08d71ca, `send_seq[11]` into lane 0 behind a 1.15 ns slew). The second ECO drives such inputs from `sg13g2_buf_8` and repairs
   the lanes' inputs with 0.5 ns of extra margin, and flat timing is the check
   that holds them. The top's own hand-off Liberty is written the same way.
 - `make bench-loss-detect` (the loss-detection unit alone) fails its
