@@ -176,7 +176,8 @@ Build output goes to `build/`, which starts empty. `mk/backend.mk` names the
 database of each level that sign-off, the own checks and the hand-off read
 (`LANE_SIGNED`, `TOP_SIGNED`). `make check` took 18 minutes in a fresh clone
 with an empty HOME (dcdf662, `.ci/run`), against the 20-minute aim, with the flow's steps
-run beside the function checks; the top's mutant check alone took 16 minutes
+run beside the function checks, and 23 minutes on 4acf9bc, with the loss-detection unit bench
+added, while a whole build ran on the same machine; the top's mutant check alone took 16 minutes
 on eight threads.
 
 ## Where things are
