@@ -636,6 +636,8 @@ Records:
   top-18 after its ECO.
 - ``wexford_mte_signoff_6.rst``: the top's sixth whole sign-off run, on
   top-18 after its second ECO, open only on the die area.
+- ``release_1_0.rst``: release 1.0, one ``make signoff`` from a clean
+  checkout of 949206a, with its tally.
 - ``gatesim_cut_header.rst``: the gate-level resets run that failed on a
   header cut by the bench's own link model, and the fix of the bench.
 - ``own_top_routed.rst``: the project's own checks on the routed top.

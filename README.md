@@ -28,11 +28,12 @@ at every corner, routing, antennas, DRC, LVS, electrical, clocks and IR drop
 included, and leaves only the die area (9.17 mm2 against the 8.33 mm2 goal)
 open.
 
-No release has been tagged. One `make signoff` from a clean checkout of
-949206a rebuilt both levels: the lane passed its whole sign-off run again
-(`SIGNOFF PASS`, setup +0.038 ns), and the lane's ECO database and the top's
-routed database came out bit for bit the same as those that the figures
-below were measured on. Its tally is not yet recorded in `runs/`.
+Release 1.0 is commit 949206a (tag `v1.0`), made by one `make signoff` from
+a clean checkout (`runs/release_1_0.rst`). It is **not signed off at every
+level**: the lane gives `SIGNOFF PASS`, the top `SIGNOFF OPEN` (open only on
+its die area), and of the project's own checks flat timing, the `core_clk`
+tree and utilization fail, each listed in `signoff/pending`. The run rebuilt
+the databases that the figures below were measured on bit for bit.
 
 ## Targets and results
 
