@@ -1,7 +1,7 @@
 # Flat timing, clock trees and Gray buses
 
 .PHONY: flat-timing flat-timing-lane flat-timing-rehearsal clock-report clock-report-lane gray-report gray-report-lane \
-  own-timing-lane own-timing-faults own-timing-faults-flat
+  clock-report-shift own-timing-lane own-timing-faults own-timing-faults-flat
 
 # Databases: each level as it is signed off
 OWN_LANE_DB ?= $(LANE_SIGNED).odb
@@ -78,6 +78,12 @@ clock-report: SHELL := /bin/bash -o pipefail
 clock-report: $(OWN_LANE)/source.txt $(OWN_TOP)/source.txt
 	@mkdir -p $(OWN_TOP)/reports
 	@$(call own_session,clock_tree_report,func,slow,flow/wexford_mte/func.sdc,$(OWN_LANE),$(OWN_TOP),$(OWN_TOP)/reports/clock_slow.log)
+
+# test_clk in shift, flat at the slow corner (figures only)
+clock-report-shift: SHELL := /bin/bash -o pipefail
+clock-report-shift: $(OWN_LANE)/source.txt $(OWN_TOP)/source.txt
+	@mkdir -p $(OWN_TOP)/reports
+	@$(call own_session,clock_tree_report,shift,slow,flow/wexford_mte/shift.sdc,$(OWN_LANE),$(OWN_TOP),$(OWN_TOP)/reports/clock_shift_slow.log)
 
 clock-report-lane: SHELL := /bin/bash -o pipefail
 clock-report-lane: $(OWN_LANE)/source.txt

@@ -65,6 +65,22 @@ proc report_group {label pins {skew_limit ""} {insertion_limit ""}} {
   }
 }
 
+# In shift, test_clk drives every tree through the clock muxes: print its figures, which the
+# specification sets no limit for, over the top's registers and each lane's
+if {$::env(OWN_MODE) eq "shift"} {
+  if {![dict exists $register_pins test_clk]} {
+    own_fail "test_clk reaches no register in shift"
+    own_finish "clock_tree_report $corner"
+  }
+  set test_pins [lmap pin [dict get $register_pins test_clk] {get_full_name $pin}]
+  report_group test_clk_$corner [get_pins $test_pins]
+  report_group test_clk_top_$corner [get_pins [lsearch -all -inline -not -glob $test_pins u_lane*]]
+  foreach lane $::own_lanes {
+    report_group test_clk_${lane}_$corner [get_pins [lsearch -all -inline -glob $test_pins $lane/*]]
+  }
+  own_finish "clock_tree_report $corner"
+}
+
 # Judge the limits at the slow corner and print the fast corner's figures
 set judge [expr {$corner eq "slow"}]
 set core_limits [expr {$judge ? {0.7 5.1} : {}}]
@@ -82,6 +98,13 @@ if {$::own_flat} {
   report_group core_clk_top_$corner [get_pins $top_pins]
   foreach lane $::own_lanes {
     report_group core_clk_${lane}_$corner [get_pins -quiet [lsearch -all -inline -glob [lmap pin $core_pins {get_full_name $pin}] $lane/*]]
+  }
+
+  # hclk, which the specification sets no limit for
+  if {[dict exists $register_pins hclk]} {
+    report_group hclk_$corner [dict get $register_pins hclk]
+  } else {
+    own_fail "hclk reaches no register"
   }
 
   # Each rx_clk within its own lane
