@@ -405,6 +405,74 @@ proc eco_delay_shift_ports {} {
   }
 }
 
+# Delay the AXI4-Stream inputs at the registers that would miss hold with the inputs 0.45 ns early
+# Flat timing counts shift from test_clk's mean arrival over the lanes' port registers as well,
+# 0.40 ns earlier at the fast corner than sign-off's mean, and after top-18's second ECO it missed
+# shift hold from the AXI4-Stream inputs into u_segmenter's input registers by up to 0.122 ns at the
+# fast corner (39 endpoints) and 0.014 ns at the slow one, where sign-off passes. Taking these inputs
+# 0.45 ns early for the whole repair (trial ECO of 08d71ca) closed them flat, but the repair also
+# delayed s_axis_tvalid's path into the s_axis_tready register, whose setup it took to -0.199 ns.
+# Here the inputs are taken early only to find the endpoints, and each endpoint with at least
+# 0.9 ns of setup slack gets delay cells at its own pin, so that no other path from the port slows.
+set eco_stream_early 0.45
+set eco_stream_setup 0.9
+proc eco_pin_hold_slack {pin corner} {
+  sta::redirect_string_begin
+  report_checks -path_delay min -corner $corner -to $pin -format end
+  set text [sta::redirect_string_end]
+  if {![regexp -line {^\S+(?: \(\S+\))?\s+\S+\s+\S+\s+(-?[0-9.]+) \((?:VIOLATED|MET)\)\s*$} $text -> slack]} {
+    error "eco: no hold check at [get_full_name $pin] at corner $corner"
+  }
+  return $slack
+}
+proc eco_delay_stream_inputs {} {
+  set ports [get_ports -filter "direction == input" {s_axis_* m_axis_*}]
+  if {[llength $ports] < 2} { error "eco: no AXI4-Stream input ports" }
+  set_input_delay {*}$::core_outside -min [expr {-$::eco_stream_early}] $ports
+  set endpoints {}
+  foreach corner $::env(CORNERS) {
+    sta::redirect_string_begin
+    report_checks -path_delay min -corner $corner -from $ports -format end -slack_max $::eco_hold_margin \
+      -group_path_count 10000 -endpoint_path_count 1
+    set text [sta::redirect_string_end]
+    foreach {all name} [regexp -all -inline -line {^(\S+/\S+)(?: \(\S+\))?\s+\S+\s+\S+\s+-?[0-9.]+ \((?:VIOLATED|MET)\)\s*$} $text] {
+      if {$name ni $endpoints} { lappend endpoints $name }
+    }
+  }
+  set cells 0
+  set delayed 0
+  foreach name $endpoints {
+    set pin [get_pins $name]
+    set start [lmap corner $::env(CORNERS) { eco_pin_hold_slack $pin $corner }]
+    set setup [get_property $pin slack_max]
+    set count 0
+    while 1 {
+      set short 0
+      foreach corner $::env(CORNERS) {
+        if {[eco_pin_hold_slack $pin $corner] < $::eco_hold_margin} { set short 1 }
+      }
+      if {!$short || $count == 3} break
+      if {[get_property $pin slack_max] < $::eco_stream_setup} {
+        puts [format "eco: %s, setup %.3f ns, no room for a delay cell" $name [get_property $pin slack_max]]
+        break
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set location [lmap value [$inst getLocation] { expr {$value / 1000.0} }]
+      incr cells
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -location $location \
+        -buffer_name eco_stream_delay$cells -net_name eco_stream_net$cells
+      incr count
+    }
+    if {$count} { incr delayed }
+    puts [format "eco: %s, hold with the inputs early %s to %s ns, %d delay cells, setup %.3f to %.3f ns" $name \
+      [join $start /] [join [lmap corner $::env(CORNERS) { eco_pin_hold_slack $pin $corner }] /] $count $setup \
+      [get_property $pin slack_max]]
+  }
+  set_input_delay {*}$::core_outside -min 0.0 $ports
+  puts "eco: [llength $endpoints] endpoints of the AXI4-Stream inputs short of hold with the inputs early,\
+    $delayed delayed by $cells cells"
+}
+
 # Repair the loss loop's registers to a further 0.15 ns of setup, in this session only
 # Flat timing of the routed top (make flat-timing) counts the loop from each lane's sack register
 # 0.07 to 0.10 ns worse than the lane's timing view does: after top-18's ECO the loop of lane 2 had
@@ -503,6 +571,7 @@ if {[info commands ::repair_design_stock] eq ""} {
     source flow/wexford_mte/set_rc.tcl
 
     eco_delay_shift_ports
+    eco_delay_stream_inputs
 
     # Take scan_in[19] 0.55 ns early for hold, as the flow's SDC takes the bus inputs: it feeds the
     # hclk chain, which shift counts from test_clk's mean, and top-18 missed shift hold there by up
@@ -513,8 +582,8 @@ if {[info commands ::repair_design_stock] eq ""} {
     # Take scan_in[17] 0.55 ns early for hold
     # Flat timing of top-18 after its ECO counts shift from test_clk's mean arrival over the lanes'
     # port registers as well, 0.40 ns earlier at the fast corner than sign-off's mean, and missed
-    # shift hold from scan_in[17] by 0.254 ns (slow), where sign-off passes. The same taken 0.45 ns
-    # early for the AXI4-Stream inputs cost s_axis_tready 0.2 ns of setup, so they are left as they are.
+    # shift hold from scan_in[17] by 0.254 ns (slow), where sign-off passes. The AXI4-Stream inputs
+    # are delayed at their registers instead (eco_delay_stream_inputs).
     if {![info exists ::core_outside]} { error "eco: func.sdc's core_clk reference (core_outside) is not set" }
     set_input_delay {*}$::core_outside -min -0.55 [get_ports {scan_in[17]}]
 
