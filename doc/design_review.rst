@@ -320,10 +320,15 @@ spacing of the copies. All three pass on the current design.
      - The top's own core is sized at 42%, about 190 um taller. A 250 um band
        over the lanes was tried and raised the overflow to 1,174, so the band
        stays at 150 um.
-     - Open. With the table moved (AC-7), top-11f's global route keeps an
-       overflow of 195, and its detailed routing, stopped after ten passes,
-       keeps 478 violations beside the table (run records "Top clock tree and
-       routing" and "The top's first whole sign-off run (top-11f)")
+     - Open on the 52% outline. With the table moved (AC-7), top-11f's
+       global route kept an overflow of 195 and its detailed routing 478
+       violations beside the table (run records "Top clock tree and routing"
+       and "The top's first whole sign-off run (top-11f)"). At 42%, top-15
+       to top-18 route globally with no overflow, and top-18 after its third
+       ECO passes sign-off's routing, DRC and LVS checks (run record "The
+       top's seventh whole sign-off run (top-18, after its third ECO)"). At
+       about 52%, four floorplans overflowed global routing (28,836 and more,
+       7,361 and 6,790), so the die area stays a listed miss.
    * - AC-6
      - serious
      - The two lane SRAMs back to back, 1.89 um apart before rounding to the
@@ -364,8 +369,11 @@ spacing of the copies. All three pass on the current design.
        ``sack_mark_valid`` and ``sack_missing`` at each good end while
        ``sack_peer_session`` changes, and ``top bench +test=crafted``
        restarts four times with marks of the old session arriving. The
-       skipped edges were corrected in the specification in d6df322. The
-       loop's timing is open until flat timing on the next routed top.
+       skipped edges were corrected in the specification in d6df322.
+       ``make flat-timing`` on top-18 after its second ECO closed the loop in
+       every lane (8.234 to 8.390 ns against 8.51 ns), and after its third
+       ECO 8.223 to 8.398 ns (run record "The project's own checks on the
+       routed top").
    * - AC-9
      - serious
      - Status frames repeat until the peer answers (SR-2), but the repeat

@@ -8,8 +8,8 @@ SRAM_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
 # without its extension (.odb, .gds, .spef, .v, .sdc)
 LANE_SIGNED = build/mte_lane/eco
 # The top is signed off after its ECO (make top-eco), which on top-18 repairs setup, hold, shift
-# output hold and antennas, moves the loads of the router's two supply shorts, and routes 722 nets
-# again to no violation.
+# output hold and antennas, delays the registers behind the AXI4-Stream inputs for flat shift hold,
+# moves the loads of the router's two supply shorts, and routes 968 nets again to no violation.
 TOP_SIGNED = build/wexford_mte/eco
 
 # Settings by level and stage, given to ORFS on its command line and keyed with their stage

@@ -589,6 +589,15 @@ and fixes.
      - 0 (router)
      - 68,580
      - 1,232,956 um2
+   * - top-18 third ECO (240c4b2)
+     - delay cells at the registers behind the AXI4-Stream inputs (101 at 90 endpoints), 968 nets routed again; sign-off (``wexford_mte_signoff_7.rst``)
+     - +0.03 (flow); flat +0.029, loss loop +0.112 to +0.287
+     - 0
+     - +0.21 (slow, flow); flat passes func and shift at both corners (+0.022 fast)
+     - 0
+     - 0 (router)
+     - 68,699
+     - 1,234,706 um2
 
 Records:
 
@@ -619,7 +628,7 @@ Records:
   changed RTL (top-13a), the clock root, table and repair at global routing
   (top-14), the table under the reorder row (top-15), the fourth 52%
   floorplan, the wire parasitics fitted to sign-off's extraction
-  (top-16), the band's pile-up and top-18, and the top's two ECOs on
+  (top-16), the band's pile-up and top-18, and the top's three ECOs on
   top-18.
 - ``own_timing_top_cts.rst``: flat timing and clock trees of the top after
   its tree, on estimated wires.
@@ -636,6 +645,8 @@ Records:
   top-18 after its ECO.
 - ``wexford_mte_signoff_6.rst``: the top's sixth whole sign-off run, on
   top-18 after its second ECO, open only on the die area.
+- ``wexford_mte_signoff_7.rst``: the top's seventh whole sign-off run, on
+  top-18 after its third ECO, open only on the die area, with ``--record``.
 - ``release_1_0.rst``: release 1.0, one ``make signoff`` from a clean
   checkout of 949206a, with its tally.
 - ``gatesim_cut_header.rst``: the gate-level resets run that failed on a

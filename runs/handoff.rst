@@ -186,8 +186,12 @@ What is not covered
   4 minutes: the lane check passed within 0.010 ns or 1%, and the top's SPEF
   is 1,726.5 pF slow, 1,541.49 pF typical and 1,356.5 pF fast. That top
   passes every sign-off check but the die-area goal
-  (``wexford_mte_signoff_6.rst``), and the integration guide takes its
-  figures from it.
+  (``wexford_mte_signoff_6.rst``).
+- It was run again on top-18 after its third ECO (commit 240c4b2), in
+  4 minutes: the lane check passed within 0.010 ns or 1% on its ten arcs,
+  and the top's SPEF is 1,727.3 pF slow, 1,542.22 pF typical and 1,357.2 pF
+  fast. The integration guide takes its figures from this top
+  (``wexford_mte_signoff_7.rst``).
 - The top's timing models are functional only. Shift is given by
   ``wexford_mte_shift.sdc`` alone.
 - Nothing compares the top's own Liberty with its layout the way the lane

@@ -170,3 +170,40 @@ registers (``s_axis_tdata[25]`` into ``u_segmenter.in_data[25]`` is the
 worst). Flat timing counts shift from ``test_clk``'s mean arrival over every
 port register of the flat netlist, the lanes' included, which lies 0.40 ns
 before sign-off's mean at the fast corner, and sign-off passes these paths.
+
+top-18 after its third ECO
+==========================
+
+The own checks on the top after its third ECO (``build/wexford_mte/eco.odb``,
+the ECO of commit 240c4b2 on top-18) and the ECO'd lane-8, in one tally
+(``scripts/run_steps.sh own flat-timing clock-report clock-report-shift
+gray-report idle-power tm2-spacing utilization reset-sim scan-sim
+serdes-timing``, 58 minutes beside the top's sign-off run):
+
+.. code-block:: text
+
+   own: 8 passed, 2 failed ( clock-report utilization )
+
+   flat-timing   pass  func: setup +0.029 ns, hold +0.158 ns (slow), +0.022 ns (fast);
+                       loss loop 8.223 to 8.398 ns (slack +0.112 to +0.287 ns);
+                       shift: setup +0.724 ns (slow), hold +0.158 ns (slow), +0.022 ns (fast)
+   clock-report  FAIL  core_clk skew 1.801 ns (0.7), insertion 5.603 ns (5.1); the top's own
+                       registers 0.711 ns, each lane 1.662 ns; hclk 0.221 ns, 5.331 ns;
+                       rx_clk 0.111 ns, 1.968 ns
+   clock-report-shift  test_clk (figures only) skew 3.020 ns, insertion 5.949 ns, mean 4.552 ns;
+                       the top's own registers 1.125 ns, mean 5.187 ns
+   gray-report   pass  spread 0.141 ns, delay 0.479 ns at slow; 0.060 ns, 0.201 ns at fast
+   idle-power    pass  6.0% at slow (7.152 over 119.170 mW), 5.9% at typ; 99.7% and 99.8% annotated
+   tm2-spacing   pass
+   utilization   FAIL  mte_lane 53.2% at the start, 62.4% at the end; wexford_mte 40.8% and 49.6%
+   reset-sim     pass  7 runs, 102,526 samples checked on the top's netlist, none unknown
+   scan-sim      pass  20 of the top's chains (longest traced 2,812) and the lane's 4
+   serdes-timing pass  transmit hold with the view +0.778 ns (slow), +0.296 ns (fast)
+
+Flat timing now passes in both modes at both corners. The ECO delayed each
+register that the AXI4-Stream inputs reach with little hold margin at its
+own pin (``top_backend.rst``, The top's third ECO on top-18), so the shift
+hold misses of the second ECO (-0.122 ns fast, -0.014 ns slow) are gone;
+the worst shift hold left is +0.022 ns at the fast corner, inside the lanes
+(``u_tx_queue.head_base[4]`` into an SRAM address), as in func. The worst flat setup, +0.029 ns, is the reorder SRAM's
+read into ``u_reorder.bank_rdata[46]``.

@@ -330,3 +330,27 @@ transmit hold with the view in place now passes:
      - +0.510 ns (``transmit0``)
      - +0.296 ns
      - +3.635 ns (``transmit1``)
+
+top-18 after its third ECO
+==========================
+
+The third ECO adds delay cells only at registers behind the AXI4-Stream
+inputs. ``make serdes-timing`` on its database (commit 240c4b2, in the own
+checks' tally of that database) passes in both modes at both corners, with
+the same spread (0.473 ns slow, 0.214 ns fast):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Transmit hold, budget
+     - Transmit hold, view
+     - Transmit setup, view
+   * - slow
+     - +1.251 ns (``transmit0``)
+     - +0.778 ns
+     - +2.011 ns (``transmit1``)
+   * - fast
+     - +0.510 ns (``transmit0``)
+     - +0.296 ns
+     - +3.636 ns (``transmit1``)

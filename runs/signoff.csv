@@ -24,16 +24,16 @@ wexford_mte,bench_single_beat_ingress_cycles_per_beat,2.35
 wexford_mte,bench_test_clk_receive_cycles,16
 wexford_mte,bench_workload_from_ns,197594
 wexford_mte,bench_workload_to_ns,402378
-wexford_mte,cell_area_um2,1.23296e+06
+wexford_mte,cell_area_um2,1.23471e+06
 wexford_mte,core_area_um2,9.02906e+06
 wexford_mte,die_area_um2,9.16966e+06
 wexford_mte,excepted_endpoints,684
 wexford_mte,exceptions,17
-wexford_mte,hold_slack_ns,0.03766
+wexford_mte,hold_slack_ns,0.039654
 wexford_mte,max_delays_ns,6
 wexford_mte,period_ns,8.51
-wexford_mte,power_mw,166.872
-wexford_mte,setup_slack_ns,0.055612
+wexford_mte,power_mw,166.885
+wexford_mte,setup_slack_ns,0.029361
 wexford_mte,synth_cells,51297
 wexford_mte,timed_endpoints,42848
-wexford_mte,wire_length_um,7.9713e+06
+wexford_mte,wire_length_um,7.97182e+06

@@ -914,3 +914,46 @@ and the loss loop at 8.234 to 8.390 ns (slack +0.120 to +0.276 ns). What it
 still misses is shift hold from the AXI4-Stream inputs into the segmenter's
 input registers, -0.122 ns at the fast corner on 39 endpoints and -0.014 ns
 at the slow one (see ``own_top_routed.rst``).
+
+The top's third ECO on top-18
+-----------------------------
+
+Flat timing after the second ECO missed only shift hold from the
+AXI4-Stream inputs into the input registers of ``u_segmenter``, and into
+``idle_count`` and ``u_clock_control.ingress_seen`` behind
+``s_axis_tvalid``: -0.122 ns at the fast corner on 39 endpoints and
+-0.014 ns at the slow one. A scratch session on that database (flat, both
+netlists, not in the flow) read the func setup slack at the slow corner at
+each of the 72 D pins that the AXI4-Stream inputs reach with less than
+0.10 ns of flat shift hold: 1.24 to 2.27 ns, so each has room for a delay
+cell of its own, where the trial of 08d71ca had delayed the inputs' nets and
+so ``s_axis_tvalid``'s path into the ``s_axis_tready`` register as well.
+
+The ECO (commit 240c4b2, ``eco_delay_stream_inputs`` in
+``flow/wexford_mte/eco.tcl``) now takes the AXI4-Stream inputs 0.45 ns
+early only to find the endpoints that would then miss hold with the repair's
+0.05 ns margin at either corner, puts ``sg13g2_dlygate4sd3_1`` cells at
+each such pin (``insert_buffer -load_pins``) while the pin keeps 0.9 ns of
+setup slack, and sets the inputs back before any repair. ``make top-eco``
+took 46 minutes on 8 threads:
+
+.. code-block:: text
+
+   eco: u_segmenter.in_data[25]$_DFF_P_/D, hold with the inputs early 0.42/-0.23 to 1.57/0.22 ns, 2 delay cells, setup 1.673 to 0.494 ns
+   eco: u_egress.count[1]$_DFF_PN0_/D, hold with the inputs early 0.57/-0.09 to 1.10/0.14 ns, 1 delay cells, setup 0.914 to 0.302 ns
+   eco: 90 endpoints of the AXI4-Stream inputs short of hold with the inputs early, 90 delayed by 101 cells
+   [INFO RSZ-0032] Inserted 196 hold buffers.
+   eco: 320 cells added
+   eco: 968 nets to route again
+   antenna rounds: 179 and 16 nets, 284 and 19 diodes; then 9 nets, 9 buffers; then 0
+   eco: after slow  setup   0.029 ns, hold   0.214 ns
+   eco: after fast  setup   1.021 ns, hold  -0.273 ns
+
+Eleven endpoints took two cells, and the worst setup left at any of them is
++0.302 ns (``u_egress.count[1]``, from ``m_axis_tready``). The flow's setup
+figure fell from +0.056 to +0.029 ns on the reorder SRAM's read into
+``u_reorder.bank_rdata[46]``, which the ECO did not touch; its wires near
+the new cells were routed again. The top has 68,699 cells (with clock tree
+and 3,297 antenna diodes, without fill). ``make flat-timing`` on this
+database passes in both modes at both corners (``own_top_routed.rst``, top-18
+after its third ECO).

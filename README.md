@@ -7,7 +7,7 @@ cells on another link and restores order before AXI4-Stream egress. It is
 built in IHP SG13G2 at a 117.5 MHz core clock as a top level (`wexford_mte`)
 with four copies of a hardened lane partition (`mte_lane`), and 13 SRAMs.
 
-![Routed top, wexford_mte, after its ECO, with its four lanes as blocks along the south edge, the empty band over them, and the sequence table under the reorder row at the north-west corner (top-18 after its second ECO)](runs/wexford_mte_routed.png)
+![Routed top, wexford_mte, after its ECO, with its four lanes as blocks along the south edge, the empty band over them, and the sequence table under the reorder row at the north-west corner (top-18 after its third ECO)](runs/wexford_mte_routed.png)
 
 The design is **not signed off**. The lane is: lane-8, on the current RTL,
 gives `SIGNOFF PASS` in its whole sign-off run (`runs/mte_lane_rebuild.rst`).
@@ -21,19 +21,27 @@ top-eco`) then repairs shift output hold, setup, hold and antennas on the
 routed database, moves the loads of the two nets that the router shorted to
 the supplies, buffers the gates that diodes cannot protect, drives slow lane
 inputs from strong buffers, and repairs the loss loop and the lanes' inputs
-with the extra margin that flat timing shows they need
-(`runs/top_backend.rst`). Its whole sign-off run
-(`runs/wexford_mte_signoff_6.rst`) passes every check, timing in both modes
-at every corner, routing, antennas, DRC, LVS, electrical, clocks and IR drop
-included, and leaves only the die area (9.17 mm2 against the 8.33 mm2 goal)
-open.
+with the extra margin that flat timing shows they need, and delays the
+registers behind the AXI4-Stream inputs for the shift hold that flat timing
+counts (`runs/top_backend.rst`, the top's third ECO on top-18). Its whole
+sign-off run (`runs/wexford_mte_signoff_7.rst`) passes every check, timing in
+both modes at every corner, routing, antennas, DRC, LVS, electrical, clocks
+and IR drop included, and leaves only the die area (9.17 mm2 against the
+8.33 mm2 goal) open. Of the project's own checks on the same database, flat
+timing now passes in both modes at both corners; the `core_clk` tree and
+utilization fail, each listed in `signoff/pending`.
 
 Release 1.0 is commit 949206a (tag `v1.0`), made by one `make signoff` from
 a clean checkout (`runs/release_1_0.rst`). It is **not signed off at every
 level**: the lane gives `SIGNOFF PASS`, the top `SIGNOFF OPEN` (open only on
 its die area), and of the project's own checks flat timing, the `core_clk`
 tree and utilization fail, each listed in `signoff/pending`. The run rebuilt
-the databases that the figures below were measured on bit for bit.
+the routed databases of both levels and the second ECO bit for bit. After the
+release, commit 240c4b2 changed only the top's ECO script (its third ECO);
+its ECO, sign-off run and own checks were run with `make top-eco`, `make
+top-signoff` and the own checks' targets on the same build, not by a clean
+`make signoff`, and the figures below come from it unless a row says
+otherwise.
 
 ## Targets and results
 
@@ -42,22 +50,22 @@ Placement and clock-tree figures use estimated wires.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, ingress and egress | 2.5 core cycles per beat | 2.344 and 2.348 | top bench `workload` in sign-off's bench check, top-18 second ECO run (`runs/wexford_mte_signoff_6.rst`) |
+| Throughput, ingress and egress | 2.5 core cycles per beat | 2.344 and 2.348 | top bench `workload` in sign-off's bench check, top-18 third ECO run (`runs/wexford_mte_signoff_7.rst`) |
 | Elastic-buffer latency | 58.55 ns | 33.53 ns (RTL, no wires) | lane bench `latency` in sign-off's bench check, 67ac75d |
 | Timing, lane, both modes | 0 ns | setup +0.038 ns (output `sack_valid`), hold +0.022 ns | lane sign-off on lane-8 (SIGNOFF PASS, `runs/mte_lane_rebuild.rst`), 2f8f86a |
-| Timing, top, both modes | 0 ns | passes: setup, hold, recovery and removal in func and shift at the slow, typical and fast corners (setup +0.056 ns, hold +0.038 ns fast) | top sign-off run on top-18 after its second ECO (`runs/wexford_mte_signoff_6.rst`), ECO of 4011fb1 |
-| Loss-detection loop, whole, with OCV, uncertainty and skew | 8.51 ns, 0.8 ns of it left for routing | routed, flat: 8.234 to 8.390 ns (slack +0.120 to +0.276 ns; top side 7.13 to 7.41 ns) | `make flat-timing` on top-18 after its second ECO, 4011fb1 |
-| `core_clk` skew and insertion, flat | 0.7 ns, 5.1 ns | 1.801 ns, 5.601 ns (top registers alone 0.711 ns, each lane 1.662 ns) | `make clock-report` on top-18 after its second ECO, 4011fb1 |
-| `rx_clk` skew and insertion | 0.5 ns, 2.7 ns | 0.111 ns, 1.968 ns (worst lane instance, flat) | `make clock-report` on top-18 after its second ECO with lane-8, 4011fb1 |
-| Gray bus spread and delay, both corners | 1.0 ns, 6.0 ns | 0.141 ns, 0.479 ns slow; 0.060 ns, 0.201 ns fast; all eight buses flat | `make gray-report` on top-18 after its second ECO, 4011fb1 |
-| Idle power over full load | 15% | 6.0% slow (7.152 over 119.155 mW), 5.9% typical, 99.7% of the top's pins and 99.8% of the lanes' annotated | `make idle-power` on top-18 after its second ECO, 4011fb1 |
-| Static IR drop | 2% lane, 1% top | 0.063% lane, 0.074% top | sign-off's ir check, lane-8 and top-18 after its second ECO |
+| Timing, top, both modes | 0 ns | passes: setup, hold, recovery and removal in func and shift at the slow, typical and fast corners (setup +0.029 ns, hold +0.040 ns fast); flat timing passes both modes at both corners (setup +0.029 ns, hold +0.022 ns fast) | top sign-off run on top-18 after its third ECO (`runs/wexford_mte_signoff_7.rst`) and `make flat-timing` on it, ECO of 240c4b2 |
+| Loss-detection loop, whole, with OCV, uncertainty and skew | 8.51 ns, 0.8 ns of it left for routing | routed, flat: 8.223 to 8.398 ns (slack +0.112 to +0.287 ns; top side 7.13 to 7.46 ns) | `make flat-timing` on top-18 after its third ECO, 240c4b2 |
+| `core_clk` skew and insertion, flat | 0.7 ns, 5.1 ns | 1.801 ns, 5.603 ns (top registers alone 0.711 ns, each lane 1.662 ns) | `make clock-report` on top-18 after its third ECO, 240c4b2 |
+| `rx_clk` skew and insertion | 0.5 ns, 2.7 ns | 0.111 ns, 1.968 ns (worst lane instance, flat) | `make clock-report` on top-18 after its third ECO with lane-8, 240c4b2 |
+| Gray bus spread and delay, both corners | 1.0 ns, 6.0 ns | 0.141 ns, 0.479 ns slow; 0.060 ns, 0.201 ns fast; all eight buses flat | `make gray-report` on top-18 after its third ECO, 240c4b2 |
+| Idle power over full load | 15% | 6.0% slow (7.152 over 119.170 mW), 5.9% typical, 99.7% of the top's pins and 99.8% of the lanes' annotated | `make idle-power` on top-18 after its third ECO, 240c4b2 |
+| Static IR drop | 2% lane, 1% top | 0.063% lane, 0.074% top | sign-off's ir check, lane-8 and top-18 after its third ECO |
 | Starting utilization | 52% | lane 53.2%; top 40.8% (sized at 42%); at about 52% four floorplans overflowed global routing, the best by 6,790 | `make utilization`, lane-8 and top-18; `runs/top_backend.rst` |
-| Die outline at 52% | 1,302,000 um2 lane, 8,330,000 um2 top | lane 1,292,500 um2; top 9,169,665 um2 | sign-off's goals, lane-8; top-18 after its second ECO |
-| Placed cells in all | about 75,000 | about 158,600 (4 x 22,500 + 68,580, with clock trees and antenna diodes, without fill) | lane-8 and top-18 second ECO reports; by unit in the specification, Size |
-| SerDes ports against the SerDes view | agree with the SDC budgets | agree within 0.02 ns in both modes at both corners once the transmit reference register's clock spread (0.473 ns slow, 0.214 ns fast) is counted; transmit hold with the view +0.778 ns slow, +0.296 ns fast | `make serdes-timing` on top-18 after its second ECO, 4011fb1 (`runs/serdes_timing.rst`) |
-| Coverage, lines and branches | 90% | both levels pass; top 99.9% and 99.6% in sign-off's coverage check, 99.4% and 99.0% by the design's own bench | sign-off's coverage check, top-18 second ECO run |
-| Mutants caught | 26 of 30, 14 of 20 | lane 26, 18; top 26, 18 by its own bench, 27, 19 with the extra benches | sign-off's mutant checks, lane-8 run and the top-18 second ECO run (`runs/mutant_tests.rst`) |
+| Die outline at 52% | 1,302,000 um2 lane, 8,330,000 um2 top | lane 1,292,500 um2; top 9,169,665 um2 | sign-off's goals, lane-8; top-18 after its third ECO |
+| Placed cells in all | about 75,000 | about 158,700 (4 x 22,500 + 68,699, with clock trees and antenna diodes, without fill) | lane-8 and top-18 third ECO reports; by unit in the specification, Size |
+| SerDes ports against the SerDes view | agree with the SDC budgets | agree within 0.02 ns in both modes at both corners once the transmit reference register's clock spread (0.473 ns slow, 0.214 ns fast) is counted; transmit hold with the view +0.778 ns slow, +0.296 ns fast | `make serdes-timing` on top-18 after its third ECO, 240c4b2 (`runs/serdes_timing.rst`) |
+| Coverage, lines and branches | 90% | both levels pass; top 99.9% and 99.6% in sign-off's coverage check, 99.4% and 99.0% by the design's own bench | sign-off's coverage check, top-18 third ECO run |
+| Mutants caught | 26 of 30, 14 of 20 | lane 26, 18; top 26, 18 by its own bench, 27, 19 with the extra benches | sign-off's mutant checks, lane-8 run and the top-18 third ECO run (`runs/mutant_tests.rst`) |
 
 ## What is closed and what is open
 
@@ -72,7 +80,9 @@ and insertion, the Gray-bus report, the idle-power ratio, the four-state reset
 simulation, the scan shift simulation, utilization, the TopMetal2 spacing
 rule, the SerDes port timing and the lane abstract against the routed lane.
 At the top, every sign-off check but the die-area goal passes on top-18
-after its second ECO (`runs/wexford_mte_signoff_6.rst`).
+after its third ECO (`runs/wexford_mte_signoff_7.rst`), and flat timing
+passes in both modes at both corners on the same database, the loss loop
+included (8.223 to 8.398 ns against 8.51 ns, `runs/own_top_routed.rst`).
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -82,20 +92,12 @@ Open, each listed in `signoff/pending` with its figure:
   wire plan predicts until the merges listed there are made. The top is
   built at 42%, and its die (9.17 mm2) misses the 8.33 mm2 goal. With
   lane-8's width, even the 52% outline is 8.43 mm2.
-- Flat timing on top-18 after its second ECO misses shift hold from the
-  AXI4-Stream inputs into the segmenter's input registers (-0.122 ns at the
-  fast corner on 39 endpoints, -0.014 ns at the slow one), which sign-off
-  passes: flat timing counts shift from a mean clock arrival that includes
-  the lanes' port registers, 0.40 ns earlier at the fast corner than
-  sign-off's. Delay cells for them cost `s_axis_tready` 0.2 ns of setup in a
-  trial ECO. Everything else passes flat, the loss loop included (8.234 to
-  8.390 ns against 8.51 ns) (`runs/own_top_routed.rst`).
-- `core_clk` skew and insertion flat, 1.801 ns and 5.601 ns on top-18 after
-  its second ECO (the top's own registers 0.711 ns): the lane alone spreads 1.662 ns,
+- `core_clk` skew and insertion flat, 1.801 ns and 5.603 ns on top-18 after
+  its third ECO (the top's own registers 0.711 ns): the lane alone spreads 1.662 ns,
   because one clock gate in the lane drives its tree through 420 um of wire
   (`runs/mte_lane_rebuild.rst` gives the cause and a trial fix for the
   lane's next hardening).
-- About 158,600 placed cells against about 75,000.
+- About 158,700 placed cells against about 75,000.
 - The answer rule of status frames (AC-12): a frame that the peer sent before
   it could have seen the copy still counts as the answer. No check measures
   it, so it stands in the design review rather than in `signoff/pending`.
@@ -115,6 +117,11 @@ Weaknesses found and not yet fixed:
   trial ECO of 08d71ca, `send_seq[11]` into lane 0 behind a 1.15 ns slew). The second ECO drives such inputs from `sg13g2_buf_8` and repairs
   the lanes' inputs with 0.5 ns of extra margin, and flat timing is the check
   that holds them. The top's own hand-off Liberty is written the same way.
+- Flat timing and sign-off count the port budgets from different mean clock
+  arrivals (flat timing's mean includes the lanes' registers, 0.40 ns earlier
+  at the fast corner in shift). The third ECO meets both by delay cells at
+  the registers behind the AXI4-Stream inputs, which took the inputs' setup
+  slack at sign-off from +0.670 ns to +0.271 ns (`s_axis_tdata[29]`).
 - `make bench-loss-detect` (the loss-detection unit alone) fails its
   mark-first run: an acknowledgement one edge after a lane's loss mark
   cancels the queued loss, which the specification does not provide for, and
@@ -144,7 +151,7 @@ Weaknesses found and not yet fixed:
 Liberty and SPEF at the slow, typical and fast corners and the SDC of both
 modes, the lane's abstract, Liberty and GDS, and the SerDes views. It first
 compares ten of the lane abstract's arcs with the routed lane. The views were
-last made from top-18 after its second ECO and lane-8 (949206a), and
+last made from top-18 after its third ECO and lane-8 (240c4b2), and
 `runs/handoff.rst` says how each is made. The integration guide (`doc/integration.rst`) gives the outline and
 pins, the power grid, the clocks, resets, scan and port timing, and every open
 item.
