@@ -1,7 +1,7 @@
 # Flat timing, clock trees and Gray buses
 
 .PHONY: flat-timing flat-timing-lane flat-timing-rehearsal clock-report clock-report-lane gray-report gray-report-lane \
-  clock-report-shift own-timing-lane own-timing-faults own-timing-faults-flat
+  clock-report-shift clock-report-shift-fault own-timing-lane own-timing-faults own-timing-faults-flat
 
 # Databases: each level as it is signed off
 OWN_LANE_DB ?= $(LANE_SIGNED).odb
@@ -84,6 +84,16 @@ clock-report-shift: SHELL := /bin/bash -o pipefail
 clock-report-shift: $(OWN_LANE)/source.txt $(OWN_TOP)/source.txt
 	@mkdir -p $(OWN_TOP)/reports
 	@$(call own_session,clock_tree_report,shift,slow,flow/wexford_mte/shift.sdc,$(OWN_LANE),$(OWN_TOP),$(OWN_TOP)/reports/clock_shift_slow.log)
+
+# Its fault: the shift session given the func constraints, in which no test_clk exists
+clock-report-shift-fault: SHELL := /bin/bash -o pipefail
+clock-report-shift-fault: $(OWN_LANE)/source.txt $(OWN_TOP)/source.txt
+	@mkdir -p $(OWN_FAULTS)
+	@if $(call own_session,clock_tree_report,shift,slow,flow/wexford_mte/func.sdc,$(OWN_LANE),$(OWN_TOP),$(OWN_FAULTS)/clock_shift_no_test_clk.log) > /dev/null; then \
+	  echo "clock-report-shift-fault: MISSED, the report passed without test_clk"; exit 1; \
+	elif grep "^FAIL: test_clk reaches no register in shift" $(OWN_FAULTS)/clock_shift_no_test_clk.log; then \
+	  echo "clock-report-shift-fault: caught"; \
+	else echo "clock-report-shift-fault: MISSED, failed without the expected message"; exit 1; fi
 
 clock-report-lane: SHELL := /bin/bash -o pipefail
 clock-report-lane: $(OWN_LANE)/source.txt

@@ -174,6 +174,7 @@ with pytest, and rumur for the protocol models.
 | `make lane-final`, `make lane-eco`, `make lane-signoff` | the lane's clock tree, routing, fill and GDS, its ECO on the routed database, then its whole sign-off run (`SIGNOFF_RECORD=--record` records its figures) |
 | `make top-cts`, `make top-grt`, `make top-final`, `make top-eco`, `make top-signoff` | the top's clock tree, global routing, detailed routing (ten passes), fill and GDS, its ECO on the routed database, then its whole sign-off run |
 | `make flat-timing`, `make clock-report`, `make gray-report` | flat timing across the levels, clock skew and insertion, and the Gray-bus report flat on the top (`own-timing-faults` shows each fail) |
+| `make clock-report-shift`, `make clock-report-shift-fault` | `test_clk`'s skew and insertion in shift, flat on the top (figures only; the specification sets no limit), and its fault case (the func constraints, without `test_clk`) |
 | `make idle-power`, `make tm2-spacing`, `make utilization` | the idle-power ratio, the TopMetal2 spacing rule and utilization per level (`own-layout-faults`) |
 | `make reset-sim`, `make scan-sim` | the four-state reset simulation and the scan shift simulation (`own-sim-faults`) |
 | `make serdes-timing`, `make serdes-timing-fault`, `make serdes-views` | the top's SerDes ports against the SerDes views, its fault case, and the views written again |
