@@ -6,7 +6,8 @@ from collections import Counter, defaultdict
 
 import odb
 
-LEVELS = (("mte_lane", "build/mte_lane/eco.odb"), ("wexford_mte", "build/wexford_mte/final.odb"))
+# The databases as signed off (mk/backend.mk, LANE_SIGNED and TOP_SIGNED)
+LEVELS = (("mte_lane", "build/mte_lane/eco.odb"), ("wexford_mte", "build/wexford_mte/eco.odb"))
 FLOP = re.compile(r"^sg13g2_s?df")
 SKIPPED = ("sg13g2_fill", "sg13g2_decap")
 
