@@ -957,3 +957,8 @@ the new cells were routed again. The top has 68,699 cells (with clock tree
 and 3,297 antenna diodes, without fill). ``make flat-timing`` on this
 database passes in both modes at both corners (``own_top_routed.rst``, top-18
 after its third ECO).
+
+The same ``make top-eco`` at commit 753fb96 in the clone that made release
+1.0 from a clean checkout, whose routed top has the same md5 as the one above,
+gave an ``eco.odb`` with the same md5 as this ECO's (48 minutes, beside a
+``make check``).

@@ -41,7 +41,8 @@ release, commit 240c4b2 changed only the top's ECO script (its third ECO);
 its ECO, sign-off run and own checks were run with `make top-eco`, `make
 top-signoff` and the own checks' targets on the same build, not by a clean
 `make signoff`, and the figures below come from it unless a row says
-otherwise.
+otherwise. `make top-eco` at 753fb96 on release 1.0's clean build gave the
+same ECO database bit for bit (`runs/top_backend.rst`).
 
 ## Targets and results
 
@@ -186,8 +187,8 @@ database of each level that sign-off, the own checks and the hand-off read
 (`LANE_SIGNED`, `TOP_SIGNED`). `make check` took 18 minutes in a fresh clone
 with an empty HOME (dcdf662, `.ci/run`), against the 20-minute aim, with the flow's steps
 run beside the function checks, and 23 minutes on 4acf9bc, with the loss-detection unit bench
-added, while a whole build ran on the same machine; the top's mutant check alone took 16 minutes
-on eight threads.
+added, while a whole build ran on the same machine, and 23.5 minutes on 0d027b9 beside a top ECO;
+the top's mutant check alone took 16 minutes on eight threads.
 
 ## Where things are
 
