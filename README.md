@@ -35,7 +35,7 @@ Release 1.0 is commit 949206a (tag `v1.0`), made by one `make signoff` from
 a clean checkout (`runs/release_1_0.rst`). It is **not signed off at every
 level**: the lane gives `SIGNOFF PASS`, the top `SIGNOFF OPEN` (open only on
 its die area), and of the project's own checks flat timing, the `core_clk`
-tree and utilization fail, each listed in `signoff/pending`. The run rebuilt
+tree and utilization fail, each listed in `signoff/pending` at that commit. The run rebuilt
 the routed databases of both levels and the second ECO bit for bit. After the
 release, commit 240c4b2 changed only the top's ECO script (its third ECO);
 its ECO, sign-off run and own checks were run with `make top-eco`, `make
