@@ -50,3 +50,34 @@ The three own checks that fail are listed in ``signoff/pending``
 figures as the runs on the same databases in ``own_top_routed.rst``. The
 design is therefore released as not signed off: the lane is signed off, and
 the top is open on its die area and on those three own checks.
+
+The same make signoff at deac6a2, on release 1.0's build
+=========================================================
+
+After the top's third ECO (commit 240c4b2), the clone that made release 1.0
+was moved to deac6a2 and ``make top-eco`` rebuilt the ECO database there
+from release 1.0's routed top, bit for bit the same as the one measured in
+``wexford_mte_signoff_7.rst``. ``make signoff`` (without ``--record``) was
+then started on that build at 10:22 UTC. It rebuilt nothing and ran both
+sign-off runs and the own checks:
+
+.. code-block:: text
+
+   signoff: lane-signoff passed      SIGNOFF PASS mte_lane: 30 passed (record 16 of 16 figures as in signoff.csv)
+   signoff: top-signoff passed       SIGNOFF OPEN wexford_mte (not signed off): 30 passed; open: goals
+                                     (record 26 of 26 figures as in signoff.csv)
+   signoff: flat-timing passed       setup +0.029 ns, hold +0.022 ns (fast), both modes, both corners
+   signoff: clock-report FAILED      core_clk skew 1.801 ns over 0.7, insertion 5.603 ns over 5.1
+   signoff: gray-report passed
+   signoff: idle-power passed
+   signoff: tm2-spacing passed
+   signoff: utilization FAILED       wexford_mte 40.8% at the start against 52% +/- 2
+   signoff: reset-sim                still running when this record was written (13:10 UTC)
+   signoff: scan-sim                 not yet started then
+
+Its record check found the run's figures equal to those that the seventh top
+sign-off run wrote into ``signoff.csv``. The run is not a clean ``make
+signoff``: the build below the top's ECO is release 1.0's. Its last two steps
+had not finished when this record was written; both passed in the own checks'
+tally on the same database (``own_top_routed.rst``, top-18 after its third
+ECO).
