@@ -58,7 +58,7 @@ After the top's third ECO (commit 240c4b2), the clone that made release 1.0
 was moved to deac6a2 and ``make top-eco`` rebuilt the ECO database there
 from release 1.0's routed top, bit for bit the same as the one measured in
 ``wexford_mte_signoff_7.rst``. ``make signoff`` (without ``--record``) was
-then started on that build at 10:22 UTC. It rebuilt nothing and ran both
+then started on that build at about 10:20 UTC. It rebuilt nothing and ran both
 sign-off runs and the own checks:
 
 .. code-block:: text
@@ -72,12 +72,12 @@ sign-off runs and the own checks:
    signoff: idle-power passed
    signoff: tm2-spacing passed
    signoff: utilization FAILED       wexford_mte 40.8% at the start against 52% +/- 2
-   signoff: reset-sim                still running when this record was written (13:10 UTC)
-   signoff: scan-sim                 not yet started then
+   signoff: reset-sim                still running when the run was stopped (13:10 UTC)
+   signoff: scan-sim                 not started
 
 Its record check found the run's figures equal to those that the seventh top
 sign-off run wrote into ``signoff.csv``. The run is not a clean ``make
-signoff``: the build below the top's ECO is release 1.0's. Its last two steps
-had not finished when this record was written; both passed in the own checks'
-tally on the same database (``own_top_routed.rst``, top-18 after its third
-ECO).
+signoff``: the build below the top's ECO is release 1.0's. It was stopped
+during its last two steps, at the session's time limit, so it gave no tally;
+both steps passed in the own checks' tally on the same database
+(``own_top_routed.rst``, top-18 after its third ECO).
