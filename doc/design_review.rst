@@ -452,7 +452,9 @@ spacing of the copies. All three pass on the current design.
        budget (7.0 ns).
      - The sign-off port budget is 7.51 ns, and the specification states the
        constraint once, under Loss loop timing. Fixed in 313e3ce.
-     - Lane sign-off's port budgets, not run since the change
+     - Lane sign-off, whose sdc check compares the lane's constraints with
+       the 7.51 ns port budget, passes on lane-8 (run record "Release 1.0
+       run (make signoff, 949206a)")
    * - AC-14
      - minor
      - The specification's floorplan counted the loss loop's wires as 4 x 27

@@ -23,8 +23,9 @@ check-model-tests:
 	$(PYTHON) -m pytest -q tests/model
 
 # Sign-off's function checks on the RTL and benches
-# The mutant runs are independent simulations, so they take twice the flow's threads.
-FUNCTION_THREADS ?= 8
+# The mutant runs are independent simulations: they take the cores that the flow's steps,
+# which run beside them on THREADS, leave free (at least two).
+FUNCTION_THREADS ?= $(shell n=$$(( $$(nproc) - $(THREADS) )); test $$n -gt 2 && echo $$n || echo 2)
 
 check-lane-function:
 	$(SIGNOFF) run signoff/mte_lane.toml --only $(FUNCTION_CHECKS) --out build/ci/lane_function -j $(FUNCTION_THREADS)
