@@ -188,7 +188,11 @@ database of each level that sign-off, the own checks and the hand-off read
 with an empty HOME (dcdf662, `.ci/run`), against the 20-minute aim, with the flow's steps
 run beside the function checks, and 23 minutes on 4acf9bc, with the loss-detection unit bench
 added, while a whole build ran on the same machine, and 23.5 minutes on 0d027b9 beside a top ECO;
-the top's mutant check alone took 16 minutes on eight threads.
+the top's mutant check alone took 16 minutes on eight threads. Since b25d5e5 the function checks
+take the cores that the flow's steps leave free (11 of 15 here), and `make check` took 20.9
+minutes in a fresh clone with an empty HOME beside the lane routing of a clean `make signoff`;
+the top's bench runs take 50 s together, against sign-off's advice of 40 s, and they set the
+mutant check's time.
 
 ## Where things are
 
