@@ -197,3 +197,76 @@ placement parasitics:
 
 The lane keeps lane-8's clock stage until it is hardened and signed off
 again with this step.
+
+Clock-stage trials routed from lane-8's placement
+=================================================
+
+On 2026-12-27 two trials were taken through the flow's clock, global-routing
+and detailed-routing stages (``make lane-cts lane-route``, 4 threads) from
+lane-8's placement, each in a build folder of its own beside main. Neither is
+in the flow, went through the lane's ECO or was signed off. A third setting
+was found to do nothing: ``-balance_levels`` in ``CTS_ARGS`` is obsolete in
+the installed OpenROAD (CTS-0132), and the tree it built was the same as
+lane-8's.
+
+- Gate buffers: the clock stage above, an ``sg13g2_buf_16`` beside each
+  ``core_clk`` gate that drives over 60 um or gives over 0.16 ns of slew
+  (``_21085_``, ``_21086_``, ``_21102_``, ``_21264_``), with the tree
+  builder's settings of lane-8 (buffers every 50 um, clusters of 8).
+- Gate buffers and 100 um: the same, with buffers every 100 um, since the
+  ungated register tree is 16 to 17 cells deep and a shallower tree should
+  spread less. No clock buffer drove more than 8 loads.
+
+The flow's stage reports (``flow/lib/backend_report.tcl``: register latency
+over every ``core_clk`` clock pin at the slow corner, with the flow's own
+extraction after detailed routing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane-8
+     - Gate buffers
+     - Gate buffers and 100 um
+   * - Latency after the tree, placement parasitics
+     - 1.63 to 2.46 ns (0.83)
+     - 1.63 to 2.31 ns (0.68)
+     - 1.57 to 2.21 ns (0.64)
+   * - Latency at global routing
+     - 1.66 to 3.56 ns (1.90)
+     - 1.65 to 2.58 ns (0.93)
+     - 1.56 to 2.46 ns (0.90)
+   * - Latency after detailed routing
+     - 1.55 to 2.91 ns (1.36)
+     - 1.57 to 2.40 ns (0.83)
+     - 1.48 to 2.29 ns (0.81)
+   * - Setup, hold after detailed routing (slow)
+     - -0.740, +0.043 ns
+     - -0.020, +0.014 ns
+     - -0.530, +0.047 ns
+   * - Router violations
+     - 0
+     - 0
+     - 0
+
+The gate buffers remove the late group: ``_21102_``'s six registers, 0.9 ns
+after the rest once routed, join the others, and the routed spread falls from
+1.36 to 0.83 ns. The setup miss at routing fell from -0.740 to -0.020 ns
+(9 and 2 failing endpoints); which paths the late group timed was not read.
+Buffers every 100 um move the whole tree
+about 0.1 ns earlier and leave the spread where it was, with a worse setup
+miss, so they gain nothing.
+
+A scratch timing session (not in the repository) read the routed trials with
+the same extraction rules and grouped the ``core_clk`` flip-flops by the gate
+above them. In the gate-buffer trial the flip-flops span 1.736 to 2.400 ns.
+The ungated register tree alone (678 flip-flops) spans 1.915 to 2.400 ns, its
+latest leaves being ``u_tx_queue.bank_read_data[88:95]`` south of the SRAM
+stack, and the earliest flip-flops sit behind ``_21128_`` and ``_21099_``,
+whose registers lie on both sides of the stack. The lane's own tree therefore
+spreads about 0.5 ns routed before any gate is counted, against the 0.35 ns
+that the clock plan in the specification (Insertion and skew) gives the lane.
+Meeting that budget needs a register tree planned around the SRAM stack and
+the gates whose registers straddle it split in two, as well as the gate
+buffers; with the top's 0.711 ns across its own registers, the flat
+``core_clk`` skew limit of 0.7 ns also needs the plan's trunk at the top.

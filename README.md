@@ -96,8 +96,12 @@ Open, each listed in `signoff/pending` with its figure:
 - `core_clk` skew and insertion flat, 1.801 ns and 5.603 ns on top-18 after
   its third ECO (the top's own registers 0.711 ns): the lane alone spreads 1.662 ns,
   because one clock gate in the lane drives its tree through 420 um of wire
-  (`runs/mte_lane_rebuild.rst` gives the cause and a trial fix for the
-  lane's next hardening).
+  (`runs/mte_lane_rebuild.rst` gives the cause). Two trials routed from
+  lane-8's placement, not signed off: a buffer beside each far gate took the
+  routed lane's spread from 1.36 to 0.83 ns, and buffers every 100 um as well
+  to 0.81 ns; the lane's ungated register tree still spreads about 0.5 ns
+  against the clock plan's 0.35 ns, and the plan's trunk at the top is not
+  built.
 - About 158,700 placed cells against about 75,000.
 - The answer rule of status frames (AC-12): a frame that the peer sent before
   it could have seen the copy still counts as the answer. No check measures
