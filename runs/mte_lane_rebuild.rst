@@ -257,13 +257,25 @@ Buffers every 100 um move the whole tree
 about 0.1 ns earlier and leave the spread where it was, with a worse setup
 miss, so they gain nothing.
 
+A third trial was judged after the tree and not routed. The routed
+gate-buffer trial's clock paths showed seven ``delaybuf_*`` buffers (0.7 ns)
+at the root of the register tree and seven more ahead of each SRAM's clock
+pin, which the tree builder adds to balance its gate and macro branches
+against the register tree. With ``-no_insertion_delay`` as well, the builder
+added none, and the lane after the tree read 1.20 to 2.59 ns (1.39 ns of
+spread, and ``rx_clk`` 1.05 ns) with setup at -0.366 ns, so the balancing was
+doing its work and the trial stopped there.
+
 A scratch timing session (not in the repository) read the routed trials with
 the same extraction rules and grouped the ``core_clk`` flip-flops by the gate
 above them. In the gate-buffer trial the flip-flops span 1.736 to 2.400 ns.
 The ungated register tree alone (678 flip-flops) spans 1.915 to 2.400 ns, its
 latest leaves being ``u_tx_queue.bank_read_data[88:95]`` south of the SRAM
 stack, and the earliest flip-flops sit behind ``_21128_`` and ``_21099_``,
-whose registers lie on both sides of the stack. The lane's own tree therefore
+whose registers lie on both sides of the stack. The latest leaf net,
+``clkbuf_5_1_0_core_clk_regs`` to ``clkbuf_leaf_148_core_clk_regs``, carries
+0.393 pF and reaches the leaf buffer at 0.449 ns of slew (0.207 ns of wire and
+0.233 ns in the leaf), against 0.10 to 0.13 ns a stage elsewhere. The lane's own tree therefore
 spreads about 0.5 ns routed before any gate is counted, against the 0.35 ns
 that the clock plan in the specification (Insertion and skew) gives the lane.
 Meeting that budget needs a register tree planned around the SRAM stack and

@@ -99,7 +99,8 @@ Open, each listed in `signoff/pending` with its figure:
   (`runs/mte_lane_rebuild.rst` gives the cause). Two trials routed from
   lane-8's placement, not signed off: a buffer beside each far gate took the
   routed lane's spread from 1.36 to 0.83 ns, and buffers every 100 um as well
-  to 0.81 ns; the lane's ungated register tree still spreads about 0.5 ns
+  to 0.81 ns, and without the tree builder's insertion-delay balancing it
+  spread 1.39 ns after the tree; the lane's ungated register tree still spreads about 0.5 ns
   against the clock plan's 0.35 ns, and the plan's trunk at the top is not
   built.
 - About 158,700 placed cells against about 75,000.
