@@ -137,12 +137,13 @@ spacing of the copies. All three pass on the current design.
      - The always-on branch is delayed to the gated tree's mean arrival. The
        AXI4-Stream ready and valid come from gated port registers cleared
        before the gate closes.
-     - The top's sign-off on top-18 after its second ECO: the clocks check
+     - The top's sign-off on top-18 after its third ECO: the clocks check
        holds ``core_clk``'s 392 port registers within 0.257 ns of their mean
        at the slow corner (0.5 ns allowed), and setup passes in ``func`` at
-       every corner. ``make flat-timing`` on the same database has no failing
-       endpoint in ``func`` (run records "The top's sixth whole sign-off run"
-       and "The project's own checks on the routed top").
+       every corner, the AXI4-Stream inputs at +0.271 ns. ``make
+       flat-timing`` on the same database passes in both modes at both
+       corners (run records "The top's seventh whole sign-off run" and "The
+       project's own checks on the routed top").
    * - DR-12
      - serious
      - The sequence-table SRAM just north of the lanes covers the pin ends of
@@ -150,18 +151,18 @@ spacing of the copies. All three pass on the current design.
      - A 150 um band north of the lanes' centre ends is free of macros, with
        the table north of it.
      - top-18, with the table under the reorder row: global routing with no
-       overflow, and sign-off's routing and DRC checks pass after its ECOs
-       (run records "Top clock tree and routing" and "The top's sixth
+       overflow, and sign-off's routing and DRC checks pass after its third
+       ECO (run records "Top clock tree and routing" and "The top's seventh
        whole sign-off run").
    * - DR-13
      - minor
      - The 512x64 access time of 6.5 ns at the slow corner leaves about
        1.2 ns, and a bank whose pins face away from its reader misses.
      - Read data is captured along each SRAM's pin edge.
-     - The top's sign-off on top-18 after its second ECO: setup passes at the
-       slow corner, and its worst endpoint is reorder bank 2's read into
-       ``u_reorder.bank_rdata[161]`` at +0.056 ns ("The top's sixth whole
-       sign-off run").
+     - The top's sign-off on top-18 after its third ECO: setup passes at the
+       slow corner, and its worst endpoint is a reorder SRAM's read into
+       ``bank_rdata[46]`` at +0.029 ns ("The top's seventh whole sign-off
+       run").
    * - DR-14
      - minor
      - At ``EB_DEPTH`` = 24 a plain Gray count wraps from 47 to 0 with three
@@ -179,17 +180,17 @@ spacing of the copies. All three pass on the current design.
      - In shift, the ``hclk`` chain's scan-port registers sit about 3 ns before
        the core chains', outside the 0.8 ns window.
      - ``hclk`` is balanced to the core insertion.
-     - The top's sign-off on top-18 after its second ECO: in ``shift`` the
+     - The top's sign-off on top-18 after its third ECO: in ``shift`` the
        clocks check holds the 521 port registers, the ``hclk`` chain's
-       included, within 0.620 ns of their mean at the slow corner (1.2 ns
-       allowed) ("The top's sixth whole sign-off run").
+       included, within 0.627 ns of their mean at the slow corner (1.2 ns
+       allowed) ("The top's seventh whole sign-off run").
    * - DR-16
      - minor
      - In shift every root carries ``test_clk``, so crossings become
        same-clock paths, and hold repair would pad the Gray buses or the
        functional exceptions would match nothing.
      - Crossing exceptions by register name in both modes.
-     - The top's sign-off on top-18 after its second ECO: the exceptions
+     - The top's sign-off on top-18 after its third ECO: the exceptions
        check finds all 17 exceptions matching paths and none blanket, and the
        crossings check passes. ``make gray-report`` on the same database,
        after the ECO's hold repair, reads every Gray bus within 0.141 ns of
