@@ -664,7 +664,8 @@ Records:
   of pins annotated from simulation.
 - ``mte_lane_rebuild.rst``: the lane hardened again on the changed RTL
   (lane-6, lane-7, lane-8), the ECO's fixes that its sign-off runs asked for,
-  and lane-8's whole sign-off run (SIGNOFF PASS).
+  lane-8's whole sign-off run (SIGNOFF PASS), the cause of its late clock
+  gate, and three clock-stage trials from its placement (not signed off).
 - ``top_bench.rst``: the top bench's test-mode, idle-gate and two-end runs,
   and the top's mutant figure from 25 to 26 of 30.
 - ``session_tests.rst``: the lane's and the top's checks of the session
