@@ -598,6 +598,33 @@ and fixes.
      - 0 (router)
      - 68,699
      - 1,234,706 um2
+   * - lane-8 clock trial, gate buffers (not in the flow)
+     - clock tree to detailed routing from lane-8's placement, a buffer beside each far ``core_clk`` gate (``mte_lane_rebuild.rst``)
+     - -0.020 (routed, flow); ``core_clk`` spread 0.83 against 1.36
+     - -0.039
+     - +0.014 (slow, routed)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+   * - lane-8 clock trial, gate buffers and 100 um (not in the flow)
+     - the same with clock buffers every 100 um
+     - -0.530 (routed, flow); ``core_clk`` spread 0.81
+     - -1.607
+     - +0.047 (slow, routed)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+   * - clean ``make signoff`` (f59f8ad)
+     - both levels rebuilt from the RTL, the third ECO and both sign-off runs (``make_signoff_f59f8ad.rst``); the same databases bit for bit
+     - +0.029 (top sign-off), +0.038 (lane)
+     - 0
+     - +0.040 (fast, top sign-off)
+     - 0
+     - 0
+     - 68,699
+     - 1,234,706 um2
 
 Records:
 
@@ -649,6 +676,8 @@ Records:
   top-18 after its third ECO, open only on the die area, with ``--record``.
 - ``release_1_0.rst``: release 1.0, one ``make signoff`` from a clean
   checkout of 949206a, with its tally.
+- ``make_signoff_f59f8ad.rst``: one ``make signoff`` from a clean clone at
+  f59f8ad, the first to include the top's third ECO, with its tally.
 - ``gatesim_cut_header.rst``: the gate-level resets run that failed on a
   header cut by the bench's own link model, and the fix of the bench.
 - ``own_top_routed.rst``: the project's own checks on the routed top.

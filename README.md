@@ -37,12 +37,14 @@ level**: the lane gives `SIGNOFF PASS`, the top `SIGNOFF OPEN` (open only on
 its die area), and of the project's own checks flat timing, the `core_clk`
 tree and utilization fail, each listed in `signoff/pending` at that commit. The run rebuilt
 the routed databases of both levels and the second ECO bit for bit. After the
-release, commit 240c4b2 changed only the top's ECO script (its third ECO);
-its ECO, sign-off run and own checks were run with `make top-eco`, `make
-top-signoff` and the own checks' targets on the same build, not by a clean
-`make signoff`, and the figures below come from it unless a row says
-otherwise. `make top-eco` at 753fb96 on release 1.0's clean build gave the
-same ECO database bit for bit (`runs/top_backend.rst`).
+release, commit 240c4b2 changed only the top's ECO script (its third ECO),
+and the figures below come from it unless a row says otherwise. One `make
+signoff` from a clean clone at f59f8ad (`runs/make_signoff_f59f8ad.rst`, 275
+minutes) rebuilt the lane's ECO database, the top's routed database and its
+third ECO bit for bit, and gave the lane `SIGNOFF PASS`, the top `SIGNOFF
+OPEN` on its die area alone, and 8 of the 10 own checks passing, flat timing
+included; the `core_clk` tree and utilization fail, as listed in
+`signoff/pending`.
 
 ## Targets and results
 
