@@ -17,7 +17,10 @@ this guide come from the routed top of run top-18 (commit 9395138) after its
 third ECO (the ECO script of commit 240c4b2), with the signed-off lane of run
 lane-8 (commit 9bcdaad), unless the text says otherwise. Each of the three
 ECOs was made on the same routed database (the first at commit ce33ac4, the
-second at 4011fb1), and none moved the pins or the outline.
+second at 4011fb1), and none moved the pins or the outline. One ``make
+signoff`` from a clean clone at f59f8ad rebuilt these databases bit for bit
+and gave the same sign-off verdicts (run record "make signoff from a clean
+clone at f59f8ad").
 
 Every port, transfer and register is defined in the Wexford-MTE interface
 guide, and the reasons behind them are given in the Wexford-MTE specification.
