@@ -616,6 +616,60 @@ and fixes.
      - 0 (router)
      - not read
      - not read
+   * - lane-9 (gate buffers, not in the flow)
+     - lane-8's placement, a buffer beside each far ``core_clk`` gate, to detailed routing (``clock_balance.rst``)
+     - -0.020 (routed, flow); ``core_clk`` 1.57 to 2.40
+     - -0.039
+     - +0.014 (slow, routed)
+     - 0
+     - 0 (router)
+     - 22,349
+     - 472,713 um2, 62.2%
+   * - lane-9 ECO, balanced to the latest register (not in the flow)
+     - 68 balancing buffers, then the lane's ECO; whole sign-off stopped after its timing checks
+     - -0.135 (sign-off); ``core_clk`` 1.74 to 2.65 (flow)
+     - not read
+     - -0.120 (fast, sign-off)
+     - 0
+     - not read
+     - 22,584
+     - 475,676 um2, 62.4%
+   * - lane-9 ECO, balanced about the mean (not in the flow)
+     - 6 balancing buffers, then the lane's ECO; sign-off's timing checks
+     - -0.234 (sign-off); ``core_clk`` 1.71 to 2.61 (flow)
+     - not read
+     - -0.003 (fast, sign-off)
+     - 0
+     - not read
+     - 22,512
+     - 475,647 um2, 62.4%
+   * - lane-9 ECO, fifth attempt (not in the flow)
+     - about the mean, x1 drivers from 180 fF, 18 drivers buffered, hold margin 0.08 ns; sign-off's timing checks
+     - -0.109 (sign-off, a clock-gating check); ``core_clk`` 1.72 to 2.70 (flow)
+     - not read
+     - -0.020 (fast, sign-off)
+     - 0
+     - not read
+     - not read
+     - not read
+   * - top clock-stage trial, trunk to the lane pins (not in the flow)
+     - top-18's placement and lane-8's views; repeated trunk from the root gate's buffer, balancing after the tree (``clock_balance.rst``)
+     - -0.201 (after the tree); lane pins 2.296 (lanes 0, 3)
+     - -0.901
+     - +0.108 (slow, after the tree)
+     -
+     -
+     - not read
+     - not read
+   * - top clock-stage trial, balancing only (not in the flow)
+     - the same without the trunk; 281 balancing buffers, one delay buffer taken out
+     - -0.229 (after the tree), against -0.353 for top-18's stage
+     - -0.599
+     - +0.108 (slow, after the tree)
+     -
+     -
+     - not read
+     - not read
    * - clean ``make signoff`` (f59f8ad)
      - both levels rebuilt from the RTL, the third ECO and both sign-off runs (``make_signoff_f59f8ad.rst``); the same databases bit for bit
      - +0.029 (top sign-off), +0.038 (lane)
@@ -695,6 +749,10 @@ Records:
   (lane-6, lane-7, lane-8), the ECO's fixes that its sign-off runs asked for,
   lane-8's whole sign-off run (SIGNOFF PASS), the cause of its late clock
   gate, and three clock-stage trials from its placement (not signed off).
+- ``clock_balance.rst``: lane-9 (the gate buffers, hardened again), six ECO
+  attempts with and without balancing its registers after routing, none
+  signed off; a trunk to the lane pins at the top; and how the loss loop bounds the
+  ``core_clk`` skew.
 - ``top_bench.rst``: the top bench's test-mode, idle-gate and two-end runs,
   and the top's mutant figure from 25 to 26 of 30.
 - ``session_tests.rst``: the lane's and the top's checks of the session
