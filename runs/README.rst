@@ -652,6 +652,15 @@ and fixes.
      - not read
      - not read
      - not read
+   * - lane-9 ECO, seventh attempt (not in the flow)
+     - not balanced; each corner's parasitics with sign-off's capacitance unit, sign-off's extraction rules, x1 drivers from 180 fF, 58 drivers buffered; whole sign-off run: SIGNOFF PASS, 30 passed
+     - +0.035 (sign-off); ``core_clk`` 1.59 to 2.58 (flow), sign-off's clock skew 0.908 against 1.652
+     - 0
+     - +0.067 (fast, sign-off)
+     - 0
+     - 0
+     - 22,663
+     - 479,120 um2, 62.7%
    * - top clock-stage trial, trunk to the lane pins (not in the flow)
      - top-18's placement and lane-8's views; repeated trunk from the root gate's buffer, balancing after the tree (``clock_balance.rst``)
      - -0.201 (after the tree); lane pins 2.296 (lanes 0, 3)
@@ -749,10 +758,11 @@ Records:
   (lane-6, lane-7, lane-8), the ECO's fixes that its sign-off runs asked for,
   lane-8's whole sign-off run (SIGNOFF PASS), the cause of its late clock
   gate, and three clock-stage trials from its placement (not signed off).
-- ``clock_balance.rst``: lane-9 (the gate buffers, hardened again), six ECO
-  attempts with and without balancing its registers after routing, none
-  signed off; a trunk to the lane pins at the top; and how the loss loop bounds the
-  ``core_clk`` skew.
+- ``clock_balance.rst``: lane-9 (the gate buffers, hardened again), seven ECO
+  attempts with and without balancing its registers after routing, the seventh
+  (not balanced, parasitics read as sign-off scales them) signed off; a trunk
+  to the lane pins at the top; and how the loss loop bounds the ``core_clk``
+  skew.
 - ``top_bench.rst``: the top bench's test-mode, idle-gate and two-end runs,
   and the top's mutant figure from 25 to 26 of 30.
 - ``session_tests.rst``: the lane's and the top's checks of the session

@@ -5,9 +5,10 @@
 On 2026-12-27 the lane was hardened again from lane-8's placement with the
 gate buffers of the clock-stage trial in ``mte_lane_rebuild.rst`` (lane-9),
 and balancing after the tree was tried in the lane's ECO and in the top's
-clock stage. None of it is in the flow: each run used a copy of the repository
-with the changes named below, in a build folder of its own beside main, and
-none reached a whole sign-off run that passed. Figures are at the slow corner
+clock stage. None of it is in the flow yet: each run used a copy of the
+repository with the changes named below, in a build folder of its own beside
+main. The seventh lane ECO, without balancing, passed the lane's whole sign-
+off run, and the top is being built on it. Figures are at the slow corner
 (1.08 V, 125 C). The flow's stage reports (``flow/lib/backend_report.tcl``)
 give register latency over every ``core_clk`` clock pin without the 5% OCV
 derate; the project's clock report (``make clock-report``) and the balancing
@@ -54,8 +55,8 @@ through its view's ``min_clock_tree_path`` and ``max_clock_tree_path`` on
 ``core_clk``. Port budgets count from the mean clock arrival, so the
 constraints are read again after the step.
 
-Lane ECO attempts on lane-9
-===========================
+Lane ECOs on lane-9
+===================
 
 Each started from lane-9's routed database (``make lane-eco`` in the copy, 4
 threads); sign-off is ``signoff run signoff/mte_lane.toml --only timing`` into
@@ -105,6 +106,14 @@ timing checks had failed.
      - 1.72 to 2.70 ns (0.98)
      - setup -0.109 ns (the same clock-gating check); scan hold -0.020 ns
        fast (2 endpoints); slew and capacitance pass
+   * - Not balanced; each corner's parasitics read with sign-off's
+       capacitance unit (as the top's ECO reads them) and sign-off's
+       extraction rules; x1 drivers from 180 fF, drivers buffered from
+       2.0 ns (58 nets), hold margin 0.08 ns
+     - 1.59 to 2.58 ns (0.99)
+     - none: the whole run gives SIGNOFF PASS (30 passed), setup +0.035 ns,
+       hold +0.067 ns, sign-off's ``clock_skew_ns`` 0.908 ns against lane-8's
+       1.652 ns
 
 In the first attempt the balancing read the new clock-pin buffers' nets
 without wires, and the 60 registers behind gate ``_21128_`` ended 0.2 ns after
@@ -114,11 +123,18 @@ from. In the later attempts the misses are of the ECO's own repair and were
 seen as well without balancing. The clock-gating check into ``_21063_``
 appeared in the attempts that upsized x1 drivers from 180 fF (it was not among
 the second attempt's nine failing endpoints) and stayed 0.109 ns short; the
-ECO's setup repair left it, and why was not found. After routing, the lane's
-registers stood 0.90 to 0.98 ns apart in every balanced ECO, against 0.83 ns
-before the ECO, so the balancing as built gains nothing once the ECO's other
-cells are routed. Lane-9 was not signed off, and the top was not rebuilt on
-it.
+ECO's setup repair left it, since its session read the check with time to
+spare. After routing, the lane's registers stood 0.90 to 0.98 ns apart in
+every balanced ECO, against 0.83 ns before the ECO, so the balancing as built
+gains nothing once the ECO's other cells are routed. The sixth ECO session
+read the clock-gating check into ``_21063_`` at +0.442 ns where sign-off read
+-0.109 ns: it read one nominal SPEF file for both corners, while sign-off
+gives the slow corner 1.12 times the capacitance. Read at each corner with
+sign-off's unit and extracted with sign-off's rules, the seventh session saw
+setup at -0.604 ns before repair (against -0.051 ns), and its result passed.
+The seventh ECO's lane passed its whole sign-off run: its routed registers
+stand 1.59 to 2.58 ns from the pin in the flow's report, against lane-8's 1.56
+to 3.26 ns.
 
 A trunk to the lane pins at the top
 ===================================

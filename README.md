@@ -98,23 +98,24 @@ Open, each listed in `signoff/pending` with its figure:
 - `core_clk` skew and insertion flat, 1.801 ns and 5.603 ns on top-18 after
   its third ECO (the top's own registers 0.711 ns): the lane alone spreads
   1.662 ns, because one clock gate in the lane drives its tree through 420 um
-  of wire (`runs/mte_lane_rebuild.rst` gives the cause). Trials from lane-8's
-  placement, none signed off: a buffer beside each far gate took the routed
-  lane's spread from 1.36 to 0.83 ns, buffers every 100 um as well to 0.81 ns,
-  and without the tree builder's insertion-delay balancing it spread 1.39 ns
-  after the tree; the lane's ungated register tree still spreads about 0.5 ns
-  against the clock plan's 0.35 ns. Lane-9, hardened again with the gate
-  buffers, went through six ECO attempts, five of them balancing its registers
-  after routing and one stopped by global routing. In the three balanced ECOs
-  whose routed figures were read its registers ended 0.90 to 0.98 ns apart,
-  against 0.83 ns before the ECO, and none passed sign-off's timing checks
-  (the last: one clock-gating check 0.109 ns short of setup and two scan paths
-  0.020 ns short of hold). A repeated trunk to the lane pins at the top
-  reached the far lanes no earlier than the tree builder's H-tree
-  (`runs/clock_balance.rst`). The loss loop, whose top side takes 7.13 to 7.46
-  ns against 4.8 ns, closes inside the 0.7 ns limit only with the lanes'
-  `sack_*` registers at the window's early edge and the loss registers at its
-  late edge.
+  of wire (`runs/mte_lane_rebuild.rst` gives the cause). Earlier clock-stage
+  trials from lane-8's placement, not signed off: a buffer beside each far
+  gate took the routed lane's spread from 1.36 to 0.83 ns, buffers every 100
+  um as well to 0.81 ns, and without the tree builder's insertion-delay
+  balancing it spread 1.39 ns after the tree; the lane's ungated register tree
+  still spreads about 0.5 ns against the clock plan's 0.35 ns. Lane-9,
+  hardened again with the gate buffers, went through seven ECO attempts, five
+  of them balancing its registers after routing; where read, the balanced ECOs
+  left its registers 0.90 to 0.98 ns apart against 0.83 ns before the ECO, and
+  none passed sign-off's timing checks. The seventh, not balanced and reading
+  each corner's parasitics as sign-off scales them, passed the lane's whole
+  sign-off run, with sign-off's lane clock skew at 0.908 ns against lane-8's
+  1.652 ns; it is not in the flow, since no top has been signed off on it. A
+  repeated trunk to the lane pins at the top reached the far lanes no earlier
+  than the tree builder's H-tree (`runs/clock_balance.rst`). The loss loop,
+  whose top side takes 7.13 to 7.46 ns against 4.8 ns, closes inside the 0.7
+  ns limit only with the lanes' `sack_*` registers at the window's early edge
+  and the loss registers at its late edge.
 - About 158,700 placed cells against about 75,000.
 - The answer rule of status frames (AC-12): a frame that the peer sent before
   it could have seen the copy still counts as the answer. No check measures
