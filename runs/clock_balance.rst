@@ -7,8 +7,8 @@ gate buffers of the clock-stage trial in ``mte_lane_rebuild.rst`` (lane-9),
 and balancing after the tree was tried in the lane's ECO and in the top's
 clock stage. None of it is in the flow yet: each run used a copy of the
 repository with the changes named below, in a build folder of its own beside
-main. The seventh lane ECO, without balancing, passed the lane's whole sign-
-off run, and the top is being built on it. Figures are at the slow corner
+main. The seventh lane ECO, without balancing, passed the lane's whole
+sign-off run, and the top is being built on it. Figures are at the slow corner
 (1.08 V, 125 C). The flow's stage reports (``flow/lib/backend_report.tcl``)
 give register latency over every ``core_clk`` clock pin without the 5% OCV
 derate; the project's clock report (``make clock-report``) and the balancing
@@ -42,18 +42,19 @@ trial of ``mte_lane_rebuild.rst``, whose figures lane-9 repeats:
 Balancing after the tree
 ========================
 
-The balancing step, a Tcl script run in the ECO round after the clock pins'
-buffers (and, in the top trial below, after the tree), reads each register's
-clock arrival and walks the tree from its root. A tree cell whose registers all arrive under the
-window gets ``sg13g2_buf_2`` cells ahead of its clock input (0.11 ns each,
-the mean of 286 such cells on lane-8's routed database); at the top, a delay
-buffer of the tree builder whose registers all arrive after the window is
-taken out. A cell is padded only while the paths that its registers launch
-keep a set setup slack, and a delay buffer is taken out only while the paths
-that they capture keep it. At the top each lane stands for its registers
-through its view's ``min_clock_tree_path`` and ``max_clock_tree_path`` on
-``core_clk``. Port budgets count from the mean clock arrival, so the
-constraints are read again after the step.
+The balancing step, a Tcl script run in the ECO round (after the clock pins'
+buffers from the second attempt on) and, in the top trial below, after the
+tree, reads each register's clock arrival and walks the tree from its root. A
+tree cell whose registers all arrive under the window gets ``sg13g2_buf_2``
+cells ahead of its clock input (0.11 ns each, the mean of 286 such cells on
+lane-8's routed database); at the top, a delay buffer of the tree builder
+whose registers all arrive after the window is taken out. A cell is padded
+only while the paths that its registers launch keep a set setup slack, and a
+delay buffer is taken out only while the paths that they capture keep it. At
+the top each lane stands for its registers through its view's
+``min_clock_tree_path`` and ``max_clock_tree_path`` on ``core_clk``. Port
+budgets count from the mean clock arrival, so the constraints are read again
+after the step.
 
 Lane ECOs on lane-9
 ===================
@@ -135,6 +136,48 @@ setup at -0.604 ns before repair (against -0.051 ns), and its result passed.
 The seventh ECO's lane passed its whole sign-off run: its routed registers
 stand 1.59 to 2.58 ns from the pin in the flow's report, against lane-8's 1.56
 to 3.26 ns.
+
+The top on lane-9
+=================
+
+With the top's flow as on main (no trunk, no balancing), the top was built
+again on lane-9's views from synthesis to its ECO (top-19, 8 threads, about 80
+minutes) and read flat with lane-9 by the project's own checks. Its ECO is the
+first and only round: the flow's report after it gives setup +0.049 ns and
+hold +0.132 ns at the slow corner and -0.242 ns of hold at the fast one. Its
+whole sign-off run was started after the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow, derated late arrivals)
+     - top-18, third ECO, lane-8
+     - top-19, first ECO, lane-9
+   * - ``core_clk`` skew, flat (at most 0.7 ns)
+     - 1.801 ns
+     - 1.078 ns
+   * - ``core_clk`` insertion, flat (at most 5.1 ns)
+     - 5.603 ns
+     - 5.264 ns
+   * - The top's own registers
+     - 0.711 ns
+     - 1.078 ns (``u_reorder.spare_data[48]`` to ``u_loss_detect.tx_next[11]``)
+   * - Each lane's registers
+     - 1.662 ns
+     - 0.858 ns
+   * - Loss loop (at most 8.51 ns)
+     - 8.223 to 8.398 ns
+     - 8.311 to 8.515 ns (lane 0 0.005 ns over)
+   * - Flat setup, func, slow
+     - +0.029 ns
+     - -0.005 ns (2 endpoints, the loop)
+
+The lanes now spread 0.858 ns flat, from about 4.24 ns to their latest
+register at 5.10 to 5.22 ns. The top's own registers run from 4.19 ns
+(``u_reorder.spare_data[48]``) to 5.26 ns (``u_loss_detect.tx_next[11]``, the
+latest of all), so the top's tree now sets both figures. Lane 0's loss loop
+misses by 0.005 ns after one ECO round, where top-18 took three rounds to
+close its own misses.
 
 A trunk to the lane pins at the top
 ===================================
