@@ -176,8 +176,12 @@ The lanes now spread 0.858 ns flat, from about 4.24 ns to their latest
 register at 5.10 to 5.22 ns. The top's own registers run from 4.19 ns
 (``u_reorder.spare_data[48]``) to 5.26 ns (``u_loss_detect.tx_next[11]``, the
 latest of all), so the top's tree now sets both figures. Lane 0's loss loop
-misses by 0.005 ns after one ECO round, where top-18 took three rounds to
-close its own misses.
+misses by 0.005 ns after one ECO round (top-18 took three rounds to close its
+own misses): its worst path launches at 4.462 ns from ``sack_high[5]`` and
+captures at 4.207 ns (early, derated) with 0.087 ns given back, so the clock
+takes 0.168 ns from it, where on top-18 the worst loop path (lane 2's) gained
+0.319 ns from the clock; its top side is 6.840 ns against top-18's 7.125 ns
+for lane 0.
 
 A trunk to the lane pins at the top
 ===================================
