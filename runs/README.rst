@@ -662,14 +662,14 @@ and fixes.
      - 22,663
      - 479,120 um2, 62.7%
    * - top-19 on lane-9, first ECO (not in the flow)
-     - the top's flow as on main, built again on lane-9's views; flat ``core_clk`` skew 1.078, insertion 5.264 (``clock_balance.rst``)
-     - +0.049 (flow); flat -0.005 (lane 0's loss loop)
-     - 0 (flow)
-     - -0.242 (fast, flow)
+     - the top's flow as on main, built again on lane-9's views; whole sign-off run: SIGNOFF OPEN, open only on the die-area goal; flat ``core_clk`` skew 1.078, insertion 5.264 (``clock_balance.rst``)
+     - +0.049 (sign-off); flat -0.005 (lane 0's loss loop)
      - 0
-     - not read
-     - not read
-     - not read
+     - +0.049 (sign-off)
+     - 0
+     - 0
+     - 67,737
+     - 78.5% (sign-off)
    * - top clock-stage trial, trunk to the lane pins (not in the flow)
      - top-18's placement and lane-8's views; repeated trunk from the root gate's buffer, balancing after the tree (``clock_balance.rst``)
      - -0.201 (after the tree); lane pins 2.296 (lanes 0, 3)

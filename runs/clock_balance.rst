@@ -145,7 +145,11 @@ again on lane-9's views from synthesis to its ECO (top-19, 8 threads, about 80
 minutes) and read flat with lane-9 by the project's own checks. Its ECO is the
 first and only round: the flow's report after it gives setup +0.049 ns and
 hold +0.132 ns at the slow corner and -0.242 ns of hold at the fast one. Its
-whole sign-off run was started after the ECO.
+whole sign-off run (``signoff run signoff/wexford_mte.toml -j 8``, 55 minutes)
+gave SIGNOFF OPEN, 30 passed, open only on the goals (the die area, as on
+top-18), with lane-9's own run as its levels: setup +0.049 ns, hold +0.049 ns,
+67,737 placed cells, sign-off's clock skew figure 1.027 ns and latency 4.625
+ns (1.048 and 4.953 ns on top-18).
 
 .. list-table::
    :header-rows: 1

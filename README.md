@@ -110,16 +110,16 @@ Open, each listed in `signoff/pending` with its figure:
   none passed sign-off's timing checks. The seventh, not balanced and reading
   each corner's parasitics as sign-off scales them, passed the lane's whole
   sign-off run, with sign-off's lane clock skew at 0.908 ns against lane-8's
-  1.652 ns; it is not in the flow, since no top has been signed off on it. The
-  top built again on lane-9 with the top's flow unchanged (top-19, one ECO
-  round, not signed off) reads flat 1.078 ns of skew and 5.264 ns of
-  insertion: the lanes spread 0.858 ns, the top's own registers 1.078 ns, and
-  lane 0's loss loop misses by 0.005 ns. A repeated trunk to the lane pins at
-  the top reached the far lanes no earlier than the tree builder's H-tree
-  (`runs/clock_balance.rst`). The loss loop, whose top side takes 7.13 to 7.46
-  ns against 4.8 ns, closes inside the 0.7 ns limit only with the lanes'
-  `sack_*` registers at the window's early edge and the loss registers at its
-  late edge.
+  1.652 ns; it is not in the flow. The top built again on lane-9 with the
+  top's flow unchanged (top-19, one ECO round) gives SIGNOFF OPEN on the
+  die-area goal alone, as top-18 does, and reads flat 1.078 ns of skew and
+  5.264 ns of insertion: the lanes spread 0.858 ns, the top's own registers
+  1.078 ns, and lane 0's loss loop misses by 0.005 ns. A repeated trunk to the
+  lane pins at the top reached the far lanes no earlier than the tree
+  builder's H-tree (`runs/clock_balance.rst`). The loss loop, whose top side
+  takes 7.13 to 7.46 ns against 4.8 ns, closes inside the 0.7 ns limit only
+  with the lanes' `sack_*` registers at the window's early edge and the loss
+  registers at its late edge.
 - About 158,700 placed cells against about 75,000.
 - The answer rule of status frames (AC-12): a frame that the peer sent before
   it could have seen the copy still counts as the answer. No check measures
