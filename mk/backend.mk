@@ -21,6 +21,8 @@ TOP_SIGNED = build/wexford_mte/eco
 # gates) within 200 um, since by default one leaf drove sinks up to 2.7 mm apart.
 mte_lane_CTS_SETTINGS = CTS_BUF_DISTANCE=50
 mte_lane_FINAL_SETTINGS = ADDITIONAL_GDS=$(SRAM_GDS)/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+# The lane's extraction takes sign-off's rules too, as the top's does
+mte_lane_FINAL_SETTINGS += RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 mte_lane_FINAL_INPUTS =
 wexford_mte_CTS_SETTINGS = PRE_CTS_TCL=flow/wexford_mte/clock_root.tcl CTS_ARGS="-sink_clustering_enable -repair_clock_nets -distance_between_buffers 300 \
   -sink_clustering_size 8 -macro_clustering_max_diameter 200 -macro_clustering_size 4"
@@ -33,7 +35,7 @@ wexford_mte_FINAL_SETTINGS = ADDITIONAL_GDS="$(SRAM_GDS)/RM_IHPSG13_1P_512x64_c2
 wexford_mte_FINAL_SETTINGS += RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 # The top's stage reports read each corner's parasitics with sign-off's capacitance unit
 wexford_mte_REPORT_SCRIPT = flow/wexford_mte/report.tcl
-wexford_mte_FINAL_INPUTS = build/mte_lane/eco.gds flow/wexford_mte/report.tcl flow/wexford_mte/spef_corners.tcl
+wexford_mte_FINAL_INPUTS = build/mte_lane/eco.gds flow/wexford_mte/report.tcl flow/lib/spef_corners.tcl
 # Stop the top's detailed routing after ten passes, and leave antenna repair out
 # With the table at the west end (top-11f), the router took 47,182 violations down to 601 in nine
 # passes, and then 13 minutes a pass to lose 15 to 100 more around the table. top-15 reached 78

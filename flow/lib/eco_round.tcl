@@ -18,9 +18,6 @@ eco_annotate $eco_spef
 eco_figures before
 set block [ord::get_db_block]
 
-# Write the constraints for the later steps before any exception of this session
-write_sdc -no_timestamp [file rootname $eco_result].sdc
-
 # Record each signal net's cells and each cell's master
 set net_shapes {}
 foreach net [$block getNets] {
@@ -41,6 +38,38 @@ if {[info exists eco_layer_adjustments]} {
 }
 remove_fillers
 global_route -start_incremental {*}$eco_global_route_args
+
+# Buffer register clock pins that a long clock wire leaves slow, one buffer for each net's pins
+# The clock tree does not reach the SRAM capture registers that are locked at the SRAM pins, and their
+# clock slew is mostly wire, so it is nearly the same at every corner.
+# This comes ahead of the listing of slow pins below, so that the listing and the repairs after it
+# time the registers behind their new clock buffers.
+if {[info exists eco_clock_pin_slew]} {
+  set clock_loads {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] > $eco_clock_pin_slew} {
+      dict lappend clock_loads [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set clock_buffers 0
+  dict for {net pins} $clock_loads {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x / 1000.0 / [llength $pins]}]
+      set y [expr {$y + $pin_y / 1000.0 / [llength $pins]}]
+    }
+    incr clock_buffers
+    set buffer [insert_buffer -buffer_cell $eco_clock_buffer -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_clock_buffer$clock_buffers -net_name eco_clock_net$clock_buffers]
+    [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+    puts "eco: clock buffer for [llength $pins] pins of $net"
+  }
+}
+
+# Write the constraints for the later steps before any exception of this session
+write_sdc -no_timestamp [file rootname $eco_result].sdc
 
 # List the pins near their slew or capacitance limit
 # The design-wide limits are set for the listing only, and put out of reach again after it.
@@ -75,30 +104,27 @@ foreach name [lsort -unique $slew_pins] {
   puts "eco: buffered $name"
 }
 
-# Buffer register clock pins that a long clock wire leaves slow, one buffer for each net's pins
-# The clock tree does not reach the SRAM capture registers that are locked at the SRAM pins, and their
-# clock slew is mostly wire, so it is nearly the same at every corner.
-if {[info exists eco_clock_pin_slew]} {
-  set clock_loads {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    if {[get_property $pin slew_max] > $eco_clock_pin_slew} {
-      dict lappend clock_loads [get_full_name [get_nets -of_objects $pin]] $pin
-    }
-  }
-  set clock_buffers 0
-  dict for {net pins} $clock_loads {
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-      set x [expr {$x + $pin_x / 1000.0 / [llength $pins]}]
-      set y [expr {$y + $pin_y / 1000.0 / [llength $pins]}]
-    }
-    incr clock_buffers
-    set buffer [insert_buffer -buffer_cell $eco_clock_buffer -load_pins $pins -location [list $x $y] \
-      -buffer_name eco_clock_buffer$clock_buffers -net_name eco_clock_net$clock_buffers]
-    [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
-    puts "eco: clock buffer for [llength $pins] pins of $net"
+# Buffer the driver of each net whose loads see a very slow edge, where asked
+# repair_design sees the nets without their wires (EST-0027), so a gate that drives a long routed wire
+# keeps it. The buffer stands beside the driver and takes all of its loads.
+if {[info exists eco_driver_slew]} {
+  set driver_buffers 0
+  set buffered_nets {}
+  foreach name [lsort -unique $slew_pins] {
+    set pin [get_pins $name]
+    if {[get_property $pin slew_max] < $eco_driver_slew || [llength [get_property $pin clocks]] > 0} continue
+    set net [get_nets -of_objects $pin]
+    if {[dict exists $buffered_nets [get_full_name $net]]} continue
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {[[$inst getMaster] isBlock]} continue
+    dict set buffered_nets [get_full_name $net] 1
+    lassign [$inst getLocation] x y
+    incr driver_buffers
+    insert_buffer -buffer_cell $eco_pin_buffer -net $net -location [list [expr {$x / 1000.0 + 4.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco_driver_buffer$driver_buffers -net_name eco_driver_net$driver_buffers
+    puts [format "eco: buffered the driver of %s, %.3f ns at %s" [get_full_name $net] [get_property $pin slew_max] $name]
   }
 }
 

@@ -8,7 +8,7 @@ set eco_out $::env(WEXFORD_ECO_OUT)
 set eco_result $::env(RESULTS_DIR)/6_1_fill.odb
 
 # Read the parasitics at each corner with sign-off's capacitance unit
-source flow/wexford_mte/spef_corners.tcl
+source flow/lib/spef_corners.tcl
 
 # Repair with the lane's margins over sign-off, in the same library
 set eco_hold_margin 0.05
@@ -473,16 +473,18 @@ proc eco_delay_stream_inputs {} {
     $delayed delayed by $cells cells"
 }
 
-# Repair the loss loop's registers to a further 0.15 ns of setup, in this session only
+# Repair the loss loop's registers to a further 0.30 ns of setup, in this session only
 # Flat timing of the routed top (make flat-timing) counts the loop from each lane's sack register
-# 0.07 to 0.10 ns worse than the lane's timing view does: after top-18's ECO the loop of lane 2 had
-# +0.068 ns with the view and -0.006 ns flat, lane 0 +0.094 and -0.001 ns. A larger setup
+# worse than the lane's timing view does: after top-18's ECO the loop of lane 2 had +0.068 ns with
+# the view and -0.006 ns flat, lane 0 +0.094 and -0.001 ns. On lane-9, whose sack registers stand
+# later in the lane's tree, top-19's ECO left the loop registers at +0.201 ns or more with the view
+# and lane 0's loop at -0.005 ns flat, 0.206 ns or more apart, with 0.15 ns here. A larger setup
 # uncertainty on the clock pins of mte_loss_detect's and mte_seq_table's registers makes the
 # setup repair give their paths that room; it is taken off again before hold repair, and the
 # constraints written for the later steps and for sign-off are those read at the start.
 # The lanes' inputs get 0.5 ns more, since the same flat timing read u_spray's send_seq[11] into lane 0
 # 0.73 ns worse than the lane's view (see eco_drive_lane_inputs).
-set eco_loss_loop_extra 0.15
+set eco_loss_loop_extra 0.30
 set eco_lane_input_extra 0.5
 proc eco_loss_loop_margin {action} {
   set pins [get_pins -of_objects [get_cells {u_loss_detect.* u_seq_table.*}] -filter "is_clock==1"]

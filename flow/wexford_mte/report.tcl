@@ -1,4 +1,4 @@
 # Top stage report: the shared report, with each corner's parasitics read as sign-off scales them
 
-source flow/wexford_mte/spef_corners.tcl
+source flow/lib/spef_corners.tcl
 source flow/lib/backend_report.tcl

@@ -8,7 +8,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-source flow/wexford_mte/spef_corners.tcl
+source flow/lib/spef_corners.tcl
 
 read_db $::env(WEXFORD_DATABASE)
 set ::clock_tree_built 1

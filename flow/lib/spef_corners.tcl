@@ -1,4 +1,4 @@
-# Read the top's parasitics at each corner as sign-off does
+# Read a level's parasitics at each corner as sign-off does
 # Sign-off extracts once and writes each corner's SPEF with its own capacitance unit: *C_UNIT 1.12 PF
 # at the slow corner, 1 at the typical and 0.88 at the fast one, with the resistance unchanged. The
 # flow's extraction writes one SPEF in 1 PF, so read_spef takes a copy with the corner's unit at each
