@@ -27,7 +27,10 @@ set eco_output_hold 1
 # Repair setup as well
 # The top leaves global routing with setup misses that the flow does not repair there, since its
 # incremental repair could not legalize wire buffers over the lanes.
-set eco_setup_margin 0.05
+# 0.15 ns: the round's detailed routing routes every net again, and on top-19's second ECO (0.05 ns
+# here) it took the clock-gating check from peer_session[5] to _84321_ from the repair's margin to
+# -0.060 ns at sign-off, with every cell on the path and its side loads as they were in the first ECO.
+set eco_setup_margin 0.15
 
 # Let new buffers that land over a lane travel to the rows beside it, as in placement
 set eco_placement_args {-max_displacement {2000 1500}}
