@@ -616,7 +616,7 @@ and fixes.
      - 0 (router)
      - not read
      - not read
-   * - lane-9 (gate buffers, not in the flow)
+   * - lane-9 (gate buffers, 9b32ce6)
      - lane-8's placement, a buffer beside each far ``core_clk`` gate, to detailed routing (``clock_balance.rst``)
      - -0.020 (routed, flow); ``core_clk`` 1.57 to 2.40
      - -0.039
@@ -652,7 +652,7 @@ and fixes.
      - not read
      - not read
      - not read
-   * - lane-9 ECO, seventh attempt (not in the flow)
+   * - lane-9 ECO, seventh attempt (9b32ce6)
      - not balanced; each corner's parasitics with sign-off's capacitance unit, sign-off's extraction rules, x1 drivers from 180 fF, 58 drivers buffered; whole sign-off run: SIGNOFF PASS, 30 passed
      - +0.035 (sign-off); ``core_clk`` 1.59 to 2.58 (flow), sign-off's clock skew 0.908 against 1.652
      - 0
@@ -669,6 +669,24 @@ and fixes.
      - 0
      - 0
      - 67,737
+     - 78.5% (sign-off)
+   * - top-19, second ECO (not in the flow)
+     - top-19's routed database; 0.30 ns of extra loss-loop uncertainty in the ECO's setup repair (``clock_balance.rst``)
+     - -0.060 (sign-off, one clock-gating check); flat loop +0.213
+     - -0.060
+     - not read
+     - 0
+     - not read
+     - not read
+     - not read
+   * - top-19, third ECO (9f88957)
+     - the same with the ECO's setup margin at 0.15 ns; whole sign-off run: SIGNOFF OPEN, open only on the die-area goal; flat timing passes, loss loop +0.252 to +0.405 (``clock_balance.rst``)
+     - +0.132 (sign-off); flat +0.058
+     - 0
+     - +0.049 (sign-off)
+     - 0
+     - 0
+     - 67,742
      - 78.5% (sign-off)
    * - top clock-stage trial, trunk to the lane pins (not in the flow)
      - top-18's placement and lane-8's views; repeated trunk from the root gate's buffer, balancing after the tree (``clock_balance.rst``)
@@ -697,6 +715,15 @@ and fixes.
      - 0
      - 68,699
      - 1,234,706 um2
+   * - clean ``make signoff`` (9f88957)
+     - both levels rebuilt from the RTL with lane-9 and top-19's third ECO, both sign-off runs and the own checks (``make_signoff_9f88957.rst``); the same databases bit for bit
+     - +0.132 (top sign-off), +0.035 (lane)
+     - 0
+     - +0.049 (fast, top sign-off)
+     - 0
+     - 0
+     - 67,742
+     - 1,218,912 um2
 
 Records:
 
@@ -750,6 +777,8 @@ Records:
   checkout of 949206a, with its tally.
 - ``make_signoff_f59f8ad.rst``: one ``make signoff`` from a clean clone at
   f59f8ad, the first to include the top's third ECO, with its tally.
+- ``make_signoff_9f88957.rst``: one ``make signoff`` from a clean clone at
+  9f88957, the first with lane-9 and top-19's third ECO, with its tally.
 - ``gatesim_cut_header.rst``: the gate-level resets run that failed on a
   header cut by the bench's own link model, and the fix of the bench.
 - ``own_top_routed.rst``: the project's own checks on the routed top.
@@ -769,9 +798,10 @@ Records:
   gate, and three clock-stage trials from its placement (not signed off).
 - ``clock_balance.rst``: lane-9 (the gate buffers, hardened again), seven ECO
   attempts with and without balancing its registers after routing, the seventh
-  (not balanced, parasitics read as sign-off scales them) signed off; a trunk
-  to the lane pins at the top; and how the loss loop bounds the ``core_clk``
-  skew.
+  (not balanced, parasitics read as sign-off scales them) signed off; top-19,
+  the top built again on it, and its three ECOs, the third signed off but for
+  the die area (both now in the flow); a trunk to the lane pins at the top;
+  and how the loss loop bounds the ``core_clk`` skew.
 - ``top_bench.rst``: the top bench's test-mode, idle-gate and two-end runs,
   and the top's mutant figure from 25 to 26 of 30.
 - ``session_tests.rst``: the lane's and the top's checks of the session

@@ -8,7 +8,9 @@ and balancing after the tree was tried in the lane's ECO and in the top's
 clock stage. None of it is in the flow yet: each run used a copy of the
 repository with the changes named below, in a build folder of its own beside
 main. The seventh lane ECO, without balancing, passed the lane's whole
-sign-off run, and the top is being built on it. Figures are at the slow corner
+sign-off run, and the top was built on it (top-19). Lane-9's clock stage, its
+seventh ECO and top-19's third ECO went into the flow on 2026-12-28 (commits
+9b32ce6 and 9f88957); the balancing did not. Figures are at the slow corner
 (1.08 V, 125 C). The flow's stage reports (``flow/lib/backend_report.tcl``)
 give register latency over every ``core_clk`` clock pin without the 5% OCV
 derate; the project's clock report (``make clock-report``) and the balancing
@@ -38,6 +40,9 @@ trial of ``mte_lane_rebuild.rst``, whose figures lane-9 repeats:
    * - lane-8 as signed off, after its ECO
      - 1.56 to 3.26 ns (1.70)
      - +0.036, +0.146 ns
+
+``mte_lane9_routed.png`` shows lane-9 after detailed routing, before its ECO
+(``make routed-pictures``); fill is left out.
 
 Balancing after the tree
 ========================
@@ -186,6 +191,71 @@ captures at 4.207 ns (early, derated) with 0.087 ns given back, so the clock
 takes 0.168 ns from it, where on top-18 the worst loop path (lane 2's) gained
 0.319 ns from the clock; its top side is 6.840 ns against top-18's 7.125 ns
 for lane 0.
+
+The top's second and third ECO on top-19
+========================================
+
+Each ECO below starts again from top-19's routed database with the flow's
+``make top-eco`` on 8 threads (35 minutes each) in the same copy of the
+repository, with one setting of ``flow/wexford_mte/eco.tcl`` changed.
+
+The first ECO's setup repair left the loss loop's registers at +0.201 ns or
+more with the lane's timing view (0.15 ns of extra loop uncertainty over the
+0.05 ns margin), and flat timing read lane 0's loop at -0.005 ns: the view
+and flat timing stood 0.206 ns or more apart, against 0.07 to 0.10 ns on
+top-18, since lane-9's ``sack_*`` registers stand later in the lane's tree.
+The second ECO took the extra loop uncertainty to 0.30 ns. Its repair resized
+46 cells (23 in the first) and left the loop's registers at +0.299 ns with
+the view; flat timing then read the loop at 8.244 to 8.297 ns (slack +0.213
+to +0.266 ns). Sign-off's slack check, however, failed on one endpoint: the
+clock-gating check from ``peer_session[5]`` to ``_84321_/GATE`` at -0.060 ns
+(slow, func), which the flow's own report after the ECO read the same. Every
+cell on that path and every side load of its nets had the same master and
+connections in both ECOs' databases (read from the two databases), so the
+path lost about 0.11 ns to its wires alone: the round's detailed routing
+routes every net of the top again after the repair, which the 0.05 ns margin
+did not cover.
+
+The third ECO kept 0.30 ns and took the setup margin of the repair to 0.15
+ns (commit 9f88957). The flow's report after it gives setup +0.132 ns
+and hold +0.131 ns at the slow corner (fast hold -0.242 ns at ``hreadyout``,
+the flow's own SDC, as before).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - first ECO (0.15, 0.05 ns)
+     - second ECO (0.30, 0.05 ns)
+     - third ECO (0.30, 0.15 ns)
+   * - Sign-off slack check: setup, hold
+     - +0.049, +0.049 ns
+     - -0.060 ns (one gating check), not read
+     - +0.132, +0.049 ns
+   * - Flat setup, func, slow
+     - -0.005 ns (the loop)
+     - -0.060 ns (the gating check)
+     - +0.058 ns
+   * - Loss loop, flat (at most 8.51 ns)
+     - 8.311 to 8.515 ns
+     - 8.244 to 8.297 ns
+     - 8.105 to 8.258 ns (slack +0.252 to +0.405 ns)
+   * - Top side of the loop, flat
+     - 6.699 to 7.013 ns
+     - 6.477 to 6.923 ns
+     - 6.454 to 6.628 ns
+   * - ``core_clk`` skew and insertion, flat
+     - 1.078, 5.264 ns
+     - 1.077, 5.265 ns
+     - 1.078, 5.264 ns
+
+The sign-off figures of the third ECO are from ``signoff run
+signoff/wexford_mte.toml --only slack`` (129 s); the flat ones from ``make
+flat-timing`` and ``make clock-report`` on the same database. Flat timing
+passes in both modes at both corners (func hold +0.195 ns slow and +0.049 ns
+fast; shift setup +0.690 ns, hold +0.049 ns fast). The ECOs do not touch the
+clock tree beyond the skew buffers ahead of single registers, so the clock
+figures stay where top-19's clock stage left them.
 
 A trunk to the lane pins at the top
 ===================================

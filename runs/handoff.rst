@@ -190,8 +190,12 @@ What is not covered
 - It was run again on top-18 after its third ECO (commit 240c4b2), in
   4 minutes: the lane check passed within 0.010 ns or 1% on its ten arcs,
   and the top's SPEF is 1,727.3 pF slow, 1,542.22 pF typical and 1,357.2 pF
-  fast. The integration guide takes its figures from this top
-  (``wexford_mte_signoff_7.rst``).
+  fast (``wexford_mte_signoff_7.rst``).
+- It was run again on top-19 after its third ECO with lane-9, in the clean
+  clone of ``make_signoff_9f88957.rst`` (commit 9f88957): the lane check
+  passed within 0.010 ns or 1% on its ten arcs, and the top's SPEF is
+  1,712.4 pF slow, 1,528.94 pF typical and 1,345.5 pF fast. The integration
+  guide now takes its figures from this top.
 - The top's timing models are functional only. Shift is given by
   ``wexford_mte_shift.sdc`` alone.
 - Nothing compares the top's own Liberty with its layout the way the lane

@@ -1,18 +1,18 @@
 name,figure,value
 mte_lane,bench_eb_latency_ns,33.525
-mte_lane,cell_area_um2,476155
+mte_lane,cell_area_um2,479116
 mte_lane,core_area_um2,1.24254e+06
 mte_lane,die_area_um2,1.2925e+06
 mte_lane,excepted_endpoints,882
 mte_lane,exceptions,15
-mte_lane,hold_slack_ns,0.022201
+mte_lane,hold_slack_ns,0.066751
 mte_lane,max_delays_ns,6
 mte_lane,period_ns,8.51
-mte_lane,power_mw,21.9486
-mte_lane,setup_slack_ns,0.037896
+mte_lane,power_mw,21.9496
+mte_lane,setup_slack_ns,0.034944
 mte_lane,synth_cells,14680
 mte_lane,timed_endpoints,18057
-mte_lane,wire_length_um,1.53514e+06
+mte_lane,wire_length_um,1.54133e+06
 wexford_mte,bench_egress_cycles_per_beat,2.348
 wexford_mte,bench_idle_from_ns,52243
 wexford_mte,bench_idle_to_ns,102643
@@ -24,16 +24,16 @@ wexford_mte,bench_single_beat_ingress_cycles_per_beat,2.35
 wexford_mte,bench_test_clk_receive_cycles,16
 wexford_mte,bench_workload_from_ns,197594
 wexford_mte,bench_workload_to_ns,402378
-wexford_mte,cell_area_um2,1.23471e+06
+wexford_mte,cell_area_um2,1.21891e+06
 wexford_mte,core_area_um2,9.02906e+06
 wexford_mte,die_area_um2,9.16966e+06
 wexford_mte,excepted_endpoints,684
 wexford_mte,exceptions,17
-wexford_mte,hold_slack_ns,0.039654
+wexford_mte,hold_slack_ns,0.048978
 wexford_mte,max_delays_ns,6
 wexford_mte,period_ns,8.51
-wexford_mte,power_mw,166.885
-wexford_mte,setup_slack_ns,0.029361
+wexford_mte,power_mw,166.62
+wexford_mte,setup_slack_ns,0.132262
 wexford_mte,synth_cells,51297
 wexford_mte,timed_endpoints,42848
-wexford_mte,wire_length_um,7.97182e+06
+wexford_mte,wire_length_um,7.93703e+06

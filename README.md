@@ -7,44 +7,48 @@ cells on another link and restores order before AXI4-Stream egress. It is
 built in IHP SG13G2 at a 117.5 MHz core clock as a top level (`wexford_mte`)
 with four copies of a hardened lane partition (`mte_lane`), and 13 SRAMs.
 
-![Routed top, wexford_mte, after its ECO, with its four lanes as blocks along the south edge, the empty band over them, and the sequence table under the reorder row at the north-west corner (top-18 after its third ECO)](runs/wexford_mte_routed.png)
+![Routed top, wexford_mte, after its ECO, with its four lanes as blocks along the south edge, the empty band over them, and the sequence table under the reorder row at the north-west corner (top-19 after its third ECO)](runs/wexford_mte_routed.png)
 
-The design is **not signed off**. The lane is: lane-8, on the current RTL,
-gives `SIGNOFF PASS` in its whole sign-off run (`runs/mte_lane_rebuild.rst`).
-The top is open on one item only, its die area. Its latest build, top-18,
-keeps top-15's floorplan with the band over the lanes fully blocked, the
-flow's wire estimates and extraction scaled by corner as sign-off scales its
-SPEF, slew and capacitance repaired with a 20% margin, the test ports
-buffered, and the always-on clock branch balanced to the port registers.
-Detailed routing left 2 violations in 30 minutes. The top's ECO (`make
-top-eco`) then repairs shift output hold, setup, hold and antennas on the
-routed database, moves the loads of the two nets that the router shorted to
-the supplies, buffers the gates that diodes cannot protect, drives slow lane
-inputs from strong buffers, and repairs the loss loop and the lanes' inputs
-with the extra margin that flat timing shows they need, and delays the
-registers behind the AXI4-Stream inputs for the shift hold that flat timing
-counts (`runs/top_backend.rst`, the top's third ECO on top-18). Its whole
-sign-off run (`runs/wexford_mte_signoff_7.rst`) passes every check, timing in
-both modes at every corner, routing, antennas, DRC, LVS, electrical, clocks
-and IR drop included, and leaves only the die area (9.17 mm2 against the
-8.33 mm2 goal) open. Of the project's own checks on the same database, flat
-timing now passes in both modes at both corners; the `core_clk` tree and
-utilization fail, each listed in `signoff/pending`.
+The design is **not signed off**. The lane is: lane-9, on the current RTL,
+gives `SIGNOFF PASS` in its whole sign-off run. Lane-9 keeps lane-8's
+placement (`runs/mte_lane_rebuild.rst`), buffers each `core_clk` gate that
+drives a far or slow clock net in its clock stage, and its ECO reads each
+corner's parasitics as sign-off scales them (`runs/clock_balance.rst`). The
+top is open on one item only, its die area. Its latest build, top-19, is
+top-18's floorplan and flow built again on lane-9: the band over the lanes
+fully blocked, the flow's wire estimates and extraction scaled by corner as
+sign-off scales its SPEF, slew and capacitance repaired with a 20% margin, the
+test ports buffered, and the always-on clock branch balanced to the port
+registers. The top's ECO (`make top-eco`) then repairs shift output hold,
+setup (to 0.15 ns, since the ECO's detailed routing routes every net again),
+hold and antennas on the routed database, moves the loads of nets that the
+router shorted to the supplies, buffers the gates that diodes cannot
+protect, drives slow lane inputs from strong buffers, repairs the loss loop
+and the lanes' inputs with the extra margin that flat timing shows they need
+(0.30 ns and 0.5 ns), and delays the registers behind the AXI4-Stream inputs
+for the shift hold that flat timing counts (`runs/top_backend.rst`;
+`runs/clock_balance.rst`, top-19's third ECO). Its whole sign-off run passes
+every check, timing in both modes at every corner, routing, antennas, DRC,
+LVS, electrical, clocks and IR drop included, and leaves only the die area
+(9.17 mm2 against the 8.33 mm2 goal) open. Of the project's own checks on the
+same database, flat timing passes in both modes at both corners; the
+`core_clk` tree (1.078 ns of skew and 5.264 ns of insertion, from 1.801 and
+5.603 ns on top-18) and utilization fail, each listed in `signoff/pending`.
+One `make signoff` from a clean clone at 9f88957
+(`runs/make_signoff_9f88957.rst`, 246 minutes) rebuilt lane-9's ECO database
+and top-19's routed and third-ECO databases bit for bit, and gave the lane
+`SIGNOFF PASS`, the top `SIGNOFF OPEN` on its die area alone, and 8 of the 10
+own checks passing, flat timing included; the `core_clk` tree and utilization
+fail.
 
 Release 1.0 is commit 949206a (tag `v1.0`), made by one `make signoff` from
 a clean checkout (`runs/release_1_0.rst`). It is **not signed off at every
 level**: the lane gives `SIGNOFF PASS`, the top `SIGNOFF OPEN` (open only on
 its die area), and of the project's own checks flat timing, the `core_clk`
-tree and utilization fail, each listed in `signoff/pending` at that commit. The run rebuilt
-the routed databases of both levels and the second ECO bit for bit. After the
-release, commit 240c4b2 changed only the top's ECO script (its third ECO),
-and the figures below come from it unless a row says otherwise. One `make
-signoff` from a clean clone at f59f8ad (`runs/make_signoff_f59f8ad.rst`, 275
-minutes) rebuilt the lane's ECO database, the top's routed database and its
-third ECO bit for bit, and gave the lane `SIGNOFF PASS`, the top `SIGNOFF
-OPEN` on its die area alone, and 8 of the 10 own checks passing, flat timing
-included; the `core_clk` tree and utilization fail, as listed in
-`signoff/pending`.
+tree and utilization fail, each listed in `signoff/pending` at that commit.
+It was built on lane-8 and top-18 (second ECO). A later clean `make signoff`
+at f59f8ad (`runs/make_signoff_f59f8ad.rst`) rebuilt top-18's third ECO bit
+for bit; lane-9 and top-19 replaced them in the flow at 9b32ce6 and 9f88957.
 
 ## Targets and results
 
@@ -53,22 +57,22 @@ Placement and clock-tree figures use estimated wires.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, ingress and egress | 2.5 core cycles per beat | 2.344 and 2.348 | top bench `workload` in sign-off's bench check, top-18 third ECO run (`runs/wexford_mte_signoff_7.rst`) |
+| Throughput, ingress and egress | 2.5 core cycles per beat | 2.344 and 2.348 | top bench `workload` in sign-off's bench check, top sign-off run on top-19 after its third ECO (`runs/make_signoff_9f88957.rst`) |
 | Elastic-buffer latency | 58.55 ns | 33.53 ns (RTL, no wires) | lane bench `latency` in sign-off's bench check, 67ac75d |
-| Timing, lane, both modes | 0 ns | setup +0.038 ns (output `sack_valid`), hold +0.022 ns | lane sign-off on lane-8 (SIGNOFF PASS, `runs/mte_lane_rebuild.rst`), 2f8f86a |
-| Timing, top, both modes | 0 ns | passes: setup, hold, recovery and removal in func and shift at the slow, typical and fast corners (setup +0.029 ns, hold +0.040 ns fast); flat timing passes both modes at both corners (setup +0.029 ns, hold +0.022 ns fast) | top sign-off run on top-18 after its third ECO (`runs/wexford_mte_signoff_7.rst`) and `make flat-timing` on it, ECO of 240c4b2 |
-| Loss-detection loop, whole, with OCV, uncertainty and skew | 8.51 ns, 0.8 ns of it left for routing | routed, flat: 8.223 to 8.398 ns (slack +0.112 to +0.287 ns; top side 7.13 to 7.46 ns) | `make flat-timing` on top-18 after its third ECO, 240c4b2 |
-| `core_clk` skew and insertion, flat | 0.7 ns, 5.1 ns | 1.801 ns, 5.603 ns (top registers alone 0.711 ns, each lane 1.662 ns) | `make clock-report` on top-18 after its third ECO, 240c4b2 |
-| `rx_clk` skew and insertion | 0.5 ns, 2.7 ns | 0.111 ns, 1.968 ns (worst lane instance, flat) | `make clock-report` on top-18 after its third ECO with lane-8, 240c4b2 |
-| Gray bus spread and delay, both corners | 1.0 ns, 6.0 ns | 0.141 ns, 0.479 ns slow; 0.060 ns, 0.201 ns fast; all eight buses flat | `make gray-report` on top-18 after its third ECO, 240c4b2 |
-| Idle power over full load | 15% | 6.0% slow (7.152 over 119.170 mW), 5.9% typical, 99.7% of the top's pins and 99.8% of the lanes' annotated | `make idle-power` on top-18 after its third ECO, 240c4b2 |
-| Static IR drop | 2% lane, 1% top | 0.063% lane, 0.074% top | sign-off's ir check, lane-8 and top-18 after its third ECO |
-| Starting utilization | 52% | lane 53.2%; top 40.8% (sized at 42%); at about 52% four floorplans overflowed global routing, the best by 6,790 | `make utilization`, lane-8 and top-18; `runs/top_backend.rst` |
-| Die outline at 52% | 1,302,000 um2 lane, 8,330,000 um2 top | lane 1,292,500 um2; top 9,169,665 um2 | sign-off's goals, lane-8; top-18 after its third ECO |
-| Placed cells in all | about 75,000 | about 158,700 (4 x 22,500 + 68,699, with clock trees and antenna diodes, without fill) | lane-8 and top-18 third ECO reports; by unit in the specification, Size |
-| SerDes ports against the SerDes view | agree with the SDC budgets | agree within 0.02 ns in both modes at both corners once the transmit reference register's clock spread (0.473 ns slow, 0.214 ns fast) is counted; transmit hold with the view +0.778 ns slow, +0.296 ns fast | `make serdes-timing` on top-18 after its third ECO, 240c4b2 (`runs/serdes_timing.rst`) |
-| Coverage, lines and branches | 90% | both levels pass; top 99.9% and 99.6% in sign-off's coverage check, 99.4% and 99.0% by the design's own bench | sign-off's coverage check, top-18 third ECO run |
-| Mutants caught | 26 of 30, 14 of 20 | lane 26, 18; top 26, 18 by its own bench, 27, 19 with the extra benches | sign-off's mutant checks, lane-8 run and the top-18 third ECO run (`runs/mutant_tests.rst`) |
+| Timing, lane, both modes | 0 ns | setup +0.035 ns, hold +0.067 ns (fast) | lane sign-off on lane-9 (SIGNOFF PASS), `runs/make_signoff_9f88957.rst` |
+| Timing, top, both modes | 0 ns | passes: setup, hold, recovery and removal in func and shift at the slow, typical and fast corners (setup +0.132 ns, hold +0.049 ns fast); flat timing passes both modes at both corners (setup +0.058 ns, hold +0.049 ns fast) | top sign-off run on top-19 after its third ECO and `make flat-timing` on it, `runs/make_signoff_9f88957.rst` |
+| Loss-detection loop, whole, with OCV, uncertainty and skew | 8.51 ns, 0.8 ns of it left for routing | routed, flat: 8.105 to 8.258 ns (slack +0.252 to +0.405 ns; top side 6.454 to 6.628 ns) | `make flat-timing` on top-19 after its third ECO, `runs/make_signoff_9f88957.rst` |
+| `core_clk` skew and insertion, flat | 0.7 ns, 5.1 ns | 1.078 ns, 5.264 ns (top registers alone 1.078 ns, each lane 0.858 ns) | `make clock-report` on top-19 after its third ECO, `runs/make_signoff_9f88957.rst` |
+| `rx_clk` skew and insertion | 0.5 ns, 2.7 ns | 0.115 ns, 1.924 ns (worst lane instance, flat) | `make clock-report` on top-19 after its third ECO, `runs/make_signoff_9f88957.rst` |
+| Gray bus spread and delay, both corners | 1.0 ns, 6.0 ns | 0.142 ns, 0.479 ns slow; 0.060 ns, 0.201 ns fast; all eight buses flat | `make gray-report` on top-19 after its third ECO, `runs/make_signoff_9f88957.rst` |
+| Idle power over full load | 15% | 6.0% slow (7.154 over 118.997 mW), 5.9% typical, 99.7% of the top's pins and 99.8% of the lanes' annotated | `make idle-power` on top-19 after its third ECO, `runs/make_signoff_9f88957.rst` |
+| Static IR drop | 2% lane, 1% top | 0.063% lane, 0.063% top | sign-off's ir check, lane-9 and top-19 after its third ECO, `runs/make_signoff_9f88957.rst` |
+| Starting utilization | 52% | lane 53.2%; top 40.8% (sized at 42%); at about 52% four floorplans overflowed global routing, the best by 6,790 | `make utilization`, lane-9 and top-19 third ECO, `runs/make_signoff_9f88957.rst`; `runs/top_backend.rst` |
+| Die outline at 52% | 1,302,000 um2 lane, 8,330,000 um2 top | lane 1,292,500 um2; top 9,169,665 um2 | sign-off's goals, lane-9 and top-19 after its third ECO, `runs/make_signoff_9f88957.rst` |
+| Placed cells in all | about 75,000 | about 158,400 (4 x 22,663 + 67,742, with clock trees and antenna diodes, without fill) | lane-9 and top-19 third ECO sign-off runs, `runs/make_signoff_9f88957.rst`; by unit in the specification, Size |
+| SerDes ports against the SerDes view | agree with the SDC budgets | agree within 0.02 ns in both modes at both corners once the transmit reference register's clock spread (0.440 ns slow, 0.198 ns fast) is counted; transmit hold with the view +0.650 ns slow, +0.297 ns fast | `make serdes-timing` on top-19 after its third ECO (`runs/make_signoff_9f88957.rst`, `runs/serdes_timing.rst`) |
+| Coverage, lines and branches | 90% | both levels pass; top 99.9% and 99.6% in sign-off's coverage check, 99.4% and 99.0% by the design's own bench | sign-off's coverage check, top-19 third ECO run, `runs/make_signoff_9f88957.rst` |
+| Mutants caught | 26 of 30, 14 of 20 | lane 26, 18; top 26, 18 by its own bench, 27, 19 with the extra benches | sign-off's mutant checks, lane-9 and top-19 third ECO runs, `runs/make_signoff_9f88957.rst` (`runs/mutant_tests.rst`) |
 
 ## What is closed and what is open
 
@@ -82,10 +86,11 @@ are written and each is seen to fail on a bad input: flat timing, clock skew
 and insertion, the Gray-bus report, the idle-power ratio, the four-state reset
 simulation, the scan shift simulation, utilization, the TopMetal2 spacing
 rule, the SerDes port timing and the lane abstract against the routed lane.
-At the top, every sign-off check but the die-area goal passes on top-18
-after its third ECO (`runs/wexford_mte_signoff_7.rst`), and flat timing
-passes in both modes at both corners on the same database, the loss loop
-included (8.223 to 8.398 ns against 8.51 ns, `runs/own_top_routed.rst`).
+At the top, every sign-off check but the die-area goal passes on top-19
+after its third ECO (`runs/make_signoff_9f88957.rst`), and flat timing passes in both modes at both
+corners on the same database, the loss loop included (8.105 to 8.258 ns
+against 8.51 ns). Before, top-18 after its third ECO passed the same
+(`runs/wexford_mte_signoff_7.rst`, `runs/own_top_routed.rst`).
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -94,33 +99,26 @@ Open, each listed in `signoff/pending` with its figure:
   reorder row), nearly all on the horizontal layers, as the specification's
   wire plan predicts until the merges listed there are made. The top is
   built at 42%, and its die (9.17 mm2) misses the 8.33 mm2 goal. With
-  lane-8's width, even the 52% outline is 8.43 mm2.
-- `core_clk` skew and insertion flat, 1.801 ns and 5.603 ns on top-18 after
-  its third ECO (the top's own registers 0.711 ns): the lane alone spreads
-  1.662 ns, because one clock gate in the lane drives its tree through 420 um
-  of wire (`runs/mte_lane_rebuild.rst` gives the cause). Earlier clock-stage
-  trials from lane-8's placement, not signed off: a buffer beside each far
-  gate took the routed lane's spread from 1.36 to 0.83 ns, buffers every 100
-  um as well to 0.81 ns, and without the tree builder's insertion-delay
-  balancing it spread 1.39 ns after the tree; the lane's ungated register tree
-  still spreads about 0.5 ns against the clock plan's 0.35 ns. Lane-9,
-  hardened again with the gate buffers, went through seven ECO attempts, five
-  of them balancing its registers after routing; where read, the balanced ECOs
-  left its registers 0.90 to 0.98 ns apart against 0.83 ns before the ECO, and
-  none passed sign-off's timing checks. The seventh, not balanced and reading
-  each corner's parasitics as sign-off scales them, passed the lane's whole
-  sign-off run, with sign-off's lane clock skew at 0.908 ns against lane-8's
-  1.652 ns; it is not in the flow. The top built again on lane-9 with the
-  top's flow unchanged (top-19, one ECO round) gives SIGNOFF OPEN on the
-  die-area goal alone, as top-18 does, and reads flat 1.078 ns of skew and
-  5.264 ns of insertion: the lanes spread 0.858 ns, the top's own registers
-  1.078 ns, and lane 0's loss loop misses by 0.005 ns. A repeated trunk to the
-  lane pins at the top reached the far lanes no earlier than the tree
-  builder's H-tree (`runs/clock_balance.rst`). The loss loop, whose top side
-  takes 7.13 to 7.46 ns against 4.8 ns, closes inside the 0.7 ns limit only
-  with the lanes' `sack_*` registers at the window's early edge and the loss
+  the lane's width, even the 52% outline is 8.43 mm2.
+- `core_clk` skew and insertion flat, 1.078 ns and 5.264 ns on top-19 after
+  its third ECO, against 0.7 and 5.1 ns. On top-18 with lane-8 they were
+  1.801 and 5.603 ns, since one clock gate in lane-8 drove its tree through
+  420 um of wire and the lane alone spread 1.662 ns
+  (`runs/mte_lane_rebuild.rst`). Lane-9 buffers each such gate in its clock
+  stage, and its ECO reads each corner's parasitics as sign-off scales them:
+  its registers now spread 0.858 ns flat, and sign-off's lane clock skew is
+  0.908 ns against lane-8's 1.652 ns. Five lane ECOs that balanced the
+  registers after routing left them 0.90 to 0.98 ns apart and none passed
+  sign-off's timing checks; at the top, a repeated trunk to the lane pins
+  reached the far lanes no earlier than the tree builder's H-tree, and
+  balancing after the top's tree left 2,229 of 8,435 registers early
+  (`runs/clock_balance.rst`). The top's own registers now set both figures
+  (1.078 ns, from `u_reorder.spare_data[48]` at 4.19 ns to
+  `u_loss_detect.tx_next[11]` at 5.26 ns). The loss loop, whose top side takes
+  6.45 to 6.63 ns against 4.8 ns, closes inside the 0.7 ns limit only with
+  the lanes' `sack_*` registers at the window's early edge and the loss
   registers at its late edge.
-- About 158,700 placed cells against about 75,000.
+- About 158,400 placed cells against about 75,000.
 - The answer rule of status frames (AC-12): a frame that the peer sent before
   it could have seen the copy still counts as the answer. No check measures
   it, so it stands in the design review rather than in `signoff/pending`.
@@ -166,6 +164,9 @@ Weaknesses found and not yet fixed:
   (`runs/mutant_tests.rst`). Mutants 20 and 94 are caught by the review
   bench's `sr2_interval_link3` and the main bench's `ahb` run.
 - The clocking and pair benches repeat much of the main bench's setup code.
+- The lane's and the top's clock stages (`flow/mte_lane/clock.tcl`,
+  `flow/wexford_mte/clock.tcl`) each carry the same search for clock gates
+  that drive far or slow loads, with their own thresholds.
 
 ## Hand-off
 
@@ -174,7 +175,7 @@ Weaknesses found and not yet fixed:
 Liberty and SPEF at the slow, typical and fast corners and the SDC of both
 modes, the lane's abstract, Liberty and GDS, and the SerDes views. It first
 compares ten of the lane abstract's arcs with the routed lane. The views were
-last made from top-18 after its third ECO and lane-8 (240c4b2), and
+last made from top-19 after its third ECO and lane-9 (9f88957), and
 `runs/handoff.rst` says how each is made. The integration guide (`doc/integration.rst`) gives the outline and
 pins, the power grid, the clocks, resets, scan and port timing, and every open
 item.
