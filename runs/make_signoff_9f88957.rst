@@ -15,6 +15,10 @@ time the same machine also ran top-19's second and third ECO, the third's
 whole sign-off run and the project's own checks on it in a copy of the
 repository (``clock_balance.rst``).
 
+The commit that records this run changes only documents, run records,
+pictures, ``runs/signoff.csv`` and the text of rows in ``signoff/pending``,
+which names no check, so every step ran on the content of that commit too.
+
 Reproduction
 ============
 
