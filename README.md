@@ -215,7 +215,8 @@ the top's mutant check alone took 16 minutes on eight threads. Since b25d5e5 the
 take the cores that the flow's steps leave free (11 of 15 here), and `make check` took 20.9
 minutes in a fresh clone with an empty HOME beside the lane routing of a clean `make signoff`;
 the top's bench runs take 50 s together, against sign-off's advice of 40 s, and they set the
-mutant check's time.
+mutant check's time. `.ci/run` took 14.7 minutes (880 s) at 9d5ccab in a fresh clone with an
+empty HOME, with no build beside it.
 
 ## Where things are
 
