@@ -465,9 +465,10 @@ items.
        30 symbols each, 480 ns), so every frame that ends sooner is refused
        and no true answer is. Open for the rest, because no header field
        shows that the peer received a status frame, and the lane, which
-       builds the header, is not changed. Over a longer link, a frame that
-       the peer sent before the copy reached it can still arrive later than
-       56 cycles and answer, and a later frame from the peer still answers a
+       builds the header, is not changed. A frame that the peer sent before
+       the copy reached it can still arrive later than 56 cycles and answer,
+       over any link for a data frame and over a longer link for a status
+       frame, and a later frame from the peer still answers a
        lost copy. The link estimate was not used for a longer figure per
        link, because it is a smoothed round trip of data frames and gives no
        lower bound. The candidate fix is for a status frame to return, in its

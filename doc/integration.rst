@@ -436,12 +436,15 @@ during reset.
      - ``hclk``
      - 4 ``hclk`` and 8 ``core_clk`` cycles (80 ns)
      - ``hreadyout`` stays low for two ``hclk`` cycles, so a transfer in the
-       first cycle waits and is then taken.
+       first cycle waits and is then taken. This holds where ``hready`` is
+       this slave's ``hreadyout``. On a bus with other slaves, start no
+       transfer to the block in these two cycles.
    * - ``rx_rst_n<i>``
      - ``rx_clk<i>``
      - 8 ``rx_clk<i>`` and 8 ``core_clk`` cycles (68.1 ns)
-     - The receiver ignores two more ``rx_clk<i>`` cycles, and the first SOF
-       after them starts a frame.
+     - The receiver ignores what it captures at the first ``rx_clk<i>`` edge
+       after the release, or the first two if the release meets an edge. The
+       first SOF after that starts a frame.
 
 At power-up, start all clocks, assert all three kinds of reset, hold each for
 at least its minimum length and release them. The SerDes drives ``rx_rst_n<i>``
@@ -793,30 +796,12 @@ database and its views have not been made again from it.
        ECO
    * - Status-frame answer
      - A frame that arrives within 56 core cycles of the lane's last header
-       is not taken as the answer to changed status flags. Over a longer
-       link, a frame that the peer sent before the copy reached it still is.
+       is not taken as the answer to changed status flags. A data frame that
+       the peer sent before the copy reached it still is, over any link.
        If that copy was lost, the peer learns the flags only from the next
        header on any link. The Wexford-MTE specification gives the rule under
        Status frames.
      - design review, row AC-12
-
-These weaknesses are also known and not yet fixed:
-
-- After ``hresetn`` alone, a core reset within about 80 ns of the first
-  configuration copy still starts the session after the value of the copy
-  rather than after the session of the running core. In the testbench, core
-  resets 60 to 170 ns after the release of ``hresetn`` all start session 2,
-  so such a reset can leave the session number unchanged.
-- In the loss-detection unit, an acknowledgement that arrives one edge after
-  a lane's loss mark for the same link sequence cancels the queued loss, and
-  the lane can then get kind 0 and, one cycle later, kind 1 for that link
-  sequence, where the specification gives kind 1 alone. The unit bench
-  (``make bench-loss-detect``) shows this in 67 of 96 trials. A lane ignores
-  an outcome for a free slot, so the second outcome should be dropped, but no
-  run checks that at the lane. A release and a mark at the same edge (design
-  review row PM-6) give kind 0 alone, as specified.
-- Four mutants of the top survive sign-off's mutant check (27 of 30 and 19 of
-  20 are caught). None of them can change what the ports of the top show.
 
 Building and testing
 ====================

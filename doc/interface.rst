@@ -660,7 +660,7 @@ modulo 64 equals *p*. The core reset clears both outputs.
 ------------------------------------------------
 
 The ``est_*`` outputs change after each round-trip sample and each slot outcome
-and hold otherwise. The top drives the ``cfg_*`` inputs from the registers and
+and hold otherwise. ``est_rto`` also follows ``cfg_rto_min`` at once. The top drives the ``cfg_*`` inputs from the registers and
 changes them only while traffic is stopped. Each ``stat_*`` pulse lasts one
 cycle per event.
 
@@ -818,7 +818,8 @@ Symbol *n* of a frame (SOF is symbol 0) goes in beat *n*/2, in
 is symbol 25+*p* (byte *p* mod 8 of word *p*/8), and the CRC bytes and EOF
 follow. A data frame takes 79 beats and any other frame 15, and each is
 followed by one beat of two IDLE symbols with ``tx_valid`` high. ``tx_valid``
-stays high from a frame's first beat to that IDLE beat.
+stays high from a frame's first beat to that IDLE beat. Between that IDLE beat
+and the next frame ``tx_valid`` is low.
 
 AXI4-Stream
 ===========
@@ -826,7 +827,8 @@ AXI4-Stream
 Ingress
 -------
 
-You must send every packet as consecutive beats. A beat that is not the last
+You must send the beats of a packet in order, with no beat of another packet
+between them. Cycles without a beat may fall inside a packet. A beat that is not the last
 of its packet must carry ``s_axis_tkeep`` = 0xFF. The last beat carries 1 to 8
 bytes, with ``s_axis_tkeep`` contiguous from bit 0. The block does not check
 these rules. ``s_axis_tready`` is low while the core is in reset, while
@@ -842,7 +844,9 @@ Egress
 ------
 
 Egress gives every packet whole and in the order of ingress, across all links.
-Pad words are skipped. A word of code 0x1 is a beat with ``m_axis_tkeep`` =
+A restart of either end loses the cells in flight, so egress can then give one
+packet made of the head of one packet and the tail of a later one. Pad words
+are skipped. A word of code 0x1 is a beat with ``m_axis_tkeep`` =
 0xFF and ``m_axis_tlast`` low, and a word of code 0x8 to 0xF is a beat with
 (code & 7) + 1 bytes and ``m_axis_tlast`` high. Bytes outside
 ``m_axis_tkeep`` carry what the ingress beat carried there, and you must not
@@ -966,7 +970,9 @@ the core before traffic starts.
      - ``DROPS``
      - RO
      - 0
-     - Arrivals dropped (outside the window, duplicate, other session).
+     - Data frames not admitted (outside the window, duplicate or claimed
+       slot, another session or none taken yet), counted at the header
+       whatever the frame's end.
 
 Unlisted bits read 0. The counters wrap, and only the core reset clears them.
 ``CELLS_IN``, ``CELLS_OUT``, ``RESENDS``, ``TIMEOUTS`` and ``DROPS`` count an
@@ -1004,15 +1010,17 @@ specification under Resets.
        taken as soon as ``s_axis_tready`` rises.
    * - ``rx_rst_n<i>``
      - Lane *i* ignores ``rx_data`` and ``rx_k``, ``rx_busy`` is low and
-       ``recv_up`` falls. The transmit side of the lane keeps running. After
-       the release the receiver ignores two more ``rx_clk`` cycles while the
-       release passes its synchronizer. The first SOF after that starts a
-       frame.
+       ``recv_up`` falls. The transmit side of the lane keeps running. The
+       receiver ignores what it captures at the first ``rx_clk`` edge after
+       the release, or the first two if the release meets an edge. The first
+       SOF after that starts a frame.
    * - ``hresetn``
      - ``hreadyout`` is high, ``hresp`` is low, ``irq`` is low and no
        transfer is taken. For the two ``hclk`` cycles after the release,
        while it passes the synchronizer, ``hreadyout`` is low, so a transfer
-       that starts in the first cycle waits and is then taken normally.
+       that starts in the first cycle waits and is then taken normally. This
+       holds where ``hready`` is this slave's ``hreadyout``. On a bus with
+       other slaves, start no transfer to the block in these two cycles.
 
 Where requests meet
 ===================
@@ -1090,4 +1098,5 @@ Where requests meet
      - When the core side sees the reset, it discards every word it has not
        read and ends a frame in progress with an end beat of kind 3 and no
        ``sack_valid``. A frame whose end beat has already gone out is not
-       affected.
+       affected. A frame cut after its header beat also gives a
+       ``stat_rx_abort`` pulse. A frame discarded whole gives no pulse.
