@@ -34,7 +34,7 @@ ci:
 
 # Build every level to GDS and sign it off, then run the project's own checks
 SIGNOFF_STEPS = lane-signoff top-signoff flat-timing clock-report gray-report idle-power tm2-spacing utilization \
-  reset-sim scan-sim
+  reset-sim scan-sim serdes-timing
 
 signoff:
 	@MAKE="$(MAKE)" scripts/run_steps.sh signoff $(SIGNOFF_STEPS)
