@@ -26,6 +26,17 @@ foreach layer {Metal4 Metal5} {
   set_global_routing_region_adjustment $table_region -layer $layer -adjustment 1.0
 }
 
+# Block the same area on Metal4 and Metal5 for the detailed router too
+# On top-20 the detailed router left the guides there: clock leaves crossed the table on Metal4
+# between its supply pins and shorted to them at 34 um inside its outline. An obstruction is kept in
+# the database, so the ECO's routes also stay off it; it overlaps only fixed supply shapes, which the
+# router does not check against it.
+set tech [ord::get_db_tech]
+foreach layer {Metal4 Metal5} {
+  odb::dbObstruction_create [ord::get_db_block] [$tech findLayer $layer] [$table_box xMin] \
+    [expr {[$table_box yMin] + 16000}] [$table_box xMax] [$table_box yMax]
+}
+
 # Route the clock nets at normal spacing
 # With the tree's double-spacing rule, global routing ran round after round of 30 extra iterations
 # on 800 of overflow above the middle lanes, dropping the rule from one clock net a round.
