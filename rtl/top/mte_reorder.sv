@@ -134,6 +134,7 @@ module mte_reorder (
   logic [6:0]           block_end_next;
   logic                 block_behind;
   logic                 block_room;
+  logic [1:0]           block_grew;
   logic [3:0]           sent_busy;
   logic [3:0][3:0]      sent_up;
   logic [3:0]           confirm_pending;
@@ -230,7 +231,9 @@ module mte_reorder (
     end
   end
 
-  // Place each header's sequence in the window
+  // Place each header's sequence in the window. Enter only a header beat that its queue takes, and keep
+  // a header that meets the flush as a cell not admitted. Every queued header beat needs exactly one
+  // decision, or a later frame is written under a stale one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       a_valid <= 4'd0;
@@ -248,16 +251,19 @@ module mte_reorder (
         logic [7:0]  slot_sum;
         offset   = recv_seq[lane] - delivery;
         slot_sum = {1'b0, delivery_slot} + {1'b0, offset[6:0]};
-        if (!a_valid[lane] || served[lane] || flushing) begin
-          a_valid[lane] <= recv_valid[lane] && (recv_kind[lane] == RECV_HEADER) && !flushing;
+        if (!a_valid[lane] || served[lane]) begin
+          a_valid[lane] <= accept[lane] && (recv_kind[lane] == RECV_HEADER);
           a_data[lane]  <= (recv_type[lane] == 2'd0);
-          a_ok[lane]    <= (recv_type[lane] == 2'd0) && (recv_session[lane] == peer_session) && rx_enable;
+          a_ok[lane]    <= (recv_type[lane] == 2'd0) && (recv_session[lane] == peer_session) && rx_enable &&
+                           !flushing;
           a_in[lane]    <= (offset < 16'(SLOTS));
           a_below[lane] <= (offset >= 16'h8000);
           a_first[lane] <= (offset == 16'd0);
           a_slot[lane]  <= (slot_sum >= 8'(SLOTS)) ? slot_sum[6:0] - 7'(SLOTS) : slot_sum[6:0];
           a_epoch[lane] <= delivery_epoch;
           a_seq[lane]   <= recv_seq[lane];
+        end else if (flushing) begin
+          a_ok[lane] <= 1'b0;
         end
       end
     end
@@ -291,8 +297,8 @@ module mte_reorder (
   assign served_in    = a_in[served_lane] && !(served_moved && a_first[served_lane]);
   assign served_admit = (served != 4'd0) && a_ok[served_lane] && served_in && !flushing && !slot_taken[served_lane];
 
-  assign served_ackable = a_ok[served_lane] && (served_in || a_below[served_lane] ||
-                                                (served_moved && a_first[served_lane]));
+  assign served_ackable = a_ok[served_lane] && !flushing && (served_in || a_below[served_lane] ||
+                                                             (served_moved && a_first[served_lane]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -306,17 +312,23 @@ module mte_reorder (
     end else begin
       drop_event <= (served != 4'd0) && a_data[served_lane] && !served_admit;
       for (int lane = 0; lane < 4; lane++) begin
-        if (flushing) begin
-          decision_valid[lane] <= 1'b0;
-        end else if (served[lane]) begin
+        if (served[lane]) begin
           decision_valid[lane]   <= 1'b1;
           decision_admit[lane]   <= served_admit;
           decision_ackable[lane] <= served_ackable;
           decision_slot[lane]    <= a_slot[lane];
           decision_base[lane]    <= {a_slot[lane], 4'd0} + {4'd0, a_slot[lane]};
           decision_seq[lane]     <= a_seq[lane];
-        end else if (head_pop[lane] && head_kind[lane] == RECV_HEADER) begin
-          decision_valid[lane] <= 1'b0;
+        end else begin
+          if (head_pop[lane] && head_kind[lane] == RECV_HEADER) begin
+            decision_valid[lane] <= 1'b0;
+          end
+
+          // Keep a waiting decision for its header beat, but drop its cell
+          if (flushing) begin
+            decision_admit[lane]   <= 1'b0;
+            decision_ackable[lane] <= 1'b0;
+          end
         end
       end
     end
@@ -419,7 +431,8 @@ module mte_reorder (
       priority_lane <= priority_lane + 2'd1;
       for (int lane = 0; lane < 4; lane++) begin
         if (flushing) begin
-          frame_admit[lane] <= 1'b0;
+          frame_admit[lane]   <= 1'b0;
+          frame_ackable[lane] <= 1'b0;
         end else if (head_pop[lane] && head_kind[lane] == RECV_HEADER) begin
           frame_admit[lane]   <= decision_admit[lane];
           frame_ackable[lane] <= decision_ackable[lane];
@@ -518,11 +531,13 @@ module mte_reorder (
       read_index <= {read_index[2:0], read_word};
       read_bank  <= {read_bank[2:0], read_address[1:0]};
       word_valid <= 1'b0;
+
+      // Skip pads and reserved codes
       if (read_valid[3]) begin
         if (read_index[3] == 5'd0) begin
           codes <= read_data;
         end else begin
-          word_valid <= (read_code != 4'd0);
+          word_valid <= (read_code == 4'd1) || read_code[3];
           word_data  <= read_data;
           word_code  <= read_code;
         end
@@ -602,8 +617,9 @@ module mte_reorder (
 
   // Keep the SACK block around the latest arrival, and grow it by one arrived neighbour per cycle.
   // The sequence after the block is kept in a register of its own, so that the window check on the
-  // block's growth needs no adder ahead of its compare.
-  assign ack_event      = |(end_good & frame_ackable);
+  // block's growth needs no adder ahead of its compare. The header that an arrival makes due can be
+  // taken before the growth ends, so the end of a growth makes an acknowledgement due again.
+  assign ack_event      = |(end_good & frame_ackable) || (block_grew == 2'b10);
   assign block_behind   = (block_start - delivery) >= 16'h8000;
   assign block_below    = (block_start_slot == 7'd0) ? 7'(SLOTS - 1) : block_start_slot - 7'd1;
   assign block_end_next = (block_end_slot == 7'(SLOTS - 1)) ? 7'd0 : block_end_slot + 7'd1;
@@ -616,10 +632,12 @@ module mte_reorder (
       block_end        <= 16'd0;
       block_start_slot <= 7'd0;
       block_end_slot   <= 7'd0;
+      block_grew       <= 2'b00;
     end else if (flushing) begin
       block_start <= flush_seq;
       block_count <= 8'd0;
       block_end   <= flush_seq;
+      block_grew  <= 2'b00;
     end else begin
       logic        found;
       logic [15:0] arrival;
@@ -627,6 +645,7 @@ module mte_reorder (
       found        = 1'b0;
       arrival      = 16'd0;
       arrival_slot = 7'd0;
+      block_grew   <= {block_grew[0], 1'b0};
       for (int lane = 3; lane >= 0; lane--) begin
         if (end_good[lane] && frame_admit[lane]) begin
           found        = 1'b1;
@@ -659,10 +678,12 @@ module mte_reorder (
           block_start      <= block_start - 16'd1;
           block_start_slot <= block_below;
           block_count      <= block_count + 8'd1;
+          block_grew[0]    <= 1'b1;
         end else if (block_room && arrived[block_end_slot]) begin
           block_count    <= block_count + 8'd1;
           block_end      <= block_end + 16'd1;
           block_end_slot <= block_end_next;
+          block_grew[0]  <= 1'b1;
         end
       end
     end
