@@ -802,11 +802,6 @@ database and its views have not been made again from it.
 
 These weaknesses are also known and not yet fixed:
 
-- After ``hresetn`` alone, a core reset within about 80 ns of the first
-  configuration copy still starts the session after the value of the copy
-  rather than after the session of the running core. In the testbench, core
-  resets 60 to 170 ns after the release of ``hresetn`` all start session 2,
-  so such a reset can leave the session number unchanged.
 - In the loss-detection unit, an acknowledgement that arrives one edge after
   a lane's loss mark for the same link sequence cancels the queued loss, and
   the lane can then get kind 0 and, one cycle later, kind 1 for that link
@@ -925,11 +920,6 @@ These weaknesses were found and are not yet fixed.
   at the fast corner in shift). The third ECO meets both by delay cells at
   the registers behind the AXI4-Stream inputs, which took the inputs' setup
   slack at sign-off from +0.670 ns to +0.271 ns (``s_axis_tdata[29]``).
-- After ``hresetn`` alone, a core reset within about 80 ns of the first
-  configuration copy still starts the session after the register's reset
-  value rather than after the running core's. The ``ahb`` run's sweep sees
-  this for core resets 60 to 170 ns after the release, which start session
-  2 whatever the core's session was (``runs/mutant_tests.rst``).
 - On the RTL of 0bb21d5, before the lane chains, top mutants 13, 16, 23 and
   110 survived sign-off's mutant check, and none of them could change what
   the top's ports show (``runs/mutant_tests.rst``). On the current RTL the

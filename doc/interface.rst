@@ -900,7 +900,8 @@ the core before traffic starts.
      - 0x00000001
      - [0] core in reset, [1] core clock gated, [2] session established,
        [7:4] links usable (both ends up), [11:8] local receivers up,
-       [21:16] own session.
+       [21:16] own session. The bits follow the core within a few ``hclk``
+       cycles, also while its clock is gated.
    * - 0x00C
      - ``IRQ_STATUS``
      - RW1C
@@ -916,7 +917,8 @@ the core before traffic starts.
      - ``HOLDOFF``
      - RW
      - 0x0000000C
-     - [15:0] restart hold-off in units of 1024 core cycles.
+     - [15:0] restart hold-off and repeat window in units of 1024 core
+       cycles. Values below 12 act as 12.
    * - 0x018
      - ``RTO_MIN``
      - RW

@@ -93,6 +93,18 @@ reason = "single-bit status, event toggles, the registered wake request and the 
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["rx_rst_n*"]
+to = ["u_clock_control.g_receive_sync[*].u_receive_sync.sync_stage1"]
+reason = "each receive reset, seen on the always-on branch so that a change wakes the gated core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["hresetn"]
+to = ["u_ahb_regs.u_hreset_sync.sync_stage1"]
+reason = "hresetn as seen by the core, which clears the kept session only where it overlaps a core reset"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["core_reset_stage"]
 to = ["u_ahb_regs.u_core_running_sync.sync_stage1"]
 reason = "the core's reset state, seen by the AHB side through a synchronizer"

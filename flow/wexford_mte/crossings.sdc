@@ -1,9 +1,9 @@
 # Top crossings, alike in both modes
 
 # Bound every synchronizer's first stage
-# rx_busy from each lane, the AHB handshakes and the core reset into hclk enter the other
-# domain here. The clocks are asynchronous, so setup is bounded to 6.0 ns without clock
-# latency and hold is not checked.
+# rx_busy and the receive resets into the always-on branch, the AHB handshakes, the core reset
+# into hclk and hresetn into core_clk enter the other domain here. The clocks are asynchronous,
+# so setup is bounded to 6.0 ns without clock latency and hold is not checked.
 set sync_inputs [get_pins -hierarchical *sync_stage1*/D]
 set_max_delay 6.0 -ignore_clock_latency -to $sync_inputs
 set_false_path -hold -to $sync_inputs
@@ -20,7 +20,8 @@ set_max_delay 6.0 -ignore_clock_latency -from $handshake_data -to $handshake_rea
 set_false_path -hold -from $handshake_data -to $handshake_readers
 
 # Bound the raw resets into their synchronizers
-# They come from outside with no timing of their own. The receive resets go straight to the lanes.
+# They come from outside with no timing of their own. The receive resets go straight to the lanes
+# and to the clock control's wake synchronizers.
 set core_reset_synchronizer [get_pins -hierarchical u_core_reset_sync.sync_stage*/RESET_B]
 set_max_delay 6.0 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_synchronizer
 set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_synchronizer

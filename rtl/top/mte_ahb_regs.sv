@@ -97,6 +97,7 @@ module mte_ahb_regs (
   logic [4:0]          event_sync;
   logic [4:0]          event_seen;
   logic [4:0]          event_hit;
+  logic [2:0]          event_ready;
   logic                snap_request;
   logic                snap_ack_sync;
   logic [5:0]          snap_word;
@@ -119,6 +120,11 @@ module mte_ahb_regs (
   logic                core_session_ack;
   logic [5:0]          core_snapshot_session;
   logic                copy_session_differs;
+  logic                hreset_seen_n;
+  logic [1:0]          core_stopped;
+  logic [5:0]          session_kept;
+  logic [5:0]          session_resumed;
+  logic [5:0]          session_advanced;
   logic [3:0][15:0]    tx_frames;
   logic [3:0][15:0]    rx_frames;
   logic [3:0][15:0]    rx_errors;
@@ -327,8 +333,18 @@ module mte_ahb_regs (
 
   assign core_in_reset = ~core_running;
 
+  // Count nothing until event_seen holds the toggles as the release found them. hresetn alone leaves
+  // the core's toggles as they were, so a count from 0 would report old events.
+  always_ff @(posedge hclk or negedge hrst_n) begin
+    if (!hrst_n) begin
+      event_ready <= 3'd0;
+    end else begin
+      event_ready <= {event_ready[1:0], 1'b1};
+    end
+  end
+
   // Collect interrupt events, a new event beating a clear in the same cycle
-  assign event_hit = (event_sync ^ event_seen) & {5{core_running}};
+  assign event_hit = (event_sync ^ event_seen) & {5{core_running & event_ready[2]}};
 
   always_ff @(posedge hclk or negedge hrst_n) begin
     if (!hrst_n) begin
@@ -449,9 +465,35 @@ module mte_ahb_regs (
     .q     (core_session_ack)
   );
 
-  // Report the own session again when a copy carries another one, as the first copy after hresetn alone
-  // can. The running core keeps its session while the hclk register counts again from 0.
-  assign copy_session_differs = core_cfg_request && !core_cfg_ack && cfg_loaded && (cfg_transfer[62:57] != cfg_session);
+  // Keep the session through a core reset alone
+  // The kept session is cleared only where a core reset and hresetn overlap. Both are seen through two
+  // stages, so a core reset that starts a cycle or more after the release of hresetn keeps it.
+  sync_bit u_hreset_sync (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (hresetn),
+    .q     (hreset_seen_n)
+  );
+
+  assign session_resumed  = (session_kept == 6'd63) ? 6'd1 : session_kept + 6'd1;
+  assign session_advanced = (cfg_session == 6'd63) ? 6'd1 : cfg_session + 6'd1;
+
+  // Hold these registers without reset, because they must outlast both resets
+  always_ff @(posedge core_clk) begin
+    core_stopped <= {core_stopped[0], ~core_running_async};
+    if (core_stopped[1] && !hreset_seen_n) begin
+      session_kept <= 6'd0;
+    end else if (session_advance) begin
+      session_kept <= session_advanced;
+    end else if (core_cfg_request && !core_cfg_ack && !cfg_loaded) begin
+      session_kept <= session_resumed;
+    end
+  end
+
+  // Report the own session when a copy carries another one. The first copy after hresetn alone carries
+  // the cleared hclk count, and the first after a core reset soon after it may too.
+  assign copy_session_differs = core_cfg_request && !core_cfg_ack &&
+                                (cfg_transfer[62:57] != (cfg_loaded ? cfg_session : session_resumed));
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -494,7 +536,7 @@ module mte_ahb_regs (
         cfg_rto_min   <= cfg_transfer[48:33];
         cfg_gate_idle <= cfg_transfer[56:49];
         if (!cfg_loaded) begin
-          cfg_session <= cfg_transfer[62:57];
+          cfg_session <= session_resumed;
         end
       end else if (!core_cfg_request && core_cfg_ack) begin
         core_cfg_ack <= 1'b0;
@@ -502,7 +544,7 @@ module mte_ahb_regs (
 
       // Start a new session of its own when answering a new peer while established
       if (session_advance) begin
-        cfg_session <= (cfg_session == 6'd63) ? 6'd1 : cfg_session + 6'd1;
+        cfg_session <= session_advanced;
       end
     end
   end

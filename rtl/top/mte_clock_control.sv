@@ -7,6 +7,7 @@ module mte_clock_control (
   input  logic       ingress_valid,
   input  logic       wake_request,
   input  logic [3:0] rx_busy,
+  input  logic [3:0] rx_rst_n,
   input  logic       core_idle,
   input  logic [7:0] gate_idle,
   input  logic [3:0] status_waiting,
@@ -31,6 +32,9 @@ module mte_clock_control (
   logic       idle_now;
   logic [3:0][11:0] repeat_count;
   logic       repeat_expired;
+  logic [3:0] receive_sync;
+  logic [3:0] receive_seen;
+  logic [4:0] receive_hold;
 
   // Synchronize the wake sources
   sync_bit u_wake_sync (
@@ -47,6 +51,31 @@ module mte_clock_control (
       .d     (rx_busy[lane]),
       .q     (busy_sync[lane])
     );
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_receive_sync
+    sync_bit u_receive_sync (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     (rx_rst_n[lane]),
+      .q     (receive_sync[lane])
+    );
+  end
+
+  // Hold the gate open for 32 cycles after a receive reset changes. The lanes see the change only on the
+  // gated clock, through their own synchronizers, and need about 8 cycles to raise the status frame.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      receive_seen <= 4'd0;
+      receive_hold <= 5'd0;
+    end else begin
+      receive_seen <= receive_sync;
+      if (receive_sync != receive_seen) begin
+        receive_hold <= 5'h1F;
+      end else if (receive_hold != 5'd0) begin
+        receive_hold <= receive_hold - 5'd1;
+      end
+    end
   end
 
   // Sample ingress on the always-on branch
@@ -93,7 +122,8 @@ module mte_clock_control (
     end
   end
 
-  assign idle_now = core_idle & ~ingress_seen & ~wake_sync & ~(|busy_sync) & ~(|status_repeat);
+  assign idle_now = core_idle & ~ingress_seen & ~wake_sync & ~(|busy_sync) & ~(|status_repeat) &
+                    (receive_sync == receive_seen) & (receive_hold == 5'd0);
 
   // Count idle cycles
   always_ff @(posedge clk or negedge rst_n) begin

@@ -54,6 +54,8 @@ module mte_session (
   localparam logic [1:0] RESTART_REQUEST = 2'd2;
   localparam logic [1:0] RESTART_ANSWER  = 2'd3;
 
+  localparam logic [15:0] HOLDOFF_FLOOR  = 16'd12;
+
   logic [1:0]       state;
   logic [25:0]      holdoff_count;
   logic [9:0]       repeat_count;
@@ -79,6 +81,10 @@ module mte_session (
   logic             current_found;
   logic [1:0]       current_lane;
   logic             start_session;
+  logic [15:0]      holdoff_units;
+  logic [3:0]       restart_raised;
+  logic [3:0]       restart_raised_q;
+  logic [3:0]       restart_raised_qq;
 
   // Take the frames' fields straight from the top's lane registers
   assign frame_valid   = sack_valid;
@@ -120,6 +126,10 @@ module mte_session (
     end
   end
 
+  // Keep the hold-off and the repeat window at 12 units or more, the longest round trip plus skew. A
+  // shorter window would take a late copy of one request as a new restart and split the sessions.
+  assign holdoff_units = (cfg_holdoff < HOLDOFF_FLOOR) ? HOLDOFF_FLOOR : cfg_holdoff;
+
   // A request of the current peer session inside the guard time is a repeat still in flight
   assign request_repeat = peer_valid && (peer_session == frame_session[request_lane]) &&
                           (state == SESSION_RUN) && (holdoff_count != 26'd0);
@@ -157,7 +167,7 @@ module mte_session (
         SESSION_CONFIG: begin
           if (cfg_loaded) begin
             state         <= SESSION_HOLDOFF;
-            holdoff_count <= {cfg_holdoff, 10'd0};
+            holdoff_count <= {holdoff_units, 10'd0};
           end
         end
         SESSION_HOLDOFF: begin
@@ -177,7 +187,7 @@ module mte_session (
       if (request_found && !request_repeat) begin
         state         <= SESSION_RUN;
         answer_seq    <= next_seq;
-        holdoff_count <= {cfg_holdoff, 10'd0};
+        holdoff_count <= {holdoff_units, 10'd0};
         peer_valid    <= 1'b1;
         peer_session  <= frame_session[request_lane];
         established   <= 1'b1;
@@ -186,7 +196,7 @@ module mte_session (
         drop_valid    <= 1'b1;
       end else if (answer_found) begin
         state         <= SESSION_RUN;
-        holdoff_count <= {cfg_holdoff, 10'd0};
+        holdoff_count <= {holdoff_units, 10'd0};
         peer_valid    <= 1'b1;
         peer_session  <= frame_session[answer_lane];
         established   <= 1'b1;
@@ -213,7 +223,28 @@ module mte_session (
     end
   end
 
-  // Present restart frames until a frame other than a data frame starts on the lane
+  // Raise restart frames per lane
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      restart_raised[lane] = is_request[lane] ||
+                             (state == SESSION_REQUEST && repeat_count == 10'd0 && recv_up[lane] &&
+                              cfg_link_mask[lane] && ack_restart[lane] == RESTART_NONE);
+    end
+  end
+
+  // Remember the raises of the last two edges
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_raised_q  <= 4'd0;
+      restart_raised_qq <= 4'd0;
+    end else begin
+      restart_raised_q  <= restart_raised;
+      restart_raised_qq <= restart_raised_q;
+    end
+  end
+
+  // Present restart frames until a header that carried one is taken. ack_taken arrives two edges after
+  // the lane sampled the header, so a frame raised at either of those edges was not in it and stays.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ack_restart         <= '0;
@@ -223,12 +254,12 @@ module mte_session (
         if (is_request[lane]) begin
           ack_restart[lane]         <= RESTART_ANSWER;
           ack_restart_session[lane] <= frame_session[lane];
-        end else if (ack_taken[lane] && !txstart_data[lane]) begin
-          ack_restart[lane] <= RESTART_NONE;
-        end else if (state == SESSION_REQUEST && repeat_count == 10'd0 && recv_up[lane] && cfg_link_mask[lane] &&
-                     ack_restart[lane] == RESTART_NONE) begin
+        end else if (restart_raised[lane]) begin
           ack_restart[lane]         <= RESTART_REQUEST;
           ack_restart_session[lane] <= cfg_session;
+        end else if (ack_taken[lane] && !txstart_data[lane] &&
+                     !restart_raised_q[lane] && !restart_raised_qq[lane]) begin
+          ack_restart[lane] <= RESTART_NONE;
         end else if (state != SESSION_REQUEST && ack_restart[lane] == RESTART_REQUEST) begin
           ack_restart[lane] <= RESTART_NONE;
         end

@@ -363,6 +363,7 @@ module wexford_mte (
     .ingress_valid  (s_axis_tvalid),
     .wake_request   (wake_request),
     .rx_busy        (rx_busy),
+    .rx_rst_n       ({rx_rst_n3, rx_rst_n2, rx_rst_n1, rx_rst_n0}),
     .core_idle      (core_idle),
     .gate_idle      (cfg_gate_idle),
     .status_waiting (status_waiting),
