@@ -922,7 +922,10 @@ the core before traffic starts.
      - RW
      - 0x0000000C
      - [15:0] restart hold-off and repeat window in units of 1024 core
-       cycles. Values below 12 act as 12.
+       cycles. The repeat window is never shorter than 12 units. Set the
+       hold-off longer than the round trip plus skew of your links, because
+       a shorter one lets a request that the peer sent before this block's
+       reset be answered after it.
    * - 0x018
      - ``RTO_MIN``
      - RW

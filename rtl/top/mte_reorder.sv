@@ -176,6 +176,7 @@ module mte_reorder (
   logic [3:0]           status_changed;
   logic [3:0]           due_event;
   logic [3:0]           due_event_q;
+  logic [3:0]           due_event_qq;
   logic [3:0]           due_raised;
   logic [1:0]           sampled_busy;
   logic [1:0][3:0]      sampled_up;
@@ -703,8 +704,8 @@ module mte_reorder (
     end
   end
 
-  // Keep an acknowledgement, repeat or announcement raised at the edge before a registered ack_taken.
-  // The top sees ack_taken one cycle late, so that event is newer than the sampled header. Changed flags
+  // Keep an acknowledgement, repeat or announcement raised at the sampling edge or the edge after it.
+  // The top sees ack_taken two edges after the sample, so those events are newer than the header. Changed flags
   // are not kept, because the comparison above already covers that edge against the flags that the
   // header carried, the ones from two cycles back.
   always_comb begin
@@ -721,6 +722,7 @@ module mte_reorder (
       ack_busy        <= 1'b0;
       ack_due         <= 4'd0;
       due_event_q     <= 4'd0;
+      due_event_qq    <= 4'd0;
       sampled_busy    <= 2'd0;
       sampled_up      <= '0;
       sent_busy       <= 4'd0;
@@ -735,10 +737,11 @@ module mte_reorder (
       ack_busy      <= (occupancy > BUSY_LEVEL) || egress_stalled;
       repeat_seen   <= status_repeat;
       due_event_q   <= due_event;
+      due_event_qq  <= due_event_q;
       sampled_busy  <= {sampled_busy[0], ack_busy};
       sampled_up    <= {sampled_up[0], recv_up};
       for (int lane = 0; lane < 4; lane++) begin
-        if (due_raised[lane] || (ack_taken[lane] && due_event_q[lane])) begin
+        if (due_raised[lane] || (ack_taken[lane] && (due_event_q[lane] || due_event_qq[lane]))) begin
           ack_due[lane] <= 1'b1;
         end else if (ack_taken[lane]) begin
           ack_due[lane] <= 1'b0;

@@ -54,7 +54,7 @@ module mte_session (
   localparam logic [1:0] RESTART_REQUEST = 2'd2;
   localparam logic [1:0] RESTART_ANSWER  = 2'd3;
 
-  localparam logic [15:0] HOLDOFF_FLOOR  = 16'd12;
+  localparam logic [15:0] WINDOW_FLOOR   = 16'd12;
 
   logic [1:0]       state;
   logic [25:0]      holdoff_count;
@@ -81,7 +81,7 @@ module mte_session (
   logic             current_found;
   logic [1:0]       current_lane;
   logic             start_session;
-  logic [15:0]      holdoff_units;
+  logic [15:0]      window_units;
   logic [3:0]       restart_raised;
   logic [3:0]       restart_raised_q;
   logic [3:0]       restart_raised_qq;
@@ -126,9 +126,9 @@ module mte_session (
     end
   end
 
-  // Keep the hold-off and the repeat window at 12 units or more, the longest round trip plus skew. A
-  // shorter window would take a late copy of one request as a new restart and split the sessions.
-  assign holdoff_units = (cfg_holdoff < HOLDOFF_FLOOR) ? HOLDOFF_FLOOR : cfg_holdoff;
+  // Keep the repeat window at 12 units or more, the longest round trip plus skew. A shorter window would
+  // take a late copy of one request as a new restart and split the sessions.
+  assign window_units = (cfg_holdoff < WINDOW_FLOOR) ? WINDOW_FLOOR : cfg_holdoff;
 
   // A request of the current peer session inside the guard time is a repeat still in flight
   assign request_repeat = peer_valid && (peer_session == frame_session[request_lane]) &&
@@ -167,7 +167,7 @@ module mte_session (
         SESSION_CONFIG: begin
           if (cfg_loaded) begin
             state         <= SESSION_HOLDOFF;
-            holdoff_count <= {holdoff_units, 10'd0};
+            holdoff_count <= {cfg_holdoff, 10'd0};
           end
         end
         SESSION_HOLDOFF: begin
@@ -187,7 +187,7 @@ module mte_session (
       if (request_found && !request_repeat) begin
         state         <= SESSION_RUN;
         answer_seq    <= next_seq;
-        holdoff_count <= {holdoff_units, 10'd0};
+        holdoff_count <= {window_units, 10'd0};
         peer_valid    <= 1'b1;
         peer_session  <= frame_session[request_lane];
         established   <= 1'b1;
@@ -196,7 +196,7 @@ module mte_session (
         drop_valid    <= 1'b1;
       end else if (answer_found) begin
         state         <= SESSION_RUN;
-        holdoff_count <= {holdoff_units, 10'd0};
+        holdoff_count <= {window_units, 10'd0};
         peer_valid    <= 1'b1;
         peer_session  <= frame_session[answer_lane];
         established   <= 1'b1;
