@@ -84,3 +84,8 @@ own-layout-faults:
 	@if $(POWER_COMMAND) --label fault_spef --out $(OWN_LAYOUT_FAULTS)/spef --top-odb $(POWER_TOP_ODB) --top-spef $(POWER_LANE_SPEF) \
 	  --corners slow --activity $(OWN_LAYOUT_ACTIVITY) | tee $(OWN_LAYOUT_FAULTS)/spef.log \
 	  | grep "warnings, the first"; then echo "parasitics fault: caught"; else echo "parasitics fault: MISSED"; exit 1; fi
+	@echo "fault: an out folder holding the netlist of another database of the same name"
+	@rm -rf $(OWN_LAYOUT_FAULTS)/stale
+	@if $(PYTHON) tests/faults/stale_power_folder.py build/mte_lane/floorplan.odb $(OWN_LAYOUT_FAULTS)/sparse.odb \
+	  $(OWN_LAYOUT_FAULTS)/stale | tee $(OWN_LAYOUT_FAULTS)/stale.log \
+	  | grep "written again"; then echo "stale folder fault: caught"; else echo "stale folder fault: MISSED"; exit 1; fi

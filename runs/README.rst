@@ -905,6 +905,10 @@ Records:
 - ``top20.rst``: the top built on the changed RTL and lane-10, its
   routing shorts over the sequence table, its sign-off run (FAIL) and own
   checks, and the 52% outline on the same RTL stopping in its clock stage.
+- ``top20_gatesim_power.rst``: top-20's gate-level ``loss_resend`` from seed 3
+  (the bench's false miss of D across links) and its idle-power window (an
+  earlier database's simulation reused by date), with the script keyed on
+  contents.
 - ``top_clock_tree.rst``: the ``core_clk`` trunk of the specification built
   at the top in three attempts to global routing, the loss detector mapped
   for delay and fenced into the band, and the placement window back to its

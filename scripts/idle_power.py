@@ -1,6 +1,7 @@
 # Idle-power ratio on the final netlists
 
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -98,16 +99,39 @@ def stop(message):
     sys.exit(1)
 
 
-def fresh(output, inputs):
-    if not os.path.exists(output):
+# Key a made file on the contents of its inputs and on its settings
+# File dates are not compared. The out folder is named after the top database's file name, so it
+# keeps the files of every earlier database of that name, and a database copied in with its own
+# date can be older than them.
+def digest(inputs, settings):
+    summary = hashlib.sha256(settings.encode())
+    for path in inputs:
+        summary.update(path.encode() + b"\0")
+        with open(path, "rb") as handle:
+            for block in iter(lambda: handle.read(1 << 20), b""):
+                summary.update(block)
+    return summary.hexdigest()
+
+
+def reusable(outputs, key):
+    stamp = outputs[0] + ".key"
+    if not all(os.path.exists(path) for path in outputs + [stamp]):
         return False
-    return all(os.path.getmtime(output) >= os.path.getmtime(path) for path in inputs)
+    return open(stamp).read() == key
 
 
-# Write a generated file only when its text changes, so that it keeps its time
+# Drop the key before a file is made again, so that a failed step leaves nothing to reuse
+def forget(outputs):
+    if os.path.exists(outputs[0] + ".key"):
+        os.remove(outputs[0] + ".key")
+
+
+def remember(outputs, key):
+    with open(outputs[0] + ".key", "w") as handle:
+        handle.write(key)
+
+
 def generate(path, text):
-    if os.path.exists(path) and open(path).read() == text:
-        return path
     with open(path, "w") as handle:
         handle.write(text)
     return path
@@ -123,8 +147,6 @@ def run(command, log, timeout=None, env=None):
 
 
 # Write each level's netlist, and estimated parasitics where the top has no extraction yet
-# A netlist is reused only when its script names the same database, because an out folder can
-# hold a netlist of another database that is newer than this one.
 def export(database, netlist, spef, arguments):
     commands = []
     if spef is not None:
@@ -136,18 +158,21 @@ def export(database, netlist, spef, arguments):
                      f"estimate_parasitics -placement -spef_file {spef}"]
     text = "\n".join(commands) + "\n"
     script = netlist + ".tcl"
-    same = os.path.exists(script) and open(script).read() == text
-    if same and fresh(netlist, [database, script]) and (spef is None or fresh(spef, [database])):
+    outputs = [netlist] + ([spef] if spef is not None else [])
+    key = digest([database], text)
+    if reusable(outputs, key):
         say(f"{netlist} is up to date with {database}")
         return
+    forget(outputs)
     say(f"writing {netlist} from {database}")
     if spef is not None:
         say(f"estimating placement parasitics of {database} into {spef}")
     with open(script, "w") as handle:
         handle.write(text)
     command = ["openroad", "-threads", str(arguments.threads), "-no_init", "-exit", script]
-    if run(command, netlist + ".log") != 0 or not os.path.exists(netlist):
+    if run(command, netlist + ".log") != 0 or not all(os.path.exists(path) for path in outputs):
         stop(f"openroad could not write {netlist}, see {netlist}.log")
+    remember(outputs, key)
 
 
 # Take the bench's own power window of one run from its RTL simulation
@@ -173,14 +198,17 @@ def window(test, arguments):
 def models(arguments):
     cells = os.path.join(arguments.out, "cells.v")
     liberty = arguments.libs[0].replace("CORNER", CORNERS["typ"])
-    if fresh(cells, [liberty]):
+    key = digest([liberty], CLOCK_GATES)
+    if reusable([cells], key):
         return cells
+    forget([cells])
     say(f"writing cell models {cells} from {liberty}")
     log = cells + ".log"
     if run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {liberty}; write_verilog -noattr {cells}"], log) != 0:
         stop(f"yosys could not read {liberty}, see {log}")
     with open(cells, "a") as handle:
         handle.write(CLOCK_GATES)
+    remember([cells], key)
     return cells
 
 
@@ -192,17 +220,19 @@ def build(netlists, arguments):
     config = generate(os.path.join(arguments.out, "trace.vlt"), TRACE_CONFIG)
     simulator = os.path.join(arguments.out, "obj", "sim")
     sources = [config, models(arguments)] + arguments.models + netlists + bench["files"] + [harness]
-    if fresh(simulator, sources):
+    options = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY",
+               "--top-module", bench["top"], "-Itb", "--trace-saif", "--trace-underscore"]
+    key = digest(sources, " ".join(options))
+    if reusable([simulator], key):
         say(f"{simulator} is up to date")
         return simulator
+    forget([simulator])
     say(f"building the gate-level bench {simulator} from {' '.join(netlists)}")
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY",
-               "--top-module", bench["top"], "-j", str(arguments.threads), "-Itb",
-               "--trace-saif", "--trace-underscore",
-               "-Mdir", os.path.join(arguments.out, "obj"), "-o", "sim"] + sources
+    command = options + ["-j", str(arguments.threads), "-Mdir", os.path.join(arguments.out, "obj"), "-o", "sim"] + sources
     log = os.path.join(arguments.out, "build.log")
     if run(command, log) != 0 or not os.path.exists(simulator):
         stop(f"verilator failed, see {log}")
+    remember([simulator], key)
     return simulator
 
 
@@ -210,12 +240,16 @@ def build(netlists, arguments):
 def simulate(simulator, test, start, end, arguments):
     saif = os.path.join(arguments.out, f"{test}.saif")
     log = os.path.join(arguments.out, f"gate_{test}.log")
-    if fresh(saif, [simulator]) and fresh(log, [simulator]):
+    command = [simulator, f"+test={test}", f"+period_ns={PERIOD_NS}", f"+power_from_ns={start}",
+               f"+power_to_ns={end + TAIL_NS}", f"+power_saif={saif}"]
+    key = digest([simulator + ".key"], " ".join(command))
+    if reusable([saif, log], key):
         say(f"{saif} is up to date")
     else:
+        forget([saif, log])
         say(f"simulating +test={test} on the netlists to {end + TAIL_NS} ns, SAIF from {start} ns")
-        run([simulator, f"+test={test}", f"+period_ns={PERIOD_NS}", f"+power_from_ns={start}",
-             f"+power_to_ns={end + TAIL_NS}", f"+power_saif={saif}"], log, timeout=SIM_TIMEOUT_S)
+        run(command, log, timeout=SIM_TIMEOUT_S)
+        remember([saif, log], key)
     text = open(log).read()
 
     # Check that the netlists reached the window as the RTL did
@@ -244,8 +278,10 @@ def simulate(simulator, test, start, end, arguments):
 # and a net that is high through the whole window keeps no toggle.
 def activity(saif, window_ps, scope):
     target = saif.replace(".saif", ".activity")
-    if fresh(target, [saif]):
+    key = digest([saif], f"{window_ps} {'/'.join(scope)}")
+    if reusable([target], key):
         return target
+    forget([target])
     entry = re.compile(r"^\s*\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) .*\(TC (\d+)\)\)$")
     header = ("//", "(SAIFILE", "(SAIFVERSION", "(DIRECTION", "(PROGRAM_NAME", "(DIVIDER", "(DURATION")
     path = []
@@ -291,6 +327,7 @@ def activity(saif, window_ps, scope):
     if scale_ps is None or nets == 0:
         stop(f"{saif} holds no timescale or no net under {'/'.join(scope)}")
     say(f"{target}: {nets} nets over {window_ps} ps, {held} held high through the window")
+    remember([target], key)
     return target
 
 
