@@ -32,4 +32,4 @@ set_false_path -hold -from [get_ports rx_rst_n*]
 # func.sdc times hresetn as an hclk bus input, 9.0 ns after the edge, which means nothing to core_clk.
 # The core compares only its level with the core reset's, over two stages, and both resets last at
 # least 80 ns.
-set_false_path -from [get_ports hresetn] -to [get_pins -hierarchical u_hreset_sync.sync_stage1*/D]
+set_false_path -from [get_ports hresetn] -to [get_pins -hierarchical *u_hreset_sync.sync_stage1*/D]
