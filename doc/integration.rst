@@ -818,7 +818,7 @@ with pytest, and rumur for the protocol models.
    * - Command
      - What it does
    * - ``make check``
-     - the test command, run by CI: locked limits, the reference model's unit tests, sign-off's design, bench, mutant and coverage checks of both levels, the second-review bench, the loss-detection unit bench and its fault, the link skew bench, the status answer bench, the lane through placement with the floorplan check and its fault, and sign-off's early checks of both levels
+     - the test command, run by CI: locked limits, the reference model's unit tests, sign-off's design, bench, mutant and coverage checks of both levels, the second-review bench, the loss-detection unit bench and its fault, the link skew bench, the status answer bench, the port-fault bench, the lane through placement with the floorplan check and its fault, and sign-off's early checks of both levels
    * - ``make model``
      - the two protocol models (outside CI, about four minutes)
    * - ``make bench-top``, ``make bench-lane``, ``make bench-review``, ``make bench-clocking``, ``make bench-pair``, ``make bench-loss-detect``, ``make bench-intake``
@@ -827,6 +827,8 @@ with pytest, and rumur for the protocol models.
      - four links at line rate with the latest 33 us behind the earliest, spread evenly or one link late, on 2 us and 12 us early fibers: delivery in order, no loss or resend, and 2.5 cycles per beat at ingress and egress (``BENCH_SKEW_ROOT`` builds it on another checkout's RTL)
    * - ``make bench-answer``
      - a lost status frame on one link: a peer frame that ends 26 cycles after the copy left must not answer it and the copy is repeated, while one that ends 89 cycles after a repeat answers and the repeats stop (``BENCH_ANSWER_ROOT`` builds it on another checkout's RTL)
+   * - ``make bench-faults``
+     - nine runs of the whole top against a scripted peer or a second block, one for each fault seen at the ports: flush of the reorder buffer with a request copy or a stalled egress, a request meeting a status header, HOLDOFF below the link skew, a receiver going down with the gate closed, the SACK block after the last arrival, reserved end codes, and IRQ_STATUS and the session after ``hresetn`` alone (``BENCH_FAULTS_ROOT`` builds it on another checkout's RTL)
    * - ``make bench-lane-depths``
      - the lane testbench at every accepted elastic-buffer depth, with each Gray pointer step checked (outside CI)
    * - ``make lane-place``, ``make top-place``

@@ -2,7 +2,7 @@
 
 OPENROAD_PYTHON = openroad -python -exit
 CHECK_STEPS ?= check-lock check-model-tests check-lane-function check-top-function check-review-bench \
-  check-loss-detect check-skew-bench check-answer-bench check-review-units
+  check-loss-detect check-skew-bench check-answer-bench check-review-units check-faults-bench
 FLOW_CHECK_STEPS ?= check-lane-place check-lane-floorplan check-floorplan-fault check-lane-early check-top-early
 
 .PHONY: check $(CHECK_STEPS) $(FLOW_CHECK_STEPS)
@@ -55,6 +55,10 @@ check-answer-bench:
 # Unit runs of the review rows AC-20 to AC-22
 check-review-units:
 	$(MAKE) --no-print-directory bench-review-units
+
+# Top-level runs of the faults seen at the ports
+check-faults-bench:
+	$(MAKE) --no-print-directory bench-faults
 
 # The lane's flow through placement, with its own checks
 check-lane-place: build/mte_lane/placed.odb
