@@ -27,9 +27,3 @@ set_max_delay 6.0 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_r
 set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_synchronizer
 set_max_delay 6.0 -ignore_clock_latency -from [get_ports rx_rst_n*]
 set_false_path -hold -from [get_ports rx_rst_n*]
-
-# Bound hresetn into the core's synchronizer of it at 15.0 ns
-# func.sdc times hresetn as an hclk bus input 9.0 ns after the edge, and that delay counts in this
-# path, so the bound leaves the 6.0 ns of the other synchronizers inside the block. The core compares
-# only its level with the core reset's, over two stages, and both resets last at least 80 ns.
-set_max_delay 15.0 -ignore_clock_latency -from [get_ports hresetn] -to [get_pins -hierarchical *u_hreset_sync.sync_stage1*/D]
