@@ -572,12 +572,13 @@ transmit clock of each SerDes at that reference. The budgets hold at the block
 pins, and the wires between a SerDes and the block come out of the slack below.
 
 ``make serdes-timing`` times the SerDes ports twice on the routed top of
-top-19 after its third ECO, once with the constraints of the block (budget)
-and once with the four SerDes views in place (view). The table gives the worst
-of the four lanes in the functional mode, in ns, from that run. The run record
-"SerDes timing view and port budgets" gives the method and the shift mode.
+top-22 after its ECO, once with the constraints of the block (budget) and once
+with the four SerDes views in place (view). It is the last step of ``make
+signoff``, which fails where it fails. The table gives the worst of the four
+lanes in the functional mode, in ns, from that run. The run record "SerDes
+timing view and port budgets" gives the method and the shift mode.
 
-.. list-table:: SerDes port slack, top-19 after its third ECO
+.. list-table:: SerDes port slack, top-22 after its ECO
    :header-rows: 1
    :widths: 16 20 16 16 16 16
 
@@ -589,51 +590,51 @@ of the four lanes in the functional mode, in ns, from that run. The run record
      - Hold, view
    * - slow
      - receive
-     - 4.526
-     - 4.533
-     - 2.326
-     - 2.330
+     - 4.418
+     - 4.425
+     - 2.415
+     - 2.419
    * - slow
      - transmit
-     - 2.841
-     - 2.401
-     - 1.089
-     - 0.650
+     - 2.832
+     - 2.432
+     - 1.075
+     - 0.675
    * - slow
      - ``tx_ready<i>``
-     - 2.100
-     - 2.102
-     - 0.878
-     - 0.877
+     - 2.553
+     - 2.556
+     - 0.446
+     - 0.444
    * - fast
      - receive
-     - 4.587
-     - 4.589
-     - 2.778
-     - 2.779
+     - 4.540
+     - 4.543
+     - 2.804
+     - 2.805
    * - fast
      - transmit
-     - 3.951
-     - 3.753
-     - 0.495
-     - 0.297
+     - 3.954
+     - 3.772
+     - 0.492
+     - 0.310
    * - fast
      - ``tx_ready<i>``
-     - 3.724
-     - 3.724
-     - 0.297
-     - 0.296
+     - 3.934
+     - 3.935
+     - 0.113
+     - 0.113
 
 With the view in place, transmit setup and hold are less than with the budget
-by the clock spread of the reference register (0.440 ns at slow, 0.198 ns at
+by the clock spread of the reference register (0.400 ns at slow, 0.182 ns at
 fast), which the budget does not see. The budget times setup from the late
 arrival of the reference and hold from its early arrival, while a SerDes
 clocked like that register captures at the early arrival for setup and at the
 late one for hold. The ECO repairs the ``tx_*`` outputs to 0.45 ns of
 hold beyond the budget's 0 ns to cover that spread, and transmit hold with the
 view passes at both corners. The late arrival of ``core_clk`` at the
-transmit clock of each SerDes must still lie within 1.089 ns (slow) and
-0.495 ns (fast) of the early arrival of the reference register, which is the
+transmit clock of each SerDes must still lie within 1.075 ns (slow) and
+0.492 ns (fast) of the early arrival of the reference register, which is the
 transmit hold slack of the budget. Where it arrives later, you must give the
 ``tx_*`` outputs the difference as extra hold margin.
 

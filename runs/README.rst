@@ -905,6 +905,10 @@ Records:
 - ``top20.rst``: the top built on the changed RTL and lane-10, its
   routing shorts over the sequence table, its sign-off run (FAIL) and own
   checks, and the 52% outline on the same RTL stopping in its clock stage.
+- ``top22.rst``: the top built on the port-fault mends and lane-10 with the
+  sequence table obstructed on Metal4 and Metal5, its sign-off run (FAIL on
+  one TopMetal1 short, the ``hresetn`` synchronizer bound and ``hreadyout``)
+  and own checks.
 - ``top20_gatesim_power.rst``: top-20's gate-level ``loss_resend`` from seed 3
   (the bench's false miss of D across links) and its idle-power window (an
   earlier database's simulation reused by date), with the script keyed on
