@@ -99,9 +99,9 @@ reason = "each receive reset, seen on the always-on branch so that a change wake
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["hresetn"]
+from = ["u_ahb_regs.hreset_released"]
 to = ["u_ahb_regs.u_hreset_sync.sync_stage1"]
-reason = "hresetn as seen by the core, which clears the kept session only where it overlaps a core reset"
+reason = "hresetn as the core sees it, from the hclk register that it clears; the core clears the kept session only where it overlaps a core reset"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -120,8 +120,9 @@ module mte_ahb_regs (
   logic                core_session_ack;
   logic [5:0]          core_snapshot_session;
   logic                copy_session_differs;
+  logic                hreset_released;
   logic                hreset_seen_n;
-  logic [1:0]          core_stopped;
+  logic [5:0]          core_stopped;
   logic [5:0]          session_kept;
   logic [5:0]          session_resumed;
   logic [5:0]          session_advanced;
@@ -466,12 +467,23 @@ module mte_ahb_regs (
   );
 
   // Keep the session through a core reset alone
-  // The kept session is cleared only where a core reset and hresetn overlap. Both are seen through two
-  // stages, so a core reset that starts a cycle or more after the release of hresetn keeps it.
+  // The kept session is cleared only where a core reset and hresetn overlap. hresetn reaches the core
+  // as an hclk register, cleared with it and set at the first hclk edge after its release, through two
+  // stages; the core reset counts from its sixth core_clk edge to the second after its release. A core
+  // reset that starts one hclk cycle or more after the release of hresetn therefore keeps the session,
+  // and at hclk's 20 ns period one that starts at the release does too.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      hreset_released <= 1'b0;
+    end else begin
+      hreset_released <= 1'b1;
+    end
+  end
+
   sync_bit u_hreset_sync (
     .clk   (core_clk),
     .rst_n (1'b1),
-    .d     (hresetn),
+    .d     (hreset_released),
     .q     (hreset_seen_n)
   );
 
@@ -480,8 +492,8 @@ module mte_ahb_regs (
 
   // Hold these registers without reset, because they must outlast both resets
   always_ff @(posedge core_clk) begin
-    core_stopped <= {core_stopped[0], ~core_running_async};
-    if (core_stopped[1] && !hreset_seen_n) begin
+    core_stopped <= {core_stopped[4:0], ~core_running_async};
+    if (core_stopped[5] && core_stopped[1] && !hreset_seen_n) begin
       session_kept <= 6'd0;
     end else if (session_advance) begin
       session_kept <= session_advanced;
