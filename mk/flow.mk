@@ -25,7 +25,7 @@ rtl_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("de
 SYNTH_INPUTS = <(echo '$(call rtl_files,$(1))') $(call rtl_files,$(1)) flow/lib/synth.tcl flow/$(1)/setup.tcl
 # The flow reads flow.sdc and what it sources; the shift and view constraints serve sign-off and the views
 FLOORPLAN_INPUTS = flow/lib/size.tcl flow/$(1)/outline.tcl flow/$(1)/config.mk flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl \
-  $(wildcard flow/$(1)/set_rc.tcl) \
+  $(wildcard flow/$(1)/set_rc.tcl) $(wildcard flow/$(1)/channel.tcl) \
   $(addprefix flow/$(1)/,flow.sdc func.sdc electrical.sdc crossings.sdc) \
   flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/scan_swap.tcl flow/lib/tracks.tcl flow/lib/route_layers.tcl flow/lib/route_capacity.tcl flow/lib/macros_fixed.tcl
 PLACE_INPUTS = flow/lib/scan_stitch.tcl flow/lib/tie_share.tcl flow/lib/place_repair.tcl flow/lib/supplies.tcl flow/lib/report.tcl flow/lib/checks.tcl

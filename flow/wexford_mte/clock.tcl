@@ -340,5 +340,6 @@ source flow/wexford_mte/balance.tcl
 source flow/lib/rebuffer_chains.tcl
 estimate_parasitics -placement
 repair_timing_helper
+source flow/wexford_mte/channel.tcl
 detailed_placement
 check_placement -verbose

@@ -62,6 +62,7 @@ export PLACE_DENSITY = 0.45
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/lib/scan_stitch.tcl
 export POST_RESIZE_TCL = flow/lib/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL = flow/wexford_mte/channel.tcl
 export POST_DETAIL_PLACE_TCL = flow/lib/supplies.tcl
 
 # Let buffers that the resizer dropped over a lane travel to the rows beside it

@@ -15,8 +15,10 @@ set_false_path -from [get_ports scan_en]
 # func and missed shift hold at sign-off: the bus inputs into the bus registers by up to 0.292 ns
 # at the fast corner, and the lanes' rx_clk scan outputs by up to 0.610 ns at the slow corner
 # (scan_out[8]). The flow's copy takes the bus inputs 0.55 ns early and those scan outputs
-# 0.8 ns late for hold; only hold checks read these minimum delays.
-set_input_delay {*}$hclk_outside -min -0.55 $bus_inputs
+# 0.8 ns late for hold; only hold checks read these minimum delays. hresetn is left out: shift holds
+# it at 1, and on top-22 the early arrival had the flow put a 0.91 ns delay cell on its path to
+# hreadyout, which then missed setup by 0.795 ns.
+set_input_delay {*}$hclk_outside -min -0.55 [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready}]
 foreach lane {0 1 2 3} {
   set first [expr {4 * $lane}]
   set_output_delay {*}[at_mean_arrival rx_clk$lane] -min -0.8 \
