@@ -156,7 +156,7 @@ proc eco_drive_lane_inputs {} {
   puts "eco: $count lane input drivers made sg13g2_buf_8"
 }
 
-# Keep the ECO's new wires off the sequence table on Metal4 and Metal5, as the routing stage does
+# Keep the ECO's new wires off the sequence table on Metal4, Metal5 and TopMetal1, as the routing stage does
 # (route.tcl): the first ECO's global route had only the layer adjustments.
 if {[info commands ::global_route_stock] eq ""} {
   rename ::global_route ::global_route_stock
@@ -176,7 +176,7 @@ if {[info commands ::global_route_stock] eq ""} {
       set box [[[ord::get_db_block] findInst u_seq_table.u_table.u_macro] getBBox]
       set region [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0 + 16.0}] \
         [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
-      foreach layer {Metal4 Metal5} {
+      foreach layer {Metal4 Metal5 TopMetal1} {
         set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
       }
     }

@@ -13,26 +13,30 @@ set_global_routing_layer_adjustment Metal4 0.20
 set_global_routing_layer_adjustment Metal5 0.20
 set_global_routing_layer_adjustment TopMetal1 0.10
 
-# Keep signal wires off the sequence table on Metal4 and Metal5, clear of its pin row
+# Keep signal wires off the sequence table on Metal4, Metal5 and TopMetal1, clear of its pin row
 # The router crossed the table between its upright Metal4 supply pins and the Metal5 straps over it:
 # 228 of top-13a's 289 violations after ten passes lay inside the table's outline. On top-14's clock
-# tree, global routing overflowed by 236 beside the table without this and 257 with it. TopMetal1
-# stays open, because closing it too raised the overflow to 1,144.
+# tree, global routing overflowed by 236 beside the table without this and 257 with it, and by 1,144
+# with TopMetal1 closed too. With TopMetal1 open, the nets between the channel above the table and
+# the rows below it crossed on TopMetal1 and came down through the pin row: top-22 kept one
+# TopMetal1 short there, and top-23 left 369 violations after ten passes, 364 of them over the table
+# or within 85 um below it (most on the bank's nets), with no overflow and under 1% of TopMetal1
+# used. With all three closed, those nets run round the table's east end.
 set table [[ord::get_db_block] findInst u_seq_table.u_table.u_macro]
 set table_box [$table getBBox]
 set table_region [list [expr {[$table_box xMin] / 1000.0}] [expr {[$table_box yMin] / 1000.0 + 16.0}] \
   [expr {[$table_box xMax] / 1000.0}] [expr {[$table_box yMax] / 1000.0}]]
-foreach layer {Metal4 Metal5} {
+foreach layer {Metal4 Metal5 TopMetal1} {
   set_global_routing_region_adjustment $table_region -layer $layer -adjustment 1.0
 }
 
-# Block the same area on Metal4 and Metal5 for the detailed router too
+# Block the same area on the same layers for the detailed router too
 # On top-20 the detailed router left the guides there: clock leaves crossed the table on Metal4
 # between its supply pins and shorted to them at 34 um inside its outline. An obstruction is kept in
 # the database, so the ECO's routes also stay off it; it overlaps only fixed supply shapes, which the
 # router does not check against it.
 set tech [ord::get_db_tech]
-foreach layer {Metal4 Metal5} {
+foreach layer {Metal4 Metal5 TopMetal1} {
   odb::dbObstruction_create [ord::get_db_block] [$tech findLayer $layer] [$table_box xMin] \
     [expr {[$table_box yMin] + 16000}] [$table_box xMax] [$table_box yMax]
 }
