@@ -114,6 +114,203 @@ proc eco_move_shorted_loads {} {
   }
 }
 
+# Move into the channel above the sequence table each cell whose every other cell lies in it
+# The flow keeps cells that are not the reorder's out of the channel (channel.tcl), but hold repair can
+# still put buffers between two of the channel's cells below the table: on top-24 two delay cells south
+# of the table, between a bank write-data register and the bank, drew its net across the table, where the
+# router left it through the table's Metal4 supply pins after the routing stage and after the ECO. The
+# cells go to the nearest free places in the channel's rows.
+proc eco_channel_box {} {
+  set block [ord::get_db_block]
+  set table [$block findInst u_seq_table.u_table.u_macro]
+  if {$table eq "NULL"} { error "eco: no sequence table" }
+  set table_box [$table getBBox]
+  set bank ""
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || $inst eq $table} continue
+    set box [$inst getBBox]
+    if {[$box yMin] < [$table_box yMax] || [$box xMin] > [$table_box xMax] || [$box xMax] < [$table_box xMin]} continue
+    if {$bank eq "" || [$box yMin] < [[$bank getBBox] yMin]} { set bank $inst }
+  }
+  if {$bank eq ""} { error "eco: no macro above the sequence table" }
+  return [list [$table_box xMin] [$table_box yMax] [$table_box xMax] [[$bank getBBox] yMin] $bank]
+}
+
+proc eco_gather_channel_cells {} {
+  set block [ord::get_db_block]
+  lassign [eco_channel_box] x_min y_min x_max y_max bank
+  set table_y_min [[[$block findInst u_seq_table.u_table.u_macro] getBBox] yMin]
+  set inside {}
+  set below {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    if {[$box xMin] >= $x_min && [$box xMax] <= $x_max && [$box yMin] >= $y_min && [$box yMax] <= $y_max} {
+      dict set inside [$inst getName] 1
+    } elseif {![$master isBlock] && ![$master isFiller] && ![$inst isFixed] && [$box yMax] <= $table_y_min &&
+              [$box xMax] > $x_min && [$box xMin] < $x_max} {
+      dict set below [$inst getName] 1
+    }
+  }
+  # Rows clear of both macros' halos (MACRO_PLACE_HALO, the flow's placement blockage around each)
+  set halo [expr {round([lindex $::env(MACRO_PLACE_HALO) 1] * [$block getDbUnitsPerMicron])}]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y_min + $halo && [$box yMax] <= $y_max - $halo} { lappend rows $row }
+  }
+  if {![llength $rows]} { error "eco: no row in the channel above the sequence table" }
+
+  # Groups of up to eight connected cells below the table, such as a chain of delay cells, whose
+  # other connections all lie in the channel or on the bank; antenna diodes join the group of their
+  # net and do not count as connections
+  set moved 0
+  set seen {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $below $name] || [dict exists $seen $name]} continue
+    set group [list $inst]
+    dict set seen $name 1
+    set reaches_channel 0
+    set ok 1
+    for {set index 0} {$index < [llength $group] && $ok} {incr index} {
+      set cell [lindex $group $index]
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[llength [$net getBTerms]] > 0} { set ok 0; break }
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          set other_name [$other_inst getName]
+          if {$other_inst eq $cell} continue
+          if {$other_inst eq $bank || [dict exists $inside $other_name]} { set reaches_channel 1; continue }
+          if {![dict exists $below $other_name]} { set ok 0; break }
+          if {[lsearch -exact $group $other_inst] < 0} {
+            lappend group $other_inst
+            dict set seen $other_name 1
+            if {[llength $group] > 8} { set ok 0; break }
+          }
+        }
+        if {!$ok} break
+      }
+    }
+    if {!$ok || !$reaches_channel} continue
+
+    # Place the group at the mean x of its cells' channel connections
+    set sum_x 0
+    set count 0
+    foreach cell $group {
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          if {$other_inst ne $bank && ![dict exists $inside [$other_inst getName]]} continue
+          set pin_box [$other getBBox]
+          set sum_x [expr {$sum_x + ([$pin_box xMin] + [$pin_box xMax]) / 2}]
+          incr count
+        }
+      }
+    }
+    foreach cell $group {
+      set target_x [expr {min(max($sum_x / $count, $x_min), $x_max - [[$cell getMaster] getWidth])}]
+      set spot [eco_free_spot $rows $cell $target_x $x_min $x_max]
+      if {$spot eq ""} { error "eco: no free place in the channel for [$cell getName]" }
+      lassign $spot row x
+      set old [$cell getBBox]
+      set old_place [format "%.2f %.2f" [expr {[$old xMin] / 1000.0}] [expr {[$old yMin] / 1000.0}]]
+      $cell setOrient [$row getOrient]
+      $cell setLocation $x [[$row getBBox] yMin]
+      dict set inside [$cell getName] 1
+      incr moved
+      puts "eco: [$cell getName] moved into the channel above the sequence table from $old_place um"
+    }
+  }
+  puts "eco: $moved cells moved into the channel above the sequence table"
+}
+
+# The free place in the given rows between x_min and x_max nearest to target_x (dbu) for inst, as
+# {row x}, or ""
+proc eco_free_spot {rows inst target_x x_min x_max} {
+  set block [ord::get_db_block]
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  set best_distance ""
+  foreach row $rows {
+    set row_box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set occupied {}
+    foreach other [$block getInsts] {
+      if {$other eq $inst || [[$other getMaster] isFiller]} continue
+      set box [$other getBBox]
+      if {[$box yMax] <= [$row_box yMin] || [$box yMin] >= [$row_box yMax]} continue
+      if {[$box xMax] <= [$row_box xMin] || [$box xMin] >= [$row_box xMax]} continue
+      lappend occupied [list [$box xMin] [$box xMax]]
+    }
+    set start [expr {[$row_box xMin] + (($target_x - [$row_box xMin]) / $site) * $site}]
+    for {set step 0} {$step < 2000} {incr step} {
+      set found 0
+      foreach sign {1 -1} {
+        set left [expr {$start + $sign * $step * $site}]
+        set right [expr {$left + $width}]
+        if {$left < max([$row_box xMin], $x_min) || $right > min([$row_box xMax], $x_max)} continue
+        set free 1
+        foreach interval $occupied {
+          if {[lindex $interval 0] < $right && [lindex $interval 1] > $left} { set free 0; break }
+        }
+        if {$free} {
+          set distance [expr {abs($left - $target_x)}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best [list $row $left]
+            set best_distance $distance
+          }
+          set found 1
+          break
+        }
+      }
+      if {$found} break
+    }
+  }
+  return $best
+}
+
+# Drive the far loads of each always-on balance delay cell through an sg13g2_buf_8 at their centre
+# balance.tcl puts delay cells on the always-on branch by arrival, not by place. On top-24 two of them
+# (sg13g2_dlygate4sd3_1) each drove six of u_clock_control's registers spread over 600 um, whose
+# clock slew was 585 ps at the typical corner against 150 ps, and which arrived 0.748 ns after the
+# mean of the port registers against 0.5 ns.
+set eco_balance_spread 100.0
+proc eco_buffer_balance_nets {} {
+  set block [ord::get_db_block]
+  set microns [$block getDbUnitsPerMicron]
+  set count 0
+  foreach net [$block getNets] {
+    if {![string match balance_* [$net getName]]} continue
+    set pins {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} { set box [[$iterm getInst] getBBox]; set x [$box xMin]; set y [$box yMin] }
+      lappend xs $x
+      lappend ys $y
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    if {[llength $pins] < 2} continue
+    set spread [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $microns}]
+    if {$spread <= $::eco_balance_spread} continue
+    set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0 / $microns}]
+    set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0 / $microns}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_balance_buffer -net_name eco_balance_net
+    puts [format "eco: %s's %d loads over %.0f um driven by an sg13g2_buf_8 at %.1f %.1f um" [$net getName] [llength $pins] $spread $x $y]
+    incr count
+  }
+  puts "eco: $count balance nets buffered"
+}
+
 # Drive each lane input that arrives slowly and close to its limit from an sg13g2_buf_8
 # The lane's view holds each input's setup as one figure, whatever the slew at the pin, and without
 # the OCV of the lane's own paths. Flat timing of top-18 after its ECO missed recovery by 0.420 ns
@@ -605,6 +802,8 @@ if {[info commands ::repair_design_stock] eq ""} {
 
     eco_drive_lane_inputs
     eco_move_shorted_loads
+    eco_gather_channel_cells
+    eco_buffer_balance_nets
 
     ::repair_design_stock {*}$args
   }
