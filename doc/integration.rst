@@ -727,9 +727,11 @@ size next to each pin.
 
 The worst output path of the AHB-Lite port runs from ``hresetn`` to
 ``hreadyout``, which is held high while ``hresetn`` is asserted. It is timed
-with 9 ns at each end of the 20 ns period and has 0.210 ns left at the slow
-corner. ``core_rst_n`` and ``rx_rst_n<i>`` are timed only into their
-synchronizers, within 6.0 ns. The order of beats, the handshakes and the
+with 9 ns at each end of the 20 ns period and has 0.276 ns left at the slow
+corner in top-24's sign-off run (0.210 ns on top-19). ``hresetn`` reaches
+``core_clk`` only through an ``hclk`` register that it clears, so every path
+from it is timed in ``hclk``. ``core_rst_n`` and ``rx_rst_n<i>`` are timed
+only into their synchronizers, within 6.0 ns. The order of beats, the handshakes and the
 registers are given in the interface guide under AXI4-Stream and AHB-Lite
 registers.
 
@@ -895,11 +897,8 @@ Known weaknesses
 
 These weaknesses were found and are not yet fixed.
 
-- The flow's own SDC takes ``hresetn`` 0.55 ns early with the other bus
-  inputs, so the flow reports a hold miss from ``hresetn`` to ``hreadyout``
-  (-0.275 ns at the fast corner) that neither mode of sign-off has, since
-  shift holds ``hresetn`` by case analysis. ``scan_in[19]``, which shift also
-  counts early, is taken early only by the ECO, not yet by the flow's SDC.
+- ``scan_in[19]``, which shift counts from the test clock and so earlier
+  than func does, is taken early only by the ECO, not yet by the flow's SDC.
 - The top's ECO and its routing stage each add the same 20% ratio margin to
   ``repair_antennas`` (``flow/wexford_mte/eco.tcl``, ``flow/wexford_mte/route.tcl``).
 - The lane's timing view gives each input's setup as one figure, whatever
