@@ -909,6 +909,11 @@ Records:
   sequence table obstructed on Metal4 and Metal5, its sign-off run (FAIL on
   one TopMetal1 short, the ``hresetn`` synchronizer bound and ``hreadyout``)
   and own checks.
+- ``top24.rst``: top-23 (TopMetal1 open over the sequence table: 369 router
+  violations over it) and top-24 (TopMetal1 closed, hold chains gathered into
+  the channel, balance nets buffered in the ECO), with the ``hresetn``
+  register of 473c9ce; its sign-off run (FAIL on one always-on port
+  register's clock arrival) and own checks.
 - ``top20_gatesim_power.rst``: top-20's gate-level ``loss_resend`` from seed 3
   (the bench's false miss of D across links) and its idle-power window (an
   earlier database's simulation reused by date), with the script keyed on

@@ -7,15 +7,15 @@ cells on another link and restores order before AXI4-Stream egress. It is
 built in IHP SG13G2 at a 117.5 MHz core clock as a top level (`wexford_mte`)
 with four copies of a hardened lane partition (`mte_lane`), and 13 SRAMs.
 
-![Routed top-22 after its ECO: four lanes along the south edge, the band over them, the reorder row and the sequence table at the north-west corner](runs/top22_routed.png)
+![Routed top-24 after its ECO: four lanes along the south edge, the band over them, the reorder row and the sequence table at the north-west corner](runs/top24_routed.png)
 
 The design is **not signed off**. The lane is: lane-10 gives `SIGNOFF PASS`.
-The top on the current RTL is not: top-22 (the port-fault mends, RTL of
-dcc3efe, on lane-10) passes drc, IR, crossings, idle power and the SerDes
-check, but fails on one TopMetal1 short of two clock leaves over the sequence
-table (routing and LVS), on the `hresetn` input into the core's new
-synchronizer, which counts the 9.0 ns bus input delay against a 6.0 ns bound,
-and on `hresetn` to `hreadyout` by 0.795 ns (`runs/top22.rst`). The last top
+The top on the current RTL is not: top-24 (the port-fault mends, RTL of
+473c9ce, flow of feda9a4, on lane-10) routes clean and passes LVS, timing in
+both modes at every corner, crossings, IR and power, but its sign-off run
+fails clocks on one port register of the always-on branch, 0.749 ns from the
+port registers' mean against 0.5 ns, and stays open on the listed bench false
+miss, the die area and the items below (`runs/top24.rst`). The last top
 that passed every sign-off check but its die area is top-19, on older RTL
 (`runs/make_signoff_9f88957.rst`). Release 1.0 is 949206a (tag `v1.0`,
 `runs/release_1_0.rst`).
@@ -30,14 +30,14 @@ Slow corner (1.08 V, 125 C) with 5% OCV unless stated.
 | Link skew at line rate, four links | about 33 us | 33 us on 2 and 12 us early fibers: 2.34 to 2.35 cycles per beat, no resend | `make bench-skew`, f582b00 (`runs/skew_window.rst`) |
 | Elastic-buffer latency | 58.55 ns | 33.53 ns (RTL) | lane bench `latency`, 67ac75d |
 | Timing, lane | 0 ns | setup +0.086 ns, hold +0.025 ns | lane-10 sign-off, SIGNOFF PASS (`runs/lane_clock_tree.rst`) |
-| Timing, top, both modes | 0 ns | **setup -8.006 ns** (`hresetn` synchronizer), **-0.795 ns** (`hreadyout`), else met; hold met | top-22 sign-off (`runs/top22.rst`) |
-| Loss loop, flat | 8.51 ns | 8.076 to 8.161 ns | `make flat-timing` on top-22 |
-| `core_clk` skew and insertion, flat | 0.7 ns, 5.1 ns | **1.019 ns**, 4.837 ns (top 0.823 ns, lanes 0.516 ns each) | `make clock-report` on top-22 |
-| Gray bus spread and delay | 1.0 ns, 6.0 ns | 0.149 ns, 0.481 ns | `make gray-report` on top-22 |
-| Idle power over full load | 15% | 6.0% | `make idle-power` on top-22 |
-| Starting utilization | 52% | lane 53.2%; **top 40.9%** (built at 42%) | `make utilization`, top-22 |
-| Die outline | 1,302,000 um2 lane, 8,330,000 um2 top | lane 1,292,500 um2; **top 9,347,345 um2** | sign-off's goals, lane-10 and top-22 |
-| Placed cells in all | about 75,000 | **about 145,900** (4 x 19,826 + 66,630) | lane-10 and top-22 sign-off runs |
+| Timing, top, both modes | 0 ns | setup +0.106 ns, hold +0.041 ns | top-24 sign-off (`runs/top24.rst`) |
+| Timing, top, flat | 0 ns | func met (setup +0.079 ns, hold +0.026 ns); **shift hold -0.064 ns** at the fast corner on five port paths | `make flat-timing` on top-24 |
+| `core_clk` skew and insertion, flat | 0.7 ns, 5.1 ns | **1.452 ns**, 5.008 ns (all among the top's registers; lanes 0.516 ns each) | `make clock-report` on top-24 |
+| Gray bus spread and delay | 1.0 ns, 6.0 ns | 0.149 ns, 0.481 ns | `make gray-report` on top-24 |
+| Idle power over full load | 15% | 5.8% | `make idle-power` on top-24 |
+| Starting utilization | 52% | lane 53.2%; **top 40.9%** (built at 42%) | `make utilization`, top-24 |
+| Die outline | 1,302,000 um2 lane, 8,330,000 um2 top | lane 1,292,500 um2; **top 9,347,345 um2** | sign-off's goals, lane-10 and top-24 |
+| Placed cells in all | about 75,000 | **about 145,600** (4 x 19,826 + 66,300) | lane-10 and top-24 sign-off runs |
 
 ## What is closed and what is open
 
@@ -61,8 +61,10 @@ fails before the mend. `make signoff` now ends with `make serdes-timing`.
 
 Open, each in `signoff/pending` or the design review with its figure:
 
-- top-22's TopMetal1 short over the sequence table, the `hresetn`
-  synchronizer's bound and the `hreadyout` miss (`runs/top22.rst`).
+- top-24's always-on branch: one `u_clock_control` port register 0.749 ns
+  after the port registers' mean (sign-off's clocks check), and flat timing's
+  shift hold at the fast corner, -0.064 ns on five port paths that sign-off's
+  slack check passes (`runs/top24.rst`).
 - A `HOLDOFF` shorter than the links' round trip plus skew still lets a
   request that the peer sent before this block's reset be answered after it
   when both ends restart within one round trip (specification, Sessions and
@@ -73,12 +75,12 @@ Open, each in `signoff/pending` or the design review with its figure:
   across links or across a reset in a way that the specification does not
   require (`runs/skew_window.rst`), and sign-off's coverage and mutant checks
   stop at the first.
-- `core_clk` skew 1.019 ns against 0.7 ns. The trunk that the specification
+- `core_clk` skew 1.452 ns against 0.7 ns. The trunk that the specification
   plans reached 0.943 ns at global routing in three attempts and is not in
   the flow (`runs/top_clock_tree.rst`).
 - The die area and the top's 52% starting utilization, missed in three
   attempts (`runs/top_backend.rst`, `runs/top20.rst`).
-- About 145,900 placed cells against about 75,000.
+- About 145,600 placed cells against about 75,000.
 - AC-22's fix has no run of the whole top, and AC-12 is fixed only for frames
   that arrive within 56 cycles.
 
