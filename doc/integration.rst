@@ -431,7 +431,8 @@ during reset.
        whichever is longest (136.2 ns at nominal periods)
      - The core leaves reset at the third ``core_clk`` edge after the
        release, or the fourth if the release meets an edge. Restart requests
-       follow after the hold-off, 12,288 core cycles (104.6 us) by default.
+       follow after the hold-off, ``HOLDOFF`` x 1024 core cycles and never
+       fewer than 12,288 (104.6 us).
    * - ``hresetn``
      - ``hclk``
      - 4 ``hclk`` and 8 ``core_clk`` cycles (80 ns)

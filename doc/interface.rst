@@ -922,10 +922,7 @@ the core before traffic starts.
      - RW
      - 0x0000000C
      - [15:0] restart hold-off and repeat window in units of 1024 core
-       cycles. The repeat window is never shorter than 12 units. Set the
-       hold-off longer than the round trip plus skew of your links, because
-       a shorter one lets a request that the peer sent before this block's
-       reset be answered after it.
+       cycles. Both are never shorter than 12 units.
    * - 0x018
      - ``RTO_MIN``
      - RW

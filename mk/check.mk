@@ -2,7 +2,7 @@
 
 OPENROAD_PYTHON = openroad -python -exit
 CHECK_STEPS ?= check-lock check-model-tests check-lane-function check-top-function check-review-bench \
-  check-loss-detect check-skew-bench check-answer-bench check-review-units check-faults-bench
+  check-loss-detect check-skew-bench check-answer-bench check-review-units check-faults-bench check-restart-bench
 FLOW_CHECK_STEPS ?= check-lane-place check-lane-floorplan check-floorplan-fault check-lane-early check-top-early
 
 .PHONY: check $(CHECK_STEPS) $(FLOW_CHECK_STEPS)
@@ -59,6 +59,11 @@ check-review-units:
 # Top-level runs of the faults seen at the ports
 check-faults-bench:
 	$(MAKE) --no-print-directory bench-faults
+
+# Both ends reset in turn over skewed links, and the run on a copy of the RTL without the hold-off floor
+check-restart-bench:
+	$(MAKE) --no-print-directory bench-restart
+	$(MAKE) --no-print-directory bench-restart-fault
 
 # The lane's flow through placement, with its own checks
 check-lane-place: build/mte_lane/placed.odb

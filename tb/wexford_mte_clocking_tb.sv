@@ -540,7 +540,9 @@ module wexford_mte_clocking_tb;
     @(posedge core_clk);
     #1;
     core_rst_n = 1'b1;
-    wait_status(32'h4, 32'h4, holdoff_units * 1024.0 * core_period_ns / 1000.0 + 3.0 * round_trip_ns / 1000.0 + 30.0,
+    // the block keeps a hold-off of HOLDOFF units, never fewer than 12
+    wait_status(32'h4, 32'h4, ((holdoff_units > 12) ? holdoff_units : 12) * 1024.0 * core_period_ns / 1000.0 +
+                3.0 * round_trip_ns / 1000.0 + 30.0,
                 "session not established");
     reg_read(REG_STATUS, value);
     current_session = int'(value[21:16]);

@@ -618,8 +618,9 @@ module wexford_mte_pair_tb;
     release_ns[side] = $realtime;
   endtask
 
+  // Hold-off that each end keeps: HOLDOFF units, never fewer than 12
   function automatic real holdoff_ns(input int side);
-    return real'(HOLDOFF_UNITS) * 1024.0 * core_period_ns[side];
+    return real'((HOLDOFF_UNITS > 12) ? HOLDOFF_UNITS : 12) * 1024.0 * core_period_ns[side];
   endfunction
 
   // Time from a core release until both ends must be back: the hold-off, a

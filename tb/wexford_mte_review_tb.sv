@@ -747,8 +747,9 @@ module wexford_mte_review_tb;
     $display("bench: fibers %0.0f, %0.0f, %0.0f and %0.0f ns one way", delay0, delay1, delay2, delay3);
   endtask
 
+  // Hold-off that the block keeps: HOLDOFF units, never fewer than 12
   function automatic real holdoff_ns();
-    return real'(holdoff_units) * 1024.0 * core_period_ns;
+    return real'((holdoff_units > 12) ? holdoff_units : 12) * 1024.0 * core_period_ns;
   endfunction
 
   // Bring the block up with its configuration written in core reset
@@ -1177,13 +1178,37 @@ module wexford_mte_review_tb;
     reset_ns = $realtime;
     watch_forbidden_answer = 1'b1;
 
-    // Lose the first two requests on every link, so that they must repeat
+    // Lose the first two requests on every link, so that they must repeat.
+    // The hold-off of 12 units or more also holds status repeats, so every
+    // other frame of a link is lost until it has carried two requests.
     wait_us(1.0);
     for (int link = 0; link < 4; link++) begin
       requests_seen[link] = 0;
       request_times[link].delete();
-      drop_other_request[link] = drop_other_request[link] + 2;
+      drop_other_request[link] = dropped_other[link] + 1000000;
     end
+    fork
+      begin
+        logic [3:0] passing;
+        passing = 4'd0;
+        while (passing != 4'hF) begin
+          wait_core(1);
+          for (int link = 0; link < 4; link++) begin
+            if (!passing[link] && requests_seen[link] >= 2) begin
+              passing[link] = 1'b1;
+            end
+          end
+          if (passing != 4'd0) begin
+            wait_us(2.0);
+            for (int link = 0; link < 4; link++) begin
+              if (passing[link]) begin
+                drop_other_request[link] = dropped_other[link];
+              end
+            end
+          end
+        end
+      end
+    join_none
     answers_seen = 0;
     first_answer_ns = -1;
     limit_ns = holdoff_ns() + 3.0 * REQUEST_REPEAT_CYCLES * core_period_ns + 2.0 * round_trip_ns + 10000.0;

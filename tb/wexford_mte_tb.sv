@@ -849,7 +849,7 @@ module wexford_mte_tb;
     #1;
     core_rst_n = 1'b1;
     $display("bench: %0t core out of reset, hold-off %0d x 1024 cycles", $realtime, holdoff_units);
-    wait_session(holdoff_units * (1024.0 * core_period_ns) / 1000.0 + 3.0 * round_trip_ns / 1000.0 + 30.0);
+    wait_session(holdoff_ns() / 1000.0 + 3.0 * round_trip_ns / 1000.0 + 30.0);
     check_new_session(1, "bring-up");
   endtask
 
@@ -914,6 +914,12 @@ module wexford_mte_tb;
       end
     end
   endtask
+
+  // Hold-off and repeat window that the block keeps: HOLDOFF units of 1024
+  // core cycles, never fewer than 12
+  function automatic real holdoff_ns();
+    return real'((holdoff_setting > 12) ? holdoff_setting : 12) * 1024.0 * core_period_ns;
+  endfunction
 
   // Hold-off units for the fibers set: longer than the round trip plus skew
   function automatic int holdoff_for_fibers();
@@ -1729,7 +1735,8 @@ module wexford_mte_tb;
     longint      ingress_before;
     int          data_before;
 
-    start_watchdog(1500.0);
+    // 27 session starts, each behind a hold-off
+    start_watchdog(1500.0 + 28.0 * holdoff_ns() / 1000.0);
     set_fibers(2000.0, 2100.0, 2200.0, 2300.0);
     config_address = '{REG_CTRL, REG_IRQ_STATUS, REG_IDLE_GAP, REG_HOLDOFF, REG_RTO_MIN, REG_GATE_IDLE};
     config_mask = '{32'h000001F1, 32'h0000001F, 32'h00000FFF, 32'h0000FFFF, 32'h0000FFFF, 32'h000000FF};
@@ -1820,7 +1827,7 @@ module wexford_mte_tb;
     @(posedge core_clk);
     #1;
     core_rst_n = 1'b1;
-    wait_session(40.0);
+    wait_session(holdoff_ns() / 1000.0 + 40.0);
     check_new_session(1, "first session after hresetn");
 
     // Read core status with the core running; each read waits for a snapshot
@@ -1913,7 +1920,7 @@ module wexford_mte_tb;
     #1;
     core_rst_n = 1'b1;
     wait_us(holdoff_for_fibers() * (1024.0 * core_period_ns) / 1000.0);
-    wait_session(40.0);
+    wait_session(holdoff_ns() / 1000.0 + 40.0);
     check_new_session(2, "second core reset after hresetn");
 
     // Run traffic once more to see the configuration in effect
@@ -2241,7 +2248,7 @@ module wexford_mte_tb;
     reg_write(REG_HOLDOFF, holdoff_for_fibers());
     pulse_core_reset(CORE_RESET_CORE_CYCLES);
     wait_us(real'(holdoff_for_fibers()) * (1024.0 * core_period_ns) / 1000.0);
-    wait_session(40.0);
+    wait_session(holdoff_ns() / 1000.0 + 40.0);
     check_new_session(session_before, "core reset after hresetn in core reads");
     wait_us(4.0 * SKEW_LONG_NS / 1000.0);
     $display("bench: %0t %0d late repeats and %0d late answers", $realtime, case_repeat_request - repeats_before,
@@ -2252,7 +2259,7 @@ module wexford_mte_tb;
     reg_write(REG_HOLDOFF, 1);
     pulse_core_reset(CORE_RESET_CORE_CYCLES);
     wait_us((1024.0 * core_period_ns) / 1000.0);
-    wait_session(40.0);
+    wait_session(holdoff_ns() / 1000.0 + 40.0);
   endtask
 
   // Hold one cell at link 3's transmit port while later cells arrive on the
@@ -2330,7 +2337,7 @@ module wexford_mte_tb;
     foreign_requester[3] = 6'd0;
     pulse_core_reset(CORE_RESET_CORE_CYCLES);
     wait_us((1024.0 * core_period_ns) / 1000.0);
-    wait_session(40.0);
+    wait_session(holdoff_ns() / 1000.0 + 40.0);
     reg_write(REG_RTO_MIN, 32'h40);
     valid_permille = 700;
     ready_permille = 800;
@@ -2437,7 +2444,7 @@ module wexford_mte_tb;
                      waits));
     end
     wait_us((1024.0 * core_period_ns) / 1000.0);
-    wait_session(40.0);
+    wait_session(holdoff_ns() / 1000.0 + 40.0);
     offer_in_reset = 1'b0;
   endtask
 
@@ -2464,7 +2471,7 @@ module wexford_mte_tb;
                      waits));
     end
     wait_us((1024.0 * core_period_ns) / 1000.0);
-    wait_session(40.0);
+    wait_session(holdoff_ns() / 1000.0 + 40.0);
     check_new_session(session_before, $sformatf("core reset %0d cycles into a read", delay));
   endtask
 
@@ -2519,7 +2526,7 @@ module wexford_mte_tb;
       #1;
       core_rst_n = 1'b1;
       wait_us(holdoff_for_fibers() * (1024.0 * core_period_ns) / 1000.0);
-      wait_session(40.0);
+      wait_session(holdoff_ns() / 1000.0 + 40.0);
       session_cleared = 1'b0;
 
       // Place the outcome in its stage of the handshake
@@ -2569,7 +2576,7 @@ module wexford_mte_tb;
     reg_write(REG_HOLDOFF, 1);
     reg_write(REG_CTRL, CTRL_RUN);
     wait_us(12.0 * (1024.0 * core_period_ns) / 1000.0);
-    wait_session(40.0);
+    wait_session(holdoff_ns() / 1000.0 + 40.0);
   endtask
 
   // Build the header of a crafted frame with every receiver up
@@ -2807,7 +2814,7 @@ module wexford_mte_tb;
         return;
       end
       repeat_request[link] = (int'(session) == peer_session) &&
-                             ($realtime - peer_taken_ns < holdoff_setting * 1024.0 * core_period_ns);
+                             ($realtime - peer_taken_ns < holdoff_ns());
       if (repeat_request[link]) begin
         if (cells_arrived != 0) begin
           case_repeat_request++;
@@ -3050,7 +3057,7 @@ module wexford_mte_tb;
 
   // Start afresh at every core reset, and ignore requests in its hold-off
   always @(posedge core_rst_n) begin
-    own_holdoff_end_ns = $realtime + holdoff_setting * 1024.0 * core_period_ns;
+    own_holdoff_end_ns = $realtime + holdoff_ns();
   end
 
   always @(negedge core_rst_n) begin
@@ -3353,7 +3360,7 @@ module wexford_mte_tb;
     current_session = int'(new_session);
     pulse_core_reset(CORE_RESET_CORE_CYCLES);
     wait_us(real'(holdoff_for_fibers()) * (1024.0 * core_period_ns) / 1000.0);
-    wait_session(40.0);
+    wait_session(holdoff_ns() / 1000.0 + 40.0);
     check_new_session(next_session(int'(new_session)), "core reset after answering a new request");
   endtask
 

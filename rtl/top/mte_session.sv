@@ -58,6 +58,7 @@ module mte_session (
 
   logic [1:0]       state;
   logic [25:0]      holdoff_count;
+  logic             holdoff_done;
   logic [9:0]       repeat_count;
   logic             peer_valid;
 
@@ -126,13 +127,14 @@ module mte_session (
     end
   end
 
-  // Keep the repeat window at 12 units or more, the longest round trip plus skew. A shorter window would
-  // take a late copy of one request as a new restart and split the sessions.
+  // Keep the hold-off and the repeat window at 12 units or more, the longest round trip plus skew. A
+  // shorter one would end before a copy of a request that the peer sent earlier has arrived, take that
+  // copy as a new restart and split the sessions.
   assign window_units = (cfg_holdoff < WINDOW_FLOOR) ? WINDOW_FLOOR : cfg_holdoff;
 
   // A request of the current peer session inside the guard time is a repeat still in flight
   assign request_repeat = peer_valid && (peer_session == frame_session[request_lane]) &&
-                          (state == SESSION_RUN) && (holdoff_count != 26'd0);
+                          (state == SESSION_RUN) && !holdoff_done;
   assign start_session  = (request_found && !request_repeat) || answer_found;
 
   // Start a new own session when answering a new request after the own session was established. A block
@@ -144,6 +146,7 @@ module mte_session (
     if (!rst_n) begin
       state         <= SESSION_CONFIG;
       holdoff_count <= 26'd0;
+      holdoff_done  <= 1'b1;
       repeat_count  <= 10'd0;
       peer_valid    <= 1'b0;
       peer_session  <= 6'd0;
@@ -159,19 +162,22 @@ module mte_session (
       if (flush_done) begin
         flush_request <= 1'b0;
       end
-      if (holdoff_count != 26'd0) begin
+      // Keep holdoff_done equal to a zero count, so that the repeat test needs no 26-bit zero test
+      if (!holdoff_done) begin
         holdoff_count <= holdoff_count - 26'd1;
+        holdoff_done  <= (holdoff_count == 26'd1);
       end
 
       case (state)
         SESSION_CONFIG: begin
           if (cfg_loaded) begin
             state         <= SESSION_HOLDOFF;
-            holdoff_count <= {cfg_holdoff, 10'd0};
+            holdoff_count <= {window_units, 10'd0};
+            holdoff_done  <= 1'b0;
           end
         end
         SESSION_HOLDOFF: begin
-          if (holdoff_count == 26'd0) begin
+          if (holdoff_done) begin
             state        <= SESSION_REQUEST;
             repeat_count <= 10'd0;
           end
@@ -188,6 +194,7 @@ module mte_session (
         state         <= SESSION_RUN;
         answer_seq    <= next_seq;
         holdoff_count <= {window_units, 10'd0};
+        holdoff_done  <= 1'b0;
         peer_valid    <= 1'b1;
         peer_session  <= frame_session[request_lane];
         established   <= 1'b1;
@@ -197,6 +204,7 @@ module mte_session (
       end else if (answer_found) begin
         state         <= SESSION_RUN;
         holdoff_count <= {window_units, 10'd0};
+        holdoff_done  <= 1'b0;
         peer_valid    <= 1'b1;
         peer_session  <= frame_session[answer_lane];
         established   <= 1'b1;

@@ -54,10 +54,14 @@ meets its clock budget after the tree.
 
 Since top-20 the RTL also mends nine faults seen at the top's ports (reorder
 flush, restart and acknowledgement frames that meet a sampled header, the
-repeat window under a short `HOLDOFF`, a receive reset while the clock is
+hold-off and repeat window under a short `HOLDOFF`, a receive reset while the clock is
 gated, the SACK block's growth, reserved end codes, `IRQ_STATUS` and the
 session after `hresetn` alone), each with a run of `make bench-faults` that
-fails before the mend. `make signoff` now ends with `make serdes-timing`.
+fails before the mend. The hold-off after a core reset now has the same
+12-unit floor as the repeat window, and `make bench-restart` restarts both
+ends in turn over a fiber 33 us longer than the others; five of its seven
+runs fail on the RTL before that mend. `make signoff` now ends with
+`make serdes-timing`.
 
 Open, each in `signoff/pending` or the design review with its figure:
 
@@ -65,16 +69,6 @@ Open, each in `signoff/pending` or the design review with its figure:
   after the port registers' mean (sign-off's clocks check), and flat timing's
   shift hold at the fast corner, -0.064 ns on five port paths that sign-off's
   slack check passes (`runs/top24.rst`).
-- A `HOLDOFF` shorter than the links' round trip plus skew still lets a
-  request that the peer sent before this block's reset be answered after it
-  when both ends restart within one round trip (specification, Sessions and
-  restart). The repeat window has a floor of 12 units; the hold-off keeps
-  the value set, because the locked benches size it to their fibers.
-- The top bench's `link_down` run (also at gate level) and the pair bench's
-  `request_in_holdoff` run fail on the changed RTL. Both compare frames
-  across links or across a reset in a way that the specification does not
-  require (`runs/skew_window.rst`), and sign-off's coverage and mutant checks
-  stop at the first.
 - `core_clk` skew 1.452 ns against 0.7 ns. The trunk that the specification
   plans reached 0.943 ns at global routing in three attempts and is not in
   the flow (`runs/top_clock_tree.rst`).
