@@ -59,7 +59,7 @@ $(1)_BACKEND = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile NUM_CORES
 
 # Clock tree and repair after it
 build/$(1)/keys/cts.key: build/$(1)/keys/place.key FORCE
-	@$$(KEY) $$@ build/$(1)/keys/place.key flow/$(1)/clock.tcl $$(wildcard flow/$(1)/clock_root.tcl) $$(wildcard flow/$(1)/balance.tcl) flow/lib/backend_report.tcl <(echo '$$($(1)_CTS_SETTINGS)')
+	@$$(KEY) $$@ build/$(1)/keys/place.key flow/$(1)/clock.tcl $$(wildcard flow/$(1)/clock_root.tcl) $$(wildcard flow/$(1)/balance.tcl) $$(wildcard flow/$(1)/clock_pins.tcl) flow/lib/backend_report.tcl <(echo '$$($(1)_CTS_SETTINGS)')
 
 build/$(1)/cts.odb: build/$(1)/keys/cts.key build/$(1)/placed.odb
 	@echo "flow: clock tree of $(1)"

@@ -1,80 +1,18 @@
 # Clock branch balancing at the top
 
-# Average the late arrival over a set of clock pins
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
+source flow/wexford_mte/clock_pins.tcl
 
-# Take the clock pins of a clock's own registers, leaving out macros and clock gates
-proc register_clock_pins {clock} {
-  set pins {}
-  foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match sg13g2_* $cell] && ![string match sg13g2_*lgcp* $cell]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-# Take the clock pins of the registers that a data port reaches, or that reach an output port,
-# through logic alone
-# Sign-off holds these port registers within 0.5 ns of their mean (clocks, port_skew). The walk
-# leaves out the clock, test and scan ports, which func holds constant, and stops at registers and
-# macros.
-proc port_register_pins {registers} {
-  set block [ord::get_db_block]
-  set skip {core_clk hclk test_clk test_mode scan_en rx_clk0 rx_clk1 rx_clk2 rx_clk3}
-  set found {}
-  set seen {}
-  set queue {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getName] in $skip || [string match scan_in* [$bterm getName]]} continue
-    if {[$bterm getNet] ne "NULL"} { lappend queue [list [$bterm getIoType] [$bterm getNet]] }
-  }
-  while {[llength $queue]} {
-    set queue [lassign $queue item]
-    lassign $item direction net
-    if {[dict exists $seen $direction,[$net getName]]} continue
-    dict set seen $direction,[$net getName] 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock]} continue
-      if {!($direction eq "INPUT" && [$iterm isInputSignal]) && !($direction eq "OUTPUT" && [$iterm isOutputSignal])} {
-        continue
-      }
-      if {[$master findMTerm CLK] ne "NULL"} {
-        dict set found [$inst getName] 1
-        continue
-      }
-      foreach other [$inst getITerms] {
-        set other_net [$other getNet]
-        if {$other_net eq "NULL" || [$other_net getSigType] ne "SIGNAL"} continue
-        if {($direction eq "INPUT" && [$other isOutputSignal]) || ($direction eq "OUTPUT" && [$other isInputSignal])} {
-          lappend queue [list $direction $other_net]
-        }
-      }
-    }
-  }
-  set pins {}
-  foreach pin $registers {
-    if {[dict exists $found [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]]} { lappend pins $pin }
-  }
-  return $pins
-}
-
-# Delay a branch by delay cells ahead of its leaf nets until its registers reach the target
-# Each round puts one cell between each leaf net's driver and the branch's registers on it.
-proc delay_leaves {label registers target} {
+# Delay a branch by delay cells ahead of its leaf nets until the judged registers reach the target
+# Each round puts one cell between each leaf net's driver and the branch's registers on it. A round
+# that leaves the judged registers further from the target than before is taken out again: on top-24
+# the always-on branch stood 0.335 ns early, one sg13g2_dlygate4sd3_1 took it to 0.475 ns late, and
+# that cell, driving six registers over long wires, put u_clock_control's port registers 0.749 ns
+# after the port registers' mean at sign-off.
+proc delay_leaves {label registers judged target} {
   set step 0.0
   for {set round 0} {$round < 12} {incr round} {
     estimate_parasitics -placement
-    set gap [expr {$target - [mean_arrival $registers]}]
+    set gap [expr {$target - [mean_arrival $judged]}]
     puts "balance: $label round $round, [format %.3f $gap] ns early"
     if {$gap < 0.1 || ($step > 0.0 && $gap < $step / 2)} {
       return
@@ -83,13 +21,27 @@ proc delay_leaves {label registers target} {
     foreach pin $registers {
       dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
     }
-    set before [mean_arrival $registers]
+    set before [mean_arrival $judged]
+    set cells {}
     dict for {net pins} $groups {
       insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins $pins \
         -buffer_name balance_${label}_$round -net_name balance_${label}_net_$round
     }
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match balance_${label}_${round}* [$inst getName]]} { lappend cells [$inst getName] }
+    }
     estimate_parasitics -placement
-    set step [expr {[mean_arrival $registers] - $before}]
+    set after [expr {$target - [mean_arrival $judged]}]
+    if {abs($after) >= abs($gap)} {
+      puts "balance: $label round $round, [format %.3f $after] ns early with [llength $cells] delay cells, taken out"
+      # Guard the list, since remove_buffers without names strips every buffer, the tree's too.
+      if {[llength $cells] > 0} {
+        remove_buffers {*}$cells
+      }
+      estimate_parasitics -placement
+      return
+    }
+    set step [expr {[mean_arrival $judged] - $before}]
   }
 }
 
@@ -135,14 +87,21 @@ foreach pin [register_clock_pins core_clk] {
 set core_mean [mean_arrival $core_registers]
 puts "balance: [llength $core_registers] gated core_clk registers at [format %.3f $core_mean] ns on average"
 
-# Delay the always-on branch to the mean arrival of the core_clk port registers, because
-# s_axis_tvalid feeds it
-# Balanced to the mean of every gated register (top-16), u_clock_control.ingress_seen stood 0.715 ns
-# after the port registers' mean at sign-off's slow corner, against 0.5 ns.
+# Delay the always-on branch until its port registers reach the mean arrival of every core_clk
+# register, because s_axis_tvalid feeds it
+# Sign-off's port budgets and its check of the port registers count from that mean. Balanced to the
+# port registers' own mean (top-24), which stood 0.31 ns after it, u_clock_control's port registers
+# were 0.749 ns after it at sign-off's slow corner, against 0.5 ns.
+set register_mean [mean_arrival [concat $core_registers $always_on]]
 set port_registers [port_register_pins [concat $core_registers $always_on]]
-set port_mean [mean_arrival $port_registers]
-puts "balance: [llength $port_registers] core_clk port registers at [format %.3f $port_mean] ns on average"
-delay_leaves always_on $always_on $port_mean
+puts "balance: [llength $port_registers] core_clk port registers at [format %.3f [mean_arrival $port_registers]] ns\
+  on average, every core_clk register at [format %.3f $register_mean] ns"
+set always_on_ports {}
+foreach pin $always_on {
+  if {$pin in $port_registers} { lappend always_on_ports $pin }
+}
+if {![llength $always_on_ports]} { error "balance: no always-on port register" }
+delay_leaves always_on $always_on $always_on_ports $register_mean
 
 # Advance the always-on branch where the tree builder left it late
 # The builder balances every branch against the lanes' latest register, and clock.tcl then takes
@@ -150,13 +109,8 @@ delay_leaves always_on $always_on $port_mean
 # chain lies below the shared chain from the root, so it kept its buffers: on top-17 the always-on
 # registers stood 0.61 ns after the gated ones at the clock tree. The buffers come out of the chain
 # between the always-on root buffer and the branch's registers.
-set always_on_ports {}
-foreach pin $always_on {
-  if {$pin in $port_registers} { lappend always_on_ports $pin }
-}
-if {![llength $always_on_ports]} { error "balance: no always-on port register" }
-set gap [expr {[mean_arrival $always_on_ports] - $port_mean}]
-puts "balance: [llength $always_on_ports] always-on port registers [format %.3f $gap] ns after the port registers"
+set gap [expr {[mean_arrival $always_on_ports] - $register_mean}]
+puts "balance: [llength $always_on_ports] always-on port registers [format %.3f $gap] ns after the mean"
 if {$gap > 0.1} {
   set inst [sta::sta_to_db_inst [get_cells -of_objects [lindex $always_on_ports 0]]]
   set chain {}

@@ -1,5 +1,7 @@
 # Top clock tree follow-up
 
+source flow/wexford_mte/clock_pins.tcl
+
 # Time port budgets against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(WEXFORD_SDC)
@@ -11,19 +13,6 @@ read_sdc $::env(WEXFORD_SDC)
 # (5.18 ns at the slow corner on top-14). Three of the builder's delay buffers come out of the first
 # delay chain on each path that leads to no lane pin, which leaves 0.15 ns on the SACK paths from
 # the lanes and moves 0.3 ns to the paths into them.
-proc upstream_inst {inst} {
-  foreach name {A CLK A0 core_clk} {
-    set input [$inst findITerm $name]
-    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-      set driver [[$input getNet] getFirstOutput]
-      if {$driver ne "NULL"} {
-        return [$driver getInst]
-      }
-      return ""
-    }
-  }
-  return ""
-}
 proc top_delay_buffer {inst lane_path} {
   set name [$inst getName]
   return [expr {[string match delaybuf_*_core_clk $name] && ![dict exists $lane_path $name]}]

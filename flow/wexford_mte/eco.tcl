@@ -9,6 +9,7 @@ set eco_result $::env(RESULTS_DIR)/6_1_fill.odb
 
 # Read the parasitics at each corner with sign-off's capacitance unit
 source flow/lib/spef_corners.tcl
+source flow/wexford_mte/clock_pins.tcl
 
 # Repair with the lane's margins over sign-off, in the same library
 set eco_hold_margin 0.05
@@ -272,6 +273,95 @@ proc eco_free_spot {rows inst target_x x_min x_max} {
     }
   }
   return $best
+}
+
+# Advance the always-on port registers where routing left them late
+# Sign-off holds every core_clk register on a port path within 0.5 ns of the mean latency of all
+# core_clk registers at the slow corner, each latency midway between its early and late arrival. The
+# clock stage balances the always-on branch on estimated wires, and on top-24
+# u_clock_control.repeat_count[29] stood 0.749 ns after that mean at sign-off, behind one always-on
+# balance delay cell (0.65 ns) and five delay buffers of the builder below the always-on root.
+# Measured here as sign-off measures, with the SDC's helpers, the delay cells and buffers nearest to
+# the latest always-on port register come out until it is within 0.25 ns of the mean, while no
+# always-on port register gets earlier than 0.35 ns before it.
+set eco_always_on_late 0.3
+set eco_always_on_target 0.25
+set eco_always_on_early 0.35
+set eco_always_on_corner slow
+proc eco_clock_latency {pin} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times core_clk $::eco_always_on_corner]} { error "eco: no core_clk latency at [get_full_name $pin]" }
+  return [sta::time_sta_ui [dict get $times core_clk $::eco_always_on_corner]]
+}
+proc eco_advance_always_on {} {
+  set mean [mean_clock_arrival core_clk $::eco_always_on_corner]
+  set always_on {}
+  foreach pin [port_register_pins [register_clock_pins core_clk]] {
+    if {[string match u_clock_control.* [get_full_name $pin]]} { lappend always_on $pin }
+  }
+  if {![llength $always_on]} { error "eco: no always-on port register" }
+
+  # Record each register's latency and the removable cells above it, nearest first
+  set latency {}
+  set above {}
+  set delay {}
+  foreach pin $always_on {
+    set name [get_full_name $pin]
+    dict set latency $name [eco_clock_latency $pin]
+    set cells {}
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    while {[set inst [upstream_inst $inst]] ne ""} {
+      set cell [$inst getName]
+      if {[string match core_root_always_on* $cell]} break
+      if {[string match balance_always_on_* $cell] || [string match delaybuf_*_core_clk $cell]} {
+        lappend cells $cell
+        if {![dict exists $delay $cell]} {
+          dict set delay $cell [expr {[eco_clock_latency [get_pins $cell/X]] - [eco_clock_latency [get_pins $cell/A]]}]
+        }
+      }
+    }
+    if {$inst eq ""} { error "eco: no always-on root above $name" }
+    dict set above $name $cells
+  }
+
+  # Pick cells until the latest register is close enough
+  set removed {}
+  while 1 {
+    set worst ""
+    dict for {name time} $latency {
+      if {$worst eq "" || $time > [dict get $latency $worst]} { set worst $name }
+    }
+    set late [expr {[dict get $latency $worst] - $mean}]
+    if {![llength $removed]} {
+      puts [format "eco: %d always-on port registers, latest %s %.3f ns after the core_clk mean (%.3f ns, %s)" \
+        [llength $always_on] $worst $late $mean $::eco_always_on_corner]
+      if {$late <= $::eco_always_on_late} return
+    }
+    if {$late <= $::eco_always_on_target} break
+    set chosen ""
+    foreach cell [dict get $above $worst] {
+      if {$cell in $removed} continue
+      set fits 1
+      dict for {name cells} $above {
+        if {$cell in $cells && [dict get $latency $name] - [dict get $delay $cell] < $mean - $::eco_always_on_early} {
+          set fits 0
+        }
+      }
+      if {$fits} { set chosen $cell; break }
+    }
+    if {$chosen eq ""} break
+    lappend removed $chosen
+    dict for {name cells} $above {
+      if {$chosen in $cells} { dict set latency $name [expr {[dict get $latency $name] - [dict get $delay $chosen]}] }
+    }
+  }
+
+  # Guard the list, since remove_buffers without names strips every buffer, the tree's too.
+  if {[llength $removed] > 0} {
+    remove_buffers {*}$removed
+  }
+  puts [format "eco: %d always-on clock cells taken out (%s), latest always-on port register about %.3f ns after the mean" \
+    [llength $removed] [join $removed " "] $late]
 }
 
 # Drive the far loads of each always-on balance delay cell through an sg13g2_buf_8 at their centre
@@ -609,7 +699,8 @@ proc eco_delay_shift_ports {} {
   }
 }
 
-# Delay the AXI4-Stream inputs at the registers that would miss hold with the inputs 0.45 ns early
+# Delay the AXI4-Stream and SerDes ready inputs at the registers that would miss hold with the inputs
+# 0.45 ns early
 # Flat timing counts shift from test_clk's mean arrival over the lanes' port registers as well,
 # 0.40 ns earlier at the fast corner than sign-off's mean, and after top-18's second ECO it missed
 # shift hold from the AXI4-Stream inputs into u_segmenter's input registers by up to 0.122 ns at the
@@ -618,6 +709,8 @@ proc eco_delay_shift_ports {} {
 # delayed s_axis_tvalid's path into the s_axis_tready register, whose setup it took to -0.199 ns.
 # Here the inputs are taken early only to find the endpoints, and each endpoint with at least
 # 0.9 ns of setup slack gets delay cells at its own pin, so that no other path from the port slows.
+# After top-24's ECO, flat timing missed shift hold the same way from tx_ready0 to tx_ready2 into the
+# lanes' stat_tx_frame registers by up to 0.030 ns (fast). A lane pin's cells go beside the pin.
 set eco_stream_early 0.45
 set eco_stream_setup 0.9
 proc eco_pin_hold_slack {pin corner} {
@@ -630,8 +723,8 @@ proc eco_pin_hold_slack {pin corner} {
   return $slack
 }
 proc eco_delay_stream_inputs {} {
-  set ports [get_ports -filter "direction == input" {s_axis_* m_axis_*}]
-  if {[llength $ports] < 2} { error "eco: no AXI4-Stream input ports" }
+  set ports [get_ports -filter "direction == input" {s_axis_* m_axis_* tx_ready*}]
+  if {[llength $ports] < 6} { error "eco: no AXI4-Stream or SerDes ready input ports" }
   set_input_delay {*}$::core_outside -min [expr {-$::eco_stream_early}] $ports
   set endpoints {}
   foreach corner $::env(CORNERS) {
@@ -662,6 +755,10 @@ proc eco_delay_stream_inputs {} {
       }
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       set location [lmap value [$inst getLocation] { expr {$value / 1000.0} }]
+      if {[[$inst getMaster] isBlock]} {
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+      }
       incr cells
       insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -location $location \
         -buffer_name eco_stream_delay$cells -net_name eco_stream_net$cells
@@ -673,7 +770,7 @@ proc eco_delay_stream_inputs {} {
       [get_property $pin slack_max]]
   }
   set_input_delay {*}$::core_outside -min 0.0 $ports
-  puts "eco: [llength $endpoints] endpoints of the AXI4-Stream inputs short of hold with the inputs early,\
+  puts "eco: [llength $endpoints] endpoints of the AXI4-Stream and SerDes ready inputs short of hold with the inputs early,\
     $delayed delayed by $cells cells"
 }
 
@@ -785,13 +882,18 @@ if {[info commands ::repair_design_stock] eq ""} {
     if {![info exists ::hclk_outside]} { error "eco: func.sdc's hclk reference (hclk_outside) is not set" }
     set_input_delay {*}$::hclk_outside -min -0.55 [get_ports {scan_in[19]}]
 
-    # Take scan_in[17] 0.55 ns early for hold
+    # Take the scan inputs of the top's core_clk chains 0.55 ns early for hold
     # Flat timing of top-18 after its ECO counts shift from test_clk's mean arrival over the lanes'
     # port registers as well, 0.40 ns earlier at the fast corner than sign-off's mean, and missed
-    # shift hold from scan_in[17] by 0.254 ns (slow), where sign-off passes. The AXI4-Stream inputs
-    # are delayed at their registers instead (eco_delay_stream_inputs).
+    # shift hold from scan_in[17] by 0.254 ns (slow), where sign-off passes; after top-24's ECO,
+    # which took only scan_in[17] early, it missed it from scan_in[18] by 0.064 ns (fast). These
+    # inputs reach scan flops alone. The AXI4-Stream and SerDes ready inputs are delayed at their
+    # registers instead (eco_delay_stream_inputs).
     if {![info exists ::core_outside]} { error "eco: func.sdc's core_clk reference (core_outside) is not set" }
-    set_input_delay {*}$::core_outside -min -0.55 [get_ports {scan_in[17]}]
+    if {![info exists ::core_scan_inputs] || [llength $::core_scan_inputs] < 2} {
+      error "eco: func.sdc's core_clk scan inputs (core_scan_inputs) are not set"
+    }
+    set_input_delay {*}$::core_outside -min -0.55 $::core_scan_inputs
 
     # Give the SerDes transmit outputs 0.45 ns of hold beyond the budget
     # The SerDes view clocks tx_clk at the late arrival of the register that the budgets count
@@ -803,6 +905,7 @@ if {[info commands ::repair_design_stock] eq ""} {
     eco_drive_lane_inputs
     eco_move_shorted_loads
     eco_gather_channel_cells
+    eco_advance_always_on
     eco_buffer_balance_nets
 
     ::repair_design_stock {*}$args
