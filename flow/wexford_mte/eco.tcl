@@ -142,12 +142,15 @@ proc eco_gather_channel_cells {} {
   lassign [eco_channel_box] x_min y_min x_max y_max bank
   set table_y_min [[[$block findInst u_seq_table.u_table.u_macro] getBBox] yMin]
   set inside {}
+  set north {}
   set below {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set box [$inst getBBox]
     if {[$box xMin] >= $x_min && [$box xMax] <= $x_max && [$box yMin] >= $y_min && [$box yMax] <= $y_max} {
       dict set inside [$inst getName] 1
+    } elseif {[$box yMin] >= $y_min} {
+      dict set north [$inst getName] 1
     } elseif {![$master isBlock] && ![$master isFiller] && ![$inst isFixed] && [$box yMax] <= $table_y_min &&
               [$box xMax] > $x_min && [$box xMin] < $x_max} {
       dict set below [$inst getName] 1
@@ -163,8 +166,12 @@ proc eco_gather_channel_cells {} {
   if {![llength $rows]} { error "eco: no row in the channel above the sequence table" }
 
   # Groups of up to eight connected cells below the table, such as a chain of delay cells, whose
-  # other connections all lie in the channel or on the bank; antenna diodes join the group of their
-  # net and do not count as connections
+  # other connections all lie in the channel, on the bank or elsewhere north of the table, and at least
+  # one in the channel or on the bank; antenna diodes join the group of their net and do not count as
+  # connections
+  # top-25's placement buffer place34656 lay below the table between a buffer east of the table at the
+  # channel's height and the bank's write-data input; its net crossed at the table's west end and
+  # left 24 shorts to VDD after the routing stage and the first ECO.
   set moved 0
   set seen {}
   foreach inst [$block getInsts] {
@@ -185,6 +192,7 @@ proc eco_gather_channel_cells {} {
           set other_name [$other_inst getName]
           if {$other_inst eq $cell} continue
           if {$other_inst eq $bank || [dict exists $inside $other_name]} { set reaches_channel 1; continue }
+          if {[dict exists $north $other_name]} continue
           if {![dict exists $below $other_name]} { set ok 0; break }
           if {[lsearch -exact $group $other_inst] < 0} {
             lappend group $other_inst
