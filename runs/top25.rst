@@ -1,0 +1,78 @@
+==================================================
+top-25: the hold-off floor and the always-on branch
+==================================================
+
+top-25 is the top built with ``make top-eco`` on 8 threads on lane-10 from the
+RTL of 884a0e8, in which the hold-off after a core reset has the repeat
+window's floor of 12 units and a flag kept beside the hold-off count replaces
+its 26-bit zero test, with the clock stage and ECO of d9c50ae and the ECO of
+078dc7b. The outline, floorplan and grid are those of top-24.
+
+.. image:: top25_routed.png
+
+A first build of the floored RTL without the zero flag was stopped after its
+clock stage. Its tree left the clock gate of
+``u_ahb_regs.core_snapshot_session`` 0.61 ns short of setup (-1.03 ns after
+global routing's repair), on a path from ``u_session.holdoff_count[1]``
+through the decrement's ripple borrow, which synthesis had shared with the
+zero test, and ``session_advance`` into the gate's enable. With the flag the
+repeat test reads one register.
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Stage
+     - Figures
+   * - Synthesis and placement
+     - 53,022 cells; 55,595 cells and 9,617 flops at placement, setup
+       -0.089 ns
+   * - Clock tree
+     - setup -0.430 ns slow, hold +0.049 ns fast; ``core_clk`` registers
+       3.44 to 4.73 ns on estimated wires (top-24: 3.42 to 5.29 ns). The
+       always-on branch needed no delay cell: its port registers stood
+       0.006 ns after the mean of every ``core_clk`` register, and the
+       ``hclk`` tree took five rounds of delay cells.
+   * - Global routing
+     - overflow 0 on every layer; setup -0.097 ns
+   * - Detailed routing
+     - 12 violations after ten passes, all shorts to ``VDD``, 10 of them on
+       one bank write-data net
+   * - First ECO (d9c50ae)
+     - always-on port registers 0.192 ns after the mean (no cell taken out);
+       95 endpoints of the AXI4-Stream and ``tx_ready`` inputs delayed by
+       159 cells; 89 cells gathered into the channel above the sequence
+       table; setup +0.120 ns slow; 24 router violations left, all on that
+       net: ``place34656``, a placement buffer below the table between a
+       buffer east of it and the bank's ``A_DIN[14]`` buffer in the channel,
+       drew it round the table's west end
+   * - Second ECO (078dc7b), from the same routed database
+     - 108 cells gathered, ``place34656`` among them; no router violation;
+       setup +0.119 ns slow, hold +0.001 ns fast; 65,202 cells
+
+Flat timing and the clock report on the first ECO's database
+=============================================================
+
+``make flat-timing clock-report`` on the first ECO's database passed flat
+timing in both modes at both corners (func setup +0.065 ns slow, hold
++0.015 ns fast; shift setup +0.343 ns, hold +0.015 ns fast; loss loop 7.801 to
+8.225 ns of 8.51 ns). ``core_clk`` skew was 0.972 ns and insertion 4.519 ns,
+against 1.452 ns and 5.008 ns on top-24, with each lane at 0.516 ns.
+
+Sign-off and own checks
+=======================
+
+``signoff run signoff/wexford_mte.toml -j 8 --record`` on the second ECO's
+database: ``SIGNOFF OPEN``, 27 checks passed (routing, DRC in 5,086 s, LVS,
+slack in both modes, clocks, crossings, electrical, IR, power 163.1 mW);
+open on mutants (25 of 30), gatesim (``header_errors`` from seed 3, a false
+miss of the locked bench) and the die-area goal.
+
+Own checks on the same database: flat timing passed (func setup +0.066 ns,
+hold +0.001 ns; shift hold +0.001 ns); ``core_clk`` skew 0.973 ns, insertion
+4.520 ns (fails the 0.7 ns target); gray, serdes-timing, tm2-spacing,
+reset-sim, scan-sim (20 chains) and idle-power (5.7% slow) passed;
+utilization failed at 40.9%.

@@ -7,18 +7,15 @@ cells on another link and restores order before AXI4-Stream egress. It is
 built in IHP SG13G2 at a 117.5 MHz core clock as a top level (`wexford_mte`)
 with four copies of a hardened lane partition (`mte_lane`), and 13 SRAMs.
 
-![Routed top-24 after its ECO: four lanes along the south edge, the band over them, the reorder row and the sequence table at the north-west corner](runs/top24_routed.png)
+![Routed top-25 after its second ECO: four lanes along the south edge, the band over them, the reorder row and the sequence table at the north-west corner](runs/top25_routed.png)
 
 The design is **not signed off**. The lane is: lane-10 gives `SIGNOFF PASS`.
-The top on the current RTL is not: top-24 (the port-fault mends, RTL of
-473c9ce, flow of feda9a4, on lane-10) routes clean and passes LVS, timing in
-both modes at every corner, crossings, IR and power, but its sign-off run
-fails clocks on one port register of the always-on branch, 0.749 ns from the
-port registers' mean against 0.5 ns, and stays open on the listed bench false
-miss, the die area and the items below (`runs/top24.rst`). The last top
-that passed every sign-off check but its die area is top-19, on older RTL
-(`runs/make_signoff_9f88957.rst`). Release 1.0 is 949206a (tag `v1.0`,
-`runs/release_1_0.rst`).
+The top is not: top-25 (RTL of 884a0e8, flow of 078dc7b, on lane-10) passes
+27 sign-off checks, among them routing, DRC, LVS, timing in both modes at
+every corner, clocks, crossings, IR and power, and ends `SIGNOFF OPEN` on the
+mutant score (25 of 30 caught), the locked bench's `header_errors` false miss
+at gate level and the die area (`runs/top25.rst`). Flat timing passes in both
+modes. Release 1.0 is 949206a (tag `v1.0`, `runs/release_1_0.rst`).
 
 ## Targets and results
 
@@ -30,14 +27,14 @@ Slow corner (1.08 V, 125 C) with 5% OCV unless stated.
 | Link skew at line rate, four links | about 33 us | 33 us on 2 and 12 us early fibers: 2.34 to 2.35 cycles per beat, no resend | `make bench-skew`, f582b00 (`runs/skew_window.rst`) |
 | Elastic-buffer latency | 58.55 ns | 33.53 ns (RTL) | lane bench `latency`, 67ac75d |
 | Timing, lane | 0 ns | setup +0.086 ns, hold +0.025 ns | lane-10 sign-off, SIGNOFF PASS (`runs/lane_clock_tree.rst`) |
-| Timing, top, both modes | 0 ns | setup +0.106 ns, hold +0.041 ns | top-24 sign-off (`runs/top24.rst`) |
-| Timing, top, flat | 0 ns | func met (setup +0.079 ns, hold +0.026 ns); **shift hold -0.064 ns** at the fast corner on five port paths | `make flat-timing` on top-24 |
-| `core_clk` skew and insertion, flat | 0.7 ns, 5.1 ns | **1.452 ns**, 5.008 ns (all among the top's registers; lanes 0.516 ns each) | `make clock-report` on top-24 |
-| Gray bus spread and delay | 1.0 ns, 6.0 ns | 0.149 ns, 0.481 ns | `make gray-report` on top-24 |
-| Idle power over full load | 15% | 5.8% | `make idle-power` on top-24 |
-| Starting utilization | 52% | lane 53.2%; **top 40.9%** (built at 42%) | `make utilization`, top-24 |
-| Die outline | 1,302,000 um2 lane, 8,330,000 um2 top | lane 1,292,500 um2; **top 9,347,345 um2** | sign-off's goals, lane-10 and top-24 |
-| Placed cells in all | about 75,000 | **about 145,600** (4 x 19,826 + 66,300) | lane-10 and top-24 sign-off runs |
+| Timing, top, both modes | 0 ns | setup +0.119 ns, hold +0.001 ns | top-25 sign-off (`runs/top25.rst`) |
+| Timing, top, flat | 0 ns | func met (setup +0.066 ns, hold +0.001 ns), shift met (setup +0.344 ns, hold +0.001 ns) | `make flat-timing` on top-25 (`runs/top25.rst`) |
+| `core_clk` skew and insertion, flat | 0.7 ns, 5.1 ns | **0.973 ns**, 4.520 ns (all among the top's registers; lanes 0.516 ns each) | `make clock-report` on top-25 |
+| Gray bus spread and delay | 1.0 ns, 6.0 ns | 0.149 ns, 0.481 ns | `make gray-report` on top-25 |
+| Idle power over full load | 15% | 5.7% | `make idle-power` on top-25 |
+| Starting utilization | 52% | lane 53.2%; **top 40.9%** (built at 42%) | `make utilization`, top-25 |
+| Die outline | 1,302,000 um2 lane, 8,330,000 um2 top | lane 1,292,500 um2; **top 9,347,345 um2** | sign-off's goals, lane-10 and top-25 |
+| Placed cells in all | about 75,000 | **about 144,500** (4 x 19,826 + 65,202) | lane-10 and top-25 sign-off runs |
 
 ## What is closed and what is open
 
@@ -65,16 +62,17 @@ runs fail on the RTL before that mend. `make signoff` now ends with
 
 Open, each in `signoff/pending` or the design review with its figure:
 
-- top-24's always-on branch: one `u_clock_control` port register 0.749 ns
-  after the port registers' mean (sign-off's clocks check), and flat timing's
-  shift hold at the fast corner, -0.064 ns on five port paths that sign-off's
-  slack check passes (`runs/top24.rst`).
-- `core_clk` skew 1.452 ns against 0.7 ns. The trunk that the specification
+- Five of the 30 mutants that sign-off draws survive (83.3% against 85%):
+  each needs a directed test of its own (`signoff/pending`).
+- The locked top bench's `header_errors` run fails from the third random
+  start, on the RTL as on the netlists, because it compares D across links
+  in fiber order, as its former `link_down` miss did.
+- `core_clk` skew 0.973 ns against 0.7 ns. The trunk that the specification
   plans reached 0.943 ns at global routing in three attempts and is not in
   the flow (`runs/top_clock_tree.rst`).
 - The die area and the top's 52% starting utilization, missed in three
   attempts (`runs/top_backend.rst`, `runs/top20.rst`).
-- About 145,600 placed cells against about 75,000.
+- About 144,500 placed cells against about 75,000.
 - AC-22's fix has no run of the whole top, and AC-12 is fixed only for frames
   that arrive within 56 cycles.
 
