@@ -34,7 +34,10 @@ module mte_review_units_tb;
   localparam int RESET_CYCLES   = 4;
   localparam int SETTLE_CYCLES  = 200;
   localparam int WAIT_LIMIT     = 2000;
-  localparam int WATCHDOG_CYCLES = 2000000;
+  localparam int WATCHDOG_CYCLES = 12000000;
+  // The session's hold-off after a reset is never shorter than 12 units of 1024 cycles
+  // (specification, Sessions and restart), and a request inside it is not taken
+  localparam int HOLDOFF_FLOOR_CYCLES = 12 * 1024;
   localparam int MISS_PRINTS    = 60;
 
   // Clock
@@ -330,7 +333,7 @@ module mte_review_units_tb;
     end
     repeat (RESET_CYCLES) step();
     rst_n = 1'b1;
-    repeat (RESET_CYCLES) step();
+    repeat (HOLDOFF_FLOOR_CYCLES + RESET_CYCLES) step();
   endtask
 
   // Offer a restart request of a peer session on a lane, for one cycle from now

@@ -22,6 +22,7 @@ module wexford_mte_answer_tb;
   localparam real SYMBOL_NS              = 8.0;
   localparam real FIBER_NS               = 2000.0;
   localparam int  HOLDOFF_UNITS          = 1;
+  localparam int  HOLDOFF_FLOOR_UNITS    = 12;
   localparam int  AHB_WAIT_LIMIT         = 400;
   localparam int  WATCHED_LINK           = 1;
   localparam real QUIET_NS               = 10000.0;
@@ -540,15 +541,17 @@ module wexford_mte_answer_tb;
     core_rst_n = 1'b1;
     $display("bench: %0t core out of reset, fibers %0.0f ns one way", $realtime, FIBER_NS);
 
-    // Wait for the session
-    give_up = $realtime + 100000.0;
+    // Wait for the session: the hold-off after a core reset lasts HOLDOFF units of 1024 core cycles
+    // but never fewer than 12 (specification, Sessions and restart), then 100 us for the handshake
+    give_up = $realtime + real'(((HOLDOFF_UNITS < HOLDOFF_FLOOR_UNITS) ? HOLDOFF_FLOOR_UNITS : HOLDOFF_UNITS) * 1024)
+              * core_period_ns + 100000.0;
     do begin
       wait_us(0.5);
       reg_read(REG_STATUS, value);
     end while (!value[2] && $realtime < give_up);
     current_session = int'(value[21:16]);
     if (!value[2]) begin
-      miss($sformatf("no session after 100 us: STATUS %08h", value));
+      miss($sformatf("no session 100 us after the hold-off: STATUS %08h", value));
     end else begin
       $display("bench: %0t session %0d established, links usable %04b", $realtime, current_session, value[7:4]);
     end
