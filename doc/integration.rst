@@ -476,16 +476,17 @@ the registers of one functional clock, so no lockup latches are needed.
    * - 16, 17 and 18
      - top
      - ``core_clk``
-     - 2,812, 2,812 and 2,811
+     - 3,123, 3,123 and 3,122
    * - 19
      - top
      - ``hclk``
-     - 246
+     - 249
 
-That is 24,061 scan flops, 3,845 in each lane and 8,681 in the top. The longest
-chain takes 2,812 shift cycles, 112.5 us at 25 MHz. The lengths are those that
-``make scan-sim`` traced on the routed top of top-25 after its second ECO, and the same run shifted a pattern through all 20 chains
-with no mismatched or unknown bit.
+That is 24,997 scan flops, 3,845 in each lane and 9,617 in the top. The longest
+chain takes 3,123 shift cycles, 124.9 us at 25 MHz. The lengths are those that
+``make scan-sim`` traced on the routed top of top-25 after its second ECO, and
+the same run shifted a pattern through all 20 chains with no mismatched or
+unknown bit.
 
 .. list-table:: Shift settings
    :header-rows: 1
