@@ -2,7 +2,8 @@
 
 OPENROAD_PYTHON = openroad -python -exit
 CHECK_STEPS ?= check-lock check-model-tests check-lane-function check-top-function check-review-bench \
-  check-loss-detect check-skew-bench check-answer-bench check-review-units check-faults-bench check-restart-bench
+  check-loss-detect check-skew-bench check-answer-bench check-review-units check-faults-bench check-restart-bench \
+  check-estimate-bench
 FLOW_CHECK_STEPS ?= check-lane-place check-lane-floorplan check-floorplan-fault check-lane-early check-top-early
 
 .PHONY: check $(CHECK_STEPS) $(FLOW_CHECK_STEPS)
@@ -64,6 +65,11 @@ check-faults-bench:
 check-restart-bench:
 	$(MAKE) --no-print-directory bench-restart
 	$(MAKE) --no-print-directory bench-restart-fault
+
+# Each link's round-trip estimate, and the run on a copy of the RTL whose samples lose a bit
+check-estimate-bench:
+	$(MAKE) --no-print-directory bench-estimate
+	$(MAKE) --no-print-directory bench-estimate-fault
 
 # The lane's flow through placement, with its own checks
 check-lane-place: build/mte_lane/placed.odb

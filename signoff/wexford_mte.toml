@@ -53,6 +53,15 @@ files = ["tb/wexford_mte_clock.sv", "tb/wexford_mte_link.sv", "tb/wexford_mte_ah
          "tb/wexford_mte_stream.sv", "tb/wexford_mte_pair_tb.sv"]
 plusargs = ["+test=peer_off", "+test=reset_alone", "+test=request_in_holdoff"]
 
+# Each link's round-trip estimate against the update rule over the samples seen at the pins,
+# with four fibres of different lengths
+[[extra_bench]]
+top = "wexford_mte_estimate_tb"
+files = ["tb/wexford_mte_clock.sv", "tb/wexford_mte_link.sv", "tb/wexford_mte_axis_source.sv",
+         "tb/wexford_mte_axis_sink.sv", "tb/wexford_mte_scoreboard.sv", "tb/wexford_mte_ahb_master.sv",
+         "tb/wexford_mte_estimate_tb.sv"]
+plusargs = ["+test=round_trip", "+test=round_trip_skew"]
+
 # Scan flops replace the registers on the synthesized database and the chains are stitched after
 # placement, so scan_en is held low for the functional comparison
 [[inserted]]
