@@ -3,7 +3,7 @@
 OPENROAD_PYTHON = openroad -python -exit
 CHECK_STEPS ?= check-lock check-model-tests check-lane-function check-top-function check-review-bench \
   check-loss-detect check-skew-bench check-answer-bench check-review-units check-faults-bench check-restart-bench \
-  check-estimate-bench
+  check-estimate-bench check-hazard-bench
 FLOW_CHECK_STEPS ?= check-lane-place check-lane-floorplan check-floorplan-fault check-lane-early check-top-early
 
 .PHONY: check $(CHECK_STEPS) $(FLOW_CHECK_STEPS)
@@ -70,6 +70,11 @@ check-restart-bench:
 check-estimate-bench:
 	$(MAKE) --no-print-directory bench-estimate
 	$(MAKE) --no-print-directory bench-estimate-fault
+
+# Resends under losses, and the run on a copy of the RTL whose frame starts skip a pipeline stage's test
+check-hazard-bench:
+	$(MAKE) --no-print-directory bench-hazard
+	$(MAKE) --no-print-directory bench-hazard-fault
 
 # The lane's flow through placement, with its own checks
 check-lane-place: build/mte_lane/placed.odb

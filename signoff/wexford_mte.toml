@@ -62,6 +62,15 @@ files = ["tb/wexford_mte_clock.sv", "tb/wexford_mte_link.sv", "tb/wexford_mte_ax
          "tb/wexford_mte_estimate_tb.sv"]
 plusargs = ["+test=round_trip", "+test=round_trip_skew"]
 
+# Resends under losses and back-pressure, and a resend's release meeting an acknowledgement of
+# the same link sequence in the sequence table
+[[extra_bench]]
+top = "wexford_mte_hazard_tb"
+files = ["tb/wexford_mte_clock.sv", "tb/wexford_mte_link.sv", "tb/wexford_mte_axis_source.sv",
+         "tb/wexford_mte_axis_sink.sv", "tb/wexford_mte_scoreboard.sv", "tb/wexford_mte_ahb_master.sv",
+         "tb/wexford_mte_hazard_tb.sv"]
+plusargs = ["+test=burst_losses", "+test=readback_runs", "+test=resend_meets_ack"]
+
 # Scan flops replace the registers on the synthesized database and the chains are stitched after
 # placement, so scan_en is held low for the functional comparison
 [[inserted]]
