@@ -49,8 +49,10 @@ AC-20 and AC-21 occur at a new session's drop or a link going down. AC-22
 lies in the session handshake and showed while the new-session cases were
 worked through. No failing case was found in the read-back chain, the slot
 rules or the spray's correction, nor in the status answer rule beyond AC-12.
-The simulations that these rows name are directed runs of one or two units,
-outside the project's benches, and no bench was added for them. After the
+The simulations that these rows name were first directed runs of one or two
+units outside the project's benches. They are now the runs ``ac20``, ``ac21``
+and ``ac22`` of ``make bench-review-units``, and AC-22 also has a run of the
+whole top, ``make bench-ac22``. After the
 three fixes (7e8cfab), ``make bench-top``, ``bench-review``, ``bench-pair``,
 ``bench-clocking``, ``bench-answer``, ``bench-skew``, ``bench-intake``,
 ``bench-loss-detect`` and ``bench-loss-detect-fault`` give the same verdicts
@@ -600,7 +602,9 @@ items.
        rule. Fixed in 1038e24.
      - The directed simulation of the review, run on 1038e24 at offsets 0 to
        14. Lane 0 gets kind 2 once at every offset and the outstanding bit
-       is clear. A bench run is not yet written.
+       is clear. ``make bench-review-units`` (run ``ac20``) repeats it on each
+       lane at five intake phases and offsets 0 to 20, 420 trials, and
+       passes on 9011f12.
    * - AC-21
      - serious
      - An acknowledgement that releases link sequence L at the same edge as a
@@ -631,7 +635,9 @@ items.
      - The directed simulation of the review, run on e893e28 and again on
        1038e24. With the drop, the link going down, and the acknowledgement
        one edge before the drop, lane 0 gets kind 0 for 60 and no outcome for
-       124. A bench run is not yet written.
+       124. ``make bench-review-units`` (run ``ac21``) releases three link
+       sequences from two edges before to two edges after a drop or a link
+       going down, 30 trials, and passes on 9011f12.
    * - AC-22
      - serious
      - A cell dispatched in the cycle in which ``mte_session`` takes a new
@@ -656,8 +662,17 @@ items.
      - The directed simulation of the review ties ``next_seq`` of
        ``mte_session`` to its own counter and so cannot see the top's
        connection. A build-folder copy with that one connection made as the
-       top makes it gives ``answer_seq`` 4 and ``una`` 4 on 7e8cfab. A bench
-       run is not yet written.
+       top makes it gives ``answer_seq`` 4 and ``una`` 4 on 7e8cfab. The
+       unit bench's run ``ac22`` lacks that connection and still fails 4 of
+       32 trials, a listed miss. ``make bench-ac22`` runs two whole blocks
+       back to back. The peer's restart request reaches the block at 24
+       single-cycle offsets against its dispatches, and the first data frame
+       on each link after the request and the cells D-1 and D are lost.
+       Both runs (equal fibers, and link 1 20 us longer) pass on 9011f12,
+       one trial each meeting a dispatch, with every beat delivered and
+       traffic back within 46.6 us. On a copy of the RTL without the fix the
+       answer names cell 059d, which is never resent, and the run stops with
+       traffic toward the peer stalled.
 
 Protocol model findings
 =======================

@@ -3,7 +3,7 @@
 OPENROAD_PYTHON = openroad -python -exit
 CHECK_STEPS ?= check-lock check-model-tests check-lane-function check-top-function check-review-bench \
   check-loss-detect check-skew-bench check-answer-bench check-review-units check-faults-bench check-restart-bench \
-  check-estimate-bench check-hazard-bench
+  check-estimate-bench check-hazard-bench check-ac22-bench
 FLOW_CHECK_STEPS ?= check-lane-place check-lane-floorplan check-floorplan-fault check-lane-early check-top-early
 
 .PHONY: check $(CHECK_STEPS) $(FLOW_CHECK_STEPS)
@@ -75,6 +75,12 @@ check-estimate-bench:
 check-hazard-bench:
 	$(MAKE) --no-print-directory bench-hazard
 	$(MAKE) --no-print-directory bench-hazard-fault
+
+# A peer's restart request against the cycle of a dispatch (AC-22), and the run on a copy of the RTL
+# whose answer takes the sequence from before that dispatch
+check-ac22-bench:
+	$(MAKE) --no-print-directory bench-ac22
+	$(MAKE) --no-print-directory bench-ac22-fault
 
 # The lane's flow through placement, with its own checks
 check-lane-place: build/mte_lane/placed.odb
