@@ -13,8 +13,10 @@ The design is **not signed off**. The lane is: lane-10 gives `SIGNOFF PASS`.
 The top is not: top-25 (RTL of 884a0e8, flow of 078dc7b, on lane-10) passes
 27 sign-off checks, among them routing, DRC, LVS, timing in both modes at
 every corner, clocks, crossings, IR and power, and ends `SIGNOFF OPEN` on the
-mutant score (25 of 30 caught), the locked bench's `header_errors` false miss
-at gate level and the die area (`runs/top25.rst`). Flat timing passes in both
+mutant score (25 of 30 caught then), the locked bench's `header_errors` false
+miss at gate level and the die area (`runs/top25.rst`). With the estimate and
+hazard benches added since, sign-off's function checks on 5c57126 catch 27 of
+30 and 18 of 20 control mutants, and pass. Flat timing passes in both
 modes. Release 1.0 is 949206a (tag `v1.0`, `runs/release_1_0.rst`).
 
 ## Targets and results
@@ -60,10 +62,24 @@ ends in turn over a fiber 33 us longer than the others; five of its seven
 runs fail on the RTL before that mend. `make signoff` now ends with
 `make serdes-timing`.
 
+Three more top-level benches answer mutants and review rows that no bench
+reached. `make bench-estimate` checks each link's `est_rtt` against the update
+rule over the samples seen at the pins, `make bench-hazard` runs resends under
+losses and back-pressure and a release meeting an acknowledgement of the same
+link sequence, and `make bench-ac22` restarts the peer against the cycle of a
+dispatch (AC-22) with two whole blocks. Each has a run on a copy of the RTL
+with the fault that it targets, which fails as it should.
+
 Open, each in `signoff/pending` or the design review with its figure:
 
-- Five of the 30 mutants that sign-off draws survive (83.3% against 85%):
-  each needs a directed test of its own (`signoff/pending`).
+- Three of the 30 mutants that sign-off draws survive (27 caught, 26
+  needed). No port shows `cfg_gate_idle`'s reset, since the configuration
+  copy replaces it 13 to 16 cycles after a core reset while the hold-off keeps
+  the block busy for 12,288. Reorder bank 2's read enable held during writes
+  changes only read data that egress never captures. The read-back buffer's
+  beat limit held open adds a grant that meets a real beat only when a lane
+  refuses beat 0 for several cycles, which no short run reached. At a
+  release only the locked top bench counts, and it alone catches 76.7%.
 - The locked top bench's `header_errors` run fails from the third random
   start, on the RTL as on the netlists, because it compares D across links
   in fiber order, as its former `link_down` miss did.
@@ -73,8 +89,10 @@ Open, each in `signoff/pending` or the design review with its figure:
 - The die area and the top's 52% starting utilization, missed in three
   attempts (`runs/top_backend.rst`, `runs/top20.rst`).
 - About 144,500 placed cells against about 75,000.
-- AC-22's fix has no run of the whole top, and AC-12 is fixed only for frames
-  that arrive within 56 cycles.
+- AC-22's unit run (`make bench-review-units`) still fails, because it joins
+  the units without the top's connection. The whole top passes the case
+  (`make bench-ac22`). AC-12 is fixed only for frames that arrive within 56
+  cycles.
 
 ## Building and testing
 
