@@ -71,8 +71,28 @@ slack in both modes, clocks, crossings, electrical, IR, power 163.1 mW);
 open on mutants (25 of 30), gatesim (``header_errors`` from seed 3, a false
 miss of the locked bench) and the die-area goal.
 
-Own checks on the same database: flat timing passed (func setup +0.066 ns,
-hold +0.001 ns; shift hold +0.001 ns); ``core_clk`` skew 0.973 ns, insertion
-4.520 ns (fails the 0.7 ns target); gray, serdes-timing, tm2-spacing,
-reset-sim, scan-sim (20 chains) and idle-power (5.7% slow) passed;
-utilization failed at 40.9%.
+.. list-table:: Own checks on the second ECO's database
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - ``make flat-timing``
+     - passed: func setup +0.066 ns slow, hold +0.001 ns fast; shift setup
+       +0.344 ns, hold +0.001 ns (top-24: shift hold -0.064 ns)
+   * - ``make clock-report``
+     - failed: ``core_clk`` skew 0.973 ns (top-24: 1.452 ns), insertion
+       4.520 ns, earliest ``u_egress.queue_data[103]``, latest
+       ``u_loss_detect.pick_position[22]``; each lane 0.516 ns; ``test_clk``
+       2.602 ns, ``hclk`` 0.215 ns
+   * - ``make gray-report``
+     - passed: spread 0.149 ns, delay 0.481 ns at the slow corner
+   * - ``make serdes-timing``, ``make tm2-spacing``, ``make reset-sim``
+     - passed
+   * - ``make utilization``
+     - failed, the top at 40.9% at the start
+   * - ``make scan-sim``
+     - passed: 20 chains, the longest 3,123 registers, none failed
+   * - ``make idle-power``
+     - passed: 5.7% at the slow corner (6.717 mW idle over 117.707 mW of
+       workload), 5.6% typical (8.319 mW over 148.301 mW)
