@@ -752,14 +752,6 @@ database.
        current RTL stopped in legalization at its clock stage.
      - top sign-off and ``make utilization`` on top-25 after its second ECO,
        with the trials of top-6, top-12a, top-15 and top-20
-   * - Mutant score
-     - 25 of the 30 mutants that sign-off draws are caught (83.3% against
-       85%). The survivors are an in-flight test of the sequence table's
-       read pipeline, the cell-length limit of the read-back buffer, the
-       reset of the core's copy of ``GATE_IDLE``, one bit of a lane's
-       round-trip sample and the read enable of one reorder bank during
-       writes. Each needs a directed test.
-     - top sign-off on top-25
    * - Gate-level ``header_errors``
      - The locked top testbench fails its ``header_errors`` run from the third
        random start, on the RTL and on both netlists, because it compares
@@ -816,7 +808,7 @@ with pytest, and rumur for the protocol models.
    * - Command
      - What it does
    * - ``make check``
-     - the test command, run by CI: locked limits, the reference model's unit tests, sign-off's design, bench, mutant and coverage checks of both levels, the second-review bench, the loss-detection unit bench and its fault, the link skew bench, the status answer bench, the port-fault bench, the lane through placement with the floorplan check and its fault, and sign-off's early checks of both levels
+     - the test command, run by CI: locked limits, the reference model's unit tests, sign-off's design, bench, mutant and coverage checks of both levels, the second-review bench, the loss-detection unit bench and its fault, the link skew bench, the status answer bench, the port-fault bench, the restart, estimate, hazard and AC-22 benches with a run of each on a copy of the RTL with its fault, the lane through placement with the floorplan check and its fault, and sign-off's early checks of both levels
    * - ``make model``
      - the two protocol models (outside CI, about four minutes)
    * - ``make bench-top``, ``make bench-lane``, ``make bench-review``, ``make bench-clocking``, ``make bench-pair``, ``make bench-loss-detect``, ``make bench-intake``
@@ -829,6 +821,14 @@ with pytest, and rumur for the protocol models.
      - nine runs of the whole top against a scripted peer or a second block, one for each fault seen at the ports: flush of the reorder buffer with a request copy or a stalled egress, a request meeting a status header, HOLDOFF below the link skew, a receiver going down with the gate closed, the SACK block after the last arrival, reserved end codes, and IRQ_STATUS and the session after ``hresetn`` alone (``BENCH_FAULTS_ROOT`` builds it on another checkout's RTL)
    * - ``make bench-restart``
      - seven runs of two blocks at ``HOLDOFF`` 1 over a fiber 33 us longer than the others, with the second end's core reset 0 to 34 us after the first end's request and one end reset soon after bring-up; ``make bench-restart-fault`` runs it on a copy of the RTL without the hold-off floor and passes only if it fails there (``BENCH_RESTART_ROOT`` builds it on another checkout's RTL)
+   * - ``make bench-estimate``
+     - each link's ``est_rtt`` against the update rule applied to the samples seen at the pins, over four fibers of 200 to 1,500 symbols; ``make bench-estimate-fault`` runs it on a copy of the RTL whose samples lose bit 2
+   * - ``make bench-hazard``
+     - resends under burst losses and egress back-pressure, back-to-back read-backs, and a resend's release meeting an acknowledgement of the same link sequence in the sequence table; ``make bench-hazard-fault`` runs it on a copy of the RTL whose frame starts skip the table's second-stage in-flight test
+   * - ``make bench-ac22``
+     - two blocks, the peer's restart request at 24 single-cycle offsets against the block's dispatches, with the first data frames after it and the cells D-1 and D lost (design review, AC-22); ``make bench-ac22-fault`` runs it on a copy of the RTL whose answer takes the sequence from before the dispatch
+   * - ``make bench-review-units``
+     - the units of rows AC-20 to AC-22 joined as the top joins them; its ``ac22`` run is a listed miss
    * - ``make bench-lane-depths``
      - the lane testbench at every accepted elastic-buffer depth, with each Gray pointer step checked (outside CI)
    * - ``make lane-place``, ``make top-place``
@@ -863,7 +863,9 @@ take the cores that the flow's steps leave free (11 of 15 here), and ``make chec
 minutes in a fresh clone with an empty HOME beside the lane routing of a clean ``make signoff``;
 the top's bench runs take 50 s together, against sign-off's advice of 40 s, and they set the
 mutant check's time. ``.ci/run`` took 14.7 minutes (880 s) at 9d5ccab in a fresh clone with an
-empty HOME, with no build beside it.
+empty HOME, with no build beside it. At 7a30b10, with the hold-off floor's longer session starts and the
+estimate, hazard and AC-22 benches, ``make check`` took 57 minutes in a fresh clone on five
+function threads beside a whole sign-off run; the AC-22 bench alone takes 144 s.
 
 .. list-table::
    :header-rows: 1
@@ -911,10 +913,17 @@ These weaknesses were found and are not yet fixed.
   slack at sign-off from +0.670 ns to +0.271 ns (``s_axis_tdata[29]``).
 - On the RTL of 0bb21d5, before the lane chains, top mutants 13, 16, 23 and
   110 survived sign-off's mutant check, and none of them could change what
-  the top's ports show (``runs/mutant_tests.rst``). On the current RTL the
-  check ran to its end for the first time since f582b00 and left five
-  survivors (Open items); hand-made copies of four of them pass
-  ``make bench-faults`` and ``make bench-restart`` as well.
+  the top's ports show (``runs/mutant_tests.rst``). On the RTL of 884a0e8
+  sign-off's function checks at 5c57126, with the estimate and hazard
+  benches, catch 27 of the 30 mutants drawn and 18 of the 20 in control
+  logic. Three survive. No port shows the reset of the core's copy of
+  ``GATE_IDLE``, because the configuration copy replaces it 13 to 16 cycles
+  after a core reset while the hold-off keeps the block busy for 12,288
+  cycles. Reorder bank 2's read enable held during writes changes only read
+  data that egress never captures. The read-back buffer's cell-length limit
+  held open adds a grant that meets a real beat only when a lane refuses
+  beat 0 for several cycles, which no short run reached. At a release only
+  the locked top testbench counts, and it alone catches 76.7%.
 - ``make bench-skew`` passes all four runs since f582b00, at 2.34 to 2.35
   cycles per beat with no drop or resend. On 12 us early fibers the spray had
   taken a link's round trip as 0 until its first sample and as an eighth of it
