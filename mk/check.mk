@@ -1,21 +1,25 @@
 # Checks that CI runs
 
 OPENROAD_PYTHON = openroad -python -exit
-CHECK_STEPS ?= check-lock check-model-tests check-lane-function check-top-function check-review-bench \
-  check-loss-detect check-skew-bench check-answer-bench check-review-units check-faults-bench check-restart-bench \
-  check-estimate-bench check-hazard-bench check-ac22-bench
+CHECK_STEPS ?= check-lock check-model-tests check-lane-function check-top-function
+BENCH_CHECK_STEPS ?= check-review-bench check-loss-detect check-skew-bench check-answer-bench check-review-units \
+  check-faults-bench check-restart-bench check-estimate-bench check-hazard-bench check-ac22-bench
 FLOW_CHECK_STEPS ?= check-lane-place check-lane-floorplan check-floorplan-fault check-lane-early check-top-early
 
-.PHONY: check $(CHECK_STEPS) $(FLOW_CHECK_STEPS)
+.PHONY: check $(CHECK_STEPS) $(BENCH_CHECK_STEPS) $(FLOW_CHECK_STEPS)
 
-# Run the flow's steps beside the function checks, then print both tallies
-# The two groups share no build folder. The flow's log is shown once the function checks end.
+# Run the flow's steps and the project's own benches beside sign-off's function checks, then print
+# the three tallies
+# The groups share no build folder. The benches take one or two cores each, and their logs are shown
+# once the function checks end.
 check:
 	@mkdir -p build/ci
 	@MAKE="$(MAKE)" scripts/run_steps.sh flow-check $(FLOW_CHECK_STEPS) > build/ci/flow_steps.log 2>&1 & flow=$$!; \
+	  MAKE="$(MAKE)" scripts/run_steps.sh bench-check $(BENCH_CHECK_STEPS) > build/ci/bench_steps.log 2>&1 & bench=$$!; \
 	  MAKE="$(MAKE)" scripts/run_steps.sh check $(CHECK_STEPS); status=$$?; \
+	  wait $$bench; bench_status=$$?; cat build/ci/bench_steps.log; \
 	  wait $$flow; flow_status=$$?; cat build/ci/flow_steps.log; \
-	  test $$status -eq 0 && test $$flow_status -eq 0
+	  test $$status -eq 0 && test $$bench_status -eq 0 && test $$flow_status -eq 0
 
 check-lock:
 	$(SIGNOFF) lock
@@ -24,9 +28,9 @@ check-model-tests:
 	$(PYTHON) -m pytest -q tests/model
 
 # Sign-off's function checks on the RTL and benches
-# The mutant runs are independent simulations: they take the cores that the flow's steps,
-# which run beside them on THREADS, leave free (at least two).
-FUNCTION_THREADS ?= $(shell n=$$(( $$(nproc) - $(THREADS) )); test $$n -gt 2 && echo $$n || echo 2)
+# The mutant runs are independent simulations: they take the cores that the flow's steps, which run
+# beside them on THREADS, and the benches' two leave free (at least two).
+FUNCTION_THREADS ?= $(shell n=$$(( $$(nproc) - $(THREADS) - 2 )); test $$n -gt 2 && echo $$n || echo 2)
 
 check-lane-function:
 	$(SIGNOFF) run signoff/mte_lane.toml --only $(FUNCTION_CHECKS) --out build/ci/lane_function -j $(FUNCTION_THREADS)
