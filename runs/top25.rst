@@ -96,3 +96,25 @@ miss of the locked bench) and the die-area goal.
    * - ``make idle-power``
      - passed: 5.7% at the slow corner (6.717 mW idle over 117.707 mW of
        workload), 5.6% typical (8.319 mW over 148.301 mW)
+
+Sign-off again with the new benches
+===================================
+
+After the estimate and hazard benches joined sign-off's extra benches,
+``signoff run signoff/wexford_mte.toml -j 8 --record`` ran again on the same
+database at 102227a:
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed, 2167 s
+   PASS  mutants      2 of 2 items passed, 2982 s
+   OPEN  gatesim      22 of 24 items passed (header_errors from seed 3, synth and final)
+   PASS  lvs          12 of 12 items passed, 1567 s
+   PASS  drc          3 of 3 items passed, 4374 s
+   OPEN  goals        die_area_um2: 9.3473e+06 (at most 8.33e+06)
+   SIGNOFF OPEN wexford_mte (not signed off): 28 passed; open: gatesim, goals
+
+A first attempt of this run, with ``make check`` on eleven threads beside it,
+failed ``rtl`` on 881 registers after 48 minutes of reading, with 75 RTL
+registers unmatched. It was stopped; ``signoff run --only rtl`` alone passed
+in 84 s on the same files, and so did the repeat above.
