@@ -11,7 +11,7 @@ hardened lane partition ``mte_lane`` (``u_lane0`` to ``u_lane3``), one for each
 SerDes, and 13 SRAMs from the SRAM library of the kit.
 
 The lane partition is signed off, and the top is not. The whole sign-off run
-of top-25 after its second ECO, repeated at 102227a with the estimate and
+of top-25 after its second ECO, repeated at 5dc6c0a with the estimate and
 hazard benches, passes every check but the die-area goal and one gate-level
 run of the locked testbench, each listed as an open item (see Open items). The figures in this guide come from that
 database, with the signed-off lane of run lane-10, unless the text says
@@ -726,7 +726,7 @@ ECO (``signoff run`` with ``--record``) passed routing, DRC, LVS, antennas,
 timing in both modes at every corner, clocks, crossings, electrical, power and
 IR drop among its 27 passing checks. It ended in ``SIGNOFF OPEN``, with the
 mutant score, the die-area goal and one gate-level run of the locked testbench
-open. Repeated at 102227a with the estimate and hazard benches, it passed 28
+open. Repeated at 5dc6c0a with the estimate and hazard benches, it passed 28
 checks, mutants included, and ended ``SIGNOFF OPEN`` on the other two. Flat timing on the same database passes in both modes at both corners
 (func setup +0.066 ns at the slow corner and hold +0.001 ns at the fast
 corner, shift hold +0.001 ns at the fast corner), the loss-detection loop

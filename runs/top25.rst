@@ -102,7 +102,7 @@ Sign-off again with the new benches
 
 After the estimate and hazard benches joined sign-off's extra benches,
 ``signoff run signoff/wexford_mte.toml -j 8 --record`` ran again on the same
-database at 102227a:
+database at 5dc6c0a:
 
 .. code-block:: text
 

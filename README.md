@@ -16,7 +16,7 @@ every corner, clocks, crossings, IR and power, and ends `SIGNOFF OPEN` on the
 mutant score (25 of 30 caught then), the locked bench's `header_errors` false
 miss at gate level and the die area (`runs/top25.rst`). With the estimate and
 hazard benches added since, the whole sign-off run again on the same database
-at 102227a (`--record`) passes 28 checks, mutants included (27 of 30 and 18
+at 5dc6c0a (`--record`) passes 28 checks, mutants included (27 of 30 and 18
 of 20 in control logic), and ends `SIGNOFF OPEN` on the `header_errors` false
 miss and the die area. Flat timing passes in both
 modes. Release 1.0 is 949206a (tag `v1.0`, `runs/release_1_0.rst`).
