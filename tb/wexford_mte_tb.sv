@@ -2699,6 +2699,7 @@ module wexford_mte_tb;
   int          cells_arrived;
   logic        cum_known;
   logic [15:0] cum_sent;
+  logic [15:0] link_cum_sent [4];
   logic [15:0] session_first;
   realtime     cum_checked_from_ns;
   logic        sender_cum_known;
@@ -2841,6 +2842,9 @@ module wexford_mte_tb;
       forget_session();
       session_first = seq;
       cum_sent = seq;
+      for (int each_link = 0; each_link < 4; each_link++) begin
+        link_cum_sent[each_link] = seq;
+      end
       cum_known = 1'b1;
       cum_checked_from_ns = $realtime + ANSWER_SETTLE_NS;
       return;
@@ -2951,20 +2955,24 @@ module wexford_mte_tb;
       return;
     end
 
-    // D never moves back in a peer session, and passes only cells that arrived
+    // D never moves back in a peer session, and passes only cells that arrived. Each lane takes its
+    // header at its own edge and sends it after its own delay, so D is compared per link.
     if (cum_known && $realtime > cum_checked_from_ns) begin
-      if (seq_below(cum, cum_sent)) begin
-        rule_miss($sformatf("PM-1 to PM-3: D moves back from %04h to %04h in peer session %0d", cum_sent, cum,
-                            peer_session));
+      if (seq_below(cum, link_cum_sent[link])) begin
+        rule_miss($sformatf("PM-1 to PM-3: D moves back from %04h to %04h on link %0d in peer session %0d",
+                            link_cum_sent[link], cum, link, peer_session));
       end else begin
-        for (int offset = 0; offset < int'(16'(cum - cum_sent)); offset++) begin
-          if (!cell_arrived[16'(cum_sent + offset)]) begin
+        for (int offset = 0; offset < int'(16'(cum - link_cum_sent[link])); offset++) begin
+          if (!cell_arrived[16'(link_cum_sent[link] + offset)]) begin
             rule_miss($sformatf("link %0d acknowledges cell %04h, which never arrived in peer session %0d", link,
-                                16'(cum_sent + offset), peer_session));
+                                16'(link_cum_sent[link] + offset), peer_session));
             break;
           end
         end
       end
+    end
+    if (cum_known && !seq_below(cum, link_cum_sent[link])) begin
+      link_cum_sent[link] = cum;
     end
     if (cum_known && !seq_below(cum, cum_sent)) begin
       cum_sent = cum;
