@@ -781,7 +781,7 @@ database.
        ``u_loss_detect.pick_position[22]``, and each lane spreads 0.516 ns.
      - ``make clock-report``, top-25 after its second ECO
    * - Placed cells
-     - About 144,500 (4 x 19,826 in the lanes and 65,202 in the top, with
+     - About 145,000 (4 x 19,826 in the lanes and 65,659 in the top, with
        clock trees and antenna diodes, without fill) against about 75,000
      - lane sign-off on lane-10, and top sign-off on top-25 after its second
        ECO

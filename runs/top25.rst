@@ -51,7 +51,8 @@ Stages
        drew it round the table's west end
    * - Second ECO (078dc7b), from the same routed database
      - 108 cells gathered, ``place34656`` among them; no router violation;
-       setup +0.119 ns slow, hold +0.001 ns fast; 65,202 cells
+       setup +0.119 ns slow, hold +0.001 ns fast; 65,659 cells (65,202
+       in the routed database before it), 3,073 of them antenna diodes
 
 Flat timing and the clock report on the first ECO's database
 =============================================================

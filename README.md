@@ -38,7 +38,7 @@ Slow corner (1.08 V, 125 C) with 5% OCV unless stated.
 | Idle power over full load | 15% | 5.7% | `make idle-power` on top-25 |
 | Starting utilization | 52% | lane 53.2%; **top 40.9%** (built at 42%) | `make utilization`, top-25 |
 | Die outline | 1,302,000 um2 lane, 8,330,000 um2 top | lane 1,292,500 um2; **top 9,347,345 um2** | sign-off's goals, lane-10 and top-25 |
-| Placed cells in all | about 75,000 | **about 144,500** (4 x 19,826 + 65,202) | lane-10 and top-25 sign-off runs |
+| Placed cells in all | about 75,000 | **about 145,000** (4 x 19,826 + 65,659) | lane-10 and top-25 sign-off runs |
 
 ## What is closed and what is open
 
@@ -90,7 +90,7 @@ Open, each in `signoff/pending` or the design review with its figure:
   the flow (`runs/top_clock_tree.rst`).
 - The die area and the top's 52% starting utilization, missed in three
   attempts (`runs/top_backend.rst`, `runs/top20.rst`).
-- About 144,500 placed cells against about 75,000.
+- About 145,000 placed cells against about 75,000.
 - AC-22's unit run (`make bench-review-units`) still fails, because it joins
   the units without the top's connection. The whole top passes the case
   (`make bench-ac22`). AC-12 is fixed only for frames that arrive within 56
