@@ -10,10 +10,11 @@ IHP SG13G2 at a 117.5 MHz core clock. It contains four instances of the
 hardened lane partition ``mte_lane`` (``u_lane0`` to ``u_lane3``), one for each
 SerDes, and 13 SRAMs from the SRAM library of the kit.
 
-The lane partition is signed off, and the top is not. The whole sign-off run
-of top-25 after its second ECO, repeated at 5dc6c0a with the estimate and
-hazard benches, passes every check but the die-area goal and one gate-level
-run of the locked testbench, each listed as an open item (see Open items). The figures in this guide come from that
+The lane partition is signed off, and the top is not. Top-25 after its second
+ECO passes every sign-off check but the die-area goal, which is listed as an
+open item (see Open items): its whole sign-off run at 5dc6c0a and sign-off's
+function checks at 91506b1, with the current locked top testbench and
+gate-level runs on its netlists. The figures in this guide come from that
 database, with the signed-off lane of run lane-10, unless the text says
 otherwise. Top-25 is the RTL of commit 884a0e8 built with the flow of commit
 078dc7b on the outline, floorplan, grid and pins of top-24. Its second ECO,
@@ -722,12 +723,13 @@ Open items
 ==========
 
 The top is not signed off. Its whole sign-off run on top-25 after its second
-ECO (``signoff run`` with ``--record``) passed routing, DRC, LVS, antennas,
-timing in both modes at every corner, clocks, crossings, electrical, power and
-IR drop among its 27 passing checks. It ended in ``SIGNOFF OPEN``, with the
-mutant score, the die-area goal and one gate-level run of the locked testbench
-open. Repeated at 5dc6c0a with the estimate and hazard benches, it passed 28
-checks, mutants included, and ended ``SIGNOFF OPEN`` on the other two. Flat timing on the same database passes in both modes at both corners
+ECO at 5dc6c0a (``signoff run`` with ``--record``) passed routing, DRC, LVS,
+antennas, timing in both modes at every corner, clocks, crossings, electrical,
+power, IR drop and mutants among its 28 passing checks. Sign-off's function
+checks at 91506b1, with the locked top testbench that compares
+``cum_ack`` per link, pass the bench, the gate-level runs on the synthesized
+and final netlists, coverage and mutants, so that only the die-area goal is
+open. Flat timing on the same database passes in both modes at both corners
 (func setup +0.066 ns at the slow corner and hold +0.001 ns at the fast
 corner, shift hold +0.001 ns at the fast corner), the loss-detection loop
 included (7.811 to 8.225 ns against 8.51 ns at the slow corner). Of the
@@ -753,14 +755,6 @@ database.
        current RTL stopped in legalization at its clock stage.
      - top sign-off and ``make utilization`` on top-25 after its second ECO,
        with the trials of top-6, top-12a, top-15 and top-20
-   * - Gate-level ``header_errors``
-     - The locked top testbench fails its ``header_errors`` run from the third
-       random start, on the RTL and on both netlists, because it compares
-       the ``cum_ack`` of frames on different links in the order that they
-       reach the fiber. One lane sent a data frame whose header it had taken
-       with ``cum_ack`` 0x00b8 1 ns after another lane's frame with 0x00b9.
-       Each lane's own ``cum_ack`` never moves back.
-     - top sign-off on top-25
    * - Liberty input setup
      - The Liberty views of the lane, and the hand-off Liberty views of the
        top, which ``write_timing_model`` writes the same way, give the setup
@@ -930,11 +924,7 @@ These weaknesses were found and are not yet fixed.
   taken a link's round trip as 0 until its first sample and as an eighth of it
   after, so the late links took too many cells in the first round trip; it now
   starts each link's round trip at its first sample and keeps new cells off a
-  link without one (``runs/skew_window.rst``). The top bench compares D across
-  links in fiber order, which the specification does not require: its
-  ``link_down`` run missed so from f582b00 until the hold-off floor of
-  884a0e8 moved traffic timing, and since then its ``header_errors`` run does
-  from the third random start (Open items).
+  link without one (``runs/skew_window.rst``).
 - The restart bench (``make bench-restart``) repeats the two-block setup of
   the pair and faults benches.
 - The clocking and pair benches repeat much of the main bench's setup code.

@@ -916,8 +916,9 @@ Records:
   register's clock arrival) and own checks.
 - ``top25.rst``: the top built on the hold-off floor of 884a0e8 and lane-10,
   the always-on branch balanced on every ``core_clk`` register's mean, two
-  ECOs from one routed database, its sign-off run (OPEN on mutants, one
-  gate-level false miss and the die area) and own checks.
+  ECOs from one routed database, its sign-off runs (OPEN on the die area, and
+  on one gate-level false miss of the bench before the per-link one), own
+  checks, and the function checks with the per-link top bench.
 - ``top20_gatesim_power.rst``: top-20's gate-level ``loss_resend`` from seed 3
   (the bench's false miss of D across links) and its idle-power window (an
   earlier database's simulation reused by date), with the script keyed on

@@ -119,3 +119,41 @@ A first attempt of this run, with ``make check`` on eleven threads beside it,
 failed ``rtl`` on 881 registers after 48 minutes of reading, with 75 RTL
 registers unmatched. It was stopped; ``signoff run --only rtl`` alone passed
 in 84 s on the same files, and so did the repeat above.
+
+Function checks with the per-link top bench
+===========================================
+
+The locked top bench now keeps the highest ``cum_ack`` sent on each link and
+compares each header with its own link's, since each lane takes its header
+at its own edge and frames of different links reach the fibers in no common
+order. The bench before it compared D across links in fiber order and failed
+``header_errors`` from ``+verilator+seed+3`` on the RTL and on both netlists
+(a frame on link 1 with D 00b8 left 1 ns after one on link 3 with D 00b9).
+
+With it, at 91506b1:
+
+- ``signoff run signoff/wexford_mte.toml --only design,bench,coverage,mutants
+  -j 6`` passed: bench 21 of 21 runs, lines 99.7% and branches 99.4%,
+  mutants 27 of 30 and 18 of 20 in control logic (survivors 10, 14, 23, 94
+  and 102, as before; the locked bench alone 76.7% and 90.0%), 1,866 s.
+- The lane and the top were rebuilt from an empty build folder (``make
+  top-eco`` and the lane's signed views, 4 threads for the lane and 8 for the
+  top). The lane's whole sign-off run on it gave ``SIGNOFF PASS`` with
+  lane-10's recorded figures. The top's ECO report repeated top-25's: setup
+  +0.119 ns slow, hold +0.001 ns fast, 108 cells moved into the channel, 95
+  endpoints delayed by 159 cells, cell area 1,263,361 um2 (the recorded
+  figure).
+- ``signoff run signoff/wexford_mte.toml --only gatesim -j 12`` on that
+  rebuild: all 24 items pass (the twelve bench runs on the synthesized and
+  on the final netlist, each from three random starts and from all ones),
+  542 s. A first run, with the pending row for ``header_errors`` still
+  listed, failed only on that row, under which nothing failed; the row is
+  removed.
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 542 s
+
+The whole sign-off run was not repeated. Of its other checks only power reads
+the bench, through its workload and idle windows, and these are unchanged
+(282,455 to 487,402 ns and 139,183 to 189,583 ns in the bench check above).

@@ -11,14 +11,12 @@ with four copies of a hardened lane partition (`mte_lane`), and 13 SRAMs.
 
 The design is **not signed off**. The lane is: lane-10 gives `SIGNOFF PASS`.
 The top is not: top-25 (RTL of 884a0e8, flow of 078dc7b, on lane-10) passes
-27 sign-off checks, among them routing, DRC, LVS, timing in both modes at
-every corner, clocks, crossings, IR and power, and ends `SIGNOFF OPEN` on the
-mutant score (25 of 30 caught then), the locked bench's `header_errors` false
-miss at gate level and the die area (`runs/top25.rst`). With the estimate and
-hazard benches added since, the whole sign-off run again on the same database
-at 5dc6c0a (`--record`) passes 28 checks, mutants included (27 of 30 and 18
-of 20 in control logic), and ends `SIGNOFF OPEN` on the `header_errors` false
-miss and the die area. Flat timing passes in both
+every sign-off check but the die-area goal. Its whole sign-off run at 5dc6c0a
+(`--record`) passed 28 checks, among them routing, DRC, LVS, timing in both
+modes at every corner, clocks, crossings, IR, power and mutants (27 of 30
+caught, and 18 of 20 in control logic), and sign-off's function checks with
+the current locked top bench, the gate-level runs on top-25's netlists
+included, pass at 91506b1 (`runs/top25.rst`). Flat timing passes in both
 modes. Release 1.0 is 949206a (tag `v1.0`, `runs/release_1_0.rst`).
 
 ## Targets and results
@@ -82,9 +80,6 @@ Open, each in `signoff/pending` or the design review with its figure:
   beat limit held open adds a grant that meets a real beat only when a lane
   refuses beat 0 for several cycles, which no short run reached. At a
   release only the locked top bench counts, and it alone catches 76.7%.
-- The locked top bench's `header_errors` run fails from the third random
-  start, on the RTL as on the netlists, because it compares D across links
-  in fiber order, as its former `link_down` miss did.
 - `core_clk` skew 0.973 ns against 0.7 ns. The trunk that the specification
   plans reached 0.943 ns at global routing in three attempts and is not in
   the flow (`runs/top_clock_tree.rst`).
