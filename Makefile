@@ -33,7 +33,7 @@ ci:
 	bash .ci/run
 
 # Build every level to GDS and sign it off, then run the project's own checks
-SIGNOFF_STEPS = lane-signoff top-signoff flat-timing clock-report gray-report idle-power tm2-spacing utilization \
+SIGNOFF_STEPS = lane-signoff top-signoff flat-timing clock-report gray-report idle-power tm2-spacing antenna-strict utilization \
   reset-sim scan-sim serdes-timing
 
 signoff:

@@ -72,7 +72,7 @@ build/$(1)/cts.odb: build/$(1)/keys/cts.key build/$(1)/placed.odb
 
 # Global routing with repair and antenna diodes; it stops on overflow
 build/$(1)/keys/grt.key: build/$(1)/keys/cts.key FORCE
-	@$$(KEY) $$@ build/$(1)/keys/cts.key flow/lib/route_layers.tcl flow/lib/route_capacity.tcl $$(wildcard flow/$(1)/route.tcl) \
+	@$$(KEY) $$@ build/$(1)/keys/cts.key flow/lib/route_layers.tcl flow/lib/route_capacity.tcl flow/lib/diodes.tcl $$(wildcard flow/$(1)/route.tcl) \
 	  <(echo '$$(ROUTE_SETTINGS)')
 
 build/$(1)/grt.odb: build/$(1)/keys/grt.key build/$(1)/cts.odb

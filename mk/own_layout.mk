@@ -1,10 +1,11 @@
-# Own layout checks: idle power, TopMetal2 spacing and utilization
+# Own layout checks: idle power, TopMetal2 spacing, utilization and the strict antenna check
 
 OWN_LAYOUT_DIR = build/own_layout
 OWN_LAYOUT_THREADS ?= 2
 OWN_LAYOUT_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-.PHONY: idle-power idle-power-rehearsal tm2-spacing tm2-spacing-lane tm2-spacing-top utilization own-layout-faults
+.PHONY: idle-power idle-power-rehearsal tm2-spacing tm2-spacing-lane tm2-spacing-top utilization own-layout-faults \
+  antenna-strict antenna-strict-lane antenna-strict-top antenna-strict-faults
 
 # Idle power: each level as it is signed off, in a folder named after the top's database
 POWER_LABEL ?= $(notdir $(TOP_SIGNED))
@@ -50,14 +51,49 @@ utilization:
 	  mte_lane build/mte_lane/floorplan.odb build/mte_lane/eco.odb \
 	  wexford_mte build/wexford_mte/floorplan.odb $(TOP_SIGNED).odb
 
+# Antenna ratios on each level's GDS read flat, SRAMs and lanes included, with a diode or driver
+# counted only from the metal that joins it (scripts/antenna_strict.py; over half an hour at the top)
+ANTENNA_THREADS = 4
+antenna-strict: antenna-strict-lane antenna-strict-top
+
+# Each run names the cells under its markers (scripts/antenna_names.tcl) before it passes on its verdict
+antenna_run = status=0; $(PYTHON_EXE) scripts/antenna_strict.py $(1).gds --top $(2) --out $(OWN_LAYOUT_DIR)/$(3) \
+  --threads $(ANTENNA_THREADS) || status=$$?; \
+  if [ -s $(OWN_LAYOUT_DIR)/$(3)/gates.txt ]; then WEXFORD_DATABASE=$(1).odb WEXFORD_GATES=$(OWN_LAYOUT_DIR)/$(3)/gates.txt \
+    $(4) openroad -no_init -exit scripts/antenna_names.tcl 2>&1 | grep "^antenna names:" || status=1; fi; exit $$status
+
+antenna-strict-lane:
+	@$(call antenna_run,$(LANE_SIGNED),mte_lane,antenna_lane,)
+
+antenna-strict-top:
+	@$(call antenna_run,$(TOP_SIGNED),wexford_mte,antenna_top,WEXFORD_LANE_DATABASE=$(LANE_SIGNED).odb)
+
 # Each check must fail on its fault
+
+# The strict antenna check on generated layouts: no diode, and a diode joined only by Metal3, must
+# fail; a diode joined on Metal1 must pass. These need no database.
+antenna-strict-faults:
+	@mkdir -p $(OWN_LAYOUT_FAULTS)
+	@for case in bare high; do \
+	  echo "fault: a gate under a long Metal2 wire, diode: $$case"; \
+	  $(PYTHON_EXE) tests/faults/antenna_wire.py $$case $(OWN_LAYOUT_FAULTS)/antenna_$$case.gds || exit 1; \
+	  if $(PYTHON_EXE) scripts/antenna_strict.py $(OWN_LAYOUT_FAULTS)/antenna_$$case.gds --top antenna_$$case \
+	    --out $(OWN_LAYOUT_FAULTS)/antenna_$$case | tee $(OWN_LAYOUT_FAULTS)/antenna_$$case.log \
+	    | grep "FAIL 1 gates over a limit"; then echo "antenna fault $$case: caught"; \
+	  else echo "antenna fault $$case: MISSED"; exit 1; fi; \
+	done
+	@echo "control: the same gate with a diode joined on Metal1 passes"
+	$(PYTHON_EXE) tests/faults/antenna_wire.py guarded $(OWN_LAYOUT_FAULTS)/antenna_guarded.gds
+	$(PYTHON_EXE) scripts/antenna_strict.py $(OWN_LAYOUT_FAULTS)/antenna_guarded.gds --top antenna_guarded \
+	  --out $(OWN_LAYOUT_FAULTS)/antenna_guarded
+
 OWN_LAYOUT_FAULTS = $(OWN_LAYOUT_DIR)/faults
 
 # The idle-power faults start from the activity of make idle-power on the same databases, so that
 # the fault is the only thing wrong with their input.
 OWN_LAYOUT_ACTIVITY = $(OWN_LAYOUT_DIR)/$(POWER_LABEL)/workload.activity $(OWN_LAYOUT_DIR)/$(POWER_LABEL)/idle.activity
 
-own-layout-faults:
+own-layout-faults: antenna-strict-faults
 	@mkdir -p $(OWN_LAYOUT_FAULTS)
 	@echo "fault: TopMetal2 lines too close"
 	$(PYTHON_EXE) tests/faults/tm2_close_lines.py $(OWN_LAYOUT_FAULTS)/tm2_close_lines.gds

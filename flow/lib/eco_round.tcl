@@ -204,6 +204,13 @@ if {[info exists eco_setup_margin]} {
 if {![info exists eco_hold_setup_margin]} { set eco_hold_setup_margin 0.0 }
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin
 
+# Put diodes beside the gates that the repair added where diodes.tcl asks for them
+# A gate that has a diode within 60 um keeps it: the routing stage's legalization took 49 of the
+# lane's diodes 20 to 56 um from their gates (lane-11), and a second diode fared no better.
+source flow/lib/diodes.tcl
+set ::guard_diode_reach 60.0
+set guard_diodes [guard_diodes_add $block]
+
 # Release locked cells that the repair resized, so that detailed placement can move them
 # The lane's SRAM capture registers are locked beside the SRAM pins, and a wider one overlapped its
 # neighbour when it stayed locked.
@@ -229,6 +236,7 @@ if {![info exists eco_placement_args]} { set eco_placement_args {} }
 detailed_placement {*}$eco_placement_args
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
+guard_diodes_report $block $guard_diodes
 set added 0
 foreach inst [$block getInsts] {
   if {![dict exists $masters [$inst getName]]} { incr added }
@@ -252,6 +260,14 @@ global_route -end_incremental {*}$eco_global_route_args
 if {![info exists eco_route_iterations]} { set eco_route_iterations 64 }
 set route_args [list -output_drc $eco_out/route_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1]
 detailed_route {*}$route_args
+# Where asked, a first round of antenna repair with a ratio margin, which check_antennas alone
+# does not start: the kit's deck read a gate of lane-11's routed lane at 200.0, which OpenROAD
+# read under the limit.
+if {[info exists eco_antenna_margin]} {
+  if {[repair_antennas -ratio_margin $eco_antenna_margin]} {
+    detailed_route {*}$route_args
+  }
+}
 if {![info exists eco_antenna_rounds]} { set eco_antenna_rounds 3 }
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < $eco_antenna_rounds} {

@@ -38,7 +38,7 @@ export POST_SYNTH_TCL = flow/lib/scan_swap.tcl
 include $(WEXFORD_BUILD)/size.mk
 export MAKE_TRACKS = flow/lib/tracks.tcl
 export FASTROUTE_TCL = flow/lib/route_layers.tcl
-export PRE_GLOBAL_ROUTE_TCL = flow/lib/route_capacity.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/mte_lane/route.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export POST_FLOORPLAN_TCL = flow/mte_lane/floorplan.tcl

@@ -56,4 +56,7 @@ set eco_output_hold 0
 set eco_clock_pin_slew 0.140
 set eco_clock_buffer sg13g2_buf_8
 
+# Repair antennas once with a margin of 20% on the ratio, as the top's routing stage does
+set eco_antenna_margin 20
+
 source flow/lib/eco_round.tcl

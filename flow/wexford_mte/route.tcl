@@ -130,37 +130,12 @@ foreach {port cell type} {test_mode sg13g2_buf_16 SIGNAL test_clk sg13g2_buf_16 
   puts "route: $port buffered at its port, [expr {[llength [$net getITerms]] - 1}] loads"
 }
 
-# Put a diode beside each lane input and each gate that a lane output drives
-# The lanes' abstracts carry no antenna values, so check_antennas cannot see the gates inside a
-# lane, nor count a lane's output as the driver that discharges a top net.
+# Put a diode beside each gate that a top input drives, beside each input of a lane or an SRAM, and
+# beside each gate that a lane output drives (diodes.tcl)
+source flow/lib/diodes.tcl
 set block [ord::get_db_block]
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set count 0
-foreach lane [$block getInsts] {
-  if {[[$lane getMaster] getType] ne "BLOCK" || [[$lane getMaster] getName] ne "mte_lane"} continue
-  foreach iterm [$lane getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    if {[$iterm isInputSignal]} {
-      set spots [list [$iterm getBBox]]
-    } elseif {[$iterm isOutputSignal]} {
-      set spots {}
-      foreach load [$net getITerms] {
-        if {[$load getInst] ne $lane && [$load isInputSignal]} { lappend spots [[$load getInst] getBBox] }
-      }
-    } else {
-      continue
-    }
-    foreach box $spots {
-      set cell [odb::dbInst_create $block $diode "lane_diode_$count"]
-      $cell setLocation [$box xMin] [$box yMax]
-      $cell setPlacementStatus PLACED
-      [$cell findITerm A] connect $net
-      incr count
-    }
-  }
-}
-puts "route: $count diodes beside the lanes' pins and the gates they drive"
+set added [guard_diodes_add $block]
 global_connect
 detailed_placement -max_displacement {2000 1500}
+guard_diodes_report $block $added
 check_placement
