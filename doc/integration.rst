@@ -740,6 +740,19 @@ except the Liberty input setup and the status-frame answer stands in
 ``signoff/pending`` with its figure. The hand-off views are made from this
 database.
 
+Sign-off's antenna check reads a lane as its abstract and an SRAM as its LEF,
+so it sees neither the gates inside a lane nor an SRAM's own wire. Read flat
+by the strict deck that ``make antenna-strict`` runs, top-25's GDS breaks the
+technology LEF's ratio of 200 on 29 nets, up to 504 on Metal4 at
+``u_lane2/ack_rx_up[1]`` (a reading of its last rebuild, whose database is
+gone, not repeated by the make target). The flow now
+puts a guard diode beside each gate that a level's input drives, beside each
+macro input and beside each gate that a lane output drives
+(``flow/lib/diodes.tcl``). The lane rebuilt so, lane-11, reads 200.4 and
+200.0 on two cells, and its sign-off run fails only on hold, by 0.009 ns at
+the fast corner on two of bank 1's data inputs. The run record "lane-11 and
+top-26: guard diodes and the strict antenna check" gives the figures.
+
 .. list-table:: Open items
    :header-rows: 1
    :widths: 22 50 28
@@ -747,6 +760,10 @@ database.
    * - Item
      - Figure
      - Run
+   * - Antenna ratios read flat
+     - top-25: 29 nets over 200, up to 504. lane-11: 200.4 and 200.0 on two
+       cells; its hold misses by 0.009 ns on two SRAM data inputs
+     - the strict deck on top-25, ``make antenna-strict`` on lane-11, and lane-11's sign-off run
    * - Die area and utilization
      - 9.347 mm2 against the 8.33 mm2 that 52% starting utilization gives.
        The top is built at 42% (40.9% measured), because four floorplans at
@@ -838,6 +855,8 @@ with pytest, and rumur for the protocol models.
      - ``test_clk``'s skew and insertion in shift, flat on the top (figures only; the specification sets no limit), and its fault case (the func constraints, without ``test_clk``)
    * - ``make idle-power``, ``make tm2-spacing``, ``make utilization``
      - the idle-power ratio, the TopMetal2 spacing rule and utilization per level (``own-layout-faults``)
+   * - ``make antenna-strict``, ``make antenna-strict-faults``
+     - antenna ratios on each level's GDS read flat, macros included, with a diode or driver counted only from the metal that joins it, and the cells under each marker; over half an hour on the top. The fault runs need no database
    * - ``make reset-sim``, ``make scan-sim``
      - the four-state reset simulation and the scan shift simulation (``own-sim-faults``)
    * - ``make serdes-timing``, ``make serdes-timing-fault``, ``make serdes-views``
@@ -895,6 +914,15 @@ These weaknesses were found and are not yet fixed.
   than func does, is taken early only by the ECO, not yet by the flow's SDC.
 - The top's ECO and its routing stage each add the same 20% ratio margin to
   ``repair_antennas`` (``flow/wexford_mte/eco.tcl``, ``flow/wexford_mte/route.tcl``).
+- Legalization takes some guard diodes away from their gates: on lane-11, 33
+  of 375 stood more than 20 um from their input buffer (worst 43.1 um); on
+  the top, 872 of 3,326, most beside the lanes' pins (worst 176.9 um). Such a
+  diode counts only from the metal that joins it. ``make antenna-strict`` is
+  the check that holds them.
+- The strict antenna check read two of lane-11's cells at 200.0 and 200.4,
+  which the ECO's margin round, repairing what ``check_antennas`` reads over
+  160, left. The two readings of those nets differ by a fifth or more; the
+  cause was not traced.
 - The lane's timing view gives each input's setup as one figure, whatever
   the slew at the pin, and without the OCV of the lane's own paths, so the
   top's timing reads lane inputs up to 0.73 ns better than flat timing (the

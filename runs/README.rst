@@ -814,6 +814,15 @@ and fixes.
      -
      - 55,338
      - 976,623 um2, 75.8%
+   * - lane-11 ECO (9cb20e5)
+     - lane-10 with guard diodes (``antenna_diodes.rst``); whole sign-off run: SIGNOFF FAIL on hold only; strict antenna check 200.4 at most
+     - +0.088 (sign-off)
+     - 0
+     - -0.009 (fast, sign-off)
+     - 0
+     - 0
+     - 20,100
+     - 448,055 um2, 60.2%
 
 Records:
 
@@ -919,6 +928,9 @@ Records:
   ECOs from one routed database, its sign-off runs (OPEN on the die area, and
   on one gate-level false miss of the bench before the per-link one), own
   checks, and the function checks with the per-link top bench.
+- ``antenna_diodes.rst``: top-25's antenna faults read flat, the guard diodes
+  and the strict antenna check, lane-11 built with them (its sign-off run:
+  FAIL on 0.009 ns of hold), and top-26.
 - ``top20_gatesim_power.rst``: top-20's gate-level ``loss_resend`` from seed 3
   (the bench's false miss of D across links) and its idle-power window (an
   earlier database's simulation reused by date), with the script keyed on

@@ -19,6 +19,16 @@ the current locked top bench, the gate-level runs on top-25's netlists
 included, pass at 91506b1 (`runs/top25.rst`). Flat timing passes in both
 modes. Release 1.0 is 949206a (tag `v1.0`, `runs/release_1_0.rst`).
 
+Read flat by the strict antenna deck, with the gates inside the lanes and the
+SRAMs' own wire, top-25's GDS breaks the technology LEF's antenna ratio of 200
+on 29 nets (up to 504; a reading of its last rebuild, whose database is gone,
+so not repeated by `make antenna-strict`), which sign-off's antenna check,
+reading abstracts, passes. The flow now puts
+guard diodes where that check cannot see, and `make antenna-strict` reads
+each level's GDS flat (`runs/antenna_diodes.rst`). The lane rebuilt with them,
+lane-11, reads at most 200.4 there, but misses hold by 0.009 ns on two SRAM
+inputs, so the lane as the flow now builds it is not signed off either.
+
 ## Targets and results
 
 Slow corner (1.08 V, 125 C) with 5% OCV unless stated.
@@ -36,6 +46,7 @@ Slow corner (1.08 V, 125 C) with 5% OCV unless stated.
 | Idle power over full load | 15% | 5.7% | `make idle-power` on top-25 |
 | Starting utilization | 52% | lane 53.2%; **top 40.9%** (built at 42%) | `make utilization`, top-25 |
 | Die outline | 1,302,000 um2 lane, 8,330,000 um2 top | lane 1,292,500 um2; **top 9,347,345 um2** | sign-off's goals, lane-10 and top-25 |
+| Antenna ratio, read flat | 200 (technology LEF) | top-25: **504** on 29 nets (the strict deck, not repeated); lane-11: **200.4** (2 cells) | `make antenna-strict` on lane-11 (`runs/antenna_diodes.rst`) |
 | Placed cells in all | about 75,000 | **about 145,000** (4 x 19,826 + 65,659) | lane-10 and top-25 sign-off runs |
 
 ## What is closed and what is open
@@ -80,6 +91,12 @@ Open, each in `signoff/pending` or the design review with its figure:
   beat limit held open adds a grant that meets a real beat only when a lane
   refuses beat 0 for several cycles, which no short run reached. At a
   release only the locked top bench counts, and it alone catches 76.7%.
+- Antenna ratios read flat: top-25, the top of record, reaches 504 against
+  200 on 29 nets; lane-11, built with the guard diodes, 200.4 and 200.0 on
+  two cells, and it misses hold at the fast corner by 0.009 ns on two of bank
+  1's data inputs (`runs/antenna_diodes.rst`). Sign-off's antenna check
+  cannot see inside a lane or an SRAM, so `make antenna-strict` stands in for
+  it there (a `tool:` row in `signoff/pending`).
 - `core_clk` skew 0.973 ns against 0.7 ns. The trunk that the specification
   plans reached 0.943 ns at global routing in three attempts and is not in
   the flow (`runs/top_clock_tree.rst`).
@@ -98,7 +115,8 @@ The project needs the machine's `signoff` command, which is its sign-off
 scripts, Yosys with its built-in slang reader, Verilator, Icarus Verilog,
 KLayout, the IHP SG13G2 kit, Python 3 with pytest, and rumur. The test
 command, run by CI, is `make check`. `make signoff` rebuilds every level from
-a clean checkout and runs both sign-off runs and the own checks. The
+a clean checkout and runs both sign-off runs and the own checks, among them
+`make antenna-strict`, which takes over half an hour on the top. The
 integration guide (`doc/integration.rst`) gives every command, the build
 notes, the hand-off views and the known weaknesses; `runs/README.rst` indexes
 the run records.
