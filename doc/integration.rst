@@ -749,9 +749,15 @@ gone, not repeated by the make target). The flow now
 puts a guard diode beside each gate that a level's input drives, beside each
 macro input and beside each gate that a lane output drives
 (``flow/lib/diodes.tcl``). The lane rebuilt so, lane-11, reads 200.4 and
-200.0 on two cells, and its sign-off run fails only on hold, by 0.009 ns at
-the fast corner on two of bank 1's data inputs. The run record "lane-11 and
-top-26: guard diodes and the strict antenna check" gives the figures.
+200.0 on two cells alone, and its sign-off run fails only on hold, by 0.009
+ns at the fast corner on two of bank 1's data inputs. The top rebuilt on it,
+top-26, stopped in its ECO with DRT-0352 (congested route guides) after the
+ECO's diode pass added 855 diodes beside the lanes' pins, where the routing
+stage's diodes had been legalized up to 177 um away; before its ECO it reads
+24 gates inside the lanes over 200, up to 349.5, which are hold delay cells
+that the lane's ECO put on input ports after its diode pass. The run record
+"lane-11 and top-26: guard diodes and the strict antenna check" gives the
+figures. The antenna faults stay open.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -762,8 +768,9 @@ top-26: guard diodes and the strict antenna check" gives the figures.
      - Run
    * - Antenna ratios read flat
      - top-25: 29 nets over 200, up to 504. lane-11: 200.4 and 200.0 on two
-       cells; its hold misses by 0.009 ns on two SRAM data inputs
-     - the strict deck on top-25, ``make antenna-strict`` on lane-11, and lane-11's sign-off run
+       cells alone; its hold misses by 0.009 ns on two SRAM data inputs.
+       top-26: ECO stopped (DRT-0352); 349.5 inside the lanes before it
+     - the strict deck on top-25, ``make antenna-strict`` on lane-11, lane-11's sign-off run, the strict check on top-26's routed GDS
    * - Die area and utilization
      - 9.347 mm2 against the 8.33 mm2 that 52% starting utilization gives.
        The top is built at 42% (40.9% measured), because four floorplans at

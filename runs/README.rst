@@ -823,6 +823,15 @@ and fixes.
      - 0
      - 20,100
      - 448,055 um2, 60.2%
+   * - top-26 routed (9cb20e5)
+     - top-25's inputs on lane-11, with guard diodes; its ECO stopped on DRT-0352 after 855 more diodes; strict antenna check before the ECO: 264 gates over 200, 24 inside the lanes (``antenna_diodes.rst``)
+     - 0.000 (routed, flow)
+     - 0
+     - -0.016 (fast, routed, flow)
+     - 0
+     - 13 (router)
+     - 65,688
+     - 1,258,972 um2, not read
 
 Records:
 
@@ -930,7 +939,8 @@ Records:
   checks, and the function checks with the per-link top bench.
 - ``antenna_diodes.rst``: top-25's antenna faults read flat, the guard diodes
   and the strict antenna check, lane-11 built with them (its sign-off run:
-  FAIL on 0.009 ns of hold), and top-26.
+  FAIL on 0.009 ns of hold), and top-26 (its ECO stopped on congested route
+  guides).
 - ``top20_gatesim_power.rst``: top-20's gate-level ``loss_resend`` from seed 3
   (the bench's false miss of D across links) and its idle-power window (an
   earlier database's simulation reused by date), with the script keyed on

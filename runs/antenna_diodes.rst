@@ -80,3 +80,67 @@ The lane rebuilt from an empty build with ``make`` on 4 threads at 9cb20e5
        check does not say which of the register's inputs). The ECO's margin
        round, which repairs the nets that ``check_antennas`` reads over 160,
        left both.
+
+top-26
+======
+
+The top rebuilt on lane-11 with ``make top-eco`` on 8 threads at 9cb20e5
+(RTL and all other inputs as top-25). It did not finish: its ECO stopped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Stage
+     - Figures
+   * - Global routing setup
+     - 3,326 guard diodes (90 gates already had one within 20 um);
+       legalization left 872 of them more than 20 um from their spot, worst
+       176.9 um, most beside the lanes' pins (``lost_lseq[12]`` to ``[15]``
+       and ``lost_valid[1]`` about 145 um away)
+   * - Global routing
+     - no overflow; setup -0.169 ns (slow), hold +0.080 ns (fast) on its
+       estimates; 27 antenna violations, 37 diodes and 433 jumpers
+   * - Detailed routing (ten passes) and final report
+     - 13 router violations left, as planned for the ECO; setup 0.000 ns
+       (slow), hold -0.016 ns (fast); 65,688 cells (2,911 in the clock tree,
+       3,363 antenna diodes), cell area 1,258,972 um2
+   * - Strict antenna check on the routed top (``final.gds``, before the ECO;
+       ``scripts/antenna_strict.py`` on 4 threads, 2,478 s)
+     - FAIL: 264 gates over 200, 207 of them over 220. 240 are the top's own
+       cells on the top's own nets, up to 849 (``place32100/A`` on
+       ``send_data[35]``), which the routing stage leaves to the ECO's antenna
+       rounds (it skips the router's own repair). 24 lie inside the lanes, up
+       to 349.5 on Metal2; ``scripts/antenna_names.tcl`` names the worst as
+       delay cells that lane-11's ECO put on input ports for hold
+       (``u_lane3/hold11027`` on ``ack_map[5]``, ``hold11004`` on
+       ``ack_restart_session[0]`` in three lanes, ``hold11009`` on
+       ``cfg_rto_min[5]``; the first two checked by hand against the cells'
+       outlines in lane-11's database). Two pairs of lane markers in the top,
+       at 200.4 and 200.0, stand at the same coordinates and ratios as the
+       two cells of the lane read alone, where the lane's offset in the top
+       would move them; the script names other cells for them, and the cause
+       was not traced
+   * - ECO
+     - stopped in its first detailed route with DRT-0352 (input route guides
+       congested), after its diode pass added 855 more guard diodes, 828 of
+       them over 60 um from their spot (worst 192.5 um): the routing stage's
+       diodes beside the lanes' pins stood more than 60 um away, so the pass
+       counted those pins as unguarded
+
+What this shows
+===============
+
+- A guard diode beside a lane pin on the top's side does not stay there: the
+  rows beside the lanes' pin edges are full, and legalization moved 872 of
+  them 20 to 177 um. The ECO's reach rule then adds another, and 855 more
+  congested the ECO's routing.
+- The lane's ECO puts hold delay cells on input ports after its diode pass
+  has guarded the input buffers, and its reach rule (60 um, by net) finds
+  the input buffer's diode, so the delay cell, now the port's gate, has no
+  diode of its own. With the top's wire on the port, such gates reach 349.5.
+- The routed top's own cells are over the ratio until the ECO's antenna
+  rounds run; the reading before the ECO says nothing of the ECO's result.
+
+Not run: the top's ECO to its end, the strict check on a top after its ECO,
+and the top's sign-off run. Lane-11 and top-26 are not signed off.

@@ -26,8 +26,13 @@ so not repeated by `make antenna-strict`), which sign-off's antenna check,
 reading abstracts, passes. The flow now puts
 guard diodes where that check cannot see, and `make antenna-strict` reads
 each level's GDS flat (`runs/antenna_diodes.rst`). The lane rebuilt with them,
-lane-11, reads at most 200.4 there, but misses hold by 0.009 ns on two SRAM
-inputs, so the lane as the flow now builds it is not signed off either.
+lane-11, reads at most 200.4 alone, but misses hold by 0.009 ns on two SRAM
+inputs, so the lane as the flow now builds it is not signed off either. The
+top rebuilt on it, top-26, did not finish: its ECO stopped on congested route
+guides after adding 855 more diodes beside the lanes' pins, and its routed
+database reads 24 lane gates over 200 (up to 349.5, hold delay cells that the
+lane's ECO put on input ports after guarding them), so the antenna faults
+stand open.
 
 ## Targets and results
 
@@ -46,7 +51,7 @@ Slow corner (1.08 V, 125 C) with 5% OCV unless stated.
 | Idle power over full load | 15% | 5.7% | `make idle-power` on top-25 |
 | Starting utilization | 52% | lane 53.2%; **top 40.9%** (built at 42%) | `make utilization`, top-25 |
 | Die outline | 1,302,000 um2 lane, 8,330,000 um2 top | lane 1,292,500 um2; **top 9,347,345 um2** | sign-off's goals, lane-10 and top-25 |
-| Antenna ratio, read flat | 200 (technology LEF) | top-25: **504** on 29 nets (the strict deck, not repeated); lane-11: **200.4** (2 cells) | `make antenna-strict` on lane-11 (`runs/antenna_diodes.rst`) |
+| Antenna ratio, read flat | 200 (technology LEF) | top-25: **504** on 29 nets (the strict deck, not repeated); lane-11 alone: **200.4** (2 cells); top-26 before its ECO: **349.5** in the lanes | `make antenna-strict` on lane-11, `scripts/antenna_strict.py` on top-26 (`runs/antenna_diodes.rst`) |
 | Placed cells in all | about 75,000 | **about 145,000** (4 x 19,826 + 65,659) | lane-10 and top-25 sign-off runs |
 
 ## What is closed and what is open
@@ -93,8 +98,12 @@ Open, each in `signoff/pending` or the design review with its figure:
   release only the locked top bench counts, and it alone catches 76.7%.
 - Antenna ratios read flat: top-25, the top of record, reaches 504 against
   200 on 29 nets; lane-11, built with the guard diodes, 200.4 and 200.0 on
-  two cells, and it misses hold at the fast corner by 0.009 ns on two of bank
-  1's data inputs (`runs/antenna_diodes.rst`). Sign-off's antenna check
+  two cells alone, and it misses hold at the fast corner by 0.009 ns on two
+  of bank 1's data inputs. top-26 on lane-11 stopped in its ECO (DRT-0352)
+  and reads up to 349.5 inside the lanes before it (`runs/antenna_diodes.rst`).
+  Two causes stand: legalization moves the top's diodes up to 177 um from
+  the lanes' pins, and the lane's ECO puts hold delay cells on input ports
+  with no diode of their own. Sign-off's antenna check
   cannot see inside a lane or an SRAM, so `make antenna-strict` stands in for
   it there (a `tool:` row in `signoff/pending`).
 - `core_clk` skew 0.973 ns against 0.7 ns. The trunk that the specification
