@@ -205,11 +205,48 @@ if {![info exists eco_hold_setup_margin]} { set eco_hold_setup_margin 0.0 }
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin
 
 # Put diodes beside the gates that the repair added where diodes.tcl asks for them
-# A gate that has a diode within 60 um keeps it: the routing stage's legalization took 49 of the
-# lane's diodes 20 to 56 um from their gates (lane-11), and a second diode fared no better.
 source flow/lib/diodes.tcl
-set ::guard_diode_reach 60.0
-set guard_diodes [guard_diodes_add $block]
+
+# Each gate that the repair added on an input port's net, or on a net that a lane output drives,
+# gets a diode of its own
+# On lane-11 the ECO's hold delay cells on input ports found the input buffer's diode within reach
+# of the net and got none; with the top's wire on the port, top-26 read them up to 349.5.
+set guard_diodes {}
+set eco_diode_count 0
+set diode_master [[ord::get_db] findMaster $::guard_diode_master]
+foreach inst [$block getInsts] {
+  if {[dict exists $masters [$inst getName]] || [guard_diode_is_diode $inst] || [[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} continue
+    set exposed 0
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { set exposed 1 }
+    }
+    foreach driver [$net getITerms] {
+      set master [[$driver getInst] getMaster]
+      if {[$driver isOutputSignal] && [$master isBlock] && ![guard_diode_is_sram $master]} { set exposed 1 }
+    }
+    if {!$exposed} continue
+    lassign [guard_diode_cell_spot $inst] x y
+    set cell [odb::dbInst_create $block $diode_master eco_guard_diode_$eco_diode_count]
+    incr eco_diode_count
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    lappend guard_diodes [list $cell $x $y]
+  }
+}
+puts "diodes: $eco_diode_count beside new gates on exposed nets"
+
+# Elsewhere a net that has a diode keeps it, wherever legalization took it
+# With a reach of 60 um, top-26's ECO counted the routing stage's diodes beside the lanes' pins,
+# legalized up to 177 um away, as missing, added 855 more and its routing stopped on congested
+# guides (DRT-0352). A macro pin on a net that the ECO made, such as a buffered SRAM input, still
+# gets one.
+set ::guard_diode_reach 100000.0
+set guard_diodes [concat $guard_diodes [guard_diodes_add $block]]
+set ::guard_diode_reach 20.0
 
 # Release locked cells that the repair resized, so that detailed placement can move them
 # The lane's SRAM capture registers are locked beside the SRAM pins, and a wider one overlapped its
