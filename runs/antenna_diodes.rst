@@ -144,3 +144,22 @@ What this shows
 
 Not run: the top's ECO to its end, the strict check on a top after its ECO,
 and the top's sign-off run. Lane-11 and top-26 are not signed off.
+
+lane-12 and a trial ECO of top-26 (14da48b)
+===========================================
+
+The ECO round now gives each new gate on an input port's net, or on a net
+that a lane output drives, a diode of its own, and adds no second diode to a
+net that has one.
+
+- lane-12, the lane's ECO again on lane-11's routed database (4 threads): 52
+  diodes beside new gates on exposed nets and 9 elsewhere; 20,107 cells.
+  Sign-off (``signoff run signoff/mte_lane.toml -j 4``): SIGNOFF FAIL, 29
+  checks pass; ``slack`` fails on hold at the fast corner, -0.011 ns on the
+  same two endpoints as lane-11 (bank 1's ``A_DIN[40]``).
+- The top's ECO on top-26's routed database with this round, run by hand
+  outside make (lane-11's views): 14 diodes beside new gates and 22 elsewhere,
+  768 nets routed again, and detailed routing went on past the point where
+  top-26's ECO stopped (40 to 100 violations in its antenna rounds). It was
+  stopped unfinished at the end of the working session; no GDS, no strict
+  check and no sign-off came of it.

@@ -32,7 +32,9 @@ top rebuilt on it, top-26, did not finish: its ECO stopped on congested route
 guides after adding 855 more diodes beside the lanes' pins, and its routed
 database reads 24 lane gates over 200 (up to 349.5, hold delay cells that the
 lane's ECO put on input ports after guarding them), so the antenna faults
-stand open.
+stand open. Since 14da48b the ECO guards the gates that it adds on exposed
+nets; lane-12, its ECO again, misses hold by 0.011 ns on the same two inputs,
+and a trial of the top's ECO with it was stopped unfinished.
 
 ## Targets and results
 
