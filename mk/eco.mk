@@ -8,7 +8,8 @@ define eco_rules
 $(1)_ECO = build/$(1)/eco
 $(1)_ECO_BASE = build/$(1)/orfs_eco/results/ihp-sg13g2/$(1)/base
 $(1)_ECO_INPUTS = flow/$(1)/eco.tcl $$(wildcard flow/$(1)/set_rc.tcl flow/$(1)/report.tcl flow/$(1)/shift_hold.tcl flow/$(1)/clock_pins.tcl) \
-  $$(if $$(wildcard flow/$(1)/shift_hold.tcl),flow/$(1)/shift.sdc) flow/lib/eco_round.tcl flow/lib/diodes.tcl flow/lib/eco_timing.tcl flow/lib/spef_corners.tcl \
+  $$(if $$(wildcard flow/$(1)/shift_hold.tcl),flow/$(1)/shift.sdc) $$(wildcard flow/$(1)/touchup.tcl) \
+  flow/lib/eco_round.tcl flow/lib/eco_open.tcl flow/lib/eco_route.tcl flow/lib/eco_touchup.tcl flow/lib/diodes.tcl flow/lib/eco_timing.tcl flow/lib/spef_corners.tcl \
   flow/lib/backend_report.tcl $$(addprefix flow/$(1)/,flow.sdc func.sdc electrical.sdc crossings.sdc)
 
 # The routed level and its parasitics
@@ -30,6 +31,9 @@ build/$(1)/eco.odb: build/$(1)/eco.key $$($(1)_ECO_START) $$($(1)_ECO_SPEF)
 	$$(call eco_step,$(1),repair,WEXFORD_DATABASE=$$($(1)_ECO_START) WEXFORD_SPEF=$$($(1)_ECO_SPEF) \
 	  WEXFORD_ECO_OUT=$$($(1)_ECO) run RUN_SCRIPT=flow/$(1)/eco.tcl)
 	@grep "^eco: " $$($(1)_ECO)/repair.log
+	$$(if $$(wildcard flow/$(1)/touchup.tcl),$$(call eco_step,$(1),touchup,WEXFORD_DATABASE=$$($(1)_ECO_BASE)/6_1_fill.odb \
+	  WEXFORD_SPEF=$$($(1)_ECO)/after.spef WEXFORD_ECO_OUT=$$($(1)_ECO) run RUN_SCRIPT=flow/$(1)/touchup.tcl))
+	$$(if $$(wildcard flow/$(1)/touchup.tcl),@grep "^eco: " $$($(1)_ECO)/touchup.log)
 	cp $$($(1)_ECO_BASE)/6_1_fill.sdc $$($(1)_ECO_BASE)/6_final.sdc
 	$$(call eco_step,$(1),final,do-6_report)
 	$$(call eco_step,$(1),gds,do-gds)
