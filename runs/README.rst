@@ -832,6 +832,15 @@ and fixes.
      - 13 (router)
      - 65,688
      - 1,258,972 um2, not read
+   * - lane-13 ECO (5d83118)
+     - lane-12's ECO round and a hold touch-up session (``antenna_diodes.rst``); whole sign-off run: SIGNOFF PASS; strict antenna check 200.01 at most (one gate)
+     - +0.087 (sign-off)
+     - 0
+     - +0.051 (fast, sign-off)
+     - 0
+     - 0
+     - 20,132
+     - 448,502 um2, 60.3%
 
 Records:
 

@@ -163,3 +163,43 @@ net that has one.
   top-26's ECO stopped (40 to 100 violations in its antenna rounds). It was
   stopped unfinished at the end of the working session; no GDS, no strict
   check and no sign-off came of it.
+
+lane-13: a hold touch-up after the ECO round (5d83118)
+=====================================================
+
+lane-12's miss came from the round's clock-pin step: it hung a buffer for one
+far register pin on the branch net above bank 1's leaf buffer
+(``clknet_3_4_0_core_clk``), whose wire the round times without parasitics.
+Read with ``openroad`` on lane-11's routed database and on lane-12's ECO
+result, each with its own SPEF at the fast corner, that branch net went from
+0.12 to 0.34 pF and bank 1's ``A_CLK`` from 0.84 to 0.94 ns, so that
+``A_DIN[40]`` went from +0.09 to -0.01 ns. The lane's ECO now runs a second
+session after the round (``flow/lib/eco_touchup.tcl``): from the round's own
+extraction it repairs hold alone, to a margin of 0.05 ns, where a corner is
+under 0.02 ns.
+
+lane-13 is ``make lane-eco`` on lane-11's routed database, 4 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Figures
+   * - ECO round (as lane-12)
+     - 52 diodes beside new gates on exposed nets, 9 elsewhere; 257 cells
+       added, 1,150 nets routed again; on its own extraction setup +0.018 ns
+       (slow), hold -0.011 ns (fast)
+   * - Touch-up
+     - 25 delay cells, no diode needed; 51 nets routed again, 0 router
+       violations; hold +0.051 ns (fast) on its own extraction
+   * - Final report
+     - setup +0.040 ns (slow), hold +0.036 ns (fast); 20,132 cells (1,643 in
+       the clock tree, 600 antenna diodes), cell area 448,502 um2, 60.3%
+   * - Sign-off (``signoff run signoff/mte_lane.toml -j 4``, 2,001 s)
+     - SIGNOFF PASS, 30 checks passed; setup +0.087 ns, hold +0.051 ns,
+       power 20.691 mW
+   * - ``make antenna-strict-lane`` (3 threads)
+     - FAIL: 2 markers on one gate, ``output3663/A`` (``net3662``) at 200.01
+       on Metal3, none over 220. The register ``sack_count[5]``, at 200.4 on
+       lane-11, is under the limit.
