@@ -7,7 +7,7 @@
 define eco_rules
 $(1)_ECO = build/$(1)/eco
 $(1)_ECO_BASE = build/$(1)/orfs_eco/results/ihp-sg13g2/$(1)/base
-$(1)_ECO_INPUTS = flow/$(1)/eco.tcl $$(wildcard flow/$(1)/set_rc.tcl flow/$(1)/report.tcl flow/$(1)/shift_hold.tcl flow/$(1)/clock_pins.tcl) \
+$(1)_ECO_INPUTS = flow/$(1)/eco.tcl $$(wildcard flow/$(1)/set_rc.tcl flow/$(1)/report.tcl flow/$(1)/shift_hold.tcl flow/$(1)/clock_pins.tcl flow/$(1)/eco_table_route.tcl) \
   $$(if $$(wildcard flow/$(1)/shift_hold.tcl),flow/$(1)/shift.sdc) $$(wildcard flow/$(1)/touchup.tcl) \
   flow/lib/eco_round.tcl flow/lib/eco_open.tcl flow/lib/eco_route.tcl flow/lib/eco_touchup.tcl flow/lib/diodes.tcl flow/lib/eco_timing.tcl flow/lib/spef_corners.tcl \
   flow/lib/backend_report.tcl $$(addprefix flow/$(1)/,flow.sdc func.sdc electrical.sdc crossings.sdc)

@@ -10,6 +10,7 @@ source flow/lib/diodes.tcl
 # of the net and got none; with the top's wire on the port, top-26 read them up to 349.5.
 set guard_diodes {}
 set eco_diode_count 0
+set eco_diode_name 0
 set diode_master [[ord::get_db] findMaster $::guard_diode_master]
 foreach inst [$block getInsts] {
   if {[dict exists $masters [$inst getName]] || [guard_diode_is_diode $inst] || [[$inst getMaster] isBlock]} continue
@@ -26,7 +27,9 @@ foreach inst [$block getInsts] {
     }
     if {!$exposed} continue
     lassign [guard_diode_cell_spot $inst] x y
-    set cell [odb::dbInst_create $block $diode_master eco_guard_diode_$eco_diode_count]
+    # A later round's names go on from the last one in the database
+    while {[$block findInst eco_guard_diode_$eco_diode_name] ne "NULL"} { incr eco_diode_name }
+    set cell [odb::dbInst_create $block $diode_master eco_guard_diode_$eco_diode_name]
     incr eco_diode_count
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED

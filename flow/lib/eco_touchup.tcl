@@ -6,11 +6,13 @@
 # has its wire, and repairs hold alone where a corner is under eco_touchup_below.
 # A new session, since detailed_route stops with DRT-1010 on wires that an extraction has reordered.
 # Settings: eco_start, eco_spef, eco_sdc, eco_out, eco_result, eco_touchup_below, eco_hold_margin,
-# eco_hold_setup_margin, eco_output_hold, and those of eco_route.tcl.
+# eco_hold_setup_margin, eco_output_hold, eco_rc_script (sourced once the database is read, for the
+# wire estimates of new nets), and those of eco_route.tcl.
 
 source flow/lib/eco_timing.tcl
 
 eco_load $eco_start $eco_sdc
+if {[info exists eco_rc_script]} { source $eco_rc_script }
 eco_annotate $eco_spef
 if {!$eco_output_hold} {
   set_false_path -hold -to [all_outputs]
