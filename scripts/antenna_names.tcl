@@ -1,8 +1,10 @@
 # Name the cells under the strict antenna check's markers
 #
 # Reads WEXFORD_DATABASE (the level's database), WEXFORD_GATES (the check's gates.txt: x, y in um,
-# category and ratio) and, at the top, WEXFORD_LANE_DATABASE for markers inside a lane. Prints each
-# gate's cell, its input pins' nets and, inside a lane, the lane input port that reaches it.
+# category, ratio and the layout cell whose coordinates the marker uses) and, at the top,
+# WEXFORD_LANE_DATABASE for markers inside a lane. Prints each gate's cell and its input pins' nets.
+# A marker that the deck found in the lane's own cell, whatever the lane's surroundings, stands in
+# the lane's coordinates and holds for every lane.
 
 proc cell_at {block x y} {
   set found {}
@@ -45,10 +47,19 @@ if {[info exists ::env(WEXFORD_LANE_DATABASE)]} {
 set handle [open $::env(WEXFORD_GATES)]
 set count 0
 while {[gets $handle line] >= 0} {
-  if {![regexp {^(\S+) (\S+) (\S+) (\S+)$} $line -> x y category ratio]} { error "antenna names: cannot read '$line'" }
+  if {![regexp {^(\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> x y category ratio layout_cell]} {
+    error "antenna names: cannot read '$line'"
+  }
   incr count
   set px [expr {round($x * $dbu)}]
   set py [expr {round($y * $dbu)}]
+  if {$layout_cell ne [$block getName]} {
+    if {$layout_cell ne "mte_lane" || $lane_block eq ""} { error "antenna names: no database for cell $layout_cell" }
+    set inner [cell_at $lane_block $px $py]
+    set name [expr {$inner eq "" ? "no cell" : "[$inner getName] ([[$inner getMaster] getName]) [inputs_of $inner]"}]
+    puts "antenna names: $ratio $category at $x $y in every lane: $name"
+    continue
+  }
   set inst [cell_at $block $px $py]
   if {$inst eq ""} {
     puts "antenna names: $x $y $category $ratio: no cell"

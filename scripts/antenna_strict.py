@@ -125,7 +125,12 @@ def main():
         ratio = floats.get(tag) if tag else (max(floats.values()) if floats else None)
         if box is None:
             raise SystemExit(f"antenna-strict: FAIL a marker of {name} has no shape")
-        markers.append((name, ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2), ratio))
+        # A marker found inside a cell of its own stands in that cell's coordinates, once for all of
+        # its instances
+        cell = (item.findtext("cell") or "").strip()
+        if not cell:
+            raise SystemExit(f"antenna-strict: FAIL a marker of {name} names no cell")
+        markers.append((name, (cell, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2), ratio))
 
     counts = {}
     for name, _, _ in markers:
@@ -133,7 +138,7 @@ def main():
     # The worst category of each gate
     gates = {}
     for name, where, ratio in markers:
-        key = (round(where[0], 3), round(where[1], 3))
+        key = (where[0], round(where[1], 3), round(where[2], 3))
         if key not in gates or (ratio or 0) > (gates[key][1] or 0):
             gates[key] = (name, ratio)
     print(f"antenna-strict: {args.gds} ({args.top}), {elapsed:.0f} s with {args.threads} threads")
@@ -141,14 +146,17 @@ def main():
         print(f"antenna-strict: {counts[name]:6d} markers of {name}")
     ranked = sorted(gates.items(), key=lambda entry: -(entry[1][1] or 0))
     with open(os.path.join(args.out, "gates.txt"), "w") as handle:
-        for (x, y), (name, ratio) in ranked:
-            handle.write(f"{x:.3f} {y:.3f} {name} {ratio if ratio is not None else '?'}\n")
+        for (cell, x, y), (name, ratio) in ranked:
+            handle.write(f"{x:.3f} {y:.3f} {name} {ratio if ratio is not None else '?'} {cell}\n")
     over_220 = sum(1 for _, (_, ratio) in ranked if ratio is None or ratio > 220)
-    for (x, y), (name, ratio) in ranked[:args.listed]:
+    for (cell, x, y), (name, ratio) in ranked[:args.listed]:
         figure = f"{ratio:.1f}" if ratio is not None else "?"
-        print(f"antenna-strict: gate at ({x:.2f}, {y:.2f}) um: {name} ratio {figure}")
+        where = "" if cell == args.top else f" in cell {cell} (each of its instances)"
+        print(f"antenna-strict: gate at ({x:.2f}, {y:.2f}) um{where}: {name} ratio {figure}")
     if markers:
-        print(f"antenna-strict: FAIL {len(gates)} gates over a limit ({over_220} over 220), {len(markers)} markers")
+        inner = sum(1 for (cell, _, _) in gates if cell != args.top)
+        print(f"antenna-strict: FAIL {len(gates)} gates over a limit ({over_220} over 220; {inner} of them inside "
+              f"a cell of their own, once for all its instances), {len(markers)} markers")
         sys.exit(1)
     print("antenna-strict: PASS no marker")
 
