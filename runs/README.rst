@@ -841,6 +841,15 @@ and fixes.
      - 0
      - 20,132
      - 448,502 um2, 60.3%
+   * - top-27 (5d83118, touch-up of a397671 by hand)
+     - top-26's inputs on lane-13; ECO round, then the hold touch-up; strict antenna check after the round: 32 markers on 16 cells, 341.6 at most (``antenna_diodes.rst``)
+     - +0.129 (final report, flow)
+     - 0
+     - +0.051 (fast, final report, flow)
+     - 0
+     - 0 (router, after the touch-up; 11 after the round)
+     - 66,495
+     - 1,270,466 um2, 77.5%
 
 Records:
 

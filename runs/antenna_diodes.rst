@@ -203,3 +203,101 @@ lane-13 is ``make lane-eco`` on lane-11's routed database, 4 threads.
      - FAIL: 2 markers on one gate, ``output3663/A`` (``net3662``) at 200.01
        on Metal3, none over 220. The register ``sack_count[5]``, at 200.4 on
        lane-11, is under the limit.
+
+top-27 on lane-13
+=================
+
+The top rebuilt on lane-13 with ``make top-eco`` on 8 threads at 5d83118
+(RTL and all other inputs as top-26), then the top's hold touch-up of a397671
+run by hand on its ECO result, with the same command line as make's step, and
+make's final report and GDS steps after it. ``make`` now runs the touch-up
+itself, from the ECO round on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Stage
+     - Figures
+   * - Global routing setup
+     - 3,322 guard diodes; legalization left 876 of them more than 20 um
+       from their spot (worst 175.8 um)
+   * - Global routing
+     - no overflow; setup -0.281 ns (slow), hold +0.075 ns (fast) on its
+       estimates
+   * - Detailed routing (ten passes) and final report
+     - 9 router violations, all shorts of one scan-enable net
+       (``net35956``, from ``place35961`` below the sequence table to seven
+       ``u_reorder.bank_rdata`` registers above it) over the table's west
+       edge on Metal4; setup -0.196 ns (slow), hold -0.053 ns (fast); 65,885
+       cells (2,901 in the clock tree, 3,368 antenna diodes)
+   * - Strict antenna check on the routed top (``final.gds``, before the
+       ECO; 4 threads, 2,297 s)
+     - FAIL: 322 markers, worst 851.3 on Metal3; the ECO's antenna rounds
+       had not run
+   * - ECO round
+     - 13 diodes beside new gates on exposed nets and 21 elsewhere; 297
+       cells added, 863 nets routed again; the margin round repaired 146
+       nets with 278 diodes and the next round 12 with 24, after which
+       ``check_antennas`` found none; 11 router violations, the same net's
+       shorts again. On its own extraction setup +0.129 ns (slow), hold
+       -0.098 ns (fast) at reorder bank 0's ``A_DIN[0]``: the round had
+       moved ``place34720`` from below the table into the channel beside
+       the pin after timing it on its old wire. 66,484 cells
+   * - ``make antenna-strict-top`` on the round's GDS (6 threads, 2,504 s)
+     - FAIL: 32 markers on 16 cells, 22 of them over 220 (below)
+   * - Hold touch-up (by hand, 8 threads, 16 minutes)
+     - 10 delay cells and one diode (``scan_in[9]``, 35.9 um away); 21 nets
+       routed again; 0 router violations, the shorts on ``net35956``
+       included; setup +0.129 ns (slow), hold +0.051 ns (fast) in the final
+       report; 66,495 cells (3,705 antenna diodes), cell area
+       1,270,466 um2, 77.5%
+
+The strict check's markers on the round's GDS, named by
+``scripts/antenna_names.tcl``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Cells
+     - Ratio
+     - What they are
+   * - 11 delay cells inside the lanes (``sg13g2_dlygate4sd3_1``)
+     - 284.6 to 341.6 on Metal2
+     - hold delay cells that the lane's flow put on input ports before its
+       ECO: ``hold11004`` on ``ack_restart_session[0]`` in lanes 1 to 3,
+       ``hold11027`` on ``ack_map[5]``, ``hold11009`` on
+       ``cfg_rto_min[5]``, ``hold11033`` on ``ack_cum[14]`` (lanes 1 and 2),
+       ``hold11035``, ``hold11031``, ``hold10993`` and ``hold11091``. Each
+       port net also holds the routing stage's guard diode (on
+       ``ack_map[5]``, ``guard_diode_41`` stands 8.6 um from the gate), which
+       the deck does not count at Metal2; the gate's Metal2 takes in the
+       top's Metal2 wire to the lane pin. Whether the router joined the
+       diode above Metal2 was not traced
+   * - ``sack_start_q[51]``
+     - 207.2 on Metal2
+     - a top register
+   * - ``u_reorder.head_data[231]``, ``lost_lseq[6]``, ``hold38846``
+     - 201.0, 200.7 (Metal4), 200.5 (Metal3)
+     - top cells
+   * - ``output3663`` in every lane
+     - 200.01 on Metal3
+     - the marker of lane-13 read alone; the deck finds it in the lane's
+       own cell, once for the four lanes
+
+What this shows
+===============
+
+- The lanes' input buffers, the gates that a lane output drives and the
+  SRAMs' inputs no longer show: against top-25's 29 nets up to 504, what is
+  left over 220 is the lane's hold delay cells on input ports, whose gate
+  area is 0.1092 um2.
+- A guard diode on the net, even 8.6 um from such a gate, does not bring its
+  Metal2 ratio under the limit in the strict reading. Keeping delay cells
+  off the input ports (behind the input buffer), or a gate of larger area
+  between the port and the delay cell, is the next step; either changes the
+  lane, and the top is rebuilt on it.
+- Four top cells stand between 200 and 207.2, which the ECO's antenna
+  rounds, repairing what ``check_antennas`` reads over 160, left; as on
+  lane-11, the two readings differ for them.

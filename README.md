@@ -23,18 +23,15 @@ Read flat by the strict antenna deck, with the gates inside the lanes and the
 SRAMs' own wire, top-25's GDS breaks the technology LEF's antenna ratio of 200
 on 29 nets (up to 504; a reading of its last rebuild, whose database is gone,
 so not repeated by `make antenna-strict`), which sign-off's antenna check,
-reading abstracts, passes. The flow now puts
-guard diodes where that check cannot see, and `make antenna-strict` reads
-each level's GDS flat (`runs/antenna_diodes.rst`). The lane rebuilt with them,
-lane-11, reads at most 200.4 alone, but misses hold by 0.009 ns on two SRAM
-inputs, so the lane as the flow now builds it is not signed off either. The
-top rebuilt on it, top-26, did not finish: its ECO stopped on congested route
-guides after adding 855 more diodes beside the lanes' pins, and its routed
-database reads 24 lane gates over 200 (up to 349.5, hold delay cells that the
-lane's ECO put on input ports after guarding them), so the antenna faults
-stand open. Since 14da48b the ECO guards the gates that it adds on exposed
-nets; lane-12, its ECO again, misses hold by 0.011 ns on the same two inputs,
-and a trial of the top's ECO with it was stopped unfinished.
+reading abstracts, passes. The flow now puts guard diodes where that check
+cannot see, and `make antenna-strict` reads each level's GDS flat
+(`runs/antenna_diodes.rst`). The lane rebuilt with them and with a hold
+touch-up after its ECO, lane-13, gives `SIGNOFF PASS` and reads 200.01 at
+most alone (one gate). The top rebuilt on it, top-27, still breaks the ratio
+after its ECO round on 16 cells: 11 hold delay cells that the lane's flow puts on input ports
+read 284.6 to 341.6 on Metal2 with the top's wire on the port, four top
+cells 200.5 to 207.2, and the lane's gate 200.01 in each lane. So the
+antenna faults stand open, and top-25 stays the top of record.
 
 ## Targets and results
 
@@ -53,7 +50,7 @@ Slow corner (1.08 V, 125 C) with 5% OCV unless stated.
 | Idle power over full load | 15% | 5.7% | `make idle-power` on top-25 |
 | Starting utilization | 52% | lane 53.2%; **top 40.9%** (built at 42%) | `make utilization`, top-25 |
 | Die outline | 1,302,000 um2 lane, 8,330,000 um2 top | lane 1,292,500 um2; **top 9,347,345 um2** | sign-off's goals, lane-10 and top-25 |
-| Antenna ratio, read flat | 200 (technology LEF) | top-25: **504** on 29 nets (the strict deck, not repeated); lane-11 alone: **200.4** (2 cells); top-26 before its ECO: **349.5** in the lanes | `make antenna-strict` on lane-11, `scripts/antenna_strict.py` on top-26 (`runs/antenna_diodes.rst`) |
+| Antenna ratio, read flat | 200 (technology LEF) | top-25: **504** on 29 nets (the strict deck, not repeated); lane-13 alone: **200.01** (one gate); top-27 after its ECO round: **341.6** on 11 lane delay cells, 207.2 at most on top cells | `make antenna-strict` on lane-13 and top-27 (`runs/antenna_diodes.rst`) |
 | Placed cells in all | about 75,000 | **about 145,000** (4 x 19,826 + 65,659) | lane-10 and top-25 sign-off runs |
 
 ## What is closed and what is open
@@ -99,15 +96,16 @@ Open, each in `signoff/pending` or the design review with its figure:
   refuses beat 0 for several cycles, which no short run reached. At a
   release only the locked top bench counts, and it alone catches 76.7%.
 - Antenna ratios read flat: top-25, the top of record, reaches 504 against
-  200 on 29 nets; lane-11, built with the guard diodes, 200.4 and 200.0 on
-  two cells alone, and it misses hold at the fast corner by 0.009 ns on two
-  of bank 1's data inputs. top-26 on lane-11 stopped in its ECO (DRT-0352)
-  and reads up to 349.5 inside the lanes before it (`runs/antenna_diodes.rst`).
-  Two causes stand: legalization moves the top's diodes up to 177 um from
-  the lanes' pins, and the lane's ECO puts hold delay cells on input ports
-  with no diode of their own. Sign-off's antenna check
-  cannot see inside a lane or an SRAM, so `make antenna-strict` stands in for
-  it there (a `tool:` row in `signoff/pending`).
+  200 on 29 nets. top-27, built on lane-13 with the guard diodes, reads 32
+  markers on 16 cells after its ECO round (22 over 220): hold delay cells
+  (gate area 0.1092 um2) that the lane's flow puts on input ports, up to
+  341.6 on Metal2 with the top's wire on the port although a guard diode
+  stands on the net, four top cells at 200.5 to 207.2, and lane-13's
+  `output3663` at 200.01 in every lane (`runs/antenna_diodes.rst`). Keeping
+  delay cells off the lane's input ports changes the lane and needs a new
+  top. Sign-off's antenna check cannot see inside a lane or an SRAM, so
+  `make antenna-strict` stands in for it there (a `tool:` row in
+  `signoff/pending`).
 - `core_clk` skew 0.973 ns against 0.7 ns. The trunk that the specification
   plans reached 0.943 ns at global routing in three attempts and is not in
   the flow (`runs/top_clock_tree.rst`).
