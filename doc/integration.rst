@@ -745,19 +745,19 @@ so it sees neither the gates inside a lane nor an SRAM's own wire. Read flat
 by the strict deck that ``make antenna-strict`` runs, top-25's GDS breaks the
 technology LEF's ratio of 200 on 29 nets, up to 504 on Metal4 at
 ``u_lane2/ack_rx_up[1]`` (a reading of its last rebuild, whose database is
-gone, not repeated by the make target). The flow now
-puts a guard diode beside each gate that a level's input drives, beside each
-macro input and beside each gate that a lane output drives
-(``flow/lib/diodes.tcl``). The lane rebuilt so, lane-11, reads 200.4 and
-200.0 on two cells alone, and its sign-off run fails only on hold, by 0.009
-ns at the fast corner on two of bank 1's data inputs. The top rebuilt on it,
-top-26, stopped in its ECO with DRT-0352 (congested route guides) after the
-ECO's diode pass added 855 diodes beside the lanes' pins, where the routing
-stage's diodes had been legalized up to 177 um away; before its ECO it reads
-24 gates inside the lanes over 200, up to 349.5, which are hold delay cells
-that the lane's ECO put on input ports after its diode pass. The run record
-"lane-11 and top-26: guard diodes and the strict antenna check" gives the
-figures. The antenna faults stay open.
+gone, not repeated by the make target). The flow now puts a guard diode
+beside each gate that a level's input drives, beside each macro input and
+beside each gate that a lane output drives (``flow/lib/diodes.tcl``), and
+each ECO round gives the gates that it adds on such nets a diode of their
+own. The lane rebuilt so, with a hold touch-up after its ECO, lane-13, gives
+SIGNOFF PASS and reads 200.01 on one gate alone. The top rebuilt on it,
+top-27, reads 32 markers on 16 cells after its ECO round, 22 of them over
+220: 11 hold delay cells that the lane's flow puts on input ports before its
+ECO, up to 341.6 on Metal2 with the top's wire on the port (a guard diode
+on the same net is not counted at Metal2), four top cells at 200.5 to 207.2
+and lane-13's gate at 200.01 in every lane. The run record "Guard diodes
+and the strict antenna check: lane-11 to 13, top-26, 27" gives the figures. The
+antenna faults stay open.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -767,10 +767,12 @@ figures. The antenna faults stay open.
      - Figure
      - Run
    * - Antenna ratios read flat
-     - top-25: 29 nets over 200, up to 504. lane-11: 200.4 and 200.0 on two
-       cells alone; its hold misses by 0.009 ns on two SRAM data inputs.
-       top-26: ECO stopped (DRT-0352); 349.5 inside the lanes before it
-     - the strict deck on top-25, ``make antenna-strict`` on lane-11, lane-11's sign-off run, the strict check on top-26's routed GDS
+     - top-25: 29 nets over 200, up to 504. lane-13: 200.01 on one gate
+       alone. top-27 after its ECO round: 32 markers on 16 cells, 341.6 at
+       most on the lanes' hold delay cells on input ports, 207.2 at most on
+       top cells
+     - the strict deck on top-25, ``make antenna-strict`` on lane-13 and on
+       top-27's ECO round
    * - Die area and utilization
      - 9.347 mm2 against the 8.33 mm2 that 52% starting utilization gives.
        The top is built at 42% (40.9% measured), because four floorplans at
@@ -923,12 +925,16 @@ These weaknesses were found and are not yet fixed.
   ``repair_antennas`` (``flow/wexford_mte/eco.tcl``, ``flow/wexford_mte/route.tcl``).
 - Legalization takes some guard diodes away from their gates: on lane-11, 33
   of 375 stood more than 20 um from their input buffer (worst 43.1 um); on
-  the top, 872 of 3,326, most beside the lanes' pins (worst 176.9 um). Such a
+  top-27, 876 of 3,322, most beside the lanes' pins (worst 175.8 um). Such a
   diode counts only from the metal that joins it. ``make antenna-strict`` is
   the check that holds them.
-- The strict antenna check read two of lane-11's cells at 200.0 and 200.4,
-  which the ECO's margin round, repairing what ``check_antennas`` reads over
-  160, left. The two readings of those nets differ by a fifth or more; the
+- The lane's own hold repair puts delay cells (gate area 0.1092 um2) on input
+  ports, and a guard diode on the same net does not bring them under the
+  ratio at Metal2 once the top's wire joins the port (top-27: up to 341.6).
+- The strict antenna check reads a few gates just over 200 (lane-13's
+  ``output3663`` at 200.01, four of top-27's cells at 200.5 to 207.2) that
+  the ECO's margin round, repairing what ``check_antennas`` reads over 160,
+  leaves. The two readings of those nets differ by a fifth or more; the
   cause was not traced.
 - The lane's timing view gives each input's setup as one figure, whatever
   the slew at the pin, and without the OCV of the lane's own paths, so the

@@ -1,6 +1,6 @@
-==============================================================
-lane-11 and top-26: guard diodes and the strict antenna check
-==============================================================
+====================================================================
+Guard diodes and the strict antenna check: lane-11 to 13, top-26, 27
+====================================================================
 
 Why
 ===
@@ -165,7 +165,7 @@ net that has one.
   check and no sign-off came of it.
 
 lane-13: a hold touch-up after the ECO round (5d83118)
-=====================================================
+======================================================
 
 lane-12's miss came from the round's clock-pin step: it hung a buffer for one
 far register pin on the branch net above bank 1's leaf buffer
