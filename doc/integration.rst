@@ -753,8 +753,9 @@ own. The lane rebuilt so, with a hold touch-up after its ECO, lane-13, gives
 SIGNOFF PASS and reads 200.01 on one gate alone. The top rebuilt on it,
 top-27, reads 32 markers on 16 cells after its ECO round, 22 of them over
 220: 11 hold delay cells that the lane's flow puts on input ports before its
-ECO, up to 341.6 on Metal2 with the top's wire on the port (a guard diode
-on the same net is not counted at Metal2), four top cells at 200.5 to 207.2
+ECO, up to 341.6 on Metal2 with the top's wire on the port (the guard
+diode on the same net is joined through Metal3 on the one net read, so it
+does not count at Metal2), four top cells at 200.5 to 207.2
 and lane-13's gate at 200.01 in every lane. The run record "Guard diodes
 and the strict antenna check: lane-11 to 13, top-26, 27" gives the figures. The
 antenna faults stay open.
@@ -930,7 +931,9 @@ These weaknesses were found and are not yet fixed.
   the check that holds them.
 - The lane's own hold repair puts delay cells (gate area 0.1092 um2) on input
   ports, and a guard diode on the same net does not bring them under the
-  ratio at Metal2 once the top's wire joins the port (top-27: up to 341.6).
+  ratio at Metal2 once the top's wire joins the port (top-27: up to 341.6):
+  the router may join the diode through Metal3, as on ``ack_map[5]``. Nothing
+  in the flow makes it join a diode below the layer of the gate's wire.
 - The strict antenna check reads a few gates just over 200 (lane-13's
   ``output3663`` at 200.01, four of top-27's cells at 200.5 to 207.2) that
   the ECO's margin round, repairing what ``check_antennas`` reads over 160,

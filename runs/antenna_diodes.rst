@@ -273,8 +273,10 @@ The strict check's markers on the round's GDS, named by
        port net also holds the routing stage's guard diode (on
        ``ack_map[5]``, ``guard_diode_41`` stands 8.6 um from the gate), which
        the deck does not count at Metal2; the gate's Metal2 takes in the
-       top's Metal2 wire to the lane pin. Whether the router joined the
-       diode above Metal2 was not traced
+       top's Metal2 wire to the lane pin. Read from lane-13's database, the
+       router joined that diode to the net through a 9.1 um jog on Metal3
+       (Via2 down at each end), so at Metal2 the gate's island holds the
+       port's wire and no diode; the other ten nets were not read
    * - ``sack_start_q[51]``
      - 207.2 on Metal2
      - a top register
@@ -294,7 +296,9 @@ What this shows
   left over 220 is the lane's hold delay cells on input ports, whose gate
   area is 0.1092 um2.
 - A guard diode on the net, even 8.6 um from such a gate, does not bring its
-  Metal2 ratio under the limit in the strict reading. Keeping delay cells
+  Metal2 ratio under the limit in the strict reading when the router joins
+  it on Metal3, as it did on ``ack_map[5]`` (the diode one row below and
+  9 um to the side, where Metal3 runs across and Metal2 up and down). Keeping delay cells
   off the input ports (behind the input buffer), or a gate of larger area
   between the port and the delay cell, is the next step; either changes the
   lane, and the top is rebuilt on it.
