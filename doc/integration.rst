@@ -751,7 +751,7 @@ beside each gate that a lane output drives (``flow/lib/diodes.tcl``), and
 each ECO round gives the gates that it adds on such nets a diode of their
 own. The lane rebuilt so, with a hold touch-up after its ECO, lane-13, gives
 SIGNOFF PASS and reads 200.01 on one gate alone. The top rebuilt on it,
-top-27, reads 32 markers on 16 cells after its ECO round, 22 of them over
+top-27, reads 32 markers on 16 cells after its ECO, 22 of them over
 220: 11 hold delay cells that the lane's flow puts on input ports before its
 ECO, up to 341.6 on Metal2 with the top's wire on the port (the guard
 diode on the same net is joined through Metal3 on the one net read, so it
@@ -769,11 +769,11 @@ antenna faults stay open.
      - Run
    * - Antenna ratios read flat
      - top-25: 29 nets over 200, up to 504. lane-13: 200.01 on one gate
-       alone. top-27 after its ECO round: 32 markers on 16 cells, 341.6 at
+       alone. top-27 after its ECO: 32 markers on 16 cells, 341.6 at
        most on the lanes' hold delay cells on input ports, 207.2 at most on
        top cells
      - the strict deck on top-25, ``make antenna-strict`` on lane-13 and on
-       top-27's ECO round
+       top-27 after its ECO round and after its touch-up
    * - Die area and utilization
      - 9.347 mm2 against the 8.33 mm2 that 52% starting utilization gives.
        The top is built at 42% (40.9% measured), because four floorplans at

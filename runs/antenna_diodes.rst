@@ -252,9 +252,12 @@ itself, from the ECO round on.
        included; setup +0.129 ns (slow), hold +0.051 ns (fast) in the final
        report; 66,495 cells (3,705 antenna diodes), cell area
        1,270,466 um2, 77.5%
+   * - ``make antenna-strict-top`` on the touch-up's GDS (4 threads,
+       2,534 s)
+     - FAIL: the same 32 markers on the same 16 cells, at the same ratios
 
-The strict check's markers on the round's GDS, named by
-``scripts/antenna_names.tcl``:
+The strict check's markers on the round's GDS and on the touch-up's, named
+by ``scripts/antenna_names.tcl``:
 
 .. list-table::
    :header-rows: 1

@@ -28,7 +28,7 @@ cannot see, and `make antenna-strict` reads each level's GDS flat
 (`runs/antenna_diodes.rst`). The lane rebuilt with them and with a hold
 touch-up after its ECO, lane-13, gives `SIGNOFF PASS` and reads 200.01 at
 most alone (one gate). The top rebuilt on it, top-27, still breaks the ratio
-after its ECO round on 16 cells: 11 hold delay cells that the lane's flow puts on input ports
+after its ECO on 16 cells: 11 hold delay cells that the lane's flow puts on input ports
 read 284.6 to 341.6 on Metal2 with the top's wire on the port, four top
 cells 200.5 to 207.2, and the lane's gate 200.01 in each lane. So the
 antenna faults stand open, and top-25 stays the top of record.
@@ -50,7 +50,7 @@ Slow corner (1.08 V, 125 C) with 5% OCV unless stated.
 | Idle power over full load | 15% | 5.7% | `make idle-power` on top-25 |
 | Starting utilization | 52% | lane 53.2%; **top 40.9%** (built at 42%) | `make utilization`, top-25 |
 | Die outline | 1,302,000 um2 lane, 8,330,000 um2 top | lane 1,292,500 um2; **top 9,347,345 um2** | sign-off's goals, lane-10 and top-25 |
-| Antenna ratio, read flat | 200 (technology LEF) | top-25: **504** on 29 nets (the strict deck, not repeated); lane-13 alone: **200.01** (one gate); top-27 after its ECO round: **341.6** on 11 lane delay cells, 207.2 at most on top cells | `make antenna-strict` on lane-13 and top-27 (`runs/antenna_diodes.rst`) |
+| Antenna ratio, read flat | 200 (technology LEF) | top-25: **504** on 29 nets (the strict deck, not repeated); lane-13 alone: **200.01** (one gate); top-27 after its ECO: **341.6** on 11 lane delay cells, 207.2 at most on top cells | `make antenna-strict` on lane-13 and top-27 (`runs/antenna_diodes.rst`) |
 | Placed cells in all | about 75,000 | **about 145,000** (4 x 19,826 + 65,659) | lane-10 and top-25 sign-off runs |
 
 ## What is closed and what is open
@@ -97,7 +97,7 @@ Open, each in `signoff/pending` or the design review with its figure:
   release only the locked top bench counts, and it alone catches 76.7%.
 - Antenna ratios read flat: top-25, the top of record, reaches 504 against
   200 on 29 nets. top-27, built on lane-13 with the guard diodes, reads 32
-  markers on 16 cells after its ECO round (22 over 220): hold delay cells
+  markers on 16 cells after its ECO (22 over 220): hold delay cells
   (gate area 0.1092 um2) that the lane's flow puts on input ports, up to
   341.6 on Metal2 with the top's wire on the port although a guard diode
   stands on the net, four top cells at 200.5 to 207.2, and lane-13's
