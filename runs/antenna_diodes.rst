@@ -255,6 +255,13 @@ itself, from the ECO round on.
    * - ``make antenna-strict-top`` on the touch-up's GDS (4 threads,
        2,534 s)
      - FAIL: the same 32 markers on the same 16 cells, at the same ratios
+   * - Sign-off on the touch-up's database (``signoff run
+       signoff/wexford_mte.toml -j 6``, without ``--record``, 7,488 s)
+     - SIGNOFF FAIL: 29 checks passed, among them slack (setup +0.129 ns,
+       hold +0.051 ns), electrical, DRC, LVS, routing, antenna, IR, power
+       (163.23 mW), crossings, gate-level runs and mutants; open on the
+       die-area goal (listed); ``record`` fails on one figure,
+       ``excepted_endpoints`` 696 against top-25's recorded 684
 
 The strict check's markers on the round's GDS and on the touch-up's, named
 by ``scripts/antenna_names.tcl``:

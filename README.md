@@ -31,7 +31,10 @@ most alone (one gate). The top rebuilt on it, top-27, still breaks the ratio
 after its ECO on 16 cells: 11 hold delay cells that the lane's flow puts on input ports
 read 284.6 to 341.6 on Metal2 with the top's wire on the port, four top
 cells 200.5 to 207.2, and the lane's gate 200.01 in each lane. So the
-antenna faults stand open, and top-25 stays the top of record.
+antenna faults stand open, and top-25 stays the top of record. top-27's
+sign-off run after its hold touch-up passed 29 checks (slack, DRC, LVS,
+antenna and the rest), open on the die-area goal and failing `record` on
+one figure against top-25's record (696 excepted endpoints for 684).
 
 ## Targets and results
 
